@@ -1,0 +1,73 @@
+{
+  "top": "slc_top",
+  "files": [
+    "rtl/slc_pkg.sv",
+    "rtl/lib/slc_clock_gate.sv",
+    "rtl/lib/slc_regfile_64x64.sv",
+    "rtl/lib/slc_reset_sync.sv",
+    "rtl/lib/slc_sram_256x128.sv",
+    "rtl/lib/slc_sram_256x32.sv",
+    "rtl/lib/slc_sram_256x34.sv",
+    "rtl/lib/slc_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "mesh_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "mesh_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "slc_tb",
+    "files": [
+      "tb/slc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/slc_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_256x34",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slc_top/config.mk",
+    "sdc": [
+      "constraints/slc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dat_out_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

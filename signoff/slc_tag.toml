@@ -1,0 +1,25 @@
+# Tag pipeline partition: implementation files
+include = "signoff/slc_tag.limits.toml"
+design  = "designs/slc_tag.json"
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/slc_tag.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/slc_tag.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis; the RTL ties scan_out low"

@@ -1,0 +1,33 @@
+# Slice top level: implementation files
+include = "signoff/slc_top.limits.toml"
+design  = "design.json"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/slc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/slc_top.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis; the RTL ties scan_out low"
