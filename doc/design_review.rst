@@ -1,0 +1,117 @@
+..
+   ============================================================================
+   design_review.rst
+   Review findings of the plan and their coverage
+   ============================================================================
+
+########################
+Apse-SLC design review
+########################
+
+===========
+1 Review
+===========
+
+The architecture plan was reviewed against the requirements alone before any
+design work. Each finding is a failing case worked through the plan, and the
+plan was changed for every one without easing a requirement. Rows DR-1 to
+DR-12 are the findings of that review. Rows R-1 to R-6 are cases from a second
+review of the plan with the design contract, each of which held for the plan.
+The fixes are part of the Apse-SLC specification.
+
+A finding is rated high when it corrupts cached data, stalls a requester for
+good or makes a throughput target unreachable, and medium otherwise. A bench
+run is a run of the testbench of the Apse-SLC specification, section 13, and
+the protocol and pipeline models are the Murphi models described there.
+
+=============
+2 Findings
+=============
+
+The findings, their fixes and the runs that cover them are listed below.
+
+=====  ========================================  ========  ====================================  ========================
+Id     Failing case                              Severity  Fix                                   Covered by
+=====  ========================================  ========  ====================================  ========================
+DR-1   A class-0 read refused behind a class-1   high      The grant rule runs every cycle over  protocol model, bench
+       miss to the same set is logged, but the             every non-empty log below its limit,  run test=retry
+       entry that frees belongs to class 1,                round robin from the class last
+       whose log is empty, so class 0 is never             freed, so returned reservations and
+       granted.                                            limit writes are covered too.
+DR-2   A partial write miss took no entry, so a  high      A partial write miss takes an entry   bench run test=partial
+       read of the line in the next cycle could            and holds its set until release. R-3
+       fetch the old line from memory before               later replaced its path to memory
+       the partial data reached memory and                 with a fill and merge.
+       install it clean.
+DR-3   A write miss that evicts a dirty line     high      DBIDResp and MemRead leave only       bench run test=victim
+       could have its new data drained into the            after the victim read issues, and no
+       row before the victim read, which waits             read is served from the write
+       behind read hits, and the new data went             buffer.
+       to memory under the victim address.
+DR-4   If every write freed its entry through a  high      A write hit on a dirty line is        bench run test=workload
+       tag write, the workload of read hits and            released at the done report of the    (FIGURE lines)
+       dirty writes needed 1.5 T1 slots per                bank with no tag write.
+       request and reached 0.67 requests per
+       cycle (21.3 GB/s).
+DR-5   Two hits to one set a cycle apart each    medium    The newest PLRU update of the set is  bench run test=plru
+       read the PLRU word before the other                 forwarded into T3, and PLRU writes
+       update was written, so one update was               are masked to the field of the set.
+       lost and the next miss chose the wrong
+       victim.
+DR-6   Slots reserved ahead capped the fills in  high      Beat 0 claims a slot, an 8-beat       bench run test=fills,
+       flight at three per bank. Slots claimed             data-in FIFO holds the waiting        pipeline model
+       on arrival behind a single data-in                  beats, and a full buffer forces a
+       register let a fill to a full bank block            gap in the reads of its sub-array.
+       the writes that would free it.
+DR-7   A refused request found a single-bit      high      Corrections and invalidations are     bench run test=tag_ecc
+       error in a way that a completing tag                issued only for a request accepted
+       write had just replaced, and its                    with its set not in flight, and
+       correction wrote the old tag over the               dropped otherwise.
+       new line.
+DR-8   A register read acknowledged on the mesh  medium    Either reset holds the reg side of    bench runs
+       side just before a mesh reset passed the            the bridge, no transfer starts        test=reset_reg and
+       reg side synchronizer and returned reset            during a reset, a cut transfer is     test=reset_both
+       data. A request made during reg_rst_n               never acknowledged, and mesh_rst_n
+       was carried out at once.                            lasts at least three reg_clk cycles.
+DR-9   A partial write over a word with a        medium    Such a word is written back with      bench run test=partial
+       double-bit error computed fresh check               check bits that still decode as
+       bits over the corrupt bytes, and the                uncorrectable, and is logged and
+       error vanished.                                     poisoned when read.
+DR-10  A crossing budget of 150, 650 and 200 ps  medium    The budget is 150, 560 and 200 ps,    flat timing of tag to
+       used the whole cycle and left nothing               which leaves 90 ps.                   bank and bank to top
+       for 30 ps of uncertainty and about 40 ps                                                  paths at SS
+       of OCV on unshared clock branches.
+DR-11  Eight tag macros of 42 um facing one      medium    Four columns of two macros face two   floorplan check script,
+       logic column need a column of 168 um in             logic columns. T2 registers each      placed timing of T2 and
+       a partition of 110 um.                              half and T3 merges them.              T3
+DR-12  At their real area 7,000 scan flops took  medium    Cells are estimated at 0.3645 um2     floorplan check script
+       2,552 of the 3,400 um2 estimated for the            per scan flop and 0.1 um2 per other   (utilization) at trial
+       tag cells, which left 0.057 um2 for each            cell, and the banks widen to 100 um   synthesis and placement
+       other cell.                                         and the outline to 436 um.
+R-1    An entry released before memory's Comp    high      The set stays in flight until memory  bench run test=victim,
+       for its victim writeback let a read miss            returns Comp for the MemWrite.        protocol model
+       of the victim line reach memory ahead of
+       the writeback data, which travels on
+       another link.
+R-2    A write miss with a clean victim sent     high      Every allocation pushes a barrier or  bench run test=victim,
+       DBIDResp at once, so its data could                 a victim read into the in-order       pipeline model
+       reach a way that read hits still queued             command queue, and DBIDResp and
+       for dat_out credits had yet to read.                MemRead wait until it issues.
+R-3    A partial write miss that passes its      high      The line is filled first and then     bench run test=partial
+       data on to memory cannot carry the byte             merged, and the entry completes with
+       enables, because neither the request                the line dirty.
+       flit nor the data header has room for
+       them.
+R-4    The tag macros hold random words after    high      Every tag row and PLRU word is        bench run
+       power-up and after a mesh reset, which              initialized before the first req_in   test=reset_mesh
+       can look like valid dirty lines that are            credit, and a mesh reset discards
+       later written back to memory.                       the cache contents.
+R-5    A tile could send several requests of     high      The tile rule allows one outstanding  protocol model (tile
+       one class before its first RetryAck came            request per class at a slice, and a   rule). No bench run
+       back and overflow the 64-entry class                full log sets ERR_STATUS[4].          forces an overflow.
+       log.
+R-6    With one sub-array per macro column,      medium    The columns are bit-sliced, with the  floorplan check script,
+       about 544 signals had to cross between              low halves around one logic column    placed timing of
+       the two bank logic columns through the 6            and the high halves around the        slc_bank
+       um strip north of the macros.                       other, two check macros each.
+=====  ========================================  ========  ====================================  ========================

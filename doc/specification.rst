@@ -1,0 +1,899 @@
+..
+   ============================================================================
+   specification.rst
+   Apse-SLC design specification
+   ============================================================================
+
+########################
+Apse-SLC specification
+########################
+
+========
+1 Design
+========
+
+Apse-SLC is one 128 KB slice of the memory-side cache of a mesh server
+processor. The part carries 64 slices (8 MB), one in each mesh tile, and every
+slice is built around the mesh stop of its tile. The slice is the home point of
+coherence for the lines that map to it. It keeps at most one transaction in
+flight per set. A request that finds its set busy, or no tracker entry for it,
+is refused with RetryAck and its requester is logged by class. When an entry
+becomes free, the oldest logged requester of a class receives a CreditGrant and
+resends with the granted bit set.
+
+The slice is built in ASAP7 for a 1.0 GHz mesh clock. It consists of one tag
+pipeline partition, four identical data bank partitions and a top level that
+holds the data paths between the mesh ports and the banks, the port buffers,
+the register port and the reset synchronizers. It contains 57 SRAM macros and
+an estimated 110,000 placed cells.
+
+1.1 Organization
+----------------
+
+The main parameters of the cache are listed below.
+
+======================  ======================================
+Parameter               Value
+======================  ======================================
+Capacity                128 KB
+Line                    64 B, carried as two 32 B beats
+Associativity           8 ways
+Sets                    256
+Lines                   2048
+Physical address        PA[44:0]
+Line address            PA[44:6], 39 bits
+Tag                     PA[44:20], 25 bits
+Replacement             tree PLRU, 7 bits per set
+Tracker                 TRACKER_ENTRIES = 32 entries
+Request classes         4
+Class log               64 requesters per class
+Write buffer            3 lines per bank
+Data-in FIFO            8 beats
+======================  ======================================
+
+1.2 Address mapping
+-------------------
+
+The mesh selects the slice with PA[11:6] XOR PA[17:12]. The slice ignores
+PA[11:6] of every incoming address and never stores them. Every address that it
+sends is rebuilt with PA[11:6] = CTRL.slice XOR PA[17:12].
+
+The set index folds the upper address bits onto PA[19:12]. ::
+
+   set = PA[19:12] ^ PA[27:20] ^ PA[35:28] ^ PA[43:36] ^ {7'b0, PA[44]}
+
+The tag is PA[44:20]. The fold above PA[19:12] depends on the tag alone, so the
+address of a victim is recovered from its set and tag. ::
+
+   PA[19:12] = set ^ PA[27:20] ^ PA[35:28] ^ PA[43:36] ^ {7'b0, PA[44]}
+
+Set and way place a line in the data array as follows.
+
+==========  ===============================
+Field       Source
+==========  ===============================
+Bank        set[1:0]
+Sub-array   set[3:2]
+Row         {set[7:4], way[2:0], beat}
+==========  ===============================
+
+A line occupies two consecutive rows. Beat 0 holds bytes 0 to 31 and beat 1
+holds bytes 32 to 63. The row base {set[7:4], way} (7 bits) names both rows.
+
+1.3 Tag word
+------------
+
+A tag word is 34 bits. Its check bits are an extended Hamming SEC-DED code over
+the 27 data bits {dirty, valid, tag}. The bits are placed in the macro word as
+listed below.
+
+=========  ========================
+Bits       Field
+=========  ========================
+[24:0]     tag, PA[44:20]
+[25]       valid
+[26]       dirty
+[33:27]    check bits
+=========  ========================
+
+1.4 Data row
+------------
+
+A data row is 288 bits, holding four 64-bit words that each carry 8 SEC-DED
+check bits. Every bank uses the same encoder and decoder. The row is split over
+the three macros of a sub-array as listed below.
+
+====================  ===========================  ==========================
+Macro                 Contents                     Row bits
+====================  ===========================  ==========================
+low, 256x128          words 0 and 1                data [127:0]
+high, 256x128         words 2 and 3                data [255:128]
+check, 256x32         check bits of words 0 to 3   word k at [8k+7:8k]
+====================  ===========================  ==========================
+
+Word k is row data bits [64k+63:64k].
+
+1.5 Replacement
+---------------
+
+Each set keeps a tree PLRU of 7 bits. A bit points to the side that holds the
+victim, and the meaning of each bit is given below.
+
+=====  ===============  =====================  =====================
+Bit    Chooses among    Value 0                Value 1
+=====  ===============  =====================  =====================
+b0     ways 0 to 7      ways 0 to 3            ways 4 to 7
+b1     ways 0 to 3      ways 0 and 1           ways 2 and 3
+b2     ways 4 to 7      ways 4 and 5           ways 6 and 7
+b3     ways 0, 1        way 0                  way 1
+b4     ways 2, 3        way 2                  way 3
+b5     ways 4, 5        way 4                  way 5
+b6     ways 6, 7        way 6                  way 7
+=====  ===============  =====================  =====================
+
+An access to way w sets every bit on the path of w to point away from w. Read
+hits, write hits and allocations are accesses. The victim is the lowest-numbered
+invalid way if the set has one, and otherwise the way that the bits point to.
+Initialization leaves every set at all zeros.
+
+The bits are held in the fakeregfile_64x64, four sets per 64-bit word. Word
+set[7:2] holds set field f = set[1:0] at bits [16f+6:16f]. Bits [16f+15:16f+7]
+are written 0 and never read. A write masks every bit outside its own field.
+
+=================================
+2 Levels, clocks and resets
+=================================
+
+2.1 Levels
+----------
+
+The slice is hardened in two levels. The names below are fixed.
+
+=========  ==========  =================  ======================================  ======  ==============
+Level      Module      Instances          Macros                                  Chains  Planned cells
+=========  ==========  =================  ======================================  ======  ==============
+slc_top    slc_top     1                  partitions as hardened blocks           9       12,000 own
+slc_tag    slc_tag     u_tag              8 fakeram7_256x34, 1 fakeregfile_64x64  10      22,000
+slc_bank   slc_bank    u_bank0..u_bank3   8 fakeram_256x128, 4 fakeram7_256x32    6       19,000 each
+=========  ==========  =================  ======================================  ======  ==============
+
+The four banks are one hardened block placed four times. A bank has no
+parameter override and no bank number inside, and only the top decodes the
+bank number. Shared constants are held in the package slc_pkg and are never
+overridden at instantiation. Macros, clock gates and synchronizers are reached
+only through the wrappers slc_sram_256x128, slc_sram_256x32, slc_sram_256x34,
+slc_regfile_64x64, slc_clock_gate, slc_sync and slc_reset_sync.
+
+Every partition input is registered in a flop next to its pin, and every
+partition output is driven from a flop.
+
+2.2 Clocks and modes
+--------------------
+
+The slice has two clocks and two timing modes, listed below.
+
+=======  ========  =====================================  =============================
+Mode     mesh_clk  reg_clk                                Case analysis
+=======  ========  =====================================  =============================
+func     1.0 ns    10 ns, asynchronous to mesh_clk        scan_en = 0, test_mode = 0
+shift    10 ns     10 ns                                  scan_en = 1, test_mode = 1
+=======  ========  =====================================  =============================
+
+Both modes are timed with 30 ps setup and 10 ps hold uncertainty and 5% OCV.
+Setup is timed at SS (0.63 V, 100 C), hold at FF, and TT is also timed. The
+mesh ports carry 400 ps input and output delay against mesh_clk, because the
+mesh stop abuts the slice. The register port carries 4.5 ns against reg_clk.
+Flops and clock buffers are RVT and logic is LVT. SLVT cells are used only
+where placed timing needs them and stay at or below 28% of the cells of each
+level.
+
+2.3 Resets
+----------
+
+mesh_rst_n and reg_rst_n are active low and asserted asynchronously. The top
+synchronizes each one in its own domain with a two-stage synchronizer
+(slc_reset_sync), which test_mode bypasses to the raw pin. The synchronized
+mesh reset is distributed synchronously. The top's own control flops take it
+through one distribution flop, and every partition registers its mesh_srst_n
+input in one flop at the pin. Only the synchronizer flops have an asynchronous
+reset, because the ASAP7 scan flops have none. Control registers have a
+synchronous reset and datapath registers have no reset.
+
+The reg side of the register bridge is held in reset by reg_rst_n and also by
+the mesh reset. The mesh reset acts on it at once and is released through a
+reg_clk synchronizer (DR-8).
+
+The minimum reset lengths follow from this network. The mesh reset reaches
+every control flop on the second mesh_clk edge after the synchronizer output
+falls, so four mesh_clk cycles clear the mesh domain with two cycles to spare.
+The same reset also holds the reg side of the bridge, whose flops reset
+synchronously and must see a reg_clk edge while it is asserted. Three reg_clk
+cycles give that edge at any phase between the two clocks, with margin. The
+longer of the two governs, which is three reg_clk cycles (30 ns) with the
+specified clocks. reg_rst_n clears only the reg side and needs the same three
+reg_clk cycles. These lengths rest on the reset network as specified here and
+still have to be confirmed on the RTL by the bench runs test=reset_mesh,
+test=reset_reg and test=reset_both. The behaviour of each domain during and
+after its reset is given in the Apse-SLC interface, section 8.
+
+============
+3 Operation
+============
+
+Every request passes the tag pipeline once, or again when it is replayed. At T4
+it is served, allocated a tracker entry, refused or answered with Error. An
+allocated entry holds its set in flight until it is released. An entry is
+active while it works on its transaction and waiting while it holds a
+reservation for a granted request whose set is busy.
+
+3.1 Read hit
+------------
+
+A read hit pushes a line read into the bank command queue. The read carries a
+data header addressed to the requester (opcode 0), takes no entry, and updates
+the PLRU bits of the set. Its two beats leave on dat_out in consecutive cycles.
+
+3.2 Allocation
+--------------
+
+Every allocation pushes exactly one item into the in-order bank command queue.
+The item is a victim read when the chosen way holds a valid dirty line and a
+barrier otherwise. The entry takes no further step until its item leaves the
+head of the queue. Every bank read queued before the allocation, including a
+read hit to the way being replaced, therefore reaches the array before any
+data for the entry (review case R-2).
+
+3.3 Read miss
+-------------
+
+A read miss is allocated with the victim way. When its item issues, the entry
+takes these steps in order:
+
+1. For a dirty victim it sends MemWrite with the victim address on req_out. The
+   victim read delivers the two beats to dat_out.
+2. It writes the steering entry (bank, sub-array, row base, kind fill).
+3. It sends MemRead for the requested line.
+
+The steering entry exists before MemRead leaves, so every fill beat finds it.
+The fill beats arrive on dat_in, pass through the bank write buffer into the
+array, and the bank reports the entry done. The entry then requests a tag write
+(valid, clean, new tag). At the T4 of that tag write the line read to the
+requester is pushed into the command queue (the fill forward, an ordinary array
+read) and the entry is released. If memory has not yet returned Comp for the
+victim MemWrite, the release waits for it.
+
+3.4 Full-line write
+-------------------
+
+A WriteFull that hits is allocated with the hit way and no victim. A miss is
+allocated with a victim as in section 3.3. When the item issues, the entry
+sends MemWrite for a dirty victim, writes the steering entry (kind full) and
+sends DBIDResp with dbid equal to the entry number. The two beats of the
+requester are written into the array and the bank reports the entry done.
+
+A hit on a line that is already dirty then sends Comp and releases the entry
+with no tag write, because its tag word does not change (DR-4). Every other
+write requests a tag write (valid, dirty, tag), and Comp is sent at its T4.
+The entry is released at the same T4, or when memory returns Comp for the
+victim if that comes later.
+
+3.5 Partial write
+-----------------
+
+A WritePartial that hits behaves as a full-line hit with steering kind partial.
+The bank merges the enabled bytes into the row by reading it, correcting it,
+merging, computing new check bits and writing it back. Comp and release follow
+section 3.4.
+
+A WritePartial that misses fills the line first, because neither the request
+flit nor the data header can carry byte enables to memory (review case R-3). It
+is allocated with a victim. When its item issues, the entry sends MemWrite for
+a dirty victim, writes the steering entry with kind fill and sends MemRead.
+When the bank reports the fill done, the entry rewrites its steering entry with
+kind partial and then sends DBIDResp. The beats of the requester merge into the
+filled row, the bank reports done, and a tag write (valid, dirty, tag) follows.
+Comp and release follow section 3.4.
+
+3.6 Release
+-----------
+
+An entry is released when its last step is done and, if it evicted a dirty
+victim, memory has returned Comp for the MemWrite. The last step is the T4 of
+its tag write, or the bank's done report for a write hit on a dirty line. The
+wait for Comp keeps a later read miss of the victim line from reaching memory
+ahead of the writeback (review case R-1). A bank reports done only after the
+line is in the array, and no read is ever served from the write buffer, so
+every access after the release reads the array.
+
+3.7 Refusal, class logs and grants
+----------------------------------
+
+A request without the granted bit, or with it but no reservation for its src
+and class, is decided at T4 by the first rule that applies:
+
+1. An opcode other than ReadLine, WriteFull and WritePartial is answered with
+   Error and takes no entry.
+2. A request whose set matches an allocated entry, active or waiting, is
+   refused.
+3. A read hit is served without an entry.
+4. Every other request needs an entry. It is refused when no entry is free and
+   unreserved, when its class already holds CLASS_LIMIT entries (allocated and
+   reserved together) or when its class log is not empty. Otherwise it is
+   allocated.
+
+A refused request is answered with RetryAck and its src is written at the tail
+of its class log. If that log already holds 64 requesters, the request is not
+logged, ERR_STATUS[4] is set and RetryAck is still sent.
+
+The grant rule is evaluated every cycle. If an entry is free and unreserved and
+some class c has a non-empty log and holds fewer than CLASS_LIMIT[c] entries,
+one entry is reserved for the head of log c, the head is removed, and a
+CreditGrant for class c is sent to its src. At most one grant is made per
+cycle. The classes are tried in turn starting with the class of the entry most
+recently freed or the reservation most recently returned, and with class 0
+after reset. An allocation at T4 takes precedence over the grant rule for a
+free entry. Because the rule runs in every cycle, a class that holds no entry
+is granted as soon as an entry is free (DR-1).
+
+3.8 Granted requests
+--------------------
+
+A request with the granted bit set and a reservation for its src and class is
+never refused. It is handled as follows:
+
+* A read hit on a set that no active entry holds is served, and its
+  reservation is returned.
+* If an active entry holds its set, the reserved entry becomes allocated in
+  the waiting state. It is replayed into T1 once no active entry holds the set,
+  and at its T4 it is handled again as a granted request, which may wait again.
+* Otherwise it takes its reserved entry as an ordinary allocation.
+
+3.9 Errors
+----------
+
+T3 checks the SEC-DED code of all eight tag ways in parallel with the raw
+compare. A tag error is acted on at T4 only when the request would be served
+or allocated and its set is not in flight. A correctable error in any way then
+causes a correction tag write of the corrected word, and the request is
+replayed from a one-entry replay register. If that register is busy, or an
+earlier correction or invalidation is still waiting for its T1 slot, the
+request is refused and nothing is written. A granted request is never refused.
+It waits in its reserved entry instead, and after a correction it is replayed
+from there. An uncorrectable error causes an invalidation tag write of
+that way (valid 0 with good check bits), is logged, and answers the requester
+with Error without an entry. When the request is refused for any other reason,
+the correction or invalidation is dropped and nothing is logged, to avoid
+writing a stale tag over a newer one (DR-7).
+
+Every bank read corrects single-bit errors and flags double-bit errors. Both
+are logged, and a flagged word sets the poison bit in the header of its beat.
+Corrected data is not written back, and the array is never scrubbed. A merge
+over an uncorrectable word that does not overwrite all eight of its bytes
+writes the word back with the check bits of the merged data XOR a fixed
+pattern that is a double-bit syndrome, so the word still decodes as
+uncorrectable, and logs it (DR-9).
+
+3.10 Initialization
+-------------------
+
+After a mesh reset the tag pipeline writes every row of the eight tag macros
+invalid with good check bits and every PLRU word to zero, one row per cycle
+for 256 cycles. The req_in credits are returned only after this. The previous
+contents of the cache, dirty lines included, are discarded (review case R-4).
+
+=================
+4 Tag pipeline
+=================
+
+The tag partition owns every request and response port of the slice and
+schedules every bank operation. Its stages are listed below.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+T0     request queue of 4 entries behind a credit link from the top's port buffer
+T1     arbitration, set hash, tag and PLRU reads launched, admission
+T2     macro outputs registered in two halves of four ways
+T3     SEC-DED per way, raw compare, hit way, victim with PLRU forwarding
+T4     tracker compare, tracker full, class count and limit, log empty, outcome
+=====  ==========================================================================
+
+T1 grants its slot in the order initialization write, tag write, replay (a
+waiting entry or the replay register), new request. CTRL.enable = 0 holds new
+requests in the port buffer while the other sources continue. Tag writes use
+T1 slots, which is the only loss of request throughput. At admission the op
+reserves one place in the bank command queue and one in the response queue for
+its T4 outcome, and an op that cannot reserve both does not enter T1. No stage
+after T1 stalls.
+
+T2 registers the four ways of each logic column next to their macros, and T3
+merges the two halves. T3 forwards the newest PLRU update of the same set from
+T4 and from the PLRU write register, so back-to-back hits to one set keep every
+update (DR-5). T4 compares the set with every tracker entry, including one
+allocated in the previous cycle, so an entry allocated in one cycle blocks a
+same-set request in the next. A hit that finds the command queue empty issues
+from T4 into the command output register in the same cycle.
+
+The bank command queue is one in-order queue for all four banks. A line read
+issues only when its two dat_out cycles are free and two dat_out credits are
+held, so at most one line read issues every other cycle. A barrier issues
+without credits. A read to a bank sub-array whose gap request is high waits,
+and the queue waits behind it.
+
+The tag partition also holds the tracker, the four class logs, the one-entry
+replay register, the response queue toward rsp_out and the request queue
+toward req_out. Each queue feeds a 4-entry port buffer in the top through a
+credit link.
+
+=================
+5 Data bank
+=================
+
+A bank holds four sub-arrays. A sub-array is two fakeram_256x128 (u_sub<s>_low
+and u_sub<s>_high) and one fakeram7_256x32 (u_sub<s>_check), read together as
+one 288-bit row. The datapath is split in two halves, words 0 and 1 next to the
+low macros and words 2 and 3 next to the high macros, so only check bits,
+headers and control cross between the logic columns (review case R-6).
+
+5.1 Read path
+-------------
+
+The read path has a fixed latency. The command reaches the bank input register
+in cycle 5 of a hit. The sub-array address is launched in cycle 6 for beat 0
+and in cycle 7 for beat 1, and each row is registered at the macro output,
+corrected and registered at the bank output. The beats leave the bank at the
+end of cycles 8 and 9. Each beat carries the 40-bit header of its command with
+the beat bit set accordingly and the poison bit set when any word of the beat
+is uncorrectable.
+
+5.2 Write buffer
+----------------
+
+The write buffer holds three lines. A slot is claimed when beat 0 of a line
+reaches the bank, and beat 1 follows to the same slot in the next cycle. The
+top sends a beat 0 only while it holds a slot credit for that bank, so a beat
+always finds a slot. The fields of a slot are listed below.
+
+===============  =========================
+Field            Width
+===============  =========================
+entry            6
+sub-array        2
+row base         7
+data             2 x 256
+byte enables     2 x 32
+===============  =========================
+
+Complete slots drain into their sub-array, oldest first, in cycles in which no
+read of that sub-array uses the array. A line with every byte enable set takes
+two row writes with fresh check bits. A partial line takes, for each row, a
+read, correction, merge, new check bits and a write. When both rows are in the
+array the bank reports done with the entry number and returns the slot credit
+(b_slot_free). After reset the bank returns three initial slot credits, one per
+cycle.
+
+While all three slots are occupied, the bank raises its gap request for the
+sub-array of the oldest slot. The tag command queue issues no read to that
+sub-array while the request is high, so a full buffer always drains (DR-6).
+
+=================
+6 Top data paths
+=================
+
+A dat_in beat passes the data-in register, an 8-beat FIFO, the steering lookup
+(entry to bank, sub-array, row base and kind), and one retiming register per
+bank before it reaches the bank. A beat 0 at the head of the FIFO waits while
+its bank has no slot credit, and the beats behind it wait too. The top holds
+three slot credits per bank. Steering kinds fill and full force every byte
+enable to one. The steering entry is cleared when beat 1 of its line has been
+sent. A beat whose txnid names no valid steering entry is dropped.
+
+The four bank outputs are ORed, since at most one is valid in a cycle, into the
+data-out register that drives the dat_out pins. dat_out_credit is registered
+and passed to the tag partition.
+
+Bank commands leave the tag command register, cross the top on wires and
+buffers only, and are registered at the bank input in cycle 5. The top decodes
+the bank number into the valid of exactly one bank.
+
+The req_in port buffer has four entries and a bypass, so an uncontended request
+reaches the T0 register in cycle 0. The rsp_in flits pass to the tag partition
+without back-pressure. The req_out and rsp_out port buffers have four entries
+each and are fed by the tag partition through credit links.
+
+The registers sit in the mesh domain next to the tag partition, so
+configuration reaches the pipeline without a crossing. The register bridge
+synchronizes rp_req into mesh_clk and the acknowledge back into reg_clk with
+slc_sync. rp_addr, rp_write and rp_wdata are sampled in the mesh domain once
+the synchronized request is seen, since they are stable while rp_req is high.
+
+=======================
+7 Read hit latency
+=======================
+
+The latency of a read hit is counted in mesh_clk cycles from the request at the
+req_in pins (cycle 0) to the first beat at the dat_out pins, and is the same
+for every bank.
+
+=====  =======  ======================================================
+Cycle  Level    Work
+=====  =======  ======================================================
+0      top      request on the pins, port buffer bypass, T0 register
+1      tag      T1 arbitration, set hash, tag and PLRU reads launched
+2      tag      T2 macro access, outputs registered
+3      tag      T3 SEC-DED, eight compares, victim
+4      tag      T4 outcome, bank command registered
+5      top      command flight to the bank input register
+6      bank     decode, sub-array address launched
+7      bank     macro access, row registered
+8      bank     SEC-DED correction, output register
+9      top      flight to the data-out register
+10     top      first beat on the dat_out pins
+=====  =======  ======================================================
+
+The second beat follows in cycle 11. The first beat arrives in cycle 10 against
+the bound of 11 cycles. The spare cycle is kept for the far bank and may be
+spent only on the evidence of a placed-timing result.
+
+============
+8 Floorplan
+============
+
+8.1 Outline
+-----------
+
+The slice outline is an L in a bounding box of 436 by 376 um. The mesh stop
+fills a notch of 286 by 136 um at the northeast corner (24% of the box), and
+the L covers 125,040 um2. The regions of the first floorplan are listed below
+in um, with x to the east and y to the north. They are derived again from trial
+synthesis and fixed at RTL freeze.
+
+========================================  =====  =====  =====  ======
+Region                                    x      y      Width  Height
+========================================  =====  =====  =====  ======
+u_bank0                                   0      0      100    216
+u_bank1                                   112    0      100    216
+u_bank2                                   224    0      100    216
+u_bank3                                   336    0      100    216
+spine (data-in path, steering, data-out)  0      216    436    24
+u_tag                                     40     240    110    110
+registers, bridge, port buffers           0      240    40     136
+notch (mesh stop, outside the slice)      150    240    286    136
+========================================  =====  =====  =====  ======
+
+The banks fill the long south arm. u_bank3 at its east end lies farthest from
+the tag partition, about 300 um away by Manhattan distance. The tag partition
+stands against the west edge of the notch, where the request and response pins
+are. The 12 um channels between the banks hold buffers only. The spine, the
+region west of the tag partition and the strip above it are the top's own
+placement area.
+
+8.2 Bank
+--------
+
+Each bank has four macro columns and two logic columns. A macro column holds
+two fakeram_256x128 and one fakeram7_256x32, 210 um tall and 16.72 um wide.
+The columns are bit-sliced (review case R-6). The low macros of all four
+sub-arrays and the check macros of sub-arrays 0 and 1 stand in the two columns
+around the west logic column. The high macros and the check macros of
+sub-arrays 2 and 3 stand in the two columns around the east logic column. The
+columns alternate between MY and R0, starting with MY at the west edge, because
+a macro in R0 has its pins on its west side. The M4 pins of every
+macro face a logic column and the two middle columns stand back to back.
+
+The arrangement is forced by the routing. The macros block M1 to M4 and a bank
+routes only up to M5, so the only east-west path between the logic columns is
+the 6 um strip north of the macro columns. With one sub-array per column about
+544 signals would have to cross there. With bit-sliced columns only the check
+bits of the opposite half, the headers and control cross.
+
+The bank ports are on the north edge on M5, facing the spine. Data bits
+[127:0] of b_din_data and b_dout_data are placed over the west logic column
+and bits [255:128] over the east one.
+
+8.3 Tag partition
+-----------------
+
+A fakeram7_256x34 is 8.93 by 42 um with its pins on one short side. Eight ways
+facing a single logic column would need two columns of four, 168 um tall, which
+does not fit in 110 um (DR-11). The eight tag macros therefore stand in four
+columns of two (84 um tall), mirrored in pairs like the bank columns so that
+they face two logic columns. The fakeregfile_64x64 (8.36 by 28 um) is placed
+with the PLRU logic. The request and response ports are on the east edge,
+facing the notch pins, and the command, steering and bank report ports are on
+the south edge, facing the spine.
+
+8.4 Pins
+--------
+
+All mesh pins lie on the two notch edges. The pin sides are listed below.
+
+=====================================================  =============================  ====
+Ports                                                  Edge                           Pins
+=====================================================  =============================  ====
+req_in, req_out, rsp_in, rsp_out                       notch west edge, x = 150       296
+dat_in, dat_out                                        notch south edge, y = 240      628
+mesh_clk, mesh_rst_n                                   notch corner (150, 240)        2
+rp_*, reg_clk, reg_rst_n, scan_en, test_mode, scan_*   south edge, y = 0              173
+=====================================================  =============================  ====
+
+8.5 Routing layers
+------------------
+
+The metal layers are shared between the levels as listed below.
+
+=========  ============  ===================================================
+Level      Layers        Use
+=========  ============  ===================================================
+slc_bank   M1 to M5      M1 and M2 rails, M5 straps, ports and supply pins on M5
+slc_tag    M1 to M5      M1 and M2 rails, M5 straps, ports and supply pins on M5
+slc_top    M1 to M7      buses on M6 (east-west) and M7 (north-south) over the banks
+all        M8, M9        power only
+=========  ============  ===================================================
+
+============
+9 Clocking
+============
+
+mesh_clk enters at the notch corner. The top's clock tree drives the top's own
+flops and the mesh_clk pin of every partition. Each partition pin is reached
+earlier by the insertion delay of that partition's own tree, so the registers
+on both sides of every crossing see the same clock arrival. The SRAM clock pins
+hang on the register tree and have no separate macro tree.
+
+reg_clk enters on the south edge and clocks only the reg side of the register
+bridge. In shift mode both clocks run at 10 ns.
+
+Wide register groups with one enable, such as the write buffer slots, the
+data-in FIFO storage, the steering table and the tracker address fields, are
+gated through slc_clock_gate (ICGx1_ASAP7_75t_R with SE tied to scan_en). All
+other registers use plain enables.
+
+=========
+10 Power
+=========
+
+The partitions carry M1 and M2 rails and M5 straps, with their supply pins on
+M5. The top adds M6 and M7 straps at a pitch that leaves most tracks to the
+buses over the banks, and a mesh on M8 and M9. The top is fed from flip-chip
+bumps, one VDD and one VSS every 50 um. Sign-off takes the source points on the
+M9 straps under each bump only.
+
+The static IR drop limit of 3% per rail is shared as 1% inside a partition and
+2% at the top, because the drops of the two levels add.
+
+The SRAM power at full rate is taken from the per-macro figures below, so every
+IR figure that rests on them is an estimate.
+
+==================  ===========  ===============================
+Macro               Power (mW)   Count
+==================  ===========  ===============================
+fakeram_256x128     2.0          32 (8 per bank)
+fakeram7_256x32     0.7          16 (4 per bank)
+fakeram7_256x34     0.7          8 (tag)
+fakeregfile_64x64   0.3          1 (tag)
+==================  ===========  ===============================
+
+This gives 18.8 mW per bank, 5.9 mW for the tag partition and 81.1 mW for the
+slice. The figures assume every macro at full rate, which overstates a bank, in
+which at most one sub-array reads in a cycle.
+
+=========
+11 Test
+=========
+
+Every flop is replaced by an SDFH scan flop after floorplanning, and chains are
+stitched by placement after global placement. A chain holds flops of one clock
+domain only, at most 1,000 of them, and never ends on the first stage of a
+synchronizer. The reset synchronizer flops are not scanned, and test_mode
+bypasses them. In the RTL every level ties its own scan_out bits to 0, and the
+top passes the partition chains through. The chains per level are listed below.
+
+=========  ======  ==========================================
+Level      Chains  Top scan_in and scan_out bits
+=========  ======  ==========================================
+u_bank0    6       [5:0]
+u_bank1    6       [11:6]
+u_bank2    6       [17:12]
+u_bank3    6       [23:18]
+u_tag      10      [33:24]
+top own    9       [41:34] mesh_clk, [42] reg_clk
+=========  ======  ==========================================
+
+The clock gates pass the clock while scan_en is high, so every gated register
+shifts.
+
+============================
+12 Sizes and margins
+============================
+
+12.1 Cells and area
+-------------------
+
+Cell area is estimated at 0.3645 um2 for every scan flop (SDFHx1) and 0.1 um2
+for every other cell. Trial synthesis replaces these estimates.
+
+=========  ======  ======  ===============  ================  ================
+Level      Cells   Flops   Cell area (um2)  Macro area (um2)  At 53% (um2)
+=========  ======  ======  ===============  ================  ================
+slc_bank   19,000  5,000   3,220            12,640            6,080
+slc_tag    22,000  7,000   4,050            3,235             7,640
+slc_top    12,000  3,000   1,990            partitions        3,760
+=========  ======  ======  ===============  ================  ================
+
+The macro area of a bank is 8 x 16.72 x 84 um2 plus 4 x 8.36 x 42 um2. The tag
+partition holds 8 x 8.93 x 42 um2 plus 8.36 x 28 um2. The last column is the
+placement area that the cells need at 53% utilization.
+
+A count of the top's registers gives more flops than the estimate. The data-in
+FIFO alone holds 8 beats of about 300 bits, and the data-in register, the four
+retiming registers, the data-out register, the steering table and the port
+buffers add about 3,600 more, about 6,000 flops in all. This puts the top near
+3,100 um2 of cells, which the top's placement area (section 12.2) still holds
+with room to spare. The top's figure is replaced at trial synthesis.
+
+12.2 Utilization and partition cores
+------------------------------------
+
+Utilization is the standard cell area of the scan-inserted netlist over the
+core area not covered by macros or their halos. The partitions start at 53%.
+
+The bank core is 100 by 216 um (21,600 um2). Its macro columns take 4 x 16.72
+by 210 um (14,045 um2), including the space beside the narrower check macros.
+That leaves 7,555 um2 for the logic columns and the north strip, against the
+6,080 um2 that the cells need at 53%. The remaining 1,475 um2 (7% of the core)
+is left for macro halos. The width of 100 um follows from the four columns
+(66.88 um) and two logic columns of about 16.5 um each.
+
+The tag core is 110 by 110 um (12,100 um2). After the 3,235 um2 of macros and
+the 7,640 um2 that the cells need, 1,225 um2 (10% of the core) remains for
+halos.
+
+The top has no utilization target of its own. The L of 125,040 um2 less the
+four banks and the tag partition (98,500 um2) leaves 26,540 um2 to the top.
+This is the spine (10,464 um2), the three channels (7,776 um2) and the region
+around the tag partition (8,300 um2). The spine and that region hold about
+18,800 um2 for the top's own cells.
+
+12.3 Channels
+-------------
+
+The channels between banks are 12 um wide, the widest plain channel allowed.
+They carry only the buffers of the top's buses, since the buses route over the
+banks on M6 and M7. Three channels and four banks give the outline width, 4 x
+100 + 3 x 12 = 436 um.
+
+12.4 Crossing budget
+--------------------
+
+A signal between two partitions, or between a partition and the top, crosses
+in one mesh_clk cycle of 1,000 ps. The cycle is divided as listed below.
+
+=================================================  ==========
+Part                                               Budget (ps)
+=================================================  ==========
+sender, clock to pin                               150
+top, wires and buffers                             560
+receiver, pin to register including setup          200
+uncertainty and OCV of unshared clock branches     90
+=================================================  ==========
+
+The 90 ps covers the 30 ps setup uncertainty and about 40 ps of OCV on the
+clock branches that launch and capture do not share, with about 20 ps left
+(DR-10). The OCV share is an estimate until the clock tree is built. The
+partition constraints carry the budget as 800 ps input delay and 850 ps output
+delay at every partition port. One set of bank constraints holds in all four
+placements, and flat timing with extracted parasitics confirms the budget.
+
+12.5 Tracker
+------------
+
+TRACKER_ENTRIES is 32 and may be set from 24 to 48 after the first synthesis,
+to bring slc_tag nearest 22,000 cells. An entry number is 6 bits wide at every
+port and in every flit, whatever the size. Read hits take no entry, so hit
+throughput does not depend on the tracker. Writes do. In the workload of
+section 13 half the requests are write hits on dirty lines, each of which holds
+an entry from its T4 until the bank reports done. At 0.5 writes per cycle, 32
+entries sustain an entry lifetime of up to 64 cycles and 24 entries up to 48
+cycles. Outstanding misses grow with the tracker.
+
+12.6 Class logs
+---------------
+
+Only tiles (nodes 0 to 63) send requests, and the tile rule (Apse-SLC
+interface, section 5.3) allows a tile one outstanding request per class at a
+slice. A tile therefore has at most one entry in each class log, and 64 entries
+per class suffice. The four logs hold 4 x 64 x 7 bits of src.
+
+12.7 Write buffer and data-in FIFO
+----------------------------------
+
+Each bank has three write buffer slots. A slot is claimed on arrival and never
+reserved ahead, so the number of fills in flight grows with the tracker and not
+with the buffer (DR-6). At one line every two cycles into one bank, three slots
+sustain a slot turnaround of six cycles from beat 0 to the returned credit. A
+read of the same sub-array lengthens the turnaround, and the gap request bounds
+it.
+
+The data-in FIFO holds 8 beats and sets the dat_in credits. The link runs at up
+to one beat per cycle, so 8 credits sustain full rate for a credit loop of up
+to 8 cycles, and the FIFO absorbs the beats that wait while the head beat 0
+waits for a slot. A full buffer always drains, so the FIFO always moves.
+
+12.8 Credits
+------------
+
+A link sustains one flit per cycle when its credits cover the whole credit
+loop, slice and mesh stop together. The slice grants 4 credits on req_in and
+rsp_in and 8 on dat_in. The internal links from the tag partition to the
+req_out and rsp_out port buffers carry 4 credits each. The sender counters of
+req_out, rsp_out and dat_out are at least 5 bits wide, and the mesh may return
+up to 16 credits on each. The credit rules are given in the Apse-SLC
+interface, section 2.
+
+12.9 Throughput
+---------------
+
+The request rate is one per cycle, less the T1 slots that tag writes take. Each
+data port carries one line every two cycles, which is 32 GB/s at 1.0 GHz. The
+workload of section 13 mixes read hits and full-line writes to dirty lines at
+0.5 each per cycle, so it needs one T1 slot per request and no tag write. If
+every write freed its entry through a tag write, the workload would need 1.5
+slots per request and would reach only 0.67 requests per cycle (DR-4).
+
+=================
+13 Verification
+=================
+
+The self-checking testbench (slc_tb) drives slc_top at its ports only and
+checks it against a reference model written from this specification. It has
+the runs listed below, each with a watchdog, all together under 40 s of
+Verilator run time.
+
+=======================  ==========================================================================
+Run                      Covers
+=======================  ==========================================================================
+test=workload            mixed read hits and writes to dirty lines, throughput figures, hit latency
+                         per bank, activity for power
+test=reset_mesh          mesh_rst_n alone in mid-traffic at its minimum length, a request in the
+                         first cycle that credits allow, no stale dirty line written back (R-4)
+test=reset_reg           reg_rst_n alone at its minimum length in each cycle of a register transfer,
+                         a transfer in the first cycle after it
+test=reset_both          both resets together from a random start state, mesh_rst_n in each cycle
+                         of a register transfer (DR-8)
+test=retry               a refused class that holds no entry is granted (DR-1), CLASS_LIMIT writes,
+                         grants in log order, granted resend with the set in flight
+test=victim              dirty victims with dat_out credits withheld, read hits queued before a
+                         write miss to the same set, read of an evicted line before Comp (DR-3,
+                         R-1, R-2)
+test=partial             partial write miss followed at once by a read, partial hit, merge over an
+                         injected double-bit error (DR-2, DR-9, R-3)
+test=plru                back-to-back hits to one set and then a miss, victim against the model
+                         (DR-5)
+test=fills               every entry a read miss to one bank with writes interleaved, more than 12
+                         fills in flight (DR-6)
+test=tag_ecc             injected single-bit and double-bit tag errors, including an upset in a set
+                         whose entry is completing (DR-7)
+test=random +seed=1      random traffic from several tiles, every opcode and class
+test=random +seed=2      the same with another seed and random mesh stalls
+=======================  ==========================================================================
+
+The workload run measures a 10,000-cycle window and prints the figures below,
+which the specification's limits hold to these goals.
+
+=========================  ==================================================  ===============
+Figure                     Measure                                             Goal
+=========================  ==================================================  ===============
+dat_out_gbps               data-out bytes per ns over the window               at least 32.0
+dat_in_gbps                data-in bytes per ns over the window                at least 32.0
+req_per_cycle              requests accepted per cycle over the window         at least 1.0
+hit_latency_cycles         largest read hit latency over the four banks        at most 11
+=========================  ==================================================  ===============
+
+The ordering protocol is checked in two Murphi models before the tag pipeline
+RTL is final. The protocol model covers the messages between two requesters,
+the home and memory for one set. The pipeline model follows the tag pipeline
+cycle by cycle with its tracker, class logs, tag writes, replays, command queue
+and write buffer slots. Both check that no set has two transactions in flight,
+that a read returns the newest data written, that grants follow log order and
+that nothing deadlocks.
