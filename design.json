@@ -8,7 +8,35 @@
     "rtl/lib/slc_sram_256x128.sv",
     "rtl/lib/slc_sram_256x32.sv",
     "rtl/lib/slc_sram_256x34.sv",
-    "rtl/lib/slc_sync.sv"
+    "rtl/lib/slc_sync.sv",
+    "rtl/bank/slc_ecc64_pkg.sv",
+    "rtl/bank/slc_bank.sv",
+    "rtl/bank/slc_bank_drain.sv",
+    "rtl/bank/slc_bank_err_log.sv",
+    "rtl/bank/slc_bank_half.sv",
+    "rtl/bank/slc_bank_read.sv",
+    "rtl/tag/slc_tag.sv",
+    "rtl/tag/slc_tag_class_log.sv",
+    "rtl/tag/slc_tag_cmd_queue.sv",
+    "rtl/tag/slc_tag_decide.sv",
+    "rtl/tag/slc_tag_ecc_dec.sv",
+    "rtl/tag/slc_tag_ecc_enc.sv",
+    "rtl/tag/slc_tag_entry.sv",
+    "rtl/tag/slc_tag_grant.sv",
+    "rtl/tag/slc_tag_mreq_out.sv",
+    "rtl/tag/slc_tag_pick.sv",
+    "rtl/tag/slc_tag_pipe.sv",
+    "rtl/tag/slc_tag_req_queue.sv",
+    "rtl/tag/slc_tag_rsp_out.sv",
+    "rtl/tag/slc_tag_tracker.sv",
+    "rtl/tag/slc_tag_ways.sv",
+    "rtl/top/slc_credit_fifo.sv",
+    "rtl/top/slc_credit_return.sv",
+    "rtl/top/slc_data_in.sv",
+    "rtl/top/slc_data_out.sv",
+    "rtl/top/slc_reg_bridge.sv",
+    "rtl/top/slc_registers.sv",
+    "rtl/top/slc_top.sv"
   ],
   "inc": [],
   "clocks": [
