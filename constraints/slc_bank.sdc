@@ -1,0 +1,91 @@
+# ============================================================================
+# slc_bank.sdc
+# Data bank partition constraints, func and shift modes
+# ============================================================================
+
+# Mode from sign-off or from the flow, func by default
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SLC_MODE)]} {
+  set mode $::env(SLC_MODE)
+}
+if {$mode ni {func shift}} {
+  error "slc_bank.sdc: unknown mode $mode"
+}
+
+# Stop on any name that matches nothing
+proc required {kind patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set matched [get_$kind -quiet $pattern]
+    if {![llength $matched]} {
+      error "slc_bank.sdc: $kind $pattern matches nothing"
+    }
+    lappend found {*}$matched
+  }
+  return $found
+}
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+set period [expr {$mode eq "func" ? 1000 : 10000}]
+create_clock -name mesh_clk -period $period [required ports mesh_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan enable and test mode are static in each mode
+set test_value [expr {$mode eq "func" ? 0 : 1}]
+set_case_analysis $test_value [required ports scan_en]
+set_case_analysis $test_value [required ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they get twice the cell derate
+set sram_cells [concat [required lib_cells */fakeram_256x128] [required lib_cells */fakeram7_256x32]]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ----------------------------------------------------------------------------
+# Boundary electrical
+# ----------------------------------------------------------------------------
+
+set inputs      [all_inputs]
+set data_inputs [all_inputs -no_clocks]
+set outputs     [all_outputs]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R $inputs
+set_load 5 $outputs
+
+# ----------------------------------------------------------------------------
+# Partition crossings on mesh_clk
+# ----------------------------------------------------------------------------
+
+# A crossing gets 150 ps in the sender, 560 ps in the top and 200 ps in the
+# receiver, with 90 ps kept for uncertainty and unshared clock branches. The
+# bank uncertainty falls inside its own share, so the 90 ps stays whole.
+set receiver_share 200
+set sender_share   150
+set input_delay  [expr {$period - $receiver_share}]
+set output_delay [expr {$period - $sender_share}]
+
+set outside [at_mean_arrival mesh_clk]
+set_input_delay  {*}$outside -max $input_delay  $data_inputs
+set_input_delay  {*}$outside -min 0             $data_inputs
+set_output_delay {*}$outside -max $output_delay $outputs
+set_output_delay {*}$outside -min 0             $outputs

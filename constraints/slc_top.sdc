@@ -1,0 +1,148 @@
+# ============================================================================
+# slc_top.sdc
+# Slice top level constraints, func and shift modes
+# ============================================================================
+
+# Mode from sign-off or from the flow, func by default
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SLC_MODE)]} {
+  set mode $::env(SLC_MODE)
+}
+if {$mode ni {func shift}} {
+  error "slc_top.sdc: unknown mode $mode"
+}
+
+# Stop on any name that matches nothing
+proc required {kind patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set matched [get_$kind -quiet $pattern]
+    if {![llength $matched]} {
+      error "slc_top.sdc: $kind $pattern matches nothing"
+    }
+    lappend found {*}$matched
+  }
+  return $found
+}
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set mesh_period [expr {$mode eq "func" ? 1000 : 10000}]
+set reg_period  10000
+create_clock -name mesh_clk -period $mesh_period [required ports mesh_clk]
+create_clock -name reg_clk  -period $reg_period  [required ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan enable and test mode are static in each mode
+set test_value [expr {$mode eq "func" ? 0 : 1}]
+set_case_analysis $test_value [required ports scan_en]
+set_case_analysis $test_value [required ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Boundary electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 5  [all_outputs]
+set_load 10 [required ports {rp_ack rp_rdata[*]}]
+
+# ----------------------------------------------------------------------------
+# Mesh interfaces on mesh_clk
+# ----------------------------------------------------------------------------
+
+set mesh_inputs [required ports {
+  req_in_valid  req_in_flit[*]  req_out_credit
+  rsp_in_valid  rsp_in_flit[*]  rsp_out_credit
+  dat_in_valid  dat_in_flit[*]  dat_out_credit
+}]
+set mesh_outputs [required ports {
+  req_out_valid req_out_flit[*] req_in_credit
+  rsp_out_valid rsp_out_flit[*] rsp_in_credit
+  dat_out_valid dat_out_flit[*] dat_in_credit
+}]
+
+# The mesh stop abuts the slice, so each side of a mesh port gets 400 ps
+set mesh_outside [at_mean_arrival mesh_clk]
+set_input_delay  {*}$mesh_outside -max 400 $mesh_inputs
+set_input_delay  {*}$mesh_outside -min 0   $mesh_inputs
+set_output_delay {*}$mesh_outside -max 400 $mesh_outputs
+set_output_delay {*}$mesh_outside -min 0   $mesh_outputs
+
+# ----------------------------------------------------------------------------
+# Register port on reg_clk
+# ----------------------------------------------------------------------------
+
+set reg_inputs  [required ports {rp_req rp_write rp_addr[*] rp_wdata[*]}]
+set reg_outputs [required ports {rp_ack rp_rdata[*]}]
+
+set reg_outside [at_mean_arrival reg_clk]
+set_input_delay  {*}$reg_outside -max 4500 $reg_inputs
+set_input_delay  {*}$reg_outside -min 0    $reg_inputs
+set_output_delay {*}$reg_outside -max 4500 $reg_outputs
+set_output_delay {*}$reg_outside -min 0    $reg_outputs
+
+# ----------------------------------------------------------------------------
+# Test ports
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 41 shift on mesh_clk, chain 42 on reg_clk
+set mesh_scan_in  {}
+set mesh_scan_out {}
+for {set chain 0} {$chain < 42} {incr chain} {
+  lappend mesh_scan_in  "scan_in\[$chain\]"
+  lappend mesh_scan_out "scan_out\[$chain\]"
+}
+set mesh_test_inputs [required ports [concat scan_en test_mode $mesh_scan_in]]
+set mesh_test_outputs [required ports $mesh_scan_out]
+set reg_test_inputs  [required ports {scan_in[42]}]
+set reg_test_outputs [required ports {scan_out[42]}]
+
+set_input_delay  {*}$mesh_outside -max 400  $mesh_test_inputs
+set_input_delay  {*}$mesh_outside -min 0    $mesh_test_inputs
+set_output_delay {*}$mesh_outside -max 400  $mesh_test_outputs
+set_output_delay {*}$mesh_outside -min 0    $mesh_test_outputs
+set_input_delay  {*}$reg_outside  -max 4500 $reg_test_inputs
+set_input_delay  {*}$reg_outside  -min 0    $reg_test_inputs
+set_output_delay {*}$reg_outside  -max 4500 $reg_test_outputs
+set_output_delay {*}$reg_outside  -min 0    $reg_test_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings between reg_clk and mesh_clk
+# ----------------------------------------------------------------------------
+
+# The register bridge passes a level request and a level acknowledge through
+# two-flop synchronizers, and its address and data are held stable while the
+# request is up. Bound the crossing wires to one mesh period so that the held
+# fields settle before the synchronized request samples them, and drop hold
+# because the clocks are asynchronous.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks mesh_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks mesh_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks mesh_clk]
+set_false_path -hold -from [get_clocks mesh_clk] -to [get_clocks reg_clk]
+
+# The resets assert asynchronously into the reset synchronizers (and straight
+# through in test mode). Bound their wires to one mesh period and drop hold,
+# because assertion has no clock to hold against.
+set reset_ports [concat [required ports mesh_rst_n] [required ports reg_rst_n]]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

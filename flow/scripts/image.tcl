@@ -1,0 +1,28 @@
+# ============================================================================
+# image.tcl
+# Picture of the placed level
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_6_place_repair_timing.odb 3_place.sdc
+
+set image $::env(WORK_HOME)/$::env(DESIGN_NAME)_placed.png
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+set height [ord::dbu_to_microns [$die dy]]
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -resolution [expr {$height / 1000}] $image
+
+if {![file exists $image]} {
+  error "image.tcl: no picture written to $image"
+}
+puts "image: $image"

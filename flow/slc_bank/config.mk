@@ -1,0 +1,35 @@
+# ============================================================================
+# config.mk
+# Flow settings of the slc_bank partition
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = slc_bank
+export DESIGN_NICKNAME = slc_bank
+export VERILOG_FILES   = $(RTL_COMMON) $(RTL_BANK)
+export SDC_FILE        = $(PROJECT_DIR)/constraints/slc_bank.sdc
+
+export ADDITIONAL_LEFS = $(MACRO_DIR_LEF)/fakeram_256x128.lef \
+                         $(MACRO_DIR_LEF)/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(MACRO_DIR_LIB)/fakeram_256x128.lib \
+                         $(MACRO_DIR_LIB)/fakeram7_256x32.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA          = 0 0 100 216
+# The core keeps one row clear at the south and north edges, where the
+# followpin rails would otherwise lose their vias to the straps
+export CORE_AREA         = 0 0.27 100 215.73
+export PDN_TCL           = $(SCRIPT_DIR)/pdn_partition.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Six chains on mesh_clk, scan_in and scan_out bits 0 to 5
+export SLC_SCAN_CHAINS = mesh_clk:0:5

@@ -1,0 +1,54 @@
+# ============================================================================
+# config.mk
+# Flow settings of the slice top level
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = slc_top
+export DESIGN_NICKNAME = slc_top
+export SDC_FILE        = $(PROJECT_DIR)/constraints/slc_top.sdc
+
+# The macro wrappers elaborate with the rest of rtl/lib, so the macro views
+# are read although the top holds no macro itself
+export ADDITIONAL_LIBS = $(MACRO_DIR_LIB)/fakeram_256x128.lib \
+                         $(MACRO_DIR_LIB)/fakeram7_256x32.lib \
+                         $(MACRO_DIR_LIB)/fakeram7_256x34.lib \
+                         $(MACRO_DIR_LIB)/fakeregfile_64x64.lib
+
+# From the floorplan on, the partitions are the placed abstracts, and their
+# Liberty views stand for them in synthesis. Without them (synthesis alone)
+# the partition sources give the ports of two black boxes. SLC_ABSTRACTS is
+# set by the flow Makefile.
+SLC_ABSTRACTS ?=
+ifneq ($(SLC_ABSTRACTS),)
+  export VERILOG_FILES    = $(RTL_COMMON) $(RTL_TOP)
+  export ADDITIONAL_LEFS  = $(PROJECT_DIR)/build/flow/slc_bank/abstract/slc_bank.lef \
+                            $(PROJECT_DIR)/build/flow/slc_tag/abstract/slc_tag.lef
+  export ADDITIONAL_LIBS += $(PROJECT_DIR)/build/flow/slc_bank/abstract/slc_bank.lib \
+                            $(PROJECT_DIR)/build/flow/slc_tag/abstract/slc_tag.lib
+else
+  export VERILOG_FILES          = $(RTL_COMMON) $(RTL_BANK) $(RTL_TAG) $(RTL_TOP)
+  export SYNTH_BLACKBOXES       = slc_bank slc_tag
+  export SYNTH_CANONICALIZE_TCL = $(SCRIPT_DIR)/partition_cells.tcl
+endif
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# An L outline, the mesh stop takes a 286 x 136 um notch at the northeast.
+# The core keeps one row clear along the horizontal edges for the rail vias.
+export DIE_AREA          = 0 0 436 0 436 240 150 240 150 376 0 376
+export CORE_AREA         = 0 0.27 436 0.27 436 239.73 150 239.73 150 375.73 0 375.73
+export PDN_TCL           = $(SCRIPT_DIR)/pdn_top.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(SCRIPT_DIR)/layer_rc_top.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Own chains: eight on mesh_clk (bits 34 to 41) and one on reg_clk (bit 42)
+export SLC_SCAN_CHAINS = mesh_clk:34:41 reg_clk:42:42
