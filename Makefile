@@ -8,7 +8,7 @@ JOBS    ?= 4
 SIGNOFF ?= signoff
 OUT     := build/signoff
 
-.PHONY: all model bench mutants xcheck early check ci signoff clean
+.PHONY: all model lock bench mutants xcheck synth place early check ci ci-function ci-flow signoff clean
 
 all: bench
 
@@ -35,6 +35,46 @@ mutants-%:
 
 xcheck:
 	tests/xcheck/run.sh
+
+lock:
+	$(SIGNOFF) lock
+
+# ----------------------------------------------------------------------------
+# Implementation through placement
+# ----------------------------------------------------------------------------
+
+FLOW_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
+
+synth: $(LEVELS:%=synth-%)
+
+synth-%:
+	$(MAKE) -C flow synth-$* NUM_CORES=$(JOBS)
+
+place-%:
+	$(MAKE) -C flow place-$* NUM_CORES=$(JOBS)
+
+check-%:
+	$(MAKE) -C flow check-$* NUM_CORES=$(JOBS)
+
+# Constraints and taps before routing: the placed bank, the netlists of the others
+early-slc_bank:
+	$(SIGNOFF) run signoff/slc_bank.toml --early $(call FLOW_RESULTS,slc_bank)/3_place.odb -j $(JOBS) --out $(OUT)/slc_bank.early
+
+early-slc_tag early-slc_top: early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(call FLOW_RESULTS,$*)/1_2_yosys.v -j $(JOBS) --out $(OUT)/$*.early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci-function: lock $(LEVELS:%=mutants-%) xcheck
+
+ci-flow:
+	$(MAKE) -C flow ci NUM_CORES=$(JOBS)
+	$(MAKE) early-slc_bank early-slc_tag early-slc_top
+
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
 
 clean:
 	rm -rf build/signoff build/flow

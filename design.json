@@ -66,13 +66,33 @@
   "bench": {
     "top": "slc_tb",
     "files": [
+      "tb/slc_tb_pkg.sv",
+      "tb/slc_ref_model.sv",
+      "tb/slc_tb_credit_sink.sv",
+      "tb/slc_tb_dat_in.sv",
+      "tb/slc_tb_tiles.sv",
+      "tb/slc_tb_memory.sv",
+      "tb/slc_tb_reg_master.sv",
+      "tb/slc_tb_checker.sv",
       "tb/slc_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 8,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_mesh",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=retry",
+      "+test=victim",
+      "+test=partial",
+      "+test=plru",
+      "+test=fills",
+      "+test=tag_ecc",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,11 +4,7 @@
     "rtl/slc_pkg.sv",
     "rtl/lib/slc_clock_gate.sv",
     "rtl/lib/slc_regfile_64x64.sv",
-    "rtl/lib/slc_reset_sync.sv",
-    "rtl/lib/slc_sram_256x128.sv",
-    "rtl/lib/slc_sram_256x32.sv",
     "rtl/lib/slc_sram_256x34.sv",
-    "rtl/lib/slc_sync.sv",
     "rtl/tag/slc_tag.sv",
     "rtl/tag/slc_tag_class_log.sv",
     "rtl/tag/slc_tag_cmd_queue.sv",
@@ -41,6 +37,10 @@
   "bench": {
     "top": "slc_tb",
     "files": [
+      "rtl/lib/slc_reset_sync.sv",
+      "rtl/lib/slc_sram_256x128.sv",
+      "rtl/lib/slc_sram_256x32.sv",
+      "rtl/lib/slc_sync.sv",
       "rtl/bank/slc_ecc64_pkg.sv",
       "rtl/bank/slc_bank.sv",
       "rtl/bank/slc_bank_drain.sv",
@@ -54,13 +54,33 @@
       "rtl/top/slc_reg_bridge.sv",
       "rtl/top/slc_registers.sv",
       "rtl/top/slc_top.sv",
+      "tb/slc_tb_pkg.sv",
+      "tb/slc_ref_model.sv",
+      "tb/slc_tb_credit_sink.sv",
+      "tb/slc_tb_dat_in.sv",
+      "tb/slc_tb_tiles.sv",
+      "tb/slc_tb_memory.sv",
+      "tb/slc_tb_reg_master.sv",
+      "tb/slc_tb_checker.sv",
       "tb/slc_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 8,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_mesh",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=retry",
+      "+test=victim",
+      "+test=partial",
+      "+test=plru",
+      "+test=fills",
+      "+test=tag_ecc",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_tag"
   },

@@ -3,6 +3,14 @@ include = "signoff/slc_tag.limits.toml"
 design  = "designs/slc_tag.json"
 
 [[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
 name  = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.v"]
 
@@ -23,3 +31,23 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis; the RTL ties scan_out low"
+
+# Partition port budgets: 200 ps from pin to register and 150 ps from register
+# to pin inside the partition, out of the 1.0 ns crossing
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.8]
+output_ns = [0.0, 0.85]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.8]
+output_ns = [0.0, 9.85]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+against   = "mean"
