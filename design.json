@@ -101,7 +101,9 @@
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeram7_256x34",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "slc_tag",
+    "slc_bank"
   ],
   "platform": "asap7",
   "flow": {

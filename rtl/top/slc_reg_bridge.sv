@@ -36,6 +36,9 @@ module slc_reg_bridge (
   logic [31:0] hold_wdata;
   logic        ack_level;
   logic        ack_synced;
+  logic        ack_out;
+  logic [31:0] rdata_out;
+  logic [31:0] read_data;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_srst_n) begin
@@ -63,9 +66,29 @@ module slc_reg_bridge (
     .q     (ack_synced)
   );
 
+  // ack_out lags the synchronizer by one cycle so that rp_ack rises with the
+  // loaded rp_rdata
+  always_ff @(posedge reg_clk) begin
+    if (!reg_srst_n) begin
+      ack_out <= 1'b0;
+    end else begin
+      ack_out <= ack_synced;
+    end
+  end
+
+  // Load the read data when the synchronized acknowledge rises. read_data
+  // changes only on the mesh edge that raises ack_level and then holds until
+  // the next transfer, so it has settled long before this load.
+  always_ff @(posedge reg_clk) begin
+    if (ack_synced && !ack_out) begin
+      rdata_out <= read_data;
+    end
+  end
+
   // Gate the acknowledge with the reset so that it drops as soon as either
-  // reset asserts, ahead of the synchronous clear of the synchronizer
-  assign rp_ack = ack_synced && reg_srst_n;
+  // reset asserts, ahead of the synchronous clear of ack_out
+  assign rp_ack   = ack_out && reg_srst_n;
+  assign rp_rdata = rdata_out;
 
   // --------------------------------------------------------------------------
   // Mesh clock side
@@ -75,7 +98,6 @@ module slc_reg_bridge (
   logic        capture;
   logic        access;
   logic        access_write;
-  logic [31:0] read_data;
 
   slc_sync u_request_sync (
     .clk   (mesh_clk),
@@ -118,7 +140,5 @@ module slc_reg_bridge (
       read_data <= bus_rdata;
     end
   end
-
-  assign rp_rdata = read_data;
 
 endmodule

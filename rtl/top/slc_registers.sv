@@ -71,14 +71,33 @@ module slc_registers
   logic       write_first;
   logic       write_inject;
 
-  assign write_ctrl   = bus_write && (bus_addr == ADDR_CTRL);
-  assign write_status = bus_write && (bus_addr == ADDR_ERR_STATUS);
-  assign write_count  = bus_write && (bus_addr == ADDR_ERR_COUNT);
-  assign write_first  = bus_write && (bus_addr == ADDR_ERR_FIRST);
-  assign write_inject = bus_write && (bus_addr == ADDR_ERR_INJECT);
+  // The strobes are registered to keep the address decode out of the counter
+  // and status cycle. bus_wdata is held by the bridge until its next capture,
+  // so it is still valid when a strobe acts one cycle after bus_write.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      write_ctrl   <= 1'b0;
+      write_status <= 1'b0;
+      write_count  <= 1'b0;
+      write_first  <= 1'b0;
+      write_inject <= 1'b0;
+    end else begin
+      write_ctrl   <= bus_write && (bus_addr == ADDR_CTRL);
+      write_status <= bus_write && (bus_addr == ADDR_ERR_STATUS);
+      write_count  <= bus_write && (bus_addr == ADDR_ERR_COUNT);
+      write_first  <= bus_write && (bus_addr == ADDR_ERR_FIRST);
+      write_inject <= bus_write && (bus_addr == ADDR_ERR_INJECT);
+    end
+  end
 
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_limit_decode
-    assign write_limit[class_index] = bus_write && (bus_addr == ADDR_CLASS_LIMIT + 14'(class_index));
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        write_limit[class_index] <= 1'b0;
+      end else begin
+        write_limit[class_index] <= bus_write && (bus_addr == ADDR_CLASS_LIMIT + 14'(class_index));
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -247,22 +266,45 @@ module slc_registers
   // ERR_COUNT
   // --------------------------------------------------------------------------
 
+  logic [2:0]  corrected_step;
+  logic [2:0]  uncorrectable_step;
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
   logic [16:0] corrected_sum;
   logic [16:0] uncorrectable_sum;
+  logic [15:0] corrected_next;
+  logic [15:0] uncorrectable_next;
 
-  // An event in the cycle of the clearing write is counted from zero
-  assign corrected_sum     = (write_count ? 17'd0 : {1'b0, corrected_count}) + 17'(corrected_events);
-  assign uncorrectable_sum = (write_count ? 17'd0 : {1'b0, uncorrectable_count}) + 17'(uncorrectable_events);
+  // The event counts are registered to take the popcount out of the counter
+  // cycle, so ERR_COUNT trails ERR_STATUS by one cycle
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      corrected_step     <= 3'd0;
+      uncorrectable_step <= 3'd0;
+    end else begin
+      corrected_step     <= corrected_events;
+      uncorrectable_step <= uncorrectable_events;
+    end
+  end
 
+  // Saturating sums
+  assign corrected_sum      = {1'b0, corrected_count} + 17'(corrected_step);
+  assign uncorrectable_sum  = {1'b0, uncorrectable_count} + 17'(uncorrectable_step);
+  assign corrected_next     = corrected_sum[15:0] | {16{corrected_sum[16]}};
+  assign uncorrectable_next = uncorrectable_sum[15:0] | {16{uncorrectable_sum[16]}};
+
+  // Events that reach the counters in the cycle of the clearing write are
+  // counted from zero
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       corrected_count     <= 16'd0;
       uncorrectable_count <= 16'd0;
+    end else if (write_count) begin
+      corrected_count     <= 16'(corrected_step);
+      uncorrectable_count <= 16'(uncorrectable_step);
     end else begin
-      corrected_count     <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
-      uncorrectable_count <= uncorrectable_sum[16] ? 16'hffff : uncorrectable_sum[15:0];
+      corrected_count     <= corrected_next;
+      uncorrectable_count <= uncorrectable_next;
     end
   end
 
