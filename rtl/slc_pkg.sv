@@ -6,7 +6,7 @@
 package slc_pkg;
 
   // Sizing
-  localparam int TRACKER_ENTRIES = 32;
+  localparam int TRACKER_ENTRIES = 24;
   localparam int ENTRY_BITS      = 6;
   localparam int WAYS            = 8;
   localparam int SETS            = 256;

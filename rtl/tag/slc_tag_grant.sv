@@ -49,7 +49,7 @@ module slc_tag_grant
 
   logic [CLASSES-1:0][NODE_BITS-1:0]  head_src;
   logic [CLASSES-1:0][COUNT_BITS-1:0] count_q;
-  logic [1:0]                         last_class_q;
+  logic [1:0]                         last_grant_q;
   logic [CLASSES-1:0]                 eligible;
   logic                               choose_found;
   logic [1:0]                         choose_class;
@@ -79,14 +79,14 @@ module slc_tag_grant
   // Grant rule
   // ==========================================================================
 
-  // Round robin from the class of the entry freed last
+  // Round robin from the class after the last grant
   always_comb begin
     choose_found = 1'b0;
     choose_class = '0;
-    for (int offset = CLASSES - 1; offset >= 0; offset--) begin
-      if (eligible[2'(int'(last_class_q) + offset)]) begin
+    for (int offset = CLASSES; offset >= 1; offset--) begin
+      if (eligible[2'(int'(last_grant_q) + offset)]) begin
         choose_found = 1'b1;
-        choose_class = 2'(int'(last_class_q) + offset);
+        choose_class = 2'(int'(last_grant_q) + offset);
       end
     end
   end
@@ -115,15 +115,12 @@ module slc_tag_grant
     end
   end
 
+  // Reset value makes class 0 the first searched
   always_ff @(posedge clk) begin
     if (!rst_n)
-      last_class_q <= '0;
-    else if (t4_rel_valid)
-      last_class_q <= t4_rel_class;
-    else if (msg_rel_valid)
-      last_class_q <= msg_rel_class;
-    else if (comp_rel_valid)
-      last_class_q <= comp_rel_class;
+      last_grant_q <= 2'(CLASSES - 1);
+    else if (reserve_fire)
+      last_grant_q <= choose_class;
   end
 
 endmodule

@@ -56,7 +56,10 @@ module slc_tag_mreq_out
 
   assign write_ready = (count_q != 2'd0);
   assign pick_write  = write_ready & (~msg_valid | ~last_write_q);
-  assign send        = (credits_q != '0) & (write_ready | msg_valid);
+
+  // Spend a credit in its arrival cycle, as on the response port
+  assign send        = ((credits_q != '0) | credit) & (write_ready | msg_valid);
+
   assign pop         = send & pick_write;
   assign msg_take    = send & ~pick_write;
   assign mw_space    = (count_q != 2'(DEPTH));

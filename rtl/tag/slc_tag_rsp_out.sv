@@ -99,7 +99,11 @@ module slc_tag_rsp_out
 
   assign queue_ready = (count_q != '0);
   assign pick_msg    = msg_valid & (~queue_ready | ~last_msg_q);
-  assign send        = (credits_q != '0) & (queue_ready | msg_valid);
+
+  // A credit from the pin register is spent in the cycle it arrives, which
+  // keeps the loop through the top buffer at four cycles for four credits
+  assign send        = ((credits_q != '0) | credit) & (queue_ready | msg_valid);
+
   assign pop         = send & ~pick_msg;
   assign msg_take    = send & pick_msg;
   assign place_back  = t4_done & ~t4_push;
