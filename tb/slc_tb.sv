@@ -1,0 +1,1508 @@
+// ============================================================================
+// slc_tb.sv
+// Self-checking testbench of the cache slice
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module slc_tb;
+
+  import slc_pkg::*;
+  import slc_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  // reg_clk runs at 9.973 ns from a 3.1 ns offset, so its phase against
+  // mesh_clk drifts by 27 ps a period and every crossing phase is visited.
+  localparam real REG_PERIOD = 9.973;
+  localparam real REG_OFFSET = 3.1;
+
+  real    mesh_period = 1.0;
+  logic   mesh_clk    = 1'b0;
+  logic   reg_clk     = 1'b0;
+  logic   mesh_rst_n  = 1'b0;
+  logic   reg_rst_n   = 1'b0;
+  longint cycle       = 0;
+  logic   link_reset  = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", mesh_period))
+      mesh_period = 1.0;
+    forever
+      #(mesh_period / 2.0) mesh_clk = ~mesh_clk;
+  end
+
+  initial begin
+    #(REG_OFFSET);
+    forever
+      #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge mesh_clk) begin
+    cycle      <= cycle + 1;
+    bench_cycle = cycle + 1;
+  end
+
+  always @(posedge mesh_clk)
+    link_reset <= !mesh_rst_n;
+
+  // ==========================================================================
+  // Slice and mesh models
+  // ==========================================================================
+
+  logic                       req_in_valid;
+  logic [REQ_W-1:0]           req_in_flit;
+  logic                       req_in_credit;
+  logic                       req_out_valid;
+  logic [REQ_W-1:0]           req_out_flit;
+  logic                       req_out_credit;
+  logic                       rsp_in_valid;
+  logic [RSP_W-1:0]           rsp_in_flit;
+  logic                       rsp_in_credit;
+  logic                       rsp_out_valid;
+  logic [RSP_W-1:0]           rsp_out_flit;
+  logic                       rsp_out_credit;
+  logic                       dat_in_valid;
+  logic [DAT_IN_W-1:0]        dat_in_flit;
+  logic                       dat_in_credit;
+  logic                       dat_out_valid;
+  logic [DAT_OUT_W-1:0]       dat_out_flit;
+  logic                       dat_out_credit;
+  logic                       rp_req;
+  logic                       rp_write;
+  logic [15:0]                rp_addr;
+  logic [31:0]                rp_wdata;
+  logic                       rp_ack;
+  logic [31:0]                rp_rdata;
+  logic [ALL_SCAN_CHAINS-1:0] scan_out;
+
+  logic                       tile_line_valid;
+  logic [DAT_IN_W-1:0]        tile_line_beat0;
+  logic [DAT_IN_W-1:0]        tile_line_beat1;
+  logic                       tile_line_taken;
+  logic                       memory_line_valid;
+  logic [DAT_IN_W-1:0]        memory_line_beat0;
+  logic [DAT_IN_W-1:0]        memory_line_beat1;
+  logic                       memory_line_taken;
+
+  slc_top dut (
+    .mesh_clk       (mesh_clk),
+    .mesh_rst_n     (mesh_rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .req_in_valid   (req_in_valid),
+    .req_in_flit    (req_in_flit),
+    .req_in_credit  (req_in_credit),
+    .req_out_valid  (req_out_valid),
+    .req_out_flit   (req_out_flit),
+    .req_out_credit (req_out_credit),
+    .rsp_in_valid   (rsp_in_valid),
+    .rsp_in_flit    (rsp_in_flit),
+    .rsp_in_credit  (rsp_in_credit),
+    .rsp_out_valid  (rsp_out_valid),
+    .rsp_out_flit   (rsp_out_flit),
+    .rsp_out_credit (rsp_out_credit),
+    .dat_in_valid   (dat_in_valid),
+    .dat_in_flit    (dat_in_flit),
+    .dat_in_credit  (dat_in_credit),
+    .dat_out_valid  (dat_out_valid),
+    .dat_out_flit   (dat_out_flit),
+    .dat_out_credit (dat_out_credit),
+    .rp_req         (rp_req),
+    .rp_write       (rp_write),
+    .rp_addr        (rp_addr),
+    .rp_wdata       (rp_wdata),
+    .rp_ack         (rp_ack),
+    .rp_rdata       (rp_rdata),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  slc_tb_tiles u_tiles (
+    .mesh_clk      (mesh_clk),
+    .link_reset    (link_reset),
+    .cycle         (cycle),
+    .req_in_valid  (req_in_valid),
+    .req_in_flit   (req_in_flit),
+    .req_in_credit (req_in_credit),
+    .rsp_out_valid (rsp_out_valid),
+    .rsp_out_flit  (rsp_out_flit),
+    .dat_out_valid (dat_out_valid),
+    .dat_out_flit  (dat_out_flit),
+    .line_valid    (tile_line_valid),
+    .line_beat0    (tile_line_beat0),
+    .line_beat1    (tile_line_beat1),
+    .line_taken    (tile_line_taken)
+  );
+
+  slc_tb_memory u_memory (
+    .mesh_clk      (mesh_clk),
+    .link_reset    (link_reset),
+    .cycle         (cycle),
+    .req_out_valid (req_out_valid),
+    .req_out_flit  (req_out_flit),
+    .dat_out_valid (dat_out_valid),
+    .dat_out_flit  (dat_out_flit),
+    .rsp_in_valid  (rsp_in_valid),
+    .rsp_in_flit   (rsp_in_flit),
+    .rsp_in_credit (rsp_in_credit),
+    .line_valid    (memory_line_valid),
+    .line_beat0    (memory_line_beat0),
+    .line_beat1    (memory_line_beat1),
+    .line_taken    (memory_line_taken)
+  );
+
+  slc_tb_dat_in u_dat_in (
+    .mesh_clk      (mesh_clk),
+    .link_reset    (link_reset),
+    .dat_in_valid  (dat_in_valid),
+    .dat_in_flit   (dat_in_flit),
+    .dat_in_credit (dat_in_credit),
+    .tile_valid    (tile_line_valid),
+    .tile_beat0    (tile_line_beat0),
+    .tile_beat1    (tile_line_beat1),
+    .tile_taken    (tile_line_taken),
+    .memory_valid  (memory_line_valid),
+    .memory_beat0  (memory_line_beat0),
+    .memory_beat1  (memory_line_beat1),
+    .memory_taken  (memory_line_taken)
+  );
+
+  slc_tb_credit_sink #(.NAME("req_out")) u_req_out_sink (
+    .mesh_clk   (mesh_clk),
+    .link_reset (link_reset),
+    .valid      (req_out_valid),
+    .credit     (req_out_credit)
+  );
+
+  slc_tb_credit_sink #(.NAME("rsp_out")) u_rsp_out_sink (
+    .mesh_clk   (mesh_clk),
+    .link_reset (link_reset),
+    .valid      (rsp_out_valid),
+    .credit     (rsp_out_credit)
+  );
+
+  slc_tb_credit_sink #(.NAME("dat_out")) u_dat_out_sink (
+    .mesh_clk   (mesh_clk),
+    .link_reset (link_reset),
+    .valid      (dat_out_valid),
+    .credit     (dat_out_credit)
+  );
+
+  slc_tb_reg_master u_reg (
+    .reg_clk    (reg_clk),
+    .mesh_rst_n (mesh_rst_n),
+    .reg_rst_n  (reg_rst_n),
+    .rp_req     (rp_req),
+    .rp_write   (rp_write),
+    .rp_addr    (rp_addr),
+    .rp_wdata   (rp_wdata),
+    .rp_ack     (rp_ack),
+    .rp_rdata   (rp_rdata)
+  );
+
+  slc_tb_checker u_checker (
+    .mesh_clk      (mesh_clk),
+    .mesh_rst_n    (mesh_rst_n),
+    .link_reset    (link_reset),
+    .cycle         (cycle),
+    .req_in_valid  (req_in_valid),
+    .req_in_credit (req_in_credit),
+    .req_out_valid (req_out_valid),
+    .rsp_in_credit (rsp_in_credit),
+    .rsp_out_valid (rsp_out_valid),
+    .rsp_out_flit  (rsp_out_flit),
+    .dat_in_valid  (dat_in_valid),
+    .dat_in_credit (dat_in_credit),
+    .dat_out_valid (dat_out_valid),
+    .dat_out_flit  (dat_out_flit)
+  );
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  localparam logic [5:0] TEST_SLICE      = 6'd45;
+  localparam logic [6:0] TEST_MEM_NODE   = 7'd75;
+  localparam longint     CYCLE_LIMIT     = 400000;
+  localparam int         WORKLOAD_WINDOW = 10000;
+  localparam int         CREDIT_HOLD     = 300;
+  localparam int         PLRU_SET        = 8'h5A;
+
+  string       test_name;
+  int          seed;
+  bench_random rng;
+  bit          used_tags [logic [24:0]];
+  int          nodes [$] = '{3, 11, 18, 26, 37, 44, 52, 63};
+
+  real mesh_reset_ns;
+  real reg_reset_ns;
+
+  // Watchdog
+  always @(posedge mesh_clk)
+    if (cycle > CYCLE_LIMIT)
+      bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, CYCLE_LIMIT));
+
+  task automatic run(int count);
+    repeat (count) @(posedge mesh_clk);
+  endtask
+
+  function automatic void expect_true(bit condition, string message);
+    if (!condition)
+      bench_fail(message);
+  endfunction
+
+  function automatic logic [24:0] fresh_tag();
+    logic [24:0] tag;
+    do
+      tag = 25'(rng.next());
+    while (used_tags.exists(tag));
+    used_tags[tag] = 1;
+    return tag;
+  endfunction
+
+  function automatic line_t fresh_line(int set);
+    return make_line(fresh_tag(), 8'(set), slc_ref_model::slice());
+  endfunction
+
+  function automatic line_data_t fresh_data();
+    return line_pattern(rng.next());
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Operations
+  // --------------------------------------------------------------------------
+
+  function automatic tile_op read_line(int tile, int cls, line_t line);
+    return u_tiles.issue(tile, cls, OP_READ_LINE, line, '0, '0);
+  endfunction
+
+  function automatic tile_op write_full(int tile, int cls, line_t line, line_data_t data);
+    return u_tiles.issue(tile, cls, OP_WRITE_FULL, line, data, '1);
+  endfunction
+
+  function automatic tile_op write_partial(int tile, int cls, line_t line, line_data_t data, line_be_t be);
+    return u_tiles.issue(tile, cls, OP_WRITE_PARTIAL, line, data, be);
+  endfunction
+
+  task automatic wait_done(tile_op op, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!op.finished()) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("%s not answered in %0d cycles (state %s)", op.describe(), limit, op.state.name()));
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 60000);
+    int waited;
+    waited = 0;
+    while (!(u_tiles.idle() && u_memory.idle())) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("traffic not finished in %0d cycles, %0d requests open, %s",
+                             limit, u_tiles.outstanding(), u_memory.status()));
+    end
+    run(4);
+    u_tiles.check_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  task automatic reg_wait();
+    while (u_reg.busy)
+      @(posedge reg_clk);
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    u_reg.start(1'b1, addr, data);
+    reg_wait();
+    slc_ref_model::register_written(addr, data);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+    u_reg.start(1'b0, addr, '0);
+    reg_wait();
+    data = u_reg.rdata;
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      bench_fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", addr, data, expected, mask));
+  endtask
+
+  task automatic expect_reset_registers();
+    reg_expect(REG_CTRL, slc_ref_model::CTRL_RESET);
+    reg_expect(REG_PARAM, slc_ref_model::param_value());
+    for (int c = 0; c < CLASSES; c++)
+      reg_expect(REG_CLASS_LIMIT + 16'(4 * c), TRACKER_ENTRIES);
+    reg_expect(REG_ERR_STATUS, '0);
+    reg_expect(REG_ERR_COUNT, '0);
+    reg_expect(REG_ERR_FIRST, '0, 32'h8000_0000);
+    reg_expect(REG_ERR_INJECT, '0);
+  endtask
+
+  task automatic configure();
+    reg_write(REG_CTRL, {9'b0, TEST_MEM_NODE, 2'b0, TEST_SLICE, 7'b0, 1'b1});
+    reg_expect(REG_CTRL, slc_ref_model::ctrl);
+  endtask
+
+  task automatic clear_errors();
+    reg_write(REG_ERR_STATUS, 32'h1F);
+    reg_write(REG_ERR_COUNT, '0);
+    reg_write(REG_ERR_FIRST, 32'h8000_0000);
+    reg_expect(REG_ERR_STATUS, '0);
+    reg_expect(REG_ERR_COUNT, '0);
+    reg_expect(REG_ERR_FIRST, '0, 32'h8000_0000);
+  endtask
+
+  // ERR_FIRST fields: set, way, beat, word, source, uncorrectable, valid
+  task automatic expect_first_error(int set, int way, int beat, int word, bit data, bit uncorrectable,
+                                    output logic [7:0] syndrome);
+    logic [31:0] value;
+    reg_read(REG_ERR_FIRST, value);
+    syndrome = value[23:16];
+    if (!value[31] || value[7:0] != 8'(set) || value[10:8] != 3'(way) || value[14] != data
+        || value[15] != uncorrectable || value[23:16] == '0
+        || (data && (value[11] != beat[0] || value[13:12] != 2'(word))))
+      bench_fail($sformatf("ERR_FIRST %08h, expected set %02h way %0d beat %0d word %0d source %0d uncorrectable %0d",
+                           value, set, way, beat, word, data, uncorrectable));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task automatic wait_init();
+    int waited;
+    waited = 0;
+    while (link_reset)
+      @(posedge mesh_clk);
+    while (u_tiles.first_credit < 0) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > 2000)
+        bench_fail("no req_in credit within 2000 cycles of the mesh reset");
+    end
+    expect_true(u_checker.first_req_credit - u_checker.release_cycle >= 256,
+                $sformatf("req_in credit %0d cycles after the mesh reset, before the tag initialization",
+                          u_checker.first_req_credit - u_checker.release_cycle));
+    expect_true(u_checker.first_rsp_credit >= 0 && u_checker.first_rsp_credit - u_checker.release_cycle <= 16,
+                "rsp_in credits do not start right after the mesh reset");
+    expect_true(u_checker.first_dat_credit >= 0 && u_checker.first_dat_credit - u_checker.release_cycle <= 16,
+                "dat_in credits do not start right after the mesh reset");
+  endtask
+
+  task automatic power_on();
+    mesh_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    #(50.3);
+    mesh_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    wait_init();
+    expect_reset_registers();
+  endtask
+
+  // Asserted a fraction of a period after a mesh_clk edge
+  task automatic mesh_reset(real phase);
+    @(posedge mesh_clk);
+    #(phase * mesh_period);
+    mesh_rst_n = 1'b0;
+    #(mesh_reset_ns);
+    mesh_rst_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random traffic
+  // --------------------------------------------------------------------------
+
+  line_t pool [$];
+
+  function automatic void build_pool(int hot_sets, int lines_per_hot_set, int spread_lines);
+    pool.delete();
+    for (int h = 0; h < hot_sets; h++) begin
+      int set;
+      set = (h * 37 + 5) % SETS;
+      for (int i = 0; i < lines_per_hot_set; i++)
+        pool.push_back(fresh_line(set));
+    end
+    for (int i = 0; i < spread_lines; i++)
+      pool.push_back(fresh_line(rng.below(SETS)));
+  endfunction
+
+  function automatic line_be_t random_be();
+    case (rng.below(6))
+      0:       return rng.next() & rng.next();
+      1:       return rng.next();
+      2:       return 64'hFF << (8 * rng.below(8));
+      3:       return 64'hFFFF_FFFF << (32 * rng.below(2));
+      4:       return '1;
+      default: return 64'(1) << rng.below(64);
+    endcase
+  endfunction
+
+  function automatic tile_op random_op(int data_delay_max);
+    tile_op op;
+    line_t  line;
+    int     pick;
+    line = pool[rng.below(pool.size())];
+    pick = rng.below(100);
+    if (pick < 40) begin
+      op = read_line(-1, 0, line);
+    end else if (pick < 68) begin
+      op = u_tiles.issue(-1, 0, OP_WRITE_FULL, line, fresh_data(), rng.chance(30) ? line_be_t'(rng.next()) : '1);
+    end else if (pick < 97) begin
+      op = write_partial(-1, 0, line, fresh_data(), random_be());
+    end else begin
+      logic [3:0] opcode;
+      opcode = rng.chance(20) ? 4'd0 : 4'(rng.range(4, 15));
+      op = u_tiles.issue(-1, 0, opcode, line, '0, '0);
+      op.expect_error = 1;
+    end
+    op.data_delay = rng.range(0, data_delay_max);
+    return op;
+  endfunction
+
+  task automatic random_traffic(int count, int window, int data_delay_max, int stray_percent = 0);
+    int issued;
+    issued = 0;
+    while (issued < count) begin
+      @(posedge mesh_clk);
+      if (stray_percent > 0 && rng.chance(stray_percent))
+        u_dat_in.send_stray(8'(rng.range(TRACKER_ENTRIES, 255)));
+      while (issued < count && u_tiles.free_slots() > 0 && u_tiles.outstanding() < window) begin
+        void'(random_op(data_delay_max));
+        issued++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    line_t  lines [SETS];
+    int     write_busy [SETS];
+    tile_op live [$];
+    tile_op window_ops [$];
+    bit     next_write;
+    longint start;
+    longint stop;
+    longint reads_before;
+    longint writes_before;
+    longint accepted;
+    int     latency [4];
+    int     worst;
+    real    window_ns;
+
+    u_req_out_sink.configure(16, 0, 1);
+    u_rsp_out_sink.configure(16, 0, 2);
+    u_dat_out_sink.configure(16, 0, 3);
+    power_on();
+    configure();
+    // Eight tiles give one request slot per tracker entry, so the offered load
+    // never asks for more entries than the slice holds.
+    u_tiles.set_tiles('{1, 9, 17, 25, 33, 41, 49, 57});
+
+    // One dirty line in every set
+    for (int set = 0; set < SETS; set++) begin
+      lines[set]      = fresh_line(set);
+      write_busy[set] = 0;
+      void'(write_full(-1, 0, lines[set], fresh_data()));
+    end
+    wait_idle();
+    reads_before  = u_memory.read_count;
+    writes_before = u_memory.write_count;
+
+    // Alternating read hits and writes to dirty lines, never to a set with a write in flight
+    start                  = cycle + 1000;
+    stop                   = start + WORKLOAD_WINDOW;
+    u_checker.window_start = start;
+    u_checker.window_end   = stop;
+    next_write             = 0;
+    while (cycle < stop) begin
+      @(posedge mesh_clk);
+      for (int i = 0; i < live.size(); ) begin
+        if (live[i].finished()) begin
+          if (live[i].is_write())
+            write_busy[set_of(live[i].line)]--;
+          live.delete(i);
+        end else begin
+          i++;
+        end
+      end
+      while (u_tiles.waiting.size() < 4) begin
+        int     set;
+        tile_op op;
+        set = rng.below(SETS);
+        for (int tries = 0; tries < 32 && write_busy[set] != 0; tries++)
+          set = rng.below(SETS);
+        if (write_busy[set] != 0)
+          break;
+        if (next_write) begin
+          op = write_full(-1, 0, lines[set], fresh_data());
+          write_busy[set]++;
+        end else begin
+          op = read_line(-1, 0, lines[set]);
+        end
+        next_write = !next_write;
+        live.push_back(op);
+        window_ops.push_back(op);
+      end
+    end
+    wait_idle();
+
+    expect_true(u_memory.read_count == reads_before && u_memory.write_count == writes_before,
+                "the workload missed in the cache");
+
+    accepted = 0;
+    foreach (window_ops[i])
+      if (window_ops[i].t_send >= start && window_ops[i].t_send < stop && !window_ops[i].error_seen)
+        accepted++;
+
+    // Hit latency of each bank on an idle slice
+    worst = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      tile_op op;
+      run(50);
+      op = read_line(nodes[0], 0, lines[bank + 4 * rng.below(SETS / 4)]);
+      wait_done(op);
+      latency[bank] = int'(op.t_data - op.t_send);
+      if (latency[bank] > worst)
+        worst = latency[bank];
+    end
+
+    window_ns = WORKLOAD_WINDOW * mesh_period;
+    $display("window of %0d cycles from cycle %0d: %0d dat_out beats, %0d dat_in beats, %0d requests, %0d accepted, %0d rsp_out flits, %0d RetryAck in the run",
+             WORKLOAD_WINDOW, start, u_checker.window_dat_out, u_checker.window_dat_in, u_checker.window_req_in,
+             accepted, u_checker.window_rsp_out, u_checker.retry_acks);
+    $display("FIGURE dat_out_gbps %.2f", u_checker.window_dat_out * 32.0 / window_ns);
+    $display("FIGURE dat_in_gbps %.2f", u_checker.window_dat_in * 32.0 / window_ns);
+    $display("FIGURE req_per_cycle %.3f", accepted / real'(WORKLOAD_WINDOW));
+    for (int bank = 0; bank < 4; bank++)
+      $display("FIGURE hit_latency_bank%0d_cycles %0d", bank, latency[bank]);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    for (int bank = 1; bank < 4; bank++)
+      expect_true(latency[bank] == latency[0],
+                  $sformatf("read hit latency of bank %0d is %0d cycles, bank 0 takes %0d",
+                            bank, latency[bank], latency[0]));
+  endtask
+
+  // ==========================================================================
+  // reset_mesh
+  // ==========================================================================
+
+  task automatic test_reset_mesh();
+    line_t       dirty_line;
+    line_t       after_line;
+    tile_op      op;
+    tile_op      first;
+
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    build_pool(4, 12, 40);
+
+    // A dirty line that only the cache holds
+    dirty_line = fresh_line(8'h6C);
+    op = write_full(nodes[0], 0, dirty_line, fresh_data());
+    wait_done(op);
+    random_traffic(60, 24, 8);
+    run(150);
+
+    mesh_reset(0.37);
+
+    // Queued now, sent in the first cycle that a credit allows
+    after_line = make_line(tag_of(dirty_line), set_of(dirty_line), slc_ref_model::slice());
+    first = read_line(nodes[1], 2, after_line);
+
+    // Beats for entries that no longer wait for data are dropped
+    while (link_reset)
+      @(posedge mesh_clk);
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      u_dat_in.send_stray(8'(entry));
+    wait_init();
+    wait_done(first);
+    expect_true(first.t_first_send == u_tiles.first_credit + 1,
+                $sformatf("first request after the mesh reset sent in cycle %0d, the first credit came in cycle %0d",
+                          first.t_first_send, u_tiles.first_credit));
+    expect_true(u_memory.read_cycle.exists(after_line),
+                "a line cached before the mesh reset was served without a fill");
+
+    expect_reset_registers();
+
+    // Evict every way of the sets that held dirty lines before the reset
+    for (int i = 0; i < 2 * WAYS; i++) begin
+      void'(write_full(-1, 0, fresh_line(set_of(dirty_line)), fresh_data()));
+      void'(write_full(-1, 0, fresh_line(set_of(pool[0])), fresh_data()));
+    end
+    wait_idle();
+
+    // The slice number stays at its reset value because cached lines rebuild PA[11:6] from it
+    build_pool(4, 12, 40);
+    random_traffic(150, 24, 8);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // reset_reg
+  // ==========================================================================
+
+  task automatic test_reset_reg();
+    logic [31:0] programmed;
+
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    build_pool(4, 12, 40);
+    reg_write(REG_CLASS_LIMIT + 16'h4, 20);
+    programmed = slc_ref_model::ctrl;
+
+    for (int k = 0; k < 12; k++) begin
+      bit          write;
+      logic [31:0] data;
+      logic [15:0] addr;
+
+      repeat (20)
+        void'(random_op(4));
+
+      write = (k % 3) != 2;
+      addr  = write ? REG_ERR_INJECT : REG_CTRL;
+      data  = {15'b0, k[0], 1'b0, 7'(8'h40 + k), 1'b0, 7'(k + 3)};
+      u_reg.drop_on_reset = k[0];
+      u_reg.start(write, addr, data);
+
+      // Reset in reg_clk cycle k of the transfer
+      @(posedge reg_clk);
+      repeat (k)
+        @(posedge reg_clk);
+      #(0.27 * REG_PERIOD);
+      reg_rst_n = 1'b0;
+      #(reg_reset_ns);
+      reg_rst_n = 1'b1;
+
+      // A transfer in the first cycle after the reset
+      if (!u_reg.busy) begin
+        if (!write && u_reg.rdata !== programmed)
+          bench_fail($sformatf("CTRL read before reg_rst_n returned %08h, expected %08h", u_reg.rdata, programmed));
+        u_reg.start(1'b0, REG_CTRL, '0);
+        reg_wait();
+        if (u_reg.rdata !== programmed)
+          bench_fail($sformatf("CTRL read after reg_rst_n returned %08h, expected %08h", u_reg.rdata, programmed));
+      end else begin
+        reg_wait();
+        if (!write && u_reg.rdata !== programmed)
+          bench_fail($sformatf("CTRL read across reg_rst_n returned %08h, expected %08h", u_reg.rdata, programmed));
+      end
+      if (write)
+        slc_ref_model::register_written(addr, data);
+      reg_expect(REG_ERR_INJECT, slc_ref_model::register_value(REG_ERR_INJECT));
+      reg_expect(REG_CTRL, programmed);
+    end
+
+    reg_expect(REG_CLASS_LIMIT + 16'h4, 20);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // reset_both
+  // ==========================================================================
+
+  task automatic test_reset_both();
+    logic [31:0] programmed;
+
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+
+    // Both resets from a random state, with a register read in flight
+    for (int round = 0; round < 3; round++) begin
+      build_pool(4, 12, 40);
+      repeat (rng.range(20, 60))
+        void'(random_op(6));
+      run(rng.range(50, 400));
+      programmed = slc_ref_model::ctrl;
+      u_reg.drop_on_reset = rng.below(2);
+      u_reg.start(1'b0, REG_CTRL, '0);
+      repeat (rng.range(0, 8))
+        @(posedge reg_clk);
+      #(rng.range(1, 9) * 1.03);
+      mesh_rst_n = 1'b0;
+      reg_rst_n  = 1'b0;
+      #(mesh_reset_ns);
+      mesh_rst_n = 1'b1;
+      reg_rst_n  = 1'b1;
+      reg_wait();
+      if (u_reg.rdata !== (u_reg.cut ? slc_ref_model::CTRL_RESET : programmed))
+        bench_fail($sformatf("CTRL read across both resets returned %08h (cut %0d)", u_reg.rdata, u_reg.cut));
+      wait_init();
+      expect_reset_registers();
+      configure();
+      build_pool(4, 12, 40);
+      random_traffic(60, 24, 6);
+      wait_idle();
+    end
+
+    // Mesh reset in each reg_clk cycle of a register read
+    for (int k = 0; k < 12; k++) begin
+      configure();
+      programmed = slc_ref_model::ctrl;
+      u_reg.drop_on_reset = k[0];
+      u_reg.start(1'b0, REG_CTRL, '0);
+      @(posedge reg_clk);
+      repeat (k)
+        @(posedge reg_clk);
+      #(0.41 * REG_PERIOD);
+      mesh_rst_n = 1'b0;
+      #(mesh_reset_ns);
+      mesh_rst_n = 1'b1;
+      reg_wait();
+      if (u_reg.acked_at_reset && u_reg.rdata !== programmed)
+        bench_fail($sformatf("CTRL read acknowledged as the mesh reset started returned %08h, expected %08h",
+                             u_reg.rdata, programmed));
+      if (u_reg.rdata !== (u_reg.cut ? slc_ref_model::CTRL_RESET : programmed))
+        bench_fail($sformatf("CTRL read across the mesh reset in reg_clk cycle %0d returned %08h (cut %0d)",
+                             k, u_reg.rdata, u_reg.cut));
+      wait_init();
+      reg_expect(REG_CTRL, slc_ref_model::CTRL_RESET);
+    end
+
+    configure();
+    build_pool(4, 12, 40);
+    random_traffic(100, 24, 6);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // retry
+  // ==========================================================================
+
+  task automatic test_retry();
+    tile_op a;
+    tile_op b;
+    tile_op c;
+    tile_op d;
+    tile_op e;
+    tile_op f;
+    tile_op hit;
+    tile_op order [6];
+    line_t  cached;
+    line_t  line_a;
+    line_t  line_b;
+
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    u_memory.configure(150, 150, 20, 20, 7);
+
+    // Class 0 refused while only class 1 holds an entry
+    line_a = fresh_line(8'h31);
+    line_b = fresh_line(8'h31);
+    a = read_line(nodes[0], 1, line_a);
+    run(20);
+    b = read_line(nodes[1], 0, line_b);
+    wait_idle();
+    expect_true(b.refusals == 1 && b.t_grant > b.t_refused,
+                "a request of a class that holds no entry was not refused and granted");
+
+    // CLASS_LIMIT 0 blocks the class until it is raised
+    cached = fresh_line(8'h44);
+    hit = write_full(nodes[5], 0, cached, fresh_data());
+    wait_done(hit);
+    reg_write(REG_CLASS_LIMIT + 16'h8, 0);
+    reg_expect(REG_CLASS_LIMIT + 16'h8, 0);
+    c = write_full(nodes[2], 2, fresh_line(8'h52), fresh_data());
+    run(200);
+    expect_true(c.state == OP_REFUSED && c.t_grant < 0, "a class at CLASS_LIMIT 0 was served or granted");
+    hit = read_line(nodes[5], 2, cached);
+    wait_done(hit);
+    expect_true(hit.refusals == 0, "a read hit was refused for its class limit");
+    reg_write(REG_CLASS_LIMIT + 16'h8, 1);
+    wait_done(c);
+    expect_true(c.t_grant > 0, "raising CLASS_LIMIT did not grant the refused class");
+
+    // One entry for the class, the second request waits for the first fill
+    d = read_line(nodes[3], 2, fresh_line(8'h63));
+    run(10);
+    e = read_line(nodes[4], 2, fresh_line(8'h74));
+    wait_idle();
+    expect_true(e.refusals == 1 && e.t_grant > u_memory.fill_sent[d.line],
+                "a class at its limit was granted before its entry was freed");
+    reg_write(REG_CLASS_LIMIT + 16'h8, TRACKER_ENTRIES);
+
+    // Grants follow the order of the refusals
+    reg_write(REG_CLASS_LIMIT + 16'hC, 1);
+    order[0] = read_line(nodes[0], 3, fresh_line(8'h85));
+    run(10);
+    for (int i = 1; i < 6; i++)
+      order[i] = read_line(nodes[i], 3, fresh_line(8'h85 + 8'(17 * i)));
+    wait_idle();
+    for (int i = 1; i < 6; i++)
+      expect_true(order[i].refusals == 1 && (i == 1 || order[i].t_grant > order[i - 1].t_grant),
+                  $sformatf("grant %0d of class 3 out of refusal order", i));
+    reg_write(REG_CLASS_LIMIT + 16'hC, TRACKER_ENTRIES);
+
+    // Granted resends to a set in flight wait in their entries and replay
+    u_memory.configure(200, 200, 20, 20, 8);
+    cached = fresh_line(8'hA6);
+    hit = write_full(nodes[6], 0, cached, fresh_data());
+    wait_done(hit);
+    a = read_line(nodes[0], 0, fresh_line(8'hA6));
+    run(20);
+    b = read_line(nodes[1], 1, fresh_line(8'hA6));
+    c = read_line(nodes[2], 2, cached);
+    d = write_full(nodes[3], 3, fresh_line(8'hA6), fresh_data());
+    wait_idle();
+    expect_true(b.refusals == 1 && c.refusals == 1 && d.refusals == 1,
+                "requests to a set in flight were not refused once");
+    expect_true(u_memory.read_cycle[b.line] > u_memory.fill_sent[a.line],
+                "a waiting read miss reached memory before the set was released");
+    expect_true(d.t_dbid > u_memory.fill_sent[a.line],
+                "a waiting write was accepted before the set was released");
+
+    // Two requests to one set in consecutive cycles, every pairing of kinds
+    u_memory.configure(30, 50, 20, 40, 9);
+    for (int first = 0; first < 5; first++)
+      for (int second = 0; second < 5; second++) begin
+        line_t  lines [2];
+        int     set;
+        set = (8'h10 + 8'(first * 5 + second) * 8'd7) % SETS;
+        for (int i = 0; i < 2; i++) begin
+          lines[i] = fresh_line(set);
+          void'(write_full(nodes[i], 0, lines[i], fresh_data()));
+        end
+        wait_idle();
+        for (int i = 0; i < 2; i++) begin
+          int     kind;
+          line_t  target;
+          kind   = i ? second : first;
+          target = (kind == 1 || kind == 3) ? fresh_line(set) : lines[(first + second + i) % 2];
+          case (kind)
+            0, 1:    void'(read_line(nodes[2 + i], i, target));
+            2, 3:    void'(write_full(nodes[2 + i], i, target, fresh_data()));
+            default: void'(write_partial(nodes[2 + i], i, target, fresh_data(), random_be()));
+          endcase
+        end
+        wait_idle();
+        void'(read_line(nodes[4], 0, lines[0]));
+        void'(read_line(nodes[5], 1, lines[1]));
+        wait_idle();
+      end
+
+    // CTRL.enable = 0 holds new requests in the port buffer
+    reg_write(REG_CTRL, slc_ref_model::ctrl & ~32'h1);
+    f = read_line(nodes[4], 0, cached);
+    run(150);
+    expect_true(f.state == OP_SENT, "a request was taken while CTRL.enable was 0");
+    reg_write(REG_CTRL, slc_ref_model::ctrl | 32'h1);
+    wait_done(f);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // victim
+  // ==========================================================================
+
+  // Reads of the victim way, then of the ways that steer the tree PLRU back to it
+  function automatic void steer_reads(int set, int tile_base, ref tile_op reads [$]);
+    slc_ref_model::set_state state;
+    int                      way;
+    state = slc_ref_model::set_model(set);
+    way   = slc_ref_model::victim_way(set);
+    reads.delete();
+    for (int i = 0; i < 4; i++) begin
+      int     target;
+      tile_op op;
+      target = (i == 0) ? way : (way ^ (1 << (i - 1)));
+      op = read_line(nodes[tile_base + i], 1, state.way_line[target]);
+      void'(slc_ref_model::cache_access(state.way_line[target], 0));
+      reads.push_back(op);
+    end
+  endfunction
+
+  task automatic test_victim();
+    tile_op                       reads [$];
+    tile_op                       write;
+    tile_op                       miss;
+    tile_op                       again;
+    tile_op                       op;
+    slc_ref_model::access_result_t expected;
+    int                           dirty_set;
+    int                           clean_set;
+    longint                       writebacks;
+
+    u_dat_out_sink.configure(4, 0, 11);
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    u_memory.configure(40, 60, 300, 300, 12);
+
+    // A set of dirty lines and a set of clean lines
+    dirty_set = 8'h2B;
+    clean_set = 8'h9E;
+    for (int way = 0; way < WAYS; way++) begin
+      line_t line;
+      line = fresh_line(dirty_set);
+      op = write_full(nodes[0], 0, line, fresh_data());
+      wait_done(op);
+      void'(slc_ref_model::cache_access(line, 1));
+      line = fresh_line(clean_set);
+      op = read_line(nodes[0], 0, line);
+      wait_done(op);
+      void'(slc_ref_model::cache_access(line, 0));
+    end
+    wait_idle();
+
+    // Write miss over a dirty victim while read hits wait for dat_out credits
+    u_dat_out_sink.withhold = 1;
+    steer_reads(dirty_set, 1, reads);
+    write    = write_full(nodes[5], 2, fresh_line(dirty_set), fresh_data());
+    expected = slc_ref_model::cache_access(write.line, 1);
+    expect_true(expected.victim_dirty, "victim scenario did not pick a dirty way");
+    run(CREDIT_HOLD);
+    expect_true(write.t_dbid < 0, "DBIDResp sent before the dirty victim was read");
+    expect_true(u_memory.write_count == 0, "victim written back while its read waited for credits");
+
+    // Read of the evicted line before memory's Comp for the writeback
+    writebacks = u_memory.write_count;
+    u_dat_out_sink.withhold = 0;
+    while (u_memory.write_count == writebacks)
+      @(posedge mesh_clk);
+    expect_true(u_memory.writeback_log[u_memory.writeback_log.size() - 1] == expected.victim_line,
+                "the writeback is not the line in the PLRU victim way");
+    again = read_line(nodes[6], 3, expected.victim_line);
+    void'(slc_ref_model::cache_access(expected.victim_line, 0));
+    wait_idle();
+    expect_true(again.refusals >= 1, "read of the evicted line was not held until memory's Comp");
+
+    // Read miss over a dirty victim: no fill until the victim read issues
+    u_dat_out_sink.withhold = 1;
+    steer_reads(dirty_set, 1, reads);
+    miss     = read_line(nodes[5], 2, fresh_line(dirty_set));
+    expected = slc_ref_model::cache_access(miss.line, 0);
+    run(CREDIT_HOLD);
+    expect_true(!u_memory.read_cycle.exists(miss.line), "fill read sent before the dirty victim was read");
+
+    // Victim beats reach memory ahead of the MemWrite held in the req_out buffer
+    u_req_out_sink.withhold = 1;
+    u_dat_out_sink.withhold = 0;
+    run(100);
+    u_req_out_sink.withhold = 0;
+    wait_idle();
+
+    // Write miss over a clean victim behind queued read hits of that way
+    u_dat_out_sink.withhold = 1;
+    steer_reads(clean_set, 1, reads);
+    write    = write_full(nodes[5], 2, fresh_line(clean_set), fresh_data());
+    expected = slc_ref_model::cache_access(write.line, 1);
+    expect_true(expected.evicts && !expected.victim_dirty && reads[0].line == expected.victim_line,
+                "clean victim scenario did not pick the way of the first queued read");
+    run(CREDIT_HOLD);
+    expect_true(write.t_dbid < 0, "DBIDResp sent while earlier read hits of the victim way were queued");
+    u_dat_out_sink.withhold = 0;
+    wait_idle();
+
+    // Everything reads back
+    for (int way = 0; way < WAYS; way++) begin
+      void'(read_line(nodes[way], 0, slc_ref_model::set_model(dirty_set).way_line[way]));
+      void'(read_line(nodes[way], 1, slc_ref_model::set_model(clean_set).way_line[way]));
+    end
+    wait_idle();
+
+    // Writebacks from four banks held in the req_out buffer
+    u_memory.configure(40, 60, 20, 40, 13);
+    for (int i = 0; i < 4 * WAYS; i++)
+      void'(write_full(nodes[i % WAYS], i / WAYS, fresh_line(8'h60 + 8'(i / WAYS)), fresh_data()));
+    wait_idle();
+    for (int round = 0; round < 3; round++) begin
+      u_req_out_sink.withhold = 1;
+      for (int bank = 0; bank < 4; bank++)
+        void'(write_full(nodes[bank], 0, fresh_line(8'h60 + 8'(bank)), fresh_data()));
+      run(80);
+      u_req_out_sink.withhold = 0;
+      wait_idle();
+    end
+  endtask
+
+  // ==========================================================================
+  // partial
+  // ==========================================================================
+
+  task automatic test_partial();
+    tile_op     write;
+    tile_op     read;
+    tile_op     op;
+    line_t      line;
+    line_t      poisoned;
+    line_t      corrected;
+    line_be_t   be;
+    int         way;
+
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    u_memory.configure(60, 90, 20, 40, 21);
+    clear_errors();
+
+    // Partial write miss and a read of the line in the next cycle
+    for (int i = 0; i < 4; i++) begin
+      line  = fresh_line(8'h17 + 8'(i * 64));
+      be    = (i == 0) ? 64'h0000_00FF_0000_F00F : random_be();
+      write = write_partial(nodes[0], 0, line, fresh_data(), be);
+      read  = read_line(nodes[1], 1, line);
+      wait_idle();
+      expect_true(u_memory.read_cycle.exists(line) && write.t_dbid > u_memory.fill_sent[line],
+                  "partial write miss sent DBIDResp before its line was filled");
+      expect_true(read.refusals >= 1, "read after a partial write miss was not held behind it");
+    end
+
+    // Partial hits on clean and dirty lines
+    for (int i = 0; i < 6; i++) begin
+      line = fresh_line(8'h28 + 8'(i * 40));
+      op   = (i % 2 == 0) ? read_line(nodes[2], 2, line) : write_full(nodes[2], 2, line, fresh_data());
+      wait_done(op);
+      op = write_partial(nodes[3], 3, line, fresh_data(), random_be());
+      wait_done(op);
+      op = read_line(nodes[4], 0, line);
+      wait_done(op);
+    end
+
+    // Evict the dirty partial lines
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n < WAYS + 1; n++)
+        void'(write_full(-1, 0, fresh_line(8'h17 + 8'(i * 64)), fresh_data()));
+    wait_idle();
+
+    // Data errors in every bank: single-bit A, single-bit B, then both
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [7:0] syndrome_a;
+      logic [7:0] syndrome_b;
+      logic [7:0] syndrome_both;
+      int         set;
+      set = 8'hC0 + bank;
+
+      // Bit B is ignored while double is 0
+      clear_errors();
+      corrected = fresh_line(set);
+      way       = slc_ref_model::cache_access(corrected, 1).way;
+      reg_write(REG_ERR_INJECT, (32'h1 << 18) | (32'd48 << 8) | 32'd40);
+      op = write_full(nodes[0], 0, corrected, fresh_data());
+      wait_done(op);
+      for (int i = 0; i < 2; i++) begin
+        op = read_line(nodes[1 + i], 1, corrected);
+        wait_done(op);
+      end
+      reg_expect(REG_ERR_STATUS, 32'h4);
+      reg_expect(REG_ERR_COUNT, 32'h0000_0002);
+      expect_first_error(set, way, 0, 0, 1, 0, syndrome_a);
+
+      reg_write(REG_ERR_FIRST, 32'h8000_0000);
+      line = fresh_line(set);
+      way  = slc_ref_model::cache_access(line, 1).way;
+      reg_write(REG_ERR_INJECT, (32'h1 << 18) | (32'd40 << 8) | 32'd48);
+      op = write_full(nodes[0], 0, line, fresh_data());
+      wait_done(op);
+      op = read_line(nodes[1], 1, line);
+      wait_done(op);
+      expect_first_error(set, way, 0, 0, 1, 0, syndrome_b);
+      expect_true(syndrome_a != syndrome_b, "two single-bit data errors report one syndrome");
+
+      // A merge corrects the word before it writes it back
+      op = write_partial(nodes[2], 2, corrected, fresh_data(), 64'h0000_0000_0000_000F);
+      wait_done(op);
+      op = read_line(nodes[3], 3, corrected);
+      wait_done(op);
+      reg_expect(REG_ERR_COUNT, 32'h0000_0004);
+
+      // Merge over a double-bit error in bytes 5 and 6 of word 0
+      clear_errors();
+      poisoned = fresh_line(set);
+      way      = slc_ref_model::cache_access(poisoned, 1).way;
+      reg_write(REG_ERR_INJECT, (32'h1 << 18) | (32'h1 << 16) | (32'd48 << 8) | 32'd40);
+      reg_expect(REG_ERR_INJECT, (32'h1 << 16) | (32'd48 << 8) | 32'd40);
+      op = write_full(nodes[0], 0, poisoned, fresh_data());
+      wait_done(op);
+      slc_ref_model::mark_poison(poisoned, 0, 0);
+      op = write_partial(nodes[1], 1, poisoned, fresh_data(), 64'h0000_0000_0000_000F);
+      wait_done(op);
+      op = read_line(nodes[2], 2, poisoned);
+      wait_done(op);
+      reg_expect(REG_ERR_STATUS, 32'h8);
+      reg_expect(REG_ERR_COUNT, 32'h0002_0000);
+      expect_first_error(set, way, 0, 0, 1, 1, syndrome_both);
+      expect_true(syndrome_both == (syndrome_a ^ syndrome_b),
+                  $sformatf("bank %0d: double-bit syndrome %02h is not %02h ^ %02h",
+                            bank, syndrome_both, syndrome_a, syndrome_b));
+      op = read_line(nodes[3], 3, poisoned);
+      wait_done(op);
+      reg_expect(REG_ERR_COUNT, 32'h0003_0000);
+
+      // Overwriting all eight bytes of the word clears the poison
+      op = write_partial(nodes[1], 1, poisoned, fresh_data(), 64'h0000_0000_0000_00FF);
+      wait_done(op);
+      reg_expect(REG_ERR_COUNT, 32'h0004_0000);
+      op = read_line(nodes[2], 2, poisoned);
+      wait_done(op);
+      reg_expect(REG_ERR_COUNT, 32'h0004_0000);
+
+      // More double-bit pairs across word 0 and its check bits
+      for (int pair = 0; pair < 3; pair++) begin
+        int bit_a;
+        int bit_b;
+        bit_a    = (bank * 17 + pair * 23) % 64;
+        bit_b    = 64 + (bank * 3 + pair * 5) % 8;
+        poisoned = fresh_line(set + 4 * (pair + 1));
+        reg_write(REG_ERR_INJECT, (32'h1 << 18) | (32'h1 << 16) | (32'(bit_b) << 8) | 32'(bit_a));
+        op = write_full(nodes[0], 0, poisoned, fresh_data());
+        wait_done(op);
+        slc_ref_model::mark_poison(poisoned, 0, 0);
+        op = write_partial(nodes[1], 1, poisoned, fresh_data(), 64'h0000_0000_0000_0003 << (2 * pair));
+        wait_done(op);
+        op = read_line(nodes[2], 2, poisoned);
+        wait_done(op);
+      end
+    end
+    clear_errors();
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // plru
+  // ==========================================================================
+
+  task automatic test_plru();
+    tile_op op;
+
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+
+    // Ways 0 to 7 in order, all dirty
+    for (int way = 0; way < WAYS; way++) begin
+      line_t line;
+      line = fresh_line(PLRU_SET);
+      op = write_full(nodes[0], 0, line, fresh_data());
+      wait_done(op);
+      expect_true(slc_ref_model::cache_access(line, 1).way == way, "reference fill order");
+    end
+    wait_idle();
+
+    for (int round = 0; round < 8; round++) begin
+      slc_ref_model::access_result_t expected;
+      int                            hits;
+      longint                        writebacks;
+
+      // Back-to-back read hits from different tiles
+      hits = (round == 0) ? 2 : rng.range(2, 4);
+      for (int i = 0; i < hits; i++) begin
+        int way;
+        way = (round == 0) ? 4 * i : rng.below(WAYS);
+        void'(read_line(nodes[1 + i], i, slc_ref_model::set_model(PLRU_SET).way_line[way]));
+        void'(slc_ref_model::cache_access(slc_ref_model::set_model(PLRU_SET).way_line[way], 0));
+      end
+      wait_idle();
+
+      // The miss evicts the tree-PLRU victim
+      writebacks = u_memory.write_count;
+      op       = write_full(nodes[0], 0, fresh_line(PLRU_SET), fresh_data());
+      expected = slc_ref_model::cache_access(op.line, 1);
+      wait_idle();
+      expect_true(u_memory.write_count == writebacks + 1
+                  && u_memory.writeback_log[u_memory.writeback_log.size() - 1] == expected.victim_line,
+                  $sformatf("round %0d: miss did not evict way %0d, the tree-PLRU victim", round, expected.way));
+    end
+  endtask
+
+  // ==========================================================================
+  // fills
+  // ==========================================================================
+
+  task automatic test_fills();
+    line_t written [$];
+
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    u_memory.configure(150, 190, 20, 40, 31);
+
+    // Every entry a miss to bank 0, writes arriving among the fills. The
+    // writes move to other entries from wave to wave, and in odd waves the
+    // MemReads back up behind withheld req_out credits.
+    for (int wave = 0; wave < 4; wave++) begin
+      u_req_out_sink.withhold = wave % 2;
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        int     set;
+        tile_op op;
+        set = 4 * (i + 32 * (wave % 2)) % SETS;
+        if ((i + wave) % 4 == 3) begin
+          op = write_full(nodes[i / 4], i % 4, (wave > 0 && written.size() > 0) ? written.pop_front() : fresh_line(set),
+                          fresh_data());
+          op.data_delay = 140;
+          written.push_back(op.line);
+        end else if (wave >= 2 && i % 5 == 0) begin
+          op = write_partial(nodes[i / 4], i % 4, fresh_line(set), fresh_data(), random_be());
+        end else begin
+          op = read_line(nodes[i / 4], i % 4, fresh_line(set));
+        end
+      end
+      run(100);
+      u_req_out_sink.withhold = 0;
+      wait_idle();
+    end
+    expect_true(u_memory.max_fills > 12,
+                $sformatf("only %0d fills were in flight at once", u_memory.max_fills));
+    $display("largest number of fills in flight: %0d", u_memory.max_fills);
+
+    foreach (written[i])
+      void'(read_line(-1, 0, written[i]));
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // tag_ecc
+  // ==========================================================================
+
+  task automatic test_tag_ecc();
+    tile_op     op;
+    tile_op     read;
+    tile_op     pair [2];
+    line_t      line;
+    int         way;
+    int         syndrome_bit [logic [7:0]];
+    logic [7:0] syndrome_3;
+    logic [7:0] syndrome_12;
+    logic [7:0] syndrome_both;
+    logic [7:0] syndrome;
+    logic [31:0] count;
+
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    clear_errors();
+
+    // Single-bit errors in tag bits 3 and 12: correction and replay
+    for (int i = 0; i < 2; i++) begin
+      int bit_index;
+      bit_index = i ? 12 : 3;
+      reg_write(REG_ERR_FIRST, 32'h8000_0000);
+      line = fresh_line(8'h3A);
+      way  = slc_ref_model::cache_access(line, 1).way;
+      reg_write(REG_ERR_INJECT, (32'h1 << 17) | 32'(bit_index));
+      reg_expect(REG_ERR_INJECT, 32'(bit_index));
+      op = write_full(nodes[0], 0, line, fresh_data());
+      wait_done(op);
+      op = read_line(nodes[1], 1, line);
+      wait_done(op);
+      expect_true(!u_memory.read_cycle.exists(line), "a corrected tag did not hit");
+      reg_expect(REG_ERR_STATUS, 32'h1);
+      reg_expect(REG_ERR_COUNT, 32'(i + 1));
+      expect_first_error(8'h3A, way, 0, 0, 0, 0, syndrome);
+      if (i)
+        syndrome_12 = syndrome;
+      else
+        syndrome_3 = syndrome;
+      op = read_line(nodes[2], 2, line);
+      wait_done(op);
+      reg_expect(REG_ERR_COUNT, 32'(i + 1));
+    end
+    expect_true(syndrome_3 != syndrome_12, "two single-bit tag errors report one syndrome");
+
+    // Double-bit error: Error response, the way is invalidated and its data lost
+    clear_errors();
+    line = fresh_line(8'hB1);
+    way  = slc_ref_model::cache_access(line, 1).way;
+    reg_write(REG_ERR_INJECT, (32'h1 << 17) | (32'h1 << 16) | (32'd12 << 8) | 32'd3);
+    op = write_full(nodes[0], 0, line, fresh_data());
+    wait_done(op);
+    read = read_line(nodes[1], 1, line);
+    read.expect_error = 1;
+    wait_done(read);
+    expect_true(read.error_seen, "an uncorrectable tag did not answer Error");
+    slc_ref_model::line_dropped(line);
+    slc_ref_model::cache_invalidate(line);
+    reg_expect(REG_ERR_STATUS, 32'h2);
+    reg_expect(REG_ERR_COUNT, 32'h0001_0000);
+    expect_first_error(8'hB1, way, 0, 0, 0, 1, syndrome_both);
+    expect_true(syndrome_both == (syndrome_3 ^ syndrome_12),
+                $sformatf("double-bit tag syndrome %02h is not %02h ^ %02h", syndrome_both, syndrome_3, syndrome_12));
+    op = read_line(nodes[2], 2, line);
+    wait_done(op);
+    expect_true(u_memory.read_cycle.exists(line), "an invalidated line was served without a fill");
+
+    // Two reads in consecutive cycles find one correctable word
+    clear_errors();
+    line = fresh_line(8'h4E);
+    void'(slc_ref_model::cache_access(line, 1));
+    reg_write(REG_ERR_INJECT, (32'h1 << 17) | 32'd9);
+    op = write_full(nodes[0], 0, line, fresh_data());
+    wait_done(op);
+    pair[0] = read_line(nodes[1], 1, line);
+    pair[1] = read_line(nodes[2], 2, line);
+    wait_idle();
+    reg_read(REG_ERR_COUNT, count);
+    expect_true(count == 1 || count == 2, $sformatf("one tag upset counted %0d times", count));
+
+    // Two reads in consecutive cycles find one uncorrectable word
+    clear_errors();
+    line = fresh_line(8'h5F);
+    void'(slc_ref_model::cache_access(line, 1));
+    reg_write(REG_ERR_INJECT, (32'h1 << 17) | (32'h1 << 16) | (32'd20 << 8) | 32'd2);
+    op = write_full(nodes[0], 0, line, fresh_data());
+    wait_done(op);
+    pair[0] = read_line(nodes[1], 1, line);
+    pair[1] = read_line(nodes[2], 2, line);
+    pair[0].expect_error = 1;
+    pair[1].allow_error  = 1;
+    wait_done(pair[0]);
+    slc_ref_model::line_dropped(line);
+    slc_ref_model::cache_invalidate(line);
+    wait_idle();
+    reg_read(REG_ERR_COUNT, count);
+    expect_true(count == 32'h0001_0000 || count == 32'h0002_0000,
+                $sformatf("one uncorrectable tag counted %08h", count));
+
+    // Every bit of the tag word corrected in the way it lands in
+    clear_errors();
+    for (int bit_index = 0; bit_index < 34; bit_index++) begin
+      line = fresh_line(8'h90 + 8'(bit_index / WAYS));
+      expect_true(slc_ref_model::cache_access(line, 1).way == bit_index % WAYS, "reference fill order");
+      reg_write(REG_ERR_INJECT, (32'h1 << 17) | 32'(bit_index));
+      op = write_full(nodes[0], 0, line, fresh_data());
+      wait_done(op);
+      op = read_line(nodes[1], 1, line);
+      wait_done(op);
+      expect_true(!u_memory.read_cycle.exists(line), $sformatf("a line with tag bit %0d flipped did not hit", bit_index));
+    end
+    reg_expect(REG_ERR_COUNT, 32'd34);
+
+    // Upsets written by a completing entry in every way, with requests to the set at every offset
+    clear_errors();
+    syndrome_bit[syndrome_3]  = 3;
+    syndrome_bit[syndrome_12] = 12;
+    for (int offset = 0; offset < 24; offset++) begin
+      int     set;
+      int     bit_index;
+      tile_op write;
+      line_t  other;
+      set       = (8'h07 + 8'(offset * 9)) % SETS;
+      bit_index = (offset * 13) % 34;
+      for (int k = 0; k < offset % WAYS; k++) begin
+        line = fresh_line(set);
+        void'(slc_ref_model::cache_access(line, 1));
+        void'(write_full(-1, 0, line, fresh_data()));
+      end
+      wait_idle();
+      line  = fresh_line(set);
+      other = fresh_line(set);
+      way   = slc_ref_model::cache_access(line, 1).way;
+      reg_write(REG_ERR_FIRST, 32'h8000_0000);
+      reg_write(REG_ERR_INJECT, (32'h1 << 17) | 32'(bit_index));
+      write = write_full(nodes[0], 0, line, fresh_data());
+      while (write.t_data_sent < 0)
+        @(posedge mesh_clk);
+      run(offset);
+      if (offset % 2 == 0)
+        void'(read_line(nodes[1], 1, line));
+      else
+        void'(write_full(nodes[1], 1, other, fresh_data()));
+      wait_idle();
+      void'(read_line(nodes[2], 2, line));
+      if (offset % 2 == 1)
+        void'(read_line(nodes[3], 3, other));
+      wait_idle();
+      reg_expect(REG_ERR_COUNT, 32'(offset + 1));
+      expect_first_error(set, way, 0, 0, 0, 0, syndrome);
+
+      // Single-bit syndromes are distinct and repeat for the same bit
+      if (syndrome_bit.exists(syndrome) && syndrome_bit[syndrome] != bit_index)
+        bench_fail($sformatf("tag bits %0d and %0d report syndrome %02h", syndrome_bit[syndrome], bit_index, syndrome));
+      if (bit_index == 12 && syndrome != syndrome_12)
+        bench_fail($sformatf("tag bit 12 reports syndrome %02h and %02h", syndrome_12, syndrome));
+      syndrome_bit[syndrome] = bit_index;
+    end
+    reg_expect(REG_ERR_STATUS, 32'h1);
+  endtask
+
+  // ==========================================================================
+  // random
+  // ==========================================================================
+
+  task automatic test_random();
+    bit stalls;
+    stalls = seed % 2 == 0;
+    if (stalls) begin
+      u_req_out_sink.configure(rng.range(2, 6), 30, rng.next());
+      u_rsp_out_sink.configure(rng.range(2, 6), 30, rng.next());
+      u_dat_out_sink.configure(rng.range(2, 8), 30, rng.next());
+      u_dat_in.configure(20, rng.next());
+      u_tiles.req_stall_percent = 20;
+    end
+    u_memory.configure(20, 200, 10, 150, rng.next());
+    u_memory.junk_percent = 5;
+    power_on();
+    configure();
+    u_tiles.set_tiles('{2, 7, 12, 19, 23, 30, 34, 40, 47, 51, 58, 62});
+    build_pool(6, 12, 60);
+
+    random_traffic(500, 40, stalls ? 30 : 4, stalls ? 2 : 0);
+    reg_write(REG_CLASS_LIMIT + 16'h4, 2);
+    reg_write(REG_CLASS_LIMIT + 16'hC, 1);
+    random_traffic(500, 40, stalls ? 30 : 4, stalls ? 2 : 0);
+    reg_write(REG_CLASS_LIMIT + 16'h4, TRACKER_ENTRIES);
+    reg_write(REG_CLASS_LIMIT + 16'hC, TRACKER_ENTRIES);
+    random_traffic(500, 40, stalls ? 30 : 4, stalls ? 2 : 0);
+    wait_idle();
+    reg_expect(REG_ERR_STATUS, '0);
+    $display("random seed %0d: %0d requests sent, %0d refused, %0d granted, %0d Error",
+             seed, u_tiles.sent_count, u_tiles.refusal_count, u_tiles.grant_count, u_tiles.error_count);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng           = new(64'(seed) ^ 64'hC0FFEE);
+    mesh_reset_ns = (4.0 * mesh_period > 3.0 * REG_PERIOD) ? 4.0 * mesh_period : 3.0 * REG_PERIOD;
+    reg_reset_ns  = 3.0 * REG_PERIOD;
+    $display("test %s seed %0d mesh_clk %.3f ns reg_clk %.3f ns", test_name, seed, mesh_period, REG_PERIOD);
+
+    case (test_name)
+      "workload":   test_workload();
+      "reset_mesh": test_reset_mesh();
+      "reset_reg":  test_reset_reg();
+      "reset_both": test_reset_both();
+      "retry":      test_retry();
+      "victim":     test_victim();
+      "partial":    test_partial();
+      "plru":       test_plru();
+      "fills":      test_fills();
+      "tag_ecc":    test_tag_ecc();
+      "random":     test_random();
+      default:      bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    $display("test %s finished in cycle %0d", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

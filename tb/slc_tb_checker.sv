@@ -1,0 +1,132 @@
+// ============================================================================
+// slc_tb_checker.sv
+// Port rules of the slice outputs and traffic counts
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module slc_tb_checker
+  import slc_pkg::*;
+  import slc_tb_pkg::*;
+(
+  input  logic                 mesh_clk,
+  input  logic                 mesh_rst_n,
+  input  logic                 link_reset,
+  input  longint               cycle,
+
+  input  logic                 req_in_valid,
+  input  logic                 req_in_credit,
+  input  logic                 req_out_valid,
+  input  logic                 rsp_in_credit,
+  input  logic                 rsp_out_valid,
+  input  logic [RSP_W-1:0]     rsp_out_flit,
+  input  logic                 dat_in_valid,
+  input  logic                 dat_in_credit,
+  input  logic                 dat_out_valid,
+  input  logic [DAT_OUT_W-1:0] dat_out_flit
+);
+
+  // Outputs settle within this many cycles of a reset assertion
+  localparam int RESET_SETTLE = 4;
+
+  int            reset_cycles      = 0;
+  longint        release_cycle     = -1;
+  longint        first_req_credit  = -1;
+  longint        first_rsp_credit  = -1;
+  longint        first_dat_credit  = -1;
+  bit            beat0_pending     = 0;
+  data_header_t  beat0_header;
+
+  longint        window_start      = -1;
+  longint        window_end        = -1;
+  longint        window_dat_out    = 0;
+  longint        window_dat_in     = 0;
+  longint        window_req_in     = 0;
+  longint        window_rsp_out    = 0;
+  longint        retry_acks        = 0;
+
+  function automatic bit in_window();
+    return cycle >= window_start && cycle < window_end;
+  endfunction
+
+  always @(posedge mesh_clk) begin
+    if (!mesh_rst_n) begin
+      reset_cycles++;
+    end else if (reset_cycles > 0) begin
+      reset_cycles     = 0;
+      release_cycle    = cycle;
+      first_req_credit = -1;
+      first_rsp_credit = -1;
+      first_dat_credit = -1;
+    end
+
+    // No port is active while the logic behind it is in reset
+    if (reset_cycles > RESET_SETTLE) begin
+      if (req_out_valid || rsp_out_valid || dat_out_valid)
+        bench_fail("a valid output is high during mesh reset");
+      if (req_in_credit || rsp_in_credit || dat_in_credit)
+        bench_fail("a credit is returned during mesh reset");
+    end
+
+    if (mesh_rst_n) begin
+      if (req_in_credit && first_req_credit < 0)
+        first_req_credit = cycle;
+      if (rsp_in_credit && first_rsp_credit < 0)
+        first_rsp_credit = cycle;
+      if (dat_in_credit && first_dat_credit < 0)
+        first_dat_credit = cycle;
+    end
+
+    // Outputs in the cycles after a reset assertion are not judged
+    if (!mesh_rst_n || link_reset) begin
+      beat0_pending = 0;
+    end else begin
+      // The two beats of a line leave back to back
+      if (beat0_pending) begin
+        dat_out_flit_t beat;
+        beat = dat_out_flit_t'(dat_out_flit);
+        if (!dat_out_valid || !beat.header.beat || beat.header.dst != beat0_header.dst
+            || beat.header.txnid != beat0_header.txnid || beat.header.opcode != beat0_header.opcode)
+          bench_fail($sformatf("dat_out beat 1 does not follow beat 0 (header %h)", beat0_header));
+        beat0_pending = 0;
+      end else if (dat_out_valid) begin
+        dat_out_flit_t beat;
+        beat = dat_out_flit_t'(dat_out_flit);
+        if (beat.header.beat)
+          bench_fail($sformatf("dat_out beat 1 without beat 0 (header %h)", beat.header));
+        beat0_pending = 1;
+        beat0_header  = beat.header;
+      end
+
+      if (dat_out_valid) begin
+        dat_out_flit_t beat;
+        beat = dat_out_flit_t'(dat_out_flit);
+        if (beat.header.reserved != '0 || beat.header.opcode > DAT_WRITE_DATA)
+          bench_fail($sformatf("dat_out header %h has reserved bits or an unknown opcode", beat.header));
+      end
+
+      if (rsp_out_valid) begin
+        rsp_flit_t rsp;
+        rsp = rsp_flit_t'(rsp_out_flit);
+        if (rsp.reserved != '0)
+          bench_fail($sformatf("rsp_out flit %h has reserved bits set", rsp));
+        if (rsp.src != slc_ref_model::slice_node())
+          bench_fail($sformatf("rsp_out src %0d, the slice is node %0d", rsp.src, slc_ref_model::slice_node()));
+        if (rsp.opcode == RSP_RETRY_ACK)
+          retry_acks++;
+      end
+
+      if (in_window()) begin
+        if (dat_out_valid)
+          window_dat_out++;
+        if (dat_in_valid)
+          window_dat_in++;
+        if (req_in_valid)
+          window_req_in++;
+        if (rsp_out_valid)
+          window_rsp_out++;
+      end
+    end
+  end
+
+endmodule
