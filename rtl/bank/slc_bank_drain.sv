@@ -217,8 +217,10 @@ module slc_bank_drain
     state_next = state;
     case (state)
       DRAIN_IDLE: begin
-        if (start) begin
-          state_next = head_full ? DRAIN_WRITE0 : DRAIN_READ0;
+        if (start && head_full) begin
+          state_next = DRAIN_WRITE0;
+        end else if (start) begin
+          state_next = DRAIN_READ0;
         end
       end
       DRAIN_READ0: begin

@@ -22,8 +22,10 @@ package slc_ecc64_pkg;
 
   // Data bits 0..55 take the 56 weight-3 columns in ascending order, bits
   // 56..63 the rotations of 8'h1F. Every check bit then covers 26 data bits.
-  function automatic logic [63:0][7:0] ecc64_build_columns();
-    logic [63:0][7:0] columns;
+  // Tables are flat vectors (column k at [8k+7:8k], row c at [64c+63:64c])
+  // because some simulators take no packed array parameter.
+  function automatic logic [511:0] ecc64_build_columns();
+    logic [511:0]     columns;
     logic [7:0]       value;
     int               count;
 
@@ -32,32 +34,32 @@ package slc_ecc64_pkg;
     for (int code = 0; code < 256; code++) begin
       value = code[7:0];
       if ($countones(value) == 3) begin
-        columns[count] = value;
+        columns[8 * count +: 8] = value;
         count++;
       end
     end
 
     for (int shift = 0; shift < 8; shift++) begin
-      columns[56 + shift] = (8'h1F << shift) | (8'h1F >> (8 - shift));
+      columns[8 * (56 + shift) +: 8] = (8'h1F << shift) | (8'h1F >> (8 - shift));
     end
 
     return columns;
   endfunction
 
-  function automatic logic [7:0][63:0] ecc64_build_rows(input logic [63:0][7:0] columns);
-    logic [7:0][63:0] rows;
+  function automatic logic [511:0] ecc64_build_rows(input logic [511:0] columns);
+    logic [511:0] rows;
 
     for (int check = 0; check < 8; check++) begin
       for (int bit_index = 0; bit_index < 64; bit_index++) begin
-        rows[check][bit_index] = columns[bit_index][check];
+        rows[64 * check + bit_index] = columns[8 * bit_index + check];
       end
     end
 
     return rows;
   endfunction
 
-  localparam logic [63:0][7:0] ECC64_COLUMNS = ecc64_build_columns();
-  localparam logic [7:0][63:0] ECC64_ROWS    = ecc64_build_rows(ECC64_COLUMNS);
+  localparam logic [511:0] ECC64_COLUMNS = ecc64_build_columns();
+  localparam logic [511:0] ECC64_ROWS    = ecc64_build_rows(ECC64_COLUMNS);
 
   // ==========================================================================
   // Encode and decode
@@ -67,7 +69,7 @@ package slc_ecc64_pkg;
     logic [7:0] check;
 
     for (int index = 0; index < 8; index++) begin
-      check[index] = ^(data & ECC64_ROWS[index]);
+      check[index] = ^(data & ECC64_ROWS[64 * index +: 64]);
     end
 
     return check;
@@ -82,7 +84,7 @@ package slc_ecc64_pkg;
     syndrome = slc_ecc64_encode(data) ^ check;
 
     for (int index = 0; index < 64; index++) begin
-      flip[index] = (syndrome == ECC64_COLUMNS[index]);
+      flip[index] = (syndrome == ECC64_COLUMNS[8 * index +: 8]);
     end
 
     check_bit_error = (syndrome != 8'h00) & ((syndrome & (syndrome - 8'h01)) == 8'h00);
