@@ -79,7 +79,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 8,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=reset_mesh",

@@ -512,9 +512,14 @@ module slc_tb;
     u_dat_out_sink.configure(16, 0, 3);
     power_on();
     configure();
-    // Eight tiles give one request slot per tracker entry, so the offered load
-    // never asks for more entries than the slice holds.
-    u_tiles.set_tiles('{1, 9, 17, 25, 33, 41, 49, 57});
+    // One request slot per tracker entry, so the offered load never asks for
+    // more entries than the slice holds
+    begin
+      int workload_tiles [$];
+      for (int tile = 0; tile < TRACKER_ENTRIES / CLASSES; tile++)
+        workload_tiles.push_back(1 + 8 * tile);
+      u_tiles.set_tiles(workload_tiles);
+    end
 
     // One dirty line in every set
     for (int set = 0; set < SETS; set++) begin
