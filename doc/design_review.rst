@@ -17,7 +17,8 @@ design work. Each finding is a failing case worked through the plan, and the
 plan was changed for every one without easing a requirement. Rows DR-1 to
 DR-12 are the findings of that review. Rows R-1 to R-6 are cases from a second
 review of the plan with the design contract, each of which held for the plan.
-The fixes are part of the Apse-SLC specification.
+Rows M-1 and M-2 were found by the protocol and pipeline models in the
+specification as written. The fixes are part of the Apse-SLC specification.
 
 A finding is rated high when it corrupts cached data, stalls a requester for
 good or makes a throughput target unreachable, and medium otherwise. A bench
@@ -35,9 +36,9 @@ Id     Failing case                              Severity  Fix                  
 =====  ========================================  ========  ====================================  ========================
 DR-1   A class-0 read refused behind a class-1   high      The grant rule runs every cycle over  protocol model, bench
        miss to the same set is logged, but the             every non-empty log below its limit,  run test=retry
-       entry that frees belongs to class 1,                round robin from the class last
-       whose log is empty, so class 0 is never             freed, so returned reservations and
-       granted.                                            limit writes are covered too.
+       entry that frees belongs to class 1,                so returned reservations and limit
+       whose log is empty, so class 0 is never             writes are covered too.
+       granted.
 DR-2   A partial write miss took no entry, so a  high      A partial write miss takes an entry   bench run test=partial
        read of the line in the next cycle could            and holds its set until release. R-3
        fetch the old line from memory before               later replaced its path to memory
@@ -77,16 +78,16 @@ DR-9   A partial write over a word with a        medium    Such a word is writte
        double-bit error computed fresh check               check bits that still decode as
        bits over the corrupt bytes, and the                uncorrectable, and is logged and
        error vanished.                                     poisoned when read.
-DR-10  A crossing budget of 150, 650 and 200 ps  medium    The budget is 150, 560 and 200 ps,    flat timing of tag to
-       used the whole cycle and left nothing               which leaves 90 ps.                   bank and bank to top
-       for 30 ps of uncertainty and about 40 ps                                                  paths at SS
-       of OCV on unshared clock branches.
-DR-11  Eight tag macros of 42 um facing one      medium    Four columns of two macros face two   floorplan check script,
-       logic column need a column of 168 um in             logic columns. T2 registers each      placed timing of T2 and
-       a partition of 110 um.                              half and T3 merges them.              T3
-DR-12  At their real area 7,000 scan flops took  medium    Cells are estimated at 0.3645 um2     floorplan check script
-       2,552 of the 3,400 um2 estimated for the            per scan flop and 0.1 um2 per other   (utilization) at trial
-       tag cells, which left 0.057 um2 for each            cell, and the banks widen to 100 um   synthesis and placement
+DR-10  A crossing budget of 150, 650 and 200 ps  medium    The budget is 150, 560 and 200 ps,    placed timing of slc_top
+       used the whole cycle and left nothing               which leaves 90 ps.                   over the partition
+       for 30 ps of uncertainty and about 40 ps                                                  abstracts (make
+       of OCV on unshared clock branches.                                                        place-slc_top)
+DR-11  Eight tag macros of 42 um facing one      medium    Four columns of two macros face two   floorplan_check.tcl,
+       logic column need a column of 168 um in             logic columns. T2 registers each      placed timing of slc_tag
+       a partition of 110 um.                              half and T3 merges them.              (make place-slc_tag)
+DR-12  At their real area 7,000 scan flops took  medium    Cells are estimated at 0.3645 um2     utilization.tcl in make
+       2,552 of the 3,400 um2 estimated for the            per scan flop and 0.1 um2 per other   check-slc_bank and make
+       tag cells, which left 0.057 um2 for each            cell, and the banks widen to 100 um   check-slc_tag
        other cell.                                         and the outline to 436 um.
 R-1    An entry released before memory's Comp    high      The set stays in flight until memory  bench run test=victim,
        for its victim writeback let a read miss            returns Comp for the MemWrite.        protocol model
@@ -110,8 +111,20 @@ R-5    A tile could send several requests of     high      The tile rule allows 
        one class before its first RetryAck came            request per class at a slice, and a   rule). No bench run
        back and overflow the 64-entry class                full log sets ERR_STATUS[4].          forces an overflow.
        log.
-R-6    With one sub-array per macro column,      medium    The columns are bit-sliced, with the  floorplan check script,
-       about 544 signals had to cross between              low halves around one logic column    placed timing of
-       the two bank logic columns through the 6            and the high halves around the        slc_bank
-       um strip north of the macros.                       other, two check macros each.
+R-6    With one sub-array per macro column,      medium    The columns are bit-sliced, with the  floorplan_check.tcl (bit
+       about 544 signals had to cross between              low halves around one logic column    slices), placed timing
+       the two bank logic columns through the 6            and the high halves around the        of slc_bank (make
+       um strip north of the macros.                       other, two check macros each.         place-slc_bank)
+M-1    Forwarding from T4 and the PLRU write     medium    T3 also takes the PLRU updates of     pipeline model, bench
+       register alone missed an op three or                the two previous cycles, and the      run test=plru. The bench
+       four cycles ahead, whose update the file            file read covers the ops five or      sends its miss only
+       read at T1 does not yet return. A miss              more cycles ahead.                    after the hits complete,
+       three cycles after a hit to its set                                                       so the gaps of three and
+       could evict the way that the hit had                                                      four cycles rest on the
+       just used.                                                                                model.
+M-2    With the grant search starting at the     high      The search starts at the class after  bench run test=retry for
+       class of the entry just freed, a busy               the one granted last, class 0 after   grant order within a
+       class whose freed entries went back to              reset.                                class. No committed run
+       its own log kept another eligible class                                                   checks the order across
+       waiting for good.                                                                         classes.
 =====  ========================================  ========  ====================================  ========================

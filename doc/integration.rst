@@ -91,10 +91,9 @@ connects both resets straight to the logic, bypassing the synchronizers.
 5 Resets
 =============
 
-mesh_rst_n must be held low for at least three reg_clk cycles (30 ns), which
-also covers the four mesh_clk cycles that the mesh domain needs. reg_rst_n must
-be held low for at least three reg_clk cycles. Both may be asserted at any
-time, and their release is synchronized inside the slice.
+mesh_rst_n and reg_rst_n must each be held low for at least three reg_clk
+cycles (30 ns). Both may be asserted at any time, and their release is
+synchronized inside the slice.
 
 A mesh reset discards the cache contents, dirty lines included, and returns
 every register to its reset value. It also resets the links, so the mesh stop
@@ -126,13 +125,11 @@ rsp_out    up to 16           by the mesh stop
 dat_out    up to 16           by the mesh stop
 =========  =================  ==================================================
 
-Tag initialization takes 256 cycles, and the first req_in credit comes about
-260 mesh_clk cycles after the synchronized reset ends. The exact cycle is set
-by the RTL and has still to be confirmed by the bench run test=reset_mesh. The
-mesh stop must wait for the credits and must not count cycles. The slice's
-sender counters start at zero, so nothing leaves on req_out, rsp_out or dat_out
-until the mesh stop has returned credits. At least two dat_out credits are
-needed for any read data to leave.
+The req_in credits follow the tag initialization, at the cycle given in the
+Apse-SLC interface, section 8. The mesh stop must wait for the credits and must
+not count cycles. The slice's sender counters start at zero, so nothing leaves
+on req_out, rsp_out or dat_out until the mesh stop has returned credits. At
+least two dat_out credits are needed for any read data to leave.
 
 ==========================
 7 Register programming

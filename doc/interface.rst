@@ -238,8 +238,9 @@ Code    Name          Header fields
 ======  ============  ============================================================
 
 On dat_in the txnid is the entry number, which is the dbid of a DBIDResp for
-write data and the txnid of a MemRead for fill data. A dat_in beat whose txnid
-names no entry waiting for data is dropped, and its credit is still returned.
+write data and the txnid of a MemRead for fill data. Entries are numbered 0 to
+23, and every other txnid value names no entry. A dat_in beat whose txnid names
+no entry waiting for data is dropped, and its credit is still returned.
 
 =================
 5 Transactions
@@ -307,8 +308,8 @@ mesh reset only. The register map is listed below.
 Address            Register      Access                        Reset
 =================  ============  ============================  ============
 0x0000             CTRL          read, write                   0x0040_0001
-0x0004             PARAM         read only                     0x00FF_0820
-0x0010 to 0x001C   CLASS_LIMIT   read, write                   0x0000_0020
+0x0004             PARAM         read only                     0x00FF_0818
+0x0010 to 0x001C   CLASS_LIMIT   read, write                   0x0000_0018
 0x0020             ERR_STATUS    write one to clear            0x0000_0000
 0x0024             ERR_COUNT     read only, any write clears   0x0000_0000
 0x0028             ERR_FIRST     read only, bit 31 W1C         0x0000_0000
@@ -316,7 +317,7 @@ Address            Register      Access                        Reset
 =================  ============  ============================  ============
 
 CLASS_LIMIT0 to CLASS_LIMIT3 are at 0x0010, 0x0014, 0x0018 and 0x001C. The
-reset values of PARAM and CLASS_LIMIT follow TRACKER_ENTRIES (32 here).
+reset values of PARAM and CLASS_LIMIT follow TRACKER_ENTRIES, which is 24.
 
 6.2 Fields
 ----------
@@ -355,8 +356,9 @@ ERR_INJECT.arm_tag   [17]     arm one tag injection, reads 0
 ERR_INJECT.arm_data  [18]     arm one data injection, reads 0
 ===================  =======  =================================================
 
-A write to CTRL or CLASS_LIMIT takes effect at once. Raising a limit lets the
-grant rule grant the class in the next cycle. With CTRL.enable = 0 no new
+A register write takes effect one mesh_clk cycle after the bridge captures it
+in the mesh domain, because the write strobes are registered. A raised limit
+is seen by the grant rule from that cycle on. With CTRL.enable = 0 no new
 request leaves the port buffer, while replays, tag writes and grants continue.
 
 6.3 Error log
@@ -367,8 +369,10 @@ or its way is invalidated. A tag error found by a refused request is not
 logged. A data word is logged every time a bank read or merge finds it
 correctable or uncorrectable. ERR_STATUS bits stay set until written with 1.
 ERR_COUNT counts every logged error, several in one cycle included, and stops
-at 0xFFFF in each half. ERR_FIRST captures a logged error while its valid bit
-is 0 and then holds it.
+at 0xFFFF in each half. It counts an error one mesh_clk cycle after ERR_STATUS
+records it. Register transfers lie many mesh_clk cycles apart, so a read of
+ERR_COUNT after a read of ERR_STATUS always finds the error counted. ERR_FIRST
+captures a logged error while its valid bit is 0 and then holds it.
 
 For a data error, ERR_FIRST gives set = {row[7:4], sub-array, bank}, way =
 row[3:1] and beat = row[0], with the 8-bit syndrome. A bank reports one word
@@ -418,8 +422,8 @@ minimum length. The behaviour of each domain is listed below.
 ==========  ===============================  ===============================================
 Reset       Minimum length                   Clears
 ==========  ===============================  ===============================================
-mesh_rst_n  max(4 mesh_clk, 3 reg_clk),      every control flop of the mesh domain, the
-            30 ns with the specified clocks  registers, the cache contents, the link state
+mesh_rst_n  3 reg_clk cycles, 30 ns          every control flop of the mesh domain, the
+                                             registers, the cache contents, the link state
                                              and the reg side of the register bridge
 reg_rst_n   3 reg_clk cycles, 30 ns          the reg side of the register bridge only
 ==========  ===============================  ===============================================
@@ -431,12 +435,12 @@ domain and the registers carry on unchanged.
 
 After the mesh reset the slice returns its rsp_in and dat_in credits at once.
 It initializes the tag macros and the PLRU words in 256 cycles and then returns
-the req_in credits. The first req_in credit pulse comes about 260 mesh_clk
-cycles after the synchronized reset ends. The RTL fixes the exact cycle, which
-has still to be confirmed by the bench run test=reset_mesh. A tile must wait for
-the credits and must not count cycles. Every line held before the reset is
-discarded, dirty lines included, and the registers return to their reset
-values.
+the req_in credits. The first req_in credit pulse comes about 262 mesh_clk
+cycles after mesh_rst_n rises, which is 258 cycles after the tag partition sees
+its reset released. The phase of the reset synchronizer can move it by a cycle,
+so a tile must wait for the credits and must not count cycles. Every line held
+before the reset is discarded, dirty lines included, and the registers return
+to their reset values.
 
 A register transfer cut by either reset is never acknowledged, and the master
 repeats it after the reset. A cut write may already have taken effect. Its
@@ -508,10 +512,10 @@ Read during a gap request          A read to a sub-array with a gap request wait
                                    The latency grows and the order is kept.
 dat_out credits withheld           A line read waits at the head of the command queue with
                                    everything behind it, barriers included.
-Register write during traffic      A write takes effect in one mesh_clk cycle, and a request
-                                   in the pipeline may see either value. CTRL.slice and
-                                   CTRL.mem_node must be changed only while the slice
-                                   carries no transaction.
+Register write during traffic      A request in the pipeline while the write takes effect
+                                   may see either value. CTRL.slice and CTRL.mem_node
+                                   must be changed only while the slice carries no
+                                   transaction.
 CLASS_LIMIT below the count        No entry or reservation is taken back. The class gets no
                                    new entry and no grant until it holds fewer entries than
                                    the new limit. Existing reservations are still served.

@@ -44,7 +44,7 @@ Physical address        PA[44:0]
 Line address            PA[44:6], 39 bits
 Tag                     PA[44:20], 25 bits
 Replacement             tree PLRU, 7 bits per set
-Tracker                 TRACKER_ENTRIES = 32 entries
+Tracker                 24 entries (TRACKER_ENTRIES)
 Request classes         4
 Class log               64 requesters per class
 Write buffer            3 lines per bank
@@ -203,18 +203,16 @@ The reg side of the register bridge is held in reset by reg_rst_n and also by
 the mesh reset. The mesh reset acts on it at once and is released through a
 reg_clk synchronizer (DR-8).
 
-The minimum reset lengths follow from this network. The mesh reset reaches
-every control flop on the second mesh_clk edge after the synchronizer output
-falls, so four mesh_clk cycles clear the mesh domain with two cycles to spare.
-The same reset also holds the reg side of the bridge, whose flops reset
-synchronously and must see a reg_clk edge while it is asserted. Three reg_clk
-cycles give that edge at any phase between the two clocks, with margin. The
-longer of the two governs, which is three reg_clk cycles (30 ns) with the
-specified clocks. reg_rst_n clears only the reg side and needs the same three
-reg_clk cycles. These lengths rest on the reset network as specified here and
-still have to be confirmed on the RTL by the bench runs test=reset_mesh,
-test=reset_reg and test=reset_both. The behaviour of each domain during and
-after its reset is given in the Apse-SLC interface, section 8.
+Both resets have a minimum length of three reg_clk cycles, 30 ns with the
+specified clocks. The mesh reset also holds the reg side of the bridge, whose
+flops reset synchronously and must see reg_clk edges while it is asserted, and
+three reg_clk cycles give those edges at any phase between the two clocks.
+reg_rst_n clears only the reg side and is given the same length. The RTL
+itself needs less, about 10 ns of mesh_rst_n and no cycle minimum for
+reg_rst_n, so the specified lengths keep a margin. The bench runs
+test=reset_mesh, test=reset_reg and test=reset_both apply these minimums. The
+behaviour of each domain during and after its reset is given in the Apse-SLC
+interface, section 8.
 
 ============
 3 Operation
@@ -329,11 +327,12 @@ The grant rule is evaluated every cycle. If an entry is free and unreserved and
 some class c has a non-empty log and holds fewer than CLASS_LIMIT[c] entries,
 one entry is reserved for the head of log c, the head is removed, and a
 CreditGrant for class c is sent to its src. At most one grant is made per
-cycle. The classes are tried in turn starting with the class of the entry most
-recently freed or the reservation most recently returned, and with class 0
-after reset. An allocation at T4 takes precedence over the grant rule for a
-free entry. Because the rule runs in every cycle, a class that holds no entry
-is granted as soon as an entry is free (DR-1).
+cycle. The classes are searched round robin, starting with the class after
+the one granted last, so class 0 is searched first after reset. A search that
+started at the class of the entry just freed let a busy class take every
+grant while another class waited (M-2). An allocation at T4 takes precedence
+over the grant rule for a free entry. Because the rule runs in every cycle, a
+class that holds no entry is granted as soon as an entry is free (DR-1).
 
 3.8 Granted requests
 --------------------
@@ -407,12 +406,20 @@ its T4 outcome, and an op that cannot reserve both does not enter T1. No stage
 after T1 stalls.
 
 T2 registers the four ways of each logic column next to their macros, and T3
-merges the two halves. T3 forwards the newest PLRU update of the same set from
-T4 and from the PLRU write register, so back-to-back hits to one set keep every
-update (DR-5). T4 compares the set with every tracker entry, including one
-allocated in the previous cycle, so an entry allocated in one cycle blocks a
-same-set request in the next. A hit that finds the command queue empty issues
-from T4 into the command output register in the same cycle.
+merges the two halves. T3 takes the PLRU bits of its set from the newest of
+four sources: the op in T4, the PLRU write register, the updates written in
+the two cycles before, and the file read launched at T1. The file does not
+return a write made in the cycle of the read, and the write register writes
+the file one cycle after T4, so the read at T1 sees only the updates of ops
+five or more cycles ahead. The two history registers cover the ops three and
+four cycles ahead, which forwarding from T4 and the write register alone
+missed (M-1). An op therefore sees all earlier updates of its set, and
+back-to-back hits to one set keep both updates (DR-5).
+
+T4 compares the set with every tracker entry, including one allocated in the
+previous cycle, so an entry allocated in one cycle blocks a same-set request
+in the next. A hit that finds the command queue empty issues from T4 into the
+command output register in the same cycle.
 
 The bank command queue is one in-order queue for all four banks. A line read
 issues only when its two dat_out cycles are free and two dat_out credits are
@@ -444,7 +451,9 @@ and in cycle 7 for beat 1, and each row is registered at the macro output,
 corrected and registered at the bank output. The beats leave the bank at the
 end of cycles 8 and 9. Each beat carries the 40-bit header of its command with
 the beat bit set accordingly and the poison bit set when any word of the beat
-is uncorrectable.
+is uncorrectable. The read path relies on its commands arriving at least two
+cycles apart, which the command queue guarantees, so beat 1 of a command never
+meets beat 0 of the next.
 
 5.2 Write buffer
 ----------------
@@ -475,6 +484,9 @@ cycle.
 While all three slots are occupied, the bank raises its gap request for the
 sub-array of the oldest slot. The tag command queue issues no read to that
 sub-array while the request is high, so a full buffer always drains (DR-6).
+The bank also raises the gap request once the oldest slot has been held off by
+reads of its sub-array for 15 cycles. This keeps a steady read stream to one
+sub-array from holding a fill in a buffer that is not full.
 
 =================
 6 Top data paths
@@ -504,8 +516,11 @@ each and are fed by the tag partition through credit links.
 The registers sit in the mesh domain next to the tag partition, so
 configuration reaches the pipeline without a crossing. The register bridge
 synchronizes rp_req into mesh_clk and the acknowledge back into reg_clk with
-slc_sync. rp_addr, rp_write and rp_wdata are sampled in the mesh domain once
-the synchronized request is seen, since they are stable while rp_req is high.
+slc_sync. rp_addr, rp_write and rp_wdata are held in reg_clk flops while the
+request is up and are sampled in the mesh domain once the synchronized request
+is seen. rp_ack and rp_rdata are driven from reg_clk flops. rp_rdata is loaded
+on the edge at which the synchronized acknowledge rises, which is the edge
+that raises rp_ack, so it is valid while rp_ack is high.
 
 =======================
 7 Read hit latency
@@ -545,8 +560,9 @@ spent only on the evidence of a placed-timing result.
 The slice outline is an L in a bounding box of 436 by 376 um. The mesh stop
 fills a notch of 286 by 136 um at the northeast corner (24% of the box), and
 the L covers 125,040 um2. The regions of the first floorplan are listed below
-in um, with x to the east and y to the north. They are derived again from trial
-synthesis and fixed at RTL freeze.
+in um, with x to the east and y to the north. The partition sizes and places
+are those of the trial placement, and the outline fixed at RTL freeze will
+replace them.
 
 ========================================  =====  =====  =====  ======
 Region                                    x      y      Width  Height
@@ -556,8 +572,8 @@ u_bank1                                   112    0      100    216
 u_bank2                                   224    0      100    216
 u_bank3                                   336    0      100    216
 spine (data-in path, steering, data-out)  0      216    436    24
-u_tag                                     40     240    110    110
-registers, bridge, port buffers           0      240    40     136
+u_tag                                     26     252    124    110
+registers, bridge, port buffers           0      240    26     136
 notch (mesh stop, outside the slice)      150    240    286    136
 ========================================  =====  =====  =====  ======
 
@@ -565,8 +581,8 @@ The banks fill the long south arm. u_bank3 at its east end lies farthest from
 the tag partition, about 300 um away by Manhattan distance. The tag partition
 stands against the west edge of the notch, where the request and response pins
 are. The 12 um channels between the banks hold buffers only. The spine, the
-region west of the tag partition and the strip above it are the top's own
-placement area.
+region west of the tag partition and the strips below and above it are the
+top's own placement area.
 
 8.2 Bank
 --------
@@ -745,15 +761,17 @@ That leaves 7,555 um2 for the logic columns and the north strip, against the
 is left for macro halos. The width of 100 um follows from the four columns
 (66.88 um) and two logic columns of about 16.5 um each.
 
-The tag core is 110 by 110 um (12,100 um2). After the 3,235 um2 of macros and
-the 7,640 um2 that the cells need, 1,225 um2 (10% of the core) remains for
-halos.
+The tag core was planned at 110 by 110 um (12,100 um2), which after the
+3,235 um2 of macros and the 7,640 um2 of estimated cells left 1,225 um2 (10% of
+the core) for halos. The trial netlist (section 12.5) started there at 62.7%
+utilization, above the 53% start. The tag core is therefore widened to 124 by
+110 um (13,640 um2) to bring the start down to 53%.
 
 The top has no utilization target of its own. The L of 125,040 um2 less the
-four banks and the tag partition (98,500 um2) leaves 26,540 um2 to the top.
+four banks and the tag partition (100,040 um2) leaves 25,000 um2 to the top.
 This is the spine (10,464 um2), the three channels (7,776 um2) and the region
-around the tag partition (8,300 um2). The spine and that region hold about
-18,800 um2 for the top's own cells.
+around the tag partition (6,760 um2). The spine and that region hold about
+17,200 um2 for the top's own cells.
 
 12.3 Channels
 -------------
@@ -788,14 +806,18 @@ placements, and flat timing with extracted parasitics confirms the budget.
 12.5 Tracker
 ------------
 
-TRACKER_ENTRIES is 32 and may be set from 24 to 48 after the first synthesis,
-to bring slc_tag nearest 22,000 cells. An entry number is 6 bits wide at every
-port and in every flit, whatever the size. Read hits take no entry, so hit
-throughput does not depend on the tracker. Writes do. In the workload of
-section 13 half the requests are write hits on dirty lines, each of which holds
-an entry from its T4 until the bank reports done. At 0.5 writes per cycle, 32
-entries sustain an entry lifetime of up to 64 cycles and 24 entries up to 48
-cycles. Outstanding misses grow with the tracker.
+TRACKER_ENTRIES is 24, the smallest of the accepted sizes (24 to 48). Trial
+synthesis in ASAP7 gave slc_tag 32,957 cells at 32 entries and 29,761 cells at
+24 entries, against the 22,000 planned. The tag therefore stays above the plan
+at the smallest size, mainly because of the tracker, the four class logs of 64
+entries and the queues. An entry number is 6 bits wide at every port and in
+every flit, whatever the size.
+
+Read hits take no entry, so hit throughput does not depend on the tracker.
+Writes do. In the workload of section 13 half the requests are write hits on
+dirty lines, each of which holds an entry from its T4 until the bank reports
+done. At 0.5 writes per cycle, 24 entries sustain an entry lifetime of up to 48
+cycles. At most 24 misses are outstanding at a time.
 
 12.6 Class logs
 ---------------
@@ -809,9 +831,10 @@ per class suffice. The four logs hold 4 x 64 x 7 bits of src.
 ----------------------------------
 
 Each bank has three write buffer slots. A slot is claimed on arrival and never
-reserved ahead, so the number of fills in flight grows with the tracker and not
-with the buffer (DR-6). At one line every two cycles into one bank, three slots
-sustain a slot turnaround of six cycles from beat 0 to the returned credit. A
+reserved ahead, so the fills in flight are bounded by the 24 tracker entries
+and not by the buffer, even when they all go to one bank (DR-6). At one line
+every two cycles into one bank, three slots sustain a slot turnaround of six
+cycles from beat 0 to the returned credit. A
 read of the same sub-array lengthens the turnaround, and the gap request bounds
 it.
 
@@ -844,6 +867,9 @@ slots per request and would reach only 0.67 requests per cycle (DR-4).
 =================
 13 Verification
 =================
+
+13.1 Testbench
+--------------
 
 The self-checking testbench (slc_tb) drives slc_top at its ports only and
 checks it against a reference model written from this specification. It has
@@ -890,10 +916,70 @@ req_per_cycle              requests accepted per cycle over the window         a
 hit_latency_cycles         largest read hit latency over the four banks        at most 11
 =========================  ==================================================  ===============
 
-The ordering protocol is checked in two Murphi models before the tag pipeline
-RTL is final. The protocol model covers the messages between two requesters,
-the home and memory for one set. The pipeline model follows the tag pipeline
-cycle by cycle with its tracker, class logs, tag writes, replays, command queue
-and write buffer slots. Both check that no set has two transactions in flight,
-that a read returns the newest data written, that grants follow log order and
-that nothing deadlocks.
+13.2 Protocol models
+--------------------
+
+The ordering protocol is also checked in two Murphi models with rumur. The
+protocol model exchanges messages between two tiles, the home and memory, and
+treats every home action as atomic. The pipeline model steps the tag pipeline,
+the tracker, the bank command queue and the write buffer one mesh_clk cycle at
+a time. The scope of each model is listed below.
+
+==========  ================================================  ================================================
+Model       Covers                                            Leaves out
+==========  ================================================  ================================================
+protocol    ReadLine, WriteFull and WritePartial from two     CLASS_LIMIT writes, tag and data errors, Error
+            tiles in two classes (limits 1 and 2), two        responses, the command and response queues,
+            entries, one set of one way, memory with          more than one outstanding request per tile
+            MemRead, MemWrite, data and Comp on separate
+            channels
+pipeline    T1 to T4 with tag writes, corrections, replays    WritePartial, uncorrectable tag errors, data
+            and PLRU forwarding, the tracker, one class log   errors, the response queue, a second class, a
+            and its grants, the command queue with barriers   second request in T0 or line in the data-in
+            and dat_out credits, one write buffer slot with   FIFO, livelock that keeps the state changing
+            its gap request, two ways and two entries
+==========  ================================================  ================================================
+
+Both models check that no set has two transactions in flight, that a read
+returns the newest value at its acceptance, that grants follow log order and
+that no request is left waiting. The protocol model also checks the tile rule
+and stops on any message that its receiver does not expect. The pipeline model
+also checks victim data, the PLRU victim against a reference tree PLRU, that
+the command queue never overflows past admission and that data arrive only for
+entries waiting for them. It runs in two configurations, evict (three lines in
+one set) and fills (two sets and one tag upset), to stay within the run time.
+
+``make model`` runs the three configurations on four threads in about four
+minutes, and each run must find no error within 300 s. Every cover of both
+models is reached. The results are listed below.
+
+================  ============  ========  ========
+Run               States        Time (s)  Result
+================  ============  ========  ========
+protocol          13,277,143    139       no error
+pipeline evict    12,591,687    37        no error
+pipeline fills    27,571,043    87        no error
+================  ============  ========  ========
+
+``make -C model mutants`` builds one copy of a model per switch and requires
+its run to fail on the expected property. Six switches each remove one fix,
+and the seventh turns on a bounded check that no class is passed over by the
+grant round robin. All seven runs fail as listed below.
+
+=========================================  ============  =============================================
+Switch                                     Case          Failing property
+=========================================  ============  =============================================
+protocol FIX_GRANT_ANY_CLASS = false       DR-1          no request left waiting
+protocol FIX_HOLD_FOR_MEM_COMP = false     R-1           read returned stale data
+protocol WAITING_BLOCKS_GRANTED = true     section 3.8   no request left waiting
+protocol CHECK_GRANT_BYPASS = true         M-2           class bypassed by the grant round robin
+pipeline FIX_BARRIER = false               R-2, DR-3     victim read returned data other than the newest
+pipeline FIX_PLRU_WRITE_WINDOW = false     M-1           PLRU victim from a stale PLRU value
+pipeline FIX_DROP_CORRECTION = false       DR-7          read returned data other than the newest
+=========================================  ============  =============================================
+
+The protocol model still applies the earlier grant rule, which starts the
+search at the class of the entry just freed, and not the round robin of
+section 3.7. Its bypass check shows the starvation of that rule but does not
+check the fix, and the pipeline model has a single class. Neither model
+therefore checks the grant order across classes.
