@@ -48,13 +48,13 @@ FLOW_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
 synth: $(LEVELS:%=synth-%)
 
 synth-%:
-	$(MAKE) -C flow synth-$* NUM_CORES=$(JOBS)
+	$(MAKE) -j1 -C flow synth-$* NUM_CORES=$(JOBS)
 
 place-%:
-	$(MAKE) -C flow place-$* NUM_CORES=$(JOBS)
+	$(MAKE) -j1 -C flow place-$* NUM_CORES=$(JOBS)
 
 check-%:
-	$(MAKE) -C flow check-$* NUM_CORES=$(JOBS)
+	$(MAKE) -j1 -C flow check-$* NUM_CORES=$(JOBS)
 
 # Constraints and taps before routing: the placed bank, the netlists of the others
 early-slc_bank:
@@ -69,8 +69,10 @@ early-slc_tag early-slc_top: early-%:
 
 ci-function: lock $(LEVELS:%=mutants-%) xcheck
 
+# The flow runs its stages one at a time: ORFS writes some files as side
+# effects of a stage, which a parallel make would try to build on their own.
 ci-flow:
-	$(MAKE) -C flow ci NUM_CORES=$(JOBS)
+	$(MAKE) -j1 -C flow ci NUM_CORES=$(JOBS)
 	$(MAKE) early-slc_bank early-slc_tag early-slc_top
 
 ci:

@@ -52,3 +52,13 @@ export PRE_FINAL_REPORT_TCL = $(SCRIPT_DIR)/layer_rc_top.tcl
 
 # Own chains: eight on mesh_clk (bits 34 to 41) and one on reg_clk (bit 42)
 export SLC_SCAN_CHAINS = mesh_clk:34:41 reg_clk:42:42
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The register port pins lie on the south edge under the banks, so global
+# placement leaves some register bridge flops over a bank. The legalizer is
+# allowed to carry them to the channels and the spine, beyond its default
+# reach of about 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 1000}
