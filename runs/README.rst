@@ -25,12 +25,15 @@ P1     51093d8    slc_top   placed     -81.2 [1]_  [1]_      not run    not run 
 P2     2378d3e    slc_bank  placed     +0.4        0         not run    not run    not run    18,786    2,958       p2_placement_fixes
 P2     2378d3e    slc_tag   placed     -0.8        -1.6      not run    not run    not run    29,914    4,768       p2_placement_fixes
 P2     2378d3e    slc_top   failed     [2]_        [2]_      not run    not run    not run    20,852    none        p2_placement_fixes
+P3     0ce693c    slc_top   placed     -37.4 [3]_  -37.4     not run    not run    not run    20,858    not kept    p3_top_placement
 =====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
    because rp_rdata was driven from mesh_clk flops (fixed in ebf9376).
 .. [2] Detailed placement stopped on one cell (DPL-0036), so no placed timing
    exists for this run.
+.. [3] One path, the last flop of a mesh_clk chain to scan_out[41] in func
+   mode. Every other mesh_clk path has at least +0.2 ps.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -19,20 +19,21 @@ run only for the lock, design, bench, mutants and early groups.
 
 ## Targets against measured results
 
-Figures come from commit 2378d3e (placement, run P2 in runs/) and from the
-bench at commit 6679a8d (the CI run of that commit). Timing is SS at
+Partition figures come from commit 2378d3e (run P2 in runs/), the top's from
+commit 0ce693c (run P3), and the bench figures from the bench runs at commit
+0ce693c. Timing is SS at
 placement with OCV and uncertainty, func mode.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | mesh_clk period, slc_bank | 1.0 ns, WNS >= 0 | WNS +0.4 ps | run P2 |
 | mesh_clk period, slc_tag | 1.0 ns, WNS >= 0 | WNS -0.8 ps, TNS -1.6 ps | run P2 |
-| mesh_clk period, slc_top | 1.0 ns, WNS >= 0 | not placed (DPL-0036); P1 -81.2 ps | runs P1, P2 |
+| mesh_clk period, slc_top | 1.0 ns, WNS >= 0 | WNS -37.4 ps (one scan_out path), registers +0.2 ps | run P3 |
 | Read hit latency, every bank | at most 11 cycles, equal | 10 cycles on all four | bench test=workload |
 | dat_out throughput | at least 32.0 GB/s | 30.8 to 31.0 GB/s | bench test=workload |
 | dat_in throughput | at least 32.0 GB/s | 30.9 to 31.0 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 0.96 to 0.97 | bench test=workload |
-| SLVT share | at most 28% a level | bank 3.8%, tag 1.1% | run P2 |
+| SLVT share | at most 28% a level | bank 3.8%, tag 1.1%, top 0.7% | runs P2, P3 |
 | Partition start utilization | 53% | bank 43.4%, tag 47.9% | run P2 |
 | Channels between partitions | at most 12 um | 12.00 um | run P1 |
 | Cells, slc_bank | about 19,000 | 17,620 synthesized, 18,786 placed | run P2 |
@@ -73,13 +74,15 @@ Closed at this commit:
   every level; the four-state check passes.
 - Constraints by level and mode, the ORFS flow with own hooks, the own
   utilization, SLVT, channel and floorplan checks.
-- slc_bank and slc_tag placed on their floorplans within 1 ps of 1.0 ns.
+- slc_bank and slc_tag placed on their floorplans within 1 ps of 1.0 ns, and
+  slc_top within 38 ps.
 
 Open, with the reason:
 
-- slc_top detailed placement fails on a register bridge flop drawn over
-  u_bank1 by the south-edge register pins (run P2); its placed timing is
-  therefore from run P1 only (-81.2 ps, before the fixes that followed).
+- slc_top misses by 37.4 ps on one path, a scan chain's last flop to
+  scan_out[41] in func mode (run P3); the chain must end near its pin. Its
+  partitions are still abstracts written before the clock tree, and the top's
+  register pins under the banks rely on a widened legalizer reach.
 - Mutant scores of slc_bank (70%) and slc_top (80%) are under the 85% bar;
   the survivors need finer error-log and injection tests (signoff/pending).
 - Workload throughput is 30.8 to 31.0 GB/s and 0.96 to 0.97 requests a cycle
