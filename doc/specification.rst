@@ -956,30 +956,30 @@ models is reached. The results are listed below.
 ================  ============  ========  ========
 Run               States        Time (s)  Result
 ================  ============  ========  ========
-protocol          13,277,143    139       no error
+protocol          11,981,919    133       no error
 pipeline evict    12,591,687    37        no error
 pipeline fills    27,571,043    87        no error
 ================  ============  ========  ========
 
 ``make -C model mutants`` builds one copy of a model per switch and requires
-its run to fail on the expected property. Six switches each remove one fix,
-and the seventh turns on a bounded check that no class is passed over by the
-grant round robin. All seven runs fail as listed below.
+its run to fail on the expected property. Each of the seven switches removes
+one fix, and all seven runs fail as listed below.
 
-=========================================  ============  =============================================
-Switch                                     Case          Failing property
-=========================================  ============  =============================================
-protocol FIX_GRANT_ANY_CLASS = false       DR-1          no request left waiting
-protocol FIX_HOLD_FOR_MEM_COMP = false     R-1           read returned stale data
-protocol WAITING_BLOCKS_GRANTED = true     section 3.8   no request left waiting
-protocol CHECK_GRANT_BYPASS = true         M-2           class bypassed by the grant round robin
-pipeline FIX_BARRIER = false               R-2, DR-3     victim read returned data other than the newest
-pipeline FIX_PLRU_WRITE_WINDOW = false     M-1           PLRU victim from a stale PLRU value
-pipeline FIX_DROP_CORRECTION = false       DR-7          read returned data other than the newest
-=========================================  ============  =============================================
+===============================================  ============  =============================================
+Switch                                           Case          Failing property
+===============================================  ============  =============================================
+protocol FIX_GRANT_ANY_CLASS = false             DR-1          no request left waiting
+protocol FIX_HOLD_FOR_MEM_COMP = false           R-1           read returned stale data
+protocol WAITING_BLOCKS_GRANTED = true           section 3.8   no request left waiting
+protocol FIX_GRANT_AFTER_LAST_GRANTED = false    M-2           class bypassed by the grant round robin
+pipeline FIX_BARRIER = false                     R-2, DR-3     victim read returned data other than the newest
+pipeline FIX_PLRU_WRITE_WINDOW = false           M-1           PLRU victim from a stale PLRU value
+pipeline FIX_DROP_CORRECTION = false             DR-7          read returned data other than the newest
+===============================================  ============  =============================================
 
-The protocol model still applies the earlier grant rule, which starts the
-search at the class of the entry just freed, and not the round robin of
-section 3.7. Its bypass check shows the starvation of that rule but does not
-check the fix, and the pipeline model has a single class. Neither model
-therefore checks the grant order across classes.
+The protocol model applies the round robin of section 3.7, and its bypass
+check (at most one bypass of an eligible class) holds in the regular run.
+With FIX_GRANT_AFTER_LAST_GRANTED set false the model starts the search at
+the class of the entry just freed, and the check fails. The pipeline model has
+a single class, so only the protocol model checks the grant order across
+classes.

@@ -63,18 +63,18 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 # ----------------------------------------------------------------------------
 
 MUTANTS := protocol_no_grant_any_class protocol_no_hold_for_comp \
-           protocol_waiting_blocks_granted protocol_grant_bypass \
+           protocol_waiting_blocks_granted protocol_grant_from_freed_class \
            pipeline_no_barrier pipeline_no_plru_window pipeline_no_drop_correction
 
 mutants: $(MUTANTS:%=$(BUILD)/%.fail)
 
-EXPECT_protocol_no_grant_any_class     := invariant "no request left waiting" failed
-EXPECT_protocol_no_hold_for_comp       := read returned stale data
-EXPECT_protocol_waiting_blocks_granted := invariant "no request left waiting" failed
-EXPECT_protocol_grant_bypass           := class bypassed by the grant round robin
-EXPECT_pipeline_no_barrier             := returned data other than the newest
-EXPECT_pipeline_no_plru_window         := PLRU victim from a stale PLRU value
-EXPECT_pipeline_no_drop_correction     := read returned data other than the newest
+EXPECT_protocol_no_grant_any_class       := invariant "no request left waiting" failed
+EXPECT_protocol_no_hold_for_comp         := read returned stale data
+EXPECT_protocol_waiting_blocks_granted   := invariant "no request left waiting" failed
+EXPECT_protocol_grant_from_freed_class   := class bypassed by the grant round robin
+EXPECT_pipeline_no_barrier               := returned data other than the newest
+EXPECT_pipeline_no_plru_window           := PLRU victim from a stale PLRU value
+EXPECT_pipeline_no_drop_correction       := read returned data other than the newest
 
 $(BUILD)/protocol_no_grant_any_class.m: protocol.m | $(BUILD)
 	cp $< $@
@@ -88,9 +88,9 @@ $(BUILD)/protocol_waiting_blocks_granted.m: protocol.m | $(BUILD)
 	cp $< $@
 	$(call set_constant,$@,WAITING_BLOCKS_GRANTED,true)
 
-$(BUILD)/protocol_grant_bypass.m: protocol.m | $(BUILD)
+$(BUILD)/protocol_grant_from_freed_class.m: protocol.m | $(BUILD)
 	cp $< $@
-	$(call set_constant,$@,CHECK_GRANT_BYPASS,true)
+	$(call set_constant,$@,FIX_GRANT_AFTER_LAST_GRANTED,false)
 
 $(BUILD)/pipeline_no_barrier.m: $(BUILD)/pipeline_evict.m
 	cp $< $@

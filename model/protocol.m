@@ -18,17 +18,17 @@ const
   LIMIT_1     : 2;
 
   -- Fix switches. Each one set to false must make the run fail.
-  FIX_GRANT_ANY_CLASS   : true;
-  FIX_HOLD_FOR_MEM_COMP : true;
+  FIX_GRANT_ANY_CLASS          : true;
+  FIX_HOLD_FOR_MEM_COMP        : true;
+  FIX_GRANT_AFTER_LAST_GRANTED : true;
 
   -- When true, a granted or replayed request also treats a waiting entry of
   -- its set as in flight. Two waiting entries of one set then wait on each
   -- other forever, so the safe reading is false.
   WAITING_BLOCKS_GRANTED : false;
 
-  -- Bounded bypass check on the grant round robin, off in the regular run.
-  CHECK_GRANT_BYPASS : false;
-  BYPASS_LIMIT       : 3;
+  -- An eligible class may be passed over by at most CLASSES-1 grants.
+  BYPASS_LIMIT : CLASSES;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -138,7 +138,7 @@ var
   tracker        : array [Entry] of TrackerEntry;
   classLog       : array [Class] of ClassLog;
   classLimit     : array [Class] of 1..ENTRIES;
-  lastFreedClass : Class;
+  grantStart     : Class;
 
   memory         : array [Line] of LineData;
   pendingWrite   : array [Entry] of PendingWrite;
@@ -326,14 +326,15 @@ var requester: Requester;
     count: 0..LOG_DEPTH;
 begin
   -- bypass count of every other waiting class
-  if CHECK_GRANT_BYPASS then
-    for other : Class do
-      if other != class & Eligible(other) then
-        assert bypassCount[other] + 1 < BYPASS_LIMIT "class bypassed by the grant round robin";
-        bypassCount[other] := bypassCount[other] + 1;
-      end;
+  for other : Class do
+    if other != class & Eligible(other) then
+      assert bypassCount[other] + 1 < BYPASS_LIMIT "class bypassed by the grant round robin";
+      bypassCount[other] := bypassCount[other] + 1;
     end;
-    bypassCount[class] := 0;
+  end;
+  bypassCount[class] := 0;
+  if FIX_GRANT_AFTER_LAST_GRANTED then
+    grantStart := (class + 1) % CLASSES;
   end;
 
   -- pop log head
@@ -374,7 +375,9 @@ begin
   class := tracker[entry].class;
   undefine tracker[entry];
   tracker[entry].phase := Free;
-  lastFreedClass := class;
+  if !FIX_GRANT_AFTER_LAST_GRANTED then
+    grantStart := class;
+  end;
 
   -- Without the fix only the freed class is granted, at the moment of release
   if !FIX_GRANT_ANY_CLASS & Eligible(class) then
@@ -606,6 +609,13 @@ begin
        & classLog[message.class].count = 0;
 end;
 
+function AllocationPending(): boolean;
+begin
+  return exists r : Requester do
+    requestToHome[r].count > 0 & NeedsNewEntry(r, requestToHome[r].slot[0])
+  endexists;
+end;
+
 ruleset requester : Requester do
   rule "home takes request without new entry"
     requestToHome[requester].count > 0
@@ -650,6 +660,7 @@ ruleset requester : Requester; entry : Entry do
     message := requestToHome[requester].slot[0];
     Pop(requestToHome[requester]);
     cover "partial write miss" message.op = WritePartial & !IsHit(message.line);
+    cover "allocation ahead of a grant" exists c : Class do Eligible(c) endexists;
     Allocate(entry, requester, message.class, message.op, message.line);
   end;
 end;
@@ -665,25 +676,29 @@ ruleset entry : Entry do
   end;
 end;
 
+-- A request at the head of a request channel stands for one at T4 in the
+-- grant cycle. It takes the free entry first, so the grant waits for it.
 ruleset entry : Entry do
   rule "home grants credit"
     FIX_GRANT_ANY_CLASS
     & tracker[entry].phase = Free
     & exists c : Class do Eligible(c) endexists
+    & !AllocationPending()
   ==>
   var class: Class;
       found: boolean;
   begin
-    -- round robin from the class of the last freed entry
+    -- round robin from grantStart
     found := false;
     for i := 0 to CLASSES - 1 do
-      if !found & Eligible((lastFreedClass + i) % CLASSES) then
-        class := (lastFreedClass + i) % CLASSES;
+      if !found & Eligible((grantStart + i) % CLASSES) then
+        class := (grantStart + i) % CLASSES;
         found := true;
       end;
     end;
     cover "grant to a class holding no entry"
       Holds(class) = 0 & exists e : Entry do tracker[e].phase != Free endexists;
+    cover "grant passes over the start class" class != grantStart;
     Grant(entry, class);
   end;
 end;
@@ -894,7 +909,7 @@ startstate "reset"
     end;
     classLimit[0] := LIMIT_0;
     classLimit[1] := LIMIT_1;
-    lastFreedClass := 0;
+    grantStart := 0;
 
     for l : Line do
       memory[l].low := 0;

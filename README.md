@@ -30,9 +30,9 @@ placement with OCV and uncertainty, func mode.
 | mesh_clk period, slc_tag | 1.0 ns, WNS >= 0 | WNS -0.8 ps, TNS -1.6 ps | run P2 |
 | mesh_clk period, slc_top | 1.0 ns, WNS >= 0 | WNS -37.4 ps (one scan_out path), registers +0.2 ps | run P3 |
 | Read hit latency, every bank | at most 11 cycles, equal | 10 cycles on all four | bench test=workload |
-| dat_out throughput | at least 32.0 GB/s | 30.8 to 31.0 GB/s | bench test=workload |
-| dat_in throughput | at least 32.0 GB/s | 30.9 to 31.0 GB/s | bench test=workload |
-| Requests accepted a cycle | at least 1.0 | 0.96 to 0.97 | bench test=workload |
+| dat_out throughput | at least 32.0 GB/s | 30.84 GB/s | bench test=workload |
+| dat_in throughput | at least 32.0 GB/s | 30.86 GB/s | bench test=workload |
+| Requests accepted a cycle | at least 1.0 | 0.964 | bench test=workload |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.1%, top 0.7% | runs P2, P3 |
 | Partition start utilization | 53% | bank 43.4%, tag 47.9% | run P2 |
 | Channels between partitions | at most 12 um | 12.00 um | run P1 |
@@ -56,7 +56,7 @@ models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: lock, bench and mutants at every level, the four-state check, synthesis of every level, slc_bank through global placement with the floorplan checks, and `signoff run --early` at every level |
+| `bash .ci/run` | CI (13.5 minutes at commit 0ce693c): lock, bench and mutants at every level, the four-state check, synthesis of every level, slc_bank through global placement with the floorplan checks, and `signoff run --early` at every level |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
@@ -85,15 +85,14 @@ Open, with the reason:
   register pins under the banks rely on a widened legalizer reach.
 - Mutant scores of slc_bank (70%) and slc_top (80%) are under the 85% bar;
   the survivors need finer error-log and injection tests (signoff/pending).
-- Workload throughput is 30.8 to 31.0 GB/s and 0.96 to 0.97 requests a cycle
+- Workload throughput is 30.84 GB/s and 0.964 requests a cycle
   against 32.0 and 1.0: the bench offers under one request a cycle, and a
   random mix of two writes in a row costs a data-out cycle in the command queue.
 - slc_tag has 29,761 cells at the smallest accepted tracker size (24) against
   the plan's 22,000, and the top's own logic 18,335 against 12,000, mainly the
   class logs, tracker and queues in the tag and the data-in FIFO and retiming
   registers in the top.
-- The protocol model still uses the plan's grant rule; the tag now uses a true
-  round robin. No committed bench run checks grant order across classes or the
-  three- and four-cycle PLRU gaps (the pipeline model does).
+- No committed bench run checks grant order across classes or the three- and
+  four-cycle PLRU gaps; the protocol and pipeline models check them.
 - Clock tree, routing, GDS, full sign-off, flat timing, scan shift simulation,
   coverage and RTL freeze are not started.
