@@ -4,11 +4,12 @@
 # ============================================================================
 
 LEVELS  := slc_bank slc_tag slc_top
-JOBS    ?= 4
-SIGNOFF ?= signoff
+JOBS      ?= 4
+SIGNOFF   ?= signoff
+FLOW_HOME ?= /opt/orfs/flow
 OUT     := build/signoff
 
-.PHONY: all model lock bench mutants xcheck synth place early check ci ci-function ci-flow signoff clean
+.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing scan-shift ci ci-function ci-flow clean
 
 all: bench
 
@@ -62,6 +63,49 @@ early-slc_bank:
 
 early-slc_tag early-slc_top: early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(call FLOW_RESULTS,$*)/1_2_yosys.v -j $(JOBS) --out $(OUT)/$*.early
+
+# ----------------------------------------------------------------------------
+# Layout to GDS and sign-off
+# ----------------------------------------------------------------------------
+
+# Each level from synthesis to GDS; the partitions also write their views
+# for the top, one corner a run. The ORFS stages rerun from the first whose
+# inputs are newer than its result.
+layout: $(LEVELS:%=layout-%)
+
+layout-slc_bank layout-slc_tag: layout-%:
+	$(MAKE) -j1 -C flow synth-$* place-$* cts-$* route-$* finish-$* abstract-$* check-$* image-$* NUM_CORES=$(JOBS)
+
+layout-slc_top: layout-slc_bank layout-slc_tag
+	$(MAKE) -j1 -C flow synth-slc_top place-slc_top cts-slc_top route-slc_top finish-slc_top check-slc_top image-slc_top NUM_CORES=$(JOBS)
+
+# The full sign-off of every level in both modes at SS, TT and FF, then the
+# project's own checks across the hierarchy. The partitions' runs stay under
+# build/signoff, where the top's run finds them.
+signoff: layout
+	$(MAKE) signoff-slc_bank signoff-slc_tag
+	$(MAKE) signoff-slc_top
+	$(MAKE) flat-timing scan-shift
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out $(OUT)/$*
+
+FLAT_RUNS = func-SS func-FF shift-SS shift-FF
+
+flat-timing: $(FLAT_RUNS:%=flat-timing-%)
+
+flat-timing-%:
+	mkdir -p build/flat
+	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	FLAT_SIGNOFF=$(abspath $(OUT)) FLAT_PROJECT=$(CURDIR) FLAT_REPORT=$(abspath build/flat/$*.rpt) \
+	FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
+	  || { tail -20 build/flat/$*.log; exit 1; }
+	cat build/flat/$*.rpt
+
+scan-shift:
+	tests/scan/run.sh slc_bank
+	tests/scan/run.sh slc_tag
+	tests/scan/run.sh slc_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -3,14 +3,16 @@
 # Tag pipeline partition constraints, func and shift modes
 # ============================================================================
 
-# Mode from sign-off or from the flow, func by default
+# Mode from sign-off or from the flow, func by default. The flow runs in
+# mode flow: the func clocks with scan enable and test mode left free, so
+# that its hold repair sees the shift paths as well.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SLC_MODE)]} {
   set mode $::env(SLC_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "slc_tag.sdc: unknown mode $mode"
 }
 
@@ -33,7 +35,7 @@ source /opt/signoff/sdc.tcl
 # Clock
 # ----------------------------------------------------------------------------
 
-set period [expr {$mode eq "func" ? 1000 : 10000}]
+set period [expr {$mode eq "shift" ? 10000 : 1000}]
 create_clock -name mesh_clk -period $period [required ports mesh_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
@@ -43,9 +45,11 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # ----------------------------------------------------------------------------
 
 # Scan enable and test mode are static in each mode
-set test_value [expr {$mode eq "func" ? 0 : 1}]
-set_case_analysis $test_value [required ports scan_en]
-set_case_analysis $test_value [required ports test_mode]
+if {$mode ne "flow"} {
+  set test_value [expr {$mode eq "func" ? 0 : 1}]
+  set_case_analysis $test_value [required ports scan_en]
+  set_case_analysis $test_value [required ports test_mode]
+}
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -69,7 +73,11 @@ set inputs      [all_inputs]
 set data_inputs [all_inputs -no_clocks]
 set outputs     [all_outputs]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R $inputs
+# Timing views for the level above are written without the driver, which
+# the model would otherwise count into every arc
+if {![info exists ::env(SLC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R $inputs
+}
 set_load 5 $outputs
 
 # ----------------------------------------------------------------------------
@@ -89,3 +97,14 @@ set_input_delay  {*}$outside -max $input_delay  $data_inputs
 set_input_delay  {*}$outside -min 0             $data_inputs
 set_output_delay {*}$outside -max $output_delay $outputs
 set_output_delay {*}$outside -min 0             $outputs
+
+# ----------------------------------------------------------------------------
+# Flow mode
+# ----------------------------------------------------------------------------
+
+# Scan enable and test mode are constants in every sign-off mode. The flow
+# leaves them free only so that the shift paths get hold repair, and gives
+# them the whole period.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [required ports {scan_en test_mode}]
+}

@@ -3,14 +3,16 @@
 # Slice top level constraints, func and shift modes
 # ============================================================================
 
-# Mode from sign-off or from the flow, func by default
+# Mode from sign-off or from the flow, func by default. The flow runs in
+# mode flow: the func clocks with scan enable and test mode left free, so
+# that its hold repair sees the shift paths as well.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SLC_MODE)]} {
   set mode $::env(SLC_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "slc_top.sdc: unknown mode $mode"
 }
 
@@ -33,7 +35,7 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------------------
 
-set mesh_period [expr {$mode eq "func" ? 1000 : 10000}]
+set mesh_period [expr {$mode eq "shift" ? 10000 : 1000}]
 set reg_period  10000
 create_clock -name mesh_clk -period $mesh_period [required ports mesh_clk]
 create_clock -name reg_clk  -period $reg_period  [required ports reg_clk]
@@ -45,9 +47,11 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # ----------------------------------------------------------------------------
 
 # Scan enable and test mode are static in each mode
-set test_value [expr {$mode eq "func" ? 0 : 1}]
-set_case_analysis $test_value [required ports scan_en]
-set_case_analysis $test_value [required ports test_mode]
+if {$mode ne "flow"} {
+  set test_value [expr {$mode eq "func" ? 0 : 1}]
+  set_case_analysis $test_value [required ports scan_en]
+  set_case_analysis $test_value [required ports test_mode]
+}
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -62,7 +66,11 @@ set_timing_derate -late  1.05 -net_delay
 # Boundary electrical
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# Timing views for the level above are written without the driver, which
+# the model would otherwise count into every arc
+if {![info exists ::env(SLC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 5  [all_outputs]
 set_load 10 [required ports {rp_ack rp_rdata[*]}]
 
@@ -146,3 +154,14 @@ set_false_path -hold -from [get_clocks mesh_clk] -to [get_clocks reg_clk]
 set reset_ports [concat [required ports mesh_rst_n] [required ports reg_rst_n]]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# ----------------------------------------------------------------------------
+# Flow mode
+# ----------------------------------------------------------------------------
+
+# Scan enable and test mode are constants in every sign-off mode. The flow
+# leaves them free only so that the shift paths get hold repair, and gives
+# them the whole period.
+if {$mode eq "flow"} {
+  set_input_delay {*}$mesh_outside -max 0 [required ports {scan_en test_mode}]
+}

@@ -11,22 +11,73 @@ NUM_CORES   ?= 4
 
 include $(CURDIR)/common.mk
 
-# One ORFS call for a level and a target, the third argument set for
-# synthesis. The platform assigns its own list of dont-use cells, so the
-# project list goes on the command line.
+# One ORFS call for a level and a target; the third argument names the
+# dont-use list (SYNTH, PLACE or ROUTE). The platform assigns its own list of
+# dont-use cells, so the project list goes on the command line.
 orfs = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(if $(3),$(SLC_SYNTH_DONT_USE),$(SLC_PLACE_DONT_USE))" \
-	SLC_ABSTRACTS=$(if $(3),,1) \
+	DONT_USE_CELLS="$(SLC_$(or $(3),PLACE)_DONT_USE)" \
+	SLC_ABSTRACTS=$(if $(filter SYNTH,$(3)),,1) \
 	$(2)
 
 # The top netlist needs the partition abstracts to become a database, so its
 # synthesis target stops at the netlist
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# ORFS reruns a stage when an input file is newer than its result. A stage
+# here also reruns, with every stage after it, when the content of its own
+# inputs changed: the stamp of a stage hashes its inputs and the stamp of
+# the stage before it. The level's settings (config.mk, common.mk) count from
+# synthesis on, clock_route.mk from the clock tree on.
+STAGES        = synth floorplan place cts route finish
+STAGE_CLEAN   = synth:clean_synth floorplan:clean_floorplan place:clean_place cts:clean_cts route:clean_route finish:clean_finish
+STAGE_INPUTS_synth     = $(RTL_COMMON) $(RTL_BANK) $(RTL_TAG) $(RTL_TOP) $(CURDIR)/common.mk $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
+                         $(SCRIPT_DIR)/partition_cells.tcl
+STAGE_INPUTS_floorplan = $(SCRIPT_DIR)/vt_limits.tcl $(SCRIPT_DIR)/scan_swap.tcl $(SCRIPT_DIR)/macros.tcl \
+                         $(SCRIPT_DIR)/pins.tcl $(SCRIPT_DIR)/pdn_partition.tcl $(SCRIPT_DIR)/pdn_top.tcl
+STAGE_INPUTS_place     = $(SCRIPT_DIR)/scan_stitch.tcl $(SCRIPT_DIR)/vt_repair.tcl $(SCRIPT_DIR)/placed_reports.tcl
+STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SCRIPT_DIR)/cts_post.tcl $(SCRIPT_DIR)/timing_restore.tcl
+STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl
+STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl
+
+# $(call stamped,level,stage,ORFS target,dont-use list): clean the stage and
+# the ones after it when its stamp changed, run it, record the stamp. With an
+# unchanged stamp the stage's results are touched in their order instead, so
+# that ORFS, which compares dates, keeps them. With
+# SLC_ADOPT set, the stamps of existing results are recorded and nothing runs.
+define stamped
+	@stamps=$(BUILD_DIR)/$(1)/stamps; mkdir -p $$stamps; \
+	hash=$$( { cat $(CURDIR)/$(1)/config.mk; \
+	  for stage in $(STAGES); do \
+	    case $$stage in synth) files="$(STAGE_INPUTS_synth)";; floorplan) files="$(STAGE_INPUTS_floorplan)";; \
+	      place) files="$(STAGE_INPUTS_place)";; cts) files="$(STAGE_INPUTS_cts)";; \
+	      route) files="$(STAGE_INPUTS_route)";; finish) files="$(STAGE_INPUTS_finish)";; esac; \
+	    cat $$files; \
+	    [ $$stage = $(2) ] && break; \
+	  done; } | sha256sum | cut -c1-16 ); \
+	if [ -n "$(SLC_ADOPT)" ]; then echo $$hash > $$stamps/$(2); exit 0; fi; \
+	if [ "$$(cat $$stamps/$(2) 2>/dev/null)" = "$$hash" ]; then \
+	  results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; \
+	  case $(2) in synth) prefix=1;; floorplan) prefix=2;; place) prefix=3;; cts) prefix=4;; route) prefix=5;; finish) prefix=6;; esac; \
+	  for file in $$(ls -tr $$results/$${prefix}_* $$([ $$prefix = 5 ] && echo $$results/route.guide) 2>/dev/null); do touch $$file; done; \
+	else \
+	  echo "$(1): $(2) inputs changed, the stage and the ones after it rerun"; \
+	  clean=0; for entry in $(STAGE_CLEAN); do \
+	    [ $${entry%%:*} = $(2) ] && clean=1; \
+	    [ $$clean = 1 ] && { rm -f $$stamps/$${entry%%:*}; \
+	      $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) $${entry#*:} >/dev/null; }; \
+	  done; \
+	fi; \
+	$(call orfs,$(1),$(3),$(4)) && echo $$hash > $$stamps/$(2)
+endef
+
 # One own script in the ORFS environment of a level
-own = $(call orfs,$(1),run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(notdir $(basename $(2))) $(3),)
+own = $(call orfs,$(1),run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(notdir $(basename $(2))) $(3),ROUTE)
 
 .PHONY: all ci
 
@@ -42,22 +93,34 @@ ci: synth-slc_bank synth-slc_tag synth-slc_top
 # ----------------------------------------------------------------------------
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) check-$(1) image-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) abstract-$(1) check-$(1) image-$(1) clean-$(1)
 
 synth-$(1):
-	$$(call orfs,$(1),$(if $(filter slc_top,$(1)),$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/1_2_yosys.v,synth),synth)
+	$$(call stamped,$(1),synth,$(if $(filter slc_top,$(1)),$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/1_2_yosys.v,synth),SYNTH)
 
-floorplan-$(1):
-	$$(call orfs,$(1),floorplan)
+floorplan-$(1): synth-$(1)
+	$$(call stamped,$(1),floorplan,floorplan,PLACE)
 
-place-$(1):
-	$$(call orfs,$(1),place)
-	$$(call orfs,$(1),place_repair_timing)
+place-$(1): floorplan-$(1)
+	$$(call stamped,$(1),place,place place_repair_timing,PLACE)
 
-abstract-$(1): $(BUILD_DIR)/$(1)/abstract/$(1).lib
+cts-$(1): place-$(1)
+	$$(call stamped,$(1),cts,cts,ROUTE)
 
-$(BUILD_DIR)/$(1)/abstract/$(1).lib: $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/3_6_place_repair_timing.odb
-	$$(call own,$(1),$(SCRIPT_DIR)/abstract.tcl)
+route-$(1): cts-$(1)
+	$$(call stamped,$(1),route,route,ROUTE)
+
+finish-$(1): route-$(1)
+	$$(call stamped,$(1),finish,finish,ROUTE)
+
+# One corner a run, slow first since it also writes the LEF; written again
+# when the routed database is newer than the fast view
+abstract-$(1): finish-$(1)
+	@if [ ! $(BUILD_DIR)/$(1)/abstract/$(1)_fast.lib -nt $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/6_final.odb ]; then \
+	  $$(call own,$(1),$(SCRIPT_DIR)/abstract.tcl,CORNERS=slow) && \
+	  $$(call own,$(1),$(SCRIPT_DIR)/abstract.tcl,CORNERS=typical) && \
+	  $$(call own,$(1),$(SCRIPT_DIR)/abstract.tcl,CORNERS=fast); \
+	fi
 
 check-$(1):
 	$$(call own,$(1),$(PROJECT_DIR)/scripts/floorplan_check.tcl)
@@ -74,7 +137,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top reads the placed partitions as abstracts, rewritten only when a
-# partition was placed again, since a newer abstract restarts the top from
-# synthesis
-floorplan-slc_top place-slc_top: abstract-slc_bank abstract-slc_tag
+# The top reads the routed partitions' views, rewritten only when a
+# partition was routed again, since a newer view restarts the top's stages
+floorplan-slc_top: abstract-slc_bank abstract-slc_tag

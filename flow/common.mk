@@ -48,6 +48,14 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# From the floorplan on, the flow times the slow and the fast corner together:
+# setup is repaired at the slow one and hold at the fast one. The SRAM views
+# serve both.
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The platform list less the scan flops, which the resizer must be able to
 # size once the swap has put them in, plus DFFHQx4, which has no scan twin.
 # Synthesis also keeps the scan flops out. SLVT stays out until placed timing
@@ -56,6 +64,11 @@ SLC_BASE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SLC_SLVT_CELLS     = *_ASAP7_75t_SL
 SLC_SYNTH_DONT_USE = $(SLC_BASE_DONT_USE) SDF* $(SLC_SLVT_CELLS)
 SLC_PLACE_DONT_USE = $(SLC_BASE_DONT_USE) $(SLC_SLVT_CELLS)
+# From the tree on, the hold buffers HB1xp67 to HB4xp67 are allowed, which
+# the platform's *xp* pattern would bar with the small gates
+SLC_ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+                     N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4*
+export SLC_ROUTE_DONT_USE
 export SLC_BASE_DONT_USE
 export SLC_SLVT_CELLS
 
@@ -82,7 +95,7 @@ export FOOTPRINT_TCL       = $(FLOW_HOME)/scripts/noop.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export SLC_MODE                          = func
+export SLC_MODE                          = flow
 export PLACE_DENSITY                     = 0.62
 export GPL_TIMING_DRIVEN                 = 1
 export GPL_ROUTABILITY_DRIVEN            = 1
@@ -92,3 +105,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPT_DIR)/placed_reports.tcl
 export TNS_END_PERCENT                   = 100
 
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing settings have their own file, so that a
+# change there reruns the flow from the clock tree on
+include $(FLOW_DIR)/clock_route.mk

@@ -2,6 +2,11 @@
 include = "signoff/slc_bank.limits.toml"
 design  = "designs/slc_bank.json"
 
+[files]
+synth = "build/flow/slc_bank/results/asap7/slc_bank/base/1_2_yosys.v"
+odb   = "build/flow/slc_bank/results/asap7/slc_bank/base/6_final.odb"
+gds   = "build/flow/slc_bank/results/asap7/slc_bank/base/6_final.gds"
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]

@@ -2,6 +2,11 @@
 include = "signoff/slc_tag.limits.toml"
 design  = "designs/slc_tag.json"
 
+[files]
+synth = "build/flow/slc_tag/results/asap7/slc_tag/base/1_2_yosys.v"
+odb   = "build/flow/slc_tag/results/asap7/slc_tag/base/6_final.odb"
+gds   = "build/flow/slc_tag/results/asap7/slc_tag/base/6_final.gds"
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]

@@ -2,6 +2,11 @@
 include = "signoff/slc_top.limits.toml"
 design  = "design.json"
 
+[files]
+synth = "build/flow/slc_top/results/asap7/slc_top/base/1_2_yosys.v"
+odb   = "build/flow/slc_top/results/asap7/slc_top/base/6_final.odb"
+gds   = "build/flow/slc_top/results/asap7/slc_top/base/6_final.gds"
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
@@ -18,12 +23,18 @@ model = ["models/fakeram7_256x34.v"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-# Hardened partitions; their views join once they are routed
+# Routed partitions, one timing view a corner
 [[macro]]
 name = "slc_tag"
+lef  = "build/flow/slc_tag/abstract/slc_tag.lef"
+gds  = "build/flow/slc_tag/results/asap7/slc_tag/base/6_final.gds"
+lib  = { slow = "build/flow/slc_tag/abstract/slc_tag_slow.lib", typical = "build/flow/slc_tag/abstract/slc_tag_typical.lib", fast = "build/flow/slc_tag/abstract/slc_tag_fast.lib" }
 
 [[macro]]
 name = "slc_bank"
+lef  = "build/flow/slc_bank/abstract/slc_bank.lef"
+gds  = "build/flow/slc_bank/results/asap7/slc_bank/base/6_final.gds"
+lib  = { slow = "build/flow/slc_bank/abstract/slc_bank_slow.lib", typical = "build/flow/slc_bank/abstract/slc_bank_typical.lib", fast = "build/flow/slc_bank/abstract/slc_bank_fast.lib" }
 
 [[mode]]
 name = "func"

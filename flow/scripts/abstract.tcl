@@ -1,42 +1,35 @@
 # ============================================================================
 # abstract.tcl
-# Placed partition abstract for the top level
+# Routed partition views for the top level, one corner a run
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_6_place_repair_timing.odb 3_place.sdc
+# One corner is loaded in each run: with several, the fast view would get
+# the slow clock-to-output and hide hold misses at the top
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "abstract.tcl: one corner a run, got '$corner'"
+}
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The views are written without a port driver, which write_timing_model
+# would count into every arc, and in the flow mode, so that the scan arcs
+# stay in the model for the shift mode above
+set ::env(SLC_NO_DRIVER) 1
+set ::env(SLC_MODE) flow
+set ::clock_tree_built 1
+source $::env(SLC_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+set level   $::env(DESIGN_NAME)
 set out_dir [file normalize $::env(WORK_HOME)/abstract]
 file mkdir $out_dir
-set level $::env(DESIGN_NAME)
+write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 
-# The model must not count the port driver into every arc
-set_drive 0 [all_inputs]
-
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow $out_dir/$level.lib
-
-# Before the tree the clock net is one unbuffered net, and the model would
-# carry its several nanoseconds as clock insertion. The insertion is zeroed,
-# so that the top times the partitions with ideal clocks like itself.
-set file [open $out_dir/$level.lib]
-set lines [split [read $file] \n]
-close $file
-set in_tree_arc 0
-set model {}
-foreach line $lines {
-  if {[regexp {timing_type : (min|max)_clock_tree_path} $line]} {
-    set in_tree_arc 1
-  } elseif {[regexp {timing_type :} $line]} {
-    set in_tree_arc 0
-  }
-  if {$in_tree_arc} {
-    regsub {values\("[^"]*"\)} $line {values("0")} line
-  }
-  lappend model $line
+# The layout view does not depend on the corner
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }
-set file [open $out_dir/$level.lib w]
-puts -nonewline $file [join $model \n]
-close $file
-write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
-puts "abstract: $out_dir/$level.lef and $level.lib from the placed database"
+puts "abstract: $out_dir/${level}_$corner.lib"

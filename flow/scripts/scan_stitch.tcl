@@ -117,8 +117,17 @@ foreach chain_group $::env(SLC_SCAN_CHAINS) {
     error "scan_stitch.tcl: $total flops on $clock exceed $chains chains of $max_chain_length"
   }
 
+  # Stripes go to the chains in the order of their pins along the edge, so
+  # that each chain starts and ends close to its own pins
+  set ports {}
+  for {set port_index $first} {$port_index <= $last} {incr port_index} {
+    set box [[$block findBTerm "scan_out\[$port_index\]"] getBBox]
+    lappend ports [list $port_index [$box xCenter]]
+  }
+  set ports [lmap port [lsort -integer -index 1 $ports] {lindex $port 0}]
+
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set port_index [expr {$first + $chain}]
+    set port_index [lindex $ports $chain]
 
     # A stripe by x, walked down its west half and up its east half so that
     # both ends come back to the pin edge

@@ -11,22 +11,28 @@ export SDC_FILE        = $(PROJECT_DIR)/constraints/slc_top.sdc
 
 # The macro wrappers elaborate with the rest of rtl/lib, so the macro views
 # are read although the top holds no macro itself
-export ADDITIONAL_LIBS = $(MACRO_DIR_LIB)/fakeram_256x128.lib \
-                         $(MACRO_DIR_LIB)/fakeram7_256x32.lib \
-                         $(MACRO_DIR_LIB)/fakeram7_256x34.lib \
-                         $(MACRO_DIR_LIB)/fakeregfile_64x64.lib
+SRAM_LIBS = $(MACRO_DIR_LIB)/fakeram_256x128.lib \
+            $(MACRO_DIR_LIB)/fakeram7_256x32.lib \
+            $(MACRO_DIR_LIB)/fakeram7_256x34.lib \
+            $(MACRO_DIR_LIB)/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
-# From the floorplan on, the partitions are the placed abstracts, and their
-# Liberty views stand for them in synthesis. Without them (synthesis alone)
-# the partition sources give the ports of two black boxes. SLC_ABSTRACTS is
-# set by the flow Makefile.
+# From the floorplan on, the partitions are the routed abstracts: one LEF and
+# a Liberty view for each corner, written one corner a run. Without them
+# (synthesis alone) the partition sources give the ports of two black boxes.
+# SLC_ABSTRACTS is set by the flow Makefile.
 SLC_ABSTRACTS ?=
+PARTITION_VIEWS = $(PROJECT_DIR)/build/flow/slc_bank/abstract/slc_bank \
+                  $(PROJECT_DIR)/build/flow/slc_tag/abstract/slc_tag
 ifneq ($(SLC_ABSTRACTS),)
-  export VERILOG_FILES    = $(RTL_COMMON) $(RTL_TOP)
-  export ADDITIONAL_LEFS  = $(PROJECT_DIR)/build/flow/slc_bank/abstract/slc_bank.lef \
-                            $(PROJECT_DIR)/build/flow/slc_tag/abstract/slc_tag.lef
-  export ADDITIONAL_LIBS += $(PROJECT_DIR)/build/flow/slc_bank/abstract/slc_bank.lib \
-                            $(PROJECT_DIR)/build/flow/slc_tag/abstract/slc_tag.lib
+  export VERILOG_FILES     = $(RTL_COMMON) $(RTL_TOP)
+  export ADDITIONAL_LEFS   = $(addsuffix .lef,$(PARTITION_VIEWS))
+  export ADDITIONAL_GDS    = $(PROJECT_DIR)/build/flow/slc_bank/results/asap7/slc_bank/base/6_final.gds \
+                             $(PROJECT_DIR)/build/flow/slc_tag/results/asap7/slc_tag/base/6_final.gds
+  export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+  export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+  export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(addsuffix _typical.lib,$(PARTITION_VIEWS))
+  export ADDITIONAL_LIBS  += $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 else
   export VERILOG_FILES          = $(RTL_COMMON) $(RTL_BANK) $(RTL_TAG) $(RTL_TOP)
   export SYNTH_BLACKBOXES       = slc_bank slc_tag
@@ -44,7 +50,6 @@ export CORE_AREA         = 0 0.27 436 0.27 436 239.73 150 239.73 150 375.73 0 37
 export PDN_TCL           = $(SCRIPT_DIR)/pdn_top.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = $(SCRIPT_DIR)/layer_rc_top.tcl
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,9 +1,0 @@
-# ============================================================================
-# layer_rc_top.tcl
-# Resistance of the M8 and M9 power layers
-# ============================================================================
-
-# The platform gives M8 and M9 no resistance, which stops the drop analysis;
-# these are the extraction rules' values
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
