@@ -9,7 +9,7 @@ SIGNOFF   ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 OUT     := build/signoff
 
-.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing scan-shift ci ci-function ci-flow clean
+.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing scan-shift scan-shift-placed-slc_bank ci ci-function ci-flow clean
 
 all: bench
 
@@ -32,7 +32,7 @@ bench-%:
 mutants: $(LEVELS:%=mutants-%)
 
 mutants-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out $(OUT)/$*.mutants
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(OUT)/$*.mutants
 
 xcheck:
 	tests/xcheck/run.sh
@@ -107,6 +107,14 @@ scan-shift:
 	tests/scan/run.sh slc_tag
 	tests/scan/run.sh slc_top
 
+# Chains of the placed bank, which CI builds
+scan-shift-placed-slc_bank:
+	mkdir -p build/scan
+	NETLIST_DB=$(call FLOW_RESULTS,slc_bank)/3_place.odb NETLIST_OUT=build/scan/slc_bank_placed.v \
+	  openroad -no_init -exit scripts/write_netlist.tcl > build/scan/slc_bank_placed.log 2>&1 \
+	  || { tail -20 build/scan/slc_bank_placed.log; exit 1; }
+	tests/scan/run.sh slc_bank build/scan/slc_bank_placed.v
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -118,6 +126,7 @@ ci-function: lock $(LEVELS:%=mutants-%) xcheck
 ci-flow:
 	$(MAKE) -j1 -C flow ci NUM_CORES=$(JOBS)
 	$(MAKE) early-slc_bank early-slc_tag early-slc_top
+	$(MAKE) scan-shift-placed-slc_bank
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow

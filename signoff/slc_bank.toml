@@ -1,5 +1,5 @@
 # Data bank partition: implementation files
-include = "signoff/slc_bank.limits.toml"
+include = ["signoff/slc_bank.limits.toml", "signoff/slc_bank.function.toml"]
 design  = "designs/slc_bank.json"
 
 [files]

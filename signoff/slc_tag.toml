@@ -1,5 +1,5 @@
 # Tag pipeline partition: implementation files
-include = "signoff/slc_tag.limits.toml"
+include = ["signoff/slc_tag.limits.toml", "signoff/slc_tag.function.toml"]
 design  = "designs/slc_tag.json"
 
 [files]

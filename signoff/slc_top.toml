@@ -1,5 +1,5 @@
 # Slice top level: implementation files
-include = "signoff/slc_top.limits.toml"
+include = ["signoff/slc_top.limits.toml", "signoff/slc_top.function.toml"]
 design  = "design.json"
 
 [files]

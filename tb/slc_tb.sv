@@ -314,6 +314,39 @@ module slc_tb;
     u_tiles.check_quiet();
   endtask
 
+  task automatic wait_refused(tile_op op, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (op.refusals == 0) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("%s not refused in %0d cycles (state %s)", op.describe(), limit, op.state.name()));
+    end
+  endtask
+
+  task automatic wait_granted(tile_op op, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!op.granted) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("%s not granted in %0d cycles (state %s)", op.describe(), limit, op.state.name()));
+    end
+  endtask
+
+  task automatic wait_dbid(tile_op op, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (op.t_dbid < 0) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("%s has no DBIDResp after %0d cycles (state %s)", op.describe(), limit, op.state.name()));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
@@ -498,6 +531,7 @@ module slc_tb;
     tile_op live [$];
     tile_op window_ops [$];
     bit     next_write;
+    int     sub_array;
     longint start;
     longint stop;
     longint reads_before;
@@ -512,12 +546,11 @@ module slc_tb;
     u_dat_out_sink.configure(16, 0, 3);
     power_on();
     configure();
-    // One request slot per tracker entry, so the offered load never asks for
-    // more entries than the slice holds
+    // Sixteen tiles, so a request slot is always free
     begin
       int workload_tiles [$];
-      for (int tile = 0; tile < TRACKER_ENTRIES / CLASSES; tile++)
-        workload_tiles.push_back(1 + 8 * tile);
+      for (int tile = 0; tile < 16; tile++)
+        workload_tiles.push_back(1 + 4 * tile);
       u_tiles.set_tiles(workload_tiles);
     end
 
@@ -531,12 +564,17 @@ module slc_tb;
     reads_before  = u_memory.read_count;
     writes_before = u_memory.write_count;
 
-    // Alternating read hits and writes to dirty lines, never to a set with a write in flight
+    // Alternating read hits and writes to dirty lines, never to a set with a
+    // write in flight. Writes step through the sixteen sub-arrays, so every
+    // bank takes one line in eight cycles, and reads go two banks ahead.
     start                  = cycle + 1000;
     stop                   = start + WORKLOAD_WINDOW;
     u_checker.window_start = start;
     u_checker.window_end   = stop;
+    u_tiles.window_start   = start;
+    u_tiles.window_end     = stop;
     next_write             = 0;
+    sub_array              = 0;
     while (cycle < stop) begin
       @(posedge mesh_clk);
       for (int i = 0; i < live.size(); ) begin
@@ -550,15 +588,18 @@ module slc_tb;
       end
       while (u_tiles.waiting.size() < 4) begin
         int     set;
+        int     low;
         tile_op op;
-        set = rng.below(SETS);
+        low = next_write ? sub_array : (sub_array + 2) % 16;
+        set = 16 * rng.below(16) + 4 * (low / 4) + low % 4;
         for (int tries = 0; tries < 32 && write_busy[set] != 0; tries++)
-          set = rng.below(SETS);
+          set = 16 * rng.below(16) + 4 * (low / 4) + low % 4;
         if (write_busy[set] != 0)
           break;
         if (next_write) begin
           op = write_full(-1, 0, lines[set], fresh_data());
           write_busy[set]++;
+          sub_array = (sub_array + 5) % 16;
         end else begin
           op = read_line(-1, 0, lines[set]);
         end
@@ -593,6 +634,14 @@ module slc_tb;
     $display("window of %0d cycles from cycle %0d: %0d dat_out beats, %0d dat_in beats, %0d requests, %0d accepted, %0d rsp_out flits, %0d RetryAck in the run",
              WORKLOAD_WINDOW, start, u_checker.window_dat_out, u_checker.window_dat_in, u_checker.window_req_in,
              accepted, u_checker.window_rsp_out, u_checker.retry_acks);
+    if (u_checker.window_req_in < WORKLOAD_WINDOW) begin
+      string idle;
+      idle = "";
+      foreach (u_checker.window_idle[i])
+        idle = {idle, $sformatf(" %0d", u_checker.window_idle[i])};
+      $display("req_in idle in %0d cycles of the window, the first in cycles%s; %0d of them without a req_in credit",
+               WORKLOAD_WINDOW - u_checker.window_req_in, idle, u_tiles.window_no_credit);
+    end
     $display("FIGURE dat_out_gbps %.2f", u_checker.window_dat_out * 32.0 / window_ns);
     $display("FIGURE dat_in_gbps %.2f", u_checker.window_dat_in * 32.0 / window_ns);
     $display("FIGURE req_per_cycle %.3f", accepted / real'(WORKLOAD_WINDOW));
@@ -615,6 +664,7 @@ module slc_tb;
     line_t       after_line;
     tile_op      op;
     tile_op      first;
+    tile_op      held [$];
 
     power_on();
     configure();
@@ -660,6 +710,33 @@ module slc_tb;
     build_pool(4, 12, 40);
     random_traffic(150, 24, 8);
     wait_idle();
+
+    // Stale steering after a reset. Every entry waits for write data into
+    // way 0 of its own set when the reset comes, and late beats for those
+    // entries must not reach the new lines in the same rows.
+    mesh_reset(0.61);
+    wait_init();
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      op = write_full(40 + entry / CLASSES, entry % CLASSES, fresh_line(8'h13 + 8'(entry * 7)), fresh_data());
+      op.data_delay = 100000;
+      held.push_back(op);
+    end
+    foreach (held[i])
+      wait_dbid(held[i]);
+    mesh_reset(0.23);
+    wait_init();
+    foreach (held[i])
+      if (held[i].dbid != 0) begin
+        line_t  placed;
+        tile_op read;
+        placed = fresh_line(set_of(held[i].line));
+        op     = write_full(nodes[0], 0, placed, fresh_data());
+        wait_done(op);
+        u_dat_in.send_stray(8'(held[i].dbid));
+        run(40);
+        read = read_line(nodes[1], 1, placed);
+        wait_done(read);
+      end
   endtask
 
   // ==========================================================================
@@ -668,6 +745,7 @@ module slc_tb;
 
   task automatic test_reset_reg();
     logic [31:0] programmed;
+    logic [15:0] unmapped [$] = '{16'h0008, 16'h000C, 16'h002C, 16'h0034, 16'h0100, 16'hFFFC};
 
     power_on();
     configure();
@@ -719,6 +797,20 @@ module slc_tb;
     end
 
     reg_expect(REG_CLASS_LIMIT + 16'h4, 20);
+
+    // Unmapped addresses and rp_addr[1:0]
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], '0);
+    end
+    for (int low = 1; low < 4; low++)
+      reg_expect(REG_CTRL + 16'(low), programmed);
+    reg_expect(REG_CTRL, programmed);
+    reg_expect(REG_PARAM, slc_ref_model::param_value());
+    reg_expect(REG_CLASS_LIMIT + 16'h4, 20);
+    reg_expect(REG_ERR_STATUS, '0);
+    reg_expect(REG_ERR_COUNT, '0);
+    reg_expect(REG_ERR_INJECT, slc_ref_model::register_value(REG_ERR_INJECT));
     wait_idle();
   endtask
 
@@ -907,6 +999,142 @@ module slc_tb;
         wait_idle();
       end
 
+    // Granted resend behind an allocation
+    for (int gap = 1; gap <= 2; gap++) begin
+      tile_op blocker;
+      tile_op write;
+      tile_op resend;
+      line_t  target;
+      int     set;
+      set    = 8'hC3 + 8'(4 * gap);
+      target = fresh_line(set);
+      write  = write_full(nodes[6], 0, target, fresh_data());
+      wait_done(write);
+      blocker = write_full(nodes[7], 0, fresh_line(set), fresh_data());
+      blocker.data_delay = 60;
+      run(10);
+      u_tiles.hold_grants = 1;
+      resend = read_line(nodes[1], 1, target);
+      wait_granted(resend);
+      u_tiles.hold_grants = 0;
+      wait_done(blocker);
+      run(20);
+      write = write_full(nodes[2], 2, target, fresh_data());
+      resend.spacing = gap;
+      u_tiles.release_grant(resend);
+      wait_idle();
+      expect_true(resend.t_send == write.t_send + gap,
+                  $sformatf("granted read sent %0d cycles after the write, not %0d", resend.t_send - write.t_send, gap));
+      expect_true(resend.t_data > write.t_data_sent,
+                  $sformatf("granted read %0d cycles behind a write to its line returned data before the write data",
+                            gap));
+    end
+
+    // Last free entry against a waiting grant
+    begin
+      line_t  holders [$];
+      int     allocated;
+      allocated = 0;
+      for (int i = 0; i < TRACKER_ENTRIES - 1; i++) begin
+        holders.push_back(fresh_line(8'h40 + 8'(i)));
+        void'(write_full(i, 0, holders[i], fresh_data()));
+      end
+      wait_idle();
+      for (int offset = -6; offset <= 10; offset++) begin
+        tile_op miss;
+        tile_op waiting_op;
+        tile_op late;
+        tile_op held [$];
+        int     set;
+        set = 8'hE0 + 8'(offset + 6);
+
+        // Dirty victim for the miss
+        for (int way = 0; way < WAYS; way++)
+          void'(write_full(-1, 0, fresh_line(set), fresh_data()));
+        wait_idle();
+        u_memory.hold_comp = 1;
+        miss = read_line(nodes[0], 3, fresh_line(set));
+        wait_done(miss);
+        run(40);
+        expect_true(u_memory.comp_queue.size() == 1, "the read miss evicted no dirty line");
+
+        for (int i = 0; i < TRACKER_ENTRIES - 1; i++) begin
+          tile_op op;
+          op = write_full(i, 0, holders[i], fresh_data());
+          op.data_delay = 150;
+          held.push_back(op);
+        end
+        wait_dbid(held[TRACKER_ENTRIES - 2]);
+        waiting_op = read_line(40, 2, fresh_line(8'hF0 + 8'(offset + 6) % 16));
+        wait_refused(waiting_op);
+
+        if (offset < 0) begin
+          late = read_line(41, 1, fresh_line(8'h28 + 8'(offset + 6)));
+          run(-offset);
+          u_memory.hold_comp = 0;
+        end else begin
+          u_memory.hold_comp = 0;
+          run(offset);
+          late = read_line(41, 1, fresh_line(8'h28 + 8'(offset + 6)));
+        end
+        wait_idle();
+        if (late.refusals == 0)
+          allocated++;
+      end
+      expect_true(allocated > 0, "no read miss reached T4 as the last entry was freed");
+    end
+
+    // Full class log
+    begin
+      tile_op logged [$];
+      reg_write(REG_CLASS_LIMIT + 16'h8, 0);
+      for (int tile = 0; tile < 64; tile++)
+        logged.push_back(read_line(tile, 2, fresh_line(4 * tile + 1)));
+      foreach (logged[i])
+        wait_refused(logged[i]);
+      reg_expect(REG_ERR_STATUS, '0);
+      reg_write(REG_CLASS_LIMIT + 16'h8, TRACKER_ENTRIES);
+      wait_idle();
+      foreach (logged[i])
+        expect_true(logged[i].refusals == 1 && (i == 0 || logged[i].t_grant > logged[i - 1].t_grant),
+                    $sformatf("tile %0d of a full class log refused %0d times or granted out of order",
+                              i, logged[i].refusals));
+      reg_expect(REG_ERR_STATUS, '0);
+    end
+
+    // Grants alternate between two classes
+    begin
+      line_t  held_lines [$];
+      tile_op held [$];
+      int     first;
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        held_lines.push_back(fresh_line(8'h60 + 8'(i)));
+        void'(write_full(i, 0, held_lines[i], fresh_data()));
+      end
+      wait_idle();
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        tile_op op;
+        op = write_full(i, 0, held_lines[i], fresh_data());
+        op.data_delay = 200 + 30 * i;
+        held.push_back(op);
+      end
+      wait_dbid(held[TRACKER_ENTRIES - 1]);
+      first = u_tiles.grant_classes.size();
+      u_tiles.round_robin_check = 1;
+      for (int i = 0; i < 6; i++) begin
+        tile_op op;
+        op = read_line(48 + i, (i % 2) ? 3 : 1, fresh_line(8'hA0 + 8'(i)));
+        wait_refused(op);
+      end
+      wait_idle();
+      u_tiles.round_robin_check = 0;
+      expect_true(u_tiles.grant_classes.size() == first + 6, "two waiting classes were not granted six times");
+      for (int i = first + 1; i < first + 6; i++)
+        expect_true(u_tiles.grant_classes[i] != u_tiles.grant_classes[i - 1],
+                    $sformatf("grant %0d of two waiting classes went to class %0d again", i - first,
+                              u_tiles.grant_classes[i]));
+    end
+
     // CTRL.enable = 0 holds new requests in the port buffer
     reg_write(REG_CTRL, slc_ref_model::ctrl & ~32'h1);
     f = read_line(nodes[4], 0, cached);
@@ -1039,6 +1267,29 @@ module slc_tb;
       run(80);
       u_req_out_sink.withhold = 0;
       wait_idle();
+    end
+
+    // Twenty writebacks behind withheld req_out credits, so the last ones
+    // wait in the tag partition. Tag bits are all 1, then all 0.
+    for (int round = 0; round < 2; round++) begin
+      longint writebacks;
+      for (int j = 0; j < 20; j++)
+        for (int k = 0; k < WAYS; k++) begin
+          logic [24:0] tag;
+          tag = round ? {3'(k), 22'h0} : {3'(k), 22'h3F_FFFF};
+          used_tags[tag] = 1;
+          void'(write_full(-1, 0, make_line(tag, 8'h70 + 8'(48 * round + j), slc_ref_model::slice()), fresh_data()));
+        end
+      wait_idle();
+      writebacks = u_memory.write_count;
+      u_req_out_sink.withhold = 1;
+      for (int j = 0; j < 20; j++)
+        void'(write_full(-1, 0, fresh_line(8'h70 + 8'(48 * round + j)), fresh_data()));
+      run(200);
+      u_req_out_sink.withhold = 0;
+      wait_idle();
+      expect_true(u_memory.write_count == writebacks + 20,
+                  $sformatf("%0d writebacks for twenty write misses to full dirty sets", u_memory.write_count - writebacks));
     end
   endtask
 
@@ -1182,6 +1433,65 @@ module slc_tb;
     end
     clear_errors();
     wait_idle();
+
+    data_bit_sweep();
+  endtask
+
+  // Sets unused by earlier steps
+  function automatic bit sweep_set_free(int set);
+    if (set >= 8'hC0 && set <= 8'hCF)
+      return 0;
+    if (set % 64 == 8'h17 || set == 8'h28 || set == 8'h50 || set == 8'h78 || set == 8'hA0 || set == 8'hF0)
+      return 0;
+    return 1;
+  endfunction
+
+  // Single-bit data errors in every bank
+  task automatic data_bit_sweep();
+    logic [7:0] syndrome_of [72];
+    bit         seen [logic [7:0]];
+
+    for (int bank = 0; bank < 4; bank++) begin
+      int set;
+      set = bank;
+      clear_errors();
+      seen.delete();
+      for (int bit_a = 0; bit_a < 72; bit_a++) begin
+        int         bit_b;
+        int         way;
+        line_t      line;
+        tile_op     op;
+        logic [7:0] syndrome;
+
+        if (bit_a % 2 == 0) begin
+          set += 4;
+          while (!sweep_set_free(set))
+            set += 4;
+        end
+        bit_b = (bit_a + 1 + 5 * bank) % 72;
+        line  = fresh_line(set);
+        way   = slc_ref_model::cache_access(line, 1).way;
+        reg_write(REG_ERR_FIRST, 32'h8000_0000);
+        reg_write(REG_ERR_INJECT, (32'h1 << 18) | (32'(bit_b) << 8) | 32'(bit_a));
+        op = write_full(nodes[0], 0, line, fresh_data());
+        wait_done(op);
+        op = read_line(nodes[1], 1, line);
+        wait_done(op);
+        expect_first_error(set, way, 0, 0, 1, 0, syndrome);
+
+        if (seen.exists(syndrome))
+          bench_fail($sformatf("bank %0d: data bit %0d repeats syndrome %02h", bank, bit_a, syndrome));
+        seen[syndrome] = 1;
+        if (bank == 0)
+          syndrome_of[bit_a] = syndrome;
+        else if (syndrome != syndrome_of[bit_a])
+          bench_fail($sformatf("bank %0d reports syndrome %02h for data bit %0d, bank 0 reports %02h",
+                               bank, syndrome, bit_a, syndrome_of[bit_a]));
+      end
+      reg_expect(REG_ERR_STATUS, 32'h4);
+      reg_expect(REG_ERR_COUNT, 32'd72);
+    end
+    clear_errors();
   endtask
 
   // ==========================================================================
@@ -1229,6 +1539,40 @@ module slc_tb;
                   && u_memory.writeback_log[u_memory.writeback_log.size() - 1] == expected.victim_line,
                   $sformatf("round %0d: miss did not evict way %0d, the tree-PLRU victim", round, expected.way));
     end
+
+    // Hits and a miss one to six cycles apart. Each hit takes the current
+    // victim way, so the miss evicts the right way only if both updates hold.
+    for (int round = 0; round < 36; round++) begin
+      slc_ref_model::set_state       state;
+      slc_ref_model::access_result_t expected;
+      tile_op                        hits [2];
+      tile_op                        miss;
+      int                            spacing [2];
+      longint                        writebacks;
+
+      spacing[0] = 1 + round % 6;
+      spacing[1] = 1 + round / 6;
+      state      = slc_ref_model::set_model(PLRU_SET);
+      for (int i = 0; i < 2; i++) begin
+        line_t line;
+        line    = state.way_line[slc_ref_model::victim_way(PLRU_SET)];
+        hits[i] = read_line(nodes[1 + i], 1 + i, line);
+        void'(slc_ref_model::cache_access(line, 0));
+      end
+      writebacks      = u_memory.write_count;
+      miss            = write_full(nodes[0], 0, fresh_line(PLRU_SET), fresh_data());
+      expected        = slc_ref_model::cache_access(miss.line, 1);
+      hits[1].spacing = spacing[0];
+      miss.spacing    = spacing[1];
+      wait_idle();
+      expect_true(hits[1].t_send == hits[0].t_send + spacing[0] && miss.t_send == hits[1].t_send + spacing[1],
+                  $sformatf("requests sent in cycles %0d, %0d and %0d, not %0d and %0d apart",
+                            hits[0].t_send, hits[1].t_send, miss.t_send, spacing[0], spacing[1]));
+      expect_true(u_memory.write_count == writebacks + 1
+                  && u_memory.writeback_log[u_memory.writeback_log.size() - 1] == expected.victim_line,
+                  $sformatf("hits %0d and %0d cycles apart, miss %0d cycles later: way %0d not evicted",
+                            spacing[0], spacing[1], spacing[1], expected.way));
+    end
   endtask
 
   // ==========================================================================
@@ -1238,6 +1582,8 @@ module slc_tb;
   task automatic test_fills();
     line_t written [$];
 
+    // Enough dat_out credits for a read every other cycle
+    u_dat_out_sink.configure(16, 0, 5);
     power_on();
     configure();
     u_tiles.set_tiles(nodes);
@@ -1247,6 +1593,7 @@ module slc_tb;
     // writes move to other entries from wave to wave, and in odd waves the
     // MemReads back up behind withheld req_out credits.
     for (int wave = 0; wave < 4; wave++) begin
+      tile_op wave_ops [$];
       u_req_out_sink.withhold = wave % 2;
       for (int i = 0; i < TRACKER_ENTRIES; i++) begin
         int     set;
@@ -1262,10 +1609,17 @@ module slc_tb;
         end else begin
           op = read_line(nodes[i / 4], i % 4, fresh_line(set));
         end
+        wave_ops.push_back(op);
       end
       run(100);
       u_req_out_sink.withhold = 0;
       wait_idle();
+
+      // Every entry at once
+      if (wave == 0)
+        foreach (wave_ops[i])
+          expect_true(wave_ops[i].refusals == 0,
+                      $sformatf("request %0d of %0d to distinct sets was refused", i + 1, TRACKER_ENTRIES));
     end
     expect_true(u_memory.max_fills > 12,
                 $sformatf("only %0d fills were in flight at once", u_memory.max_fills));
@@ -1273,6 +1627,82 @@ module slc_tb;
 
     foreach (written[i])
       void'(read_line(-1, 0, written[i]));
+    wait_idle();
+
+    // Every sub-array of bank 0, and one in each other bank
+    u_memory.configure(20, 40, 20, 40, 33);
+    for (int sub = 0; sub < 4; sub++)
+      fills_behind_reads(0, sub);
+    for (int bank = 1; bank < 4; bank++)
+      fills_behind_reads(bank, 4 - bank);
+  endtask
+
+  // Fills behind a read stream to their sub-array
+  task automatic fills_behind_reads(int bank, int sub);
+    localparam int STREAM = 900;
+    line_t  readers [$];
+    line_t  targets [$];
+    tile_op writes [$];
+    tile_op op;
+    int     nominal;
+    longint stream_end;
+
+    for (int j = 0; j < 4; j++)
+      for (int k = 0; k < 4; k++) begin
+        readers.push_back(fresh_line(16 * j + 4 * sub + bank));
+        void'(write_full(-1, 0, readers[$], fresh_data()));
+      end
+    for (int j = 4; j < 10; j++) begin
+      targets.push_back(fresh_line(16 * j + 4 * sub + bank));
+      void'(write_full(-1, 0, targets[$], fresh_data()));
+    end
+    wait_idle();
+
+    // Section 7 of the specification puts the first beat in cycle 10
+    op = read_line(nodes[0], 0, readers[0]);
+    wait_done(op);
+    nominal = int'(op.t_data - op.t_send);
+    expect_true(nominal == 10, $sformatf("read hit on an idle slice took %0d cycles, not 10", nominal));
+
+    // Hit latency beside a draining line, full and then partial
+    for (int offset = 0; offset < 32; offset++) begin
+      tile_op write;
+      tile_op read;
+      if (offset < 16)
+        write = write_full(nodes[1], 1, targets[offset % 2], fresh_data());
+      else
+        write = write_partial(nodes[1], 1, targets[offset % 2], fresh_data(), 64'h0F0F_0000_F0F0_00FF);
+      while (write.t_data_sent < 0)
+        @(posedge mesh_clk);
+      run(offset % 16);
+      read = read_line(nodes[2], 2, readers[offset % 16]);
+      wait_idle();
+      expect_true(int'(read.t_data - read.t_send) == nominal,
+                  $sformatf("read hit %0d cycles after write data to its sub-array took %0d cycles, %0d when idle",
+                            offset % 16, read.t_data - read.t_send, nominal));
+    end
+
+    stream_end = cycle + STREAM;
+    for (int step = 0; step < STREAM; step++) begin
+      @(posedge mesh_clk);
+      case (step)
+        100:     writes.push_back(write_full(56, 0, targets[0], fresh_data()));
+        300:     writes.push_back(write_partial(56, 1, targets[1], fresh_data(), 64'h00FF_0000_FF00_00F0));
+        500: begin
+          for (int i = 0; i < 3; i++)
+            writes.push_back(write_full(57 + i, 0, targets[2 + i], fresh_data()));
+          writes.push_back(write_partial(60, 0, targets[5], fresh_data(), 64'hF0F0_0000_0000_0F0F));
+        end
+        default: ;
+      endcase
+      while (u_tiles.free_slots() > 0 && u_tiles.outstanding() < 24)
+        void'(read_line(-1, 0, readers[rng.below(readers.size())]));
+    end
+    foreach (writes[i])
+      expect_true(writes[i].t_comp >= 0 && writes[i].t_comp < stream_end
+                  && writes[i].t_comp - writes[i].t_data_sent < 150,
+                  $sformatf("write %0d behind a read stream to bank %0d sub-array %0d completed %0d cycles after its data",
+                            i, bank, sub, (writes[i].t_comp < 0) ? -1 : writes[i].t_comp - writes[i].t_data_sent));
     wait_idle();
   endtask
 
@@ -1379,19 +1809,40 @@ module slc_tb;
     expect_true(count == 32'h0001_0000 || count == 32'h0002_0000,
                 $sformatf("one uncorrectable tag counted %08h", count));
 
-    // Every bit of the tag word corrected in the way it lands in
+    // Every tag bit in every way
     clear_errors();
-    for (int bit_index = 0; bit_index < 34; bit_index++) begin
-      line = fresh_line(8'h90 + 8'(bit_index / WAYS));
-      expect_true(slc_ref_model::cache_access(line, 1).way == bit_index % WAYS, "reference fill order");
-      reg_write(REG_ERR_INJECT, (32'h1 << 17) | 32'(bit_index));
-      op = write_full(nodes[0], 0, line, fresh_data());
-      wait_done(op);
-      op = read_line(nodes[1], 1, line);
-      wait_done(op);
-      expect_true(!u_memory.read_cycle.exists(line), $sformatf("a line with tag bit %0d flipped did not hit", bit_index));
+    begin
+      logic [7:0] syndrome_of [34];
+      int         set;
+      set = 8'h8F;
+      for (int bit_index = 0; bit_index < 34; bit_index++) begin
+        set++;
+        while (set == 8'hB1 || (set <= 8'hD6 && (set - 7) % 9 == 0))
+          set++;
+        for (way = 0; way < WAYS; way++) begin
+          line = fresh_line(set);
+          expect_true(slc_ref_model::cache_access(line, 1).way == way, "reference fill order");
+          reg_write(REG_ERR_FIRST, 32'h8000_0000);
+          reg_write(REG_ERR_INJECT, (32'h1 << 17) | 32'(bit_index));
+          op = write_full(nodes[0], 0, line, fresh_data());
+          wait_done(op);
+          op = read_line(nodes[1], 1, line);
+          wait_done(op);
+          expect_true(!u_memory.read_cycle.exists(line) && op.refusals == 0,
+                      $sformatf("a line with tag bit %0d flipped in way %0d was refused or missed", bit_index, way));
+          expect_first_error(set, way, 0, 0, 0, 0, syndrome);
+          if (way == 0)
+            syndrome_of[bit_index] = syndrome;
+          expect_true(syndrome[7] == 1'b0 && syndrome == syndrome_of[bit_index],
+                      $sformatf("tag bit %0d in way %0d reports syndrome %02h, way 0 reports %02h",
+                                bit_index, way, syndrome, syndrome_of[bit_index]));
+        end
+        for (int other = 0; other < bit_index; other++)
+          if (syndrome_of[other] == syndrome_of[bit_index])
+            bench_fail($sformatf("tag bits %0d and %0d report syndrome %02h", other, bit_index, syndrome));
+      end
     end
-    reg_expect(REG_ERR_COUNT, 32'd34);
+    reg_expect(REG_ERR_COUNT, 32'(34 * WAYS));
 
     // Upsets written by a completing entry in every way, with requests to the set at every offset
     clear_errors();
@@ -1439,6 +1890,47 @@ module slc_tb;
       syndrome_bit[syndrome] = bit_index;
     end
     reg_expect(REG_ERR_STATUS, 32'h1);
+
+    // Granted request behind an invalidation
+    begin
+      tile_op resend;
+      tile_op first;
+      line_t  kept;
+      line_t  broken;
+      clear_errors();
+      kept = fresh_line(8'h6D);
+      void'(slc_ref_model::cache_access(kept, 1));
+      op = write_full(nodes[0], 0, kept, fresh_data());
+      wait_done(op);
+      reg_write(REG_CLASS_LIMIT + 16'h4, 0);
+      u_tiles.hold_grants = 1;
+      resend = read_line(nodes[3], 1, fresh_line(8'h6D));
+      wait_refused(resend);
+      reg_write(REG_CLASS_LIMIT + 16'h4, TRACKER_ENTRIES);
+      wait_granted(resend);
+      u_tiles.hold_grants = 0;
+
+      broken = fresh_line(8'h6D);
+      void'(slc_ref_model::cache_access(broken, 1));
+      reg_write(REG_ERR_INJECT, (32'h1 << 17) | (32'h1 << 16) | (32'd12 << 8) | 32'd3);
+      op = write_full(nodes[0], 0, broken, fresh_data());
+      wait_done(op);
+
+      first = read_line(nodes[2], 2, kept);
+      first.expect_error = 1;
+      resend.spacing     = 1;
+      u_tiles.release_grant(resend);
+      wait_done(first);
+      slc_ref_model::line_dropped(broken);
+      slc_ref_model::cache_invalidate(broken);
+      wait_idle();
+      void'(slc_ref_model::cache_access(resend.line, 0));
+      expect_true(resend.t_send == first.t_send + 1,
+                  $sformatf("granted resend sent %0d cycles after the read, not 1", resend.t_send - first.t_send));
+      expect_true(first.error_seen && !resend.error_seen, "the granted resend was answered with Error");
+      reg_expect(REG_ERR_STATUS, 32'h2);
+      reg_expect(REG_ERR_COUNT, 32'h0001_0000);
+    end
   endtask
 
   // ==========================================================================

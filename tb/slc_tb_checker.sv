@@ -44,6 +44,7 @@ module slc_tb_checker
   longint        window_req_in     = 0;
   longint        window_rsp_out    = 0;
   longint        retry_acks        = 0;
+  longint        window_idle [$];
 
   function automatic bit in_window();
     return cycle >= window_start && cycle < window_end;
@@ -103,6 +104,8 @@ module slc_tb_checker
         beat = dat_out_flit_t'(dat_out_flit);
         if (beat.header.reserved != '0 || beat.header.opcode > DAT_WRITE_DATA)
           bench_fail($sformatf("dat_out header %h has reserved bits or an unknown opcode", beat.header));
+        if (beat.header.src != slc_ref_model::slice_node())
+          bench_fail($sformatf("dat_out src %0d, the slice is node %0d", beat.header.src, slc_ref_model::slice_node()));
       end
 
       if (rsp_out_valid) begin
@@ -123,6 +126,8 @@ module slc_tb_checker
           window_dat_in++;
         if (req_in_valid)
           window_req_in++;
+        else if (window_idle.size() < 12)
+          window_idle.push_back(cycle);
         if (rsp_out_valid)
           window_rsp_out++;
       end

@@ -69,6 +69,7 @@ module slc_tb_memory
   int          write_latency_min  = 20;
   int          write_latency_max  = 40;
   int          junk_percent       = 0;
+  bit          hold_comp          = 0;
   bench_random rng                = new(64'h3E);
 
   line_t       read_log [$];
@@ -315,7 +316,7 @@ module slc_tb_memory
         rsp_in_valid <= 1'b1;
         rsp_in_flit  <= junk;
         rsp_credits--;
-      end else if (comp_queue.size() > 0 && rsp_credits > 0) begin
+      end else if (comp_queue.size() > 0 && rsp_credits > 0 && !hold_comp) begin
         memory_write write;
         rsp_flit_t   comp;
         write         = comp_queue.pop_front();

@@ -191,6 +191,7 @@ package slc_tb_pkg;
     bit          expect_error;
     bit          allow_error;
     int          data_delay;
+    int          spacing;
 
     op_state_t   state;
     logic [7:0]  txnid;
@@ -225,6 +226,7 @@ package slc_tb_pkg;
       this.expect_error = 0;
       this.allow_error  = 0;
       this.data_delay   = 0;
+      this.spacing      = 0;
       this.state        = OP_WAITING;
       this.txnid        = '0;
       this.granted      = 0;

@@ -44,6 +44,12 @@ module slc_tb_tiles
   bit          entry_busy [64];
   int          tile_nodes [$];
   int          next_slot         = 0;
+  tile_op      held [$];
+  tile_op      released [$];
+  bit          hold_grants       = 0;
+  bit          round_robin_check = 0;
+  int          last_grant_class  = CLASSES - 1;
+  int          grant_classes [$];
 
   int          req_credits       = 0;
   int          req_stall_percent = 0;
@@ -51,12 +57,16 @@ module slc_tb_tiles
   longint      hang_limit        = 20000;
   longint      last_progress     = 0;
   longint      first_credit      = -1;
+  longint      last_send         = -1;
   bit          in_reset          = 1;
 
   longint      sent_count        = 0;
   longint      refusal_count     = 0;
   longint      grant_count       = 0;
   longint      error_count       = 0;
+  longint      window_start      = -1;
+  longint      window_end        = -1;
+  longint      window_no_credit  = 0;
 
   initial begin
     req_in_valid = 1'b0;
@@ -88,6 +98,17 @@ module slc_tb_tiles
 
   function automatic void set_tiles(int nodes [$]);
     tile_nodes = nodes;
+  endfunction
+
+  // Held resend, sent behind requests activated in the same cycle
+  function automatic void release_grant(tile_op op);
+    foreach (held[i])
+      if (held[i] == op) begin
+        held.delete(i);
+        released.push_back(op);
+        return;
+      end
+    bench_fail($sformatf("%s holds no CreditGrant to release", op.describe()));
   endfunction
 
   function automatic bit idle();
@@ -249,6 +270,19 @@ module slc_tb_tiles
         if (grant_order[rsp.cls][0] != int'(rsp.dst))
           bench_fail($sformatf("CreditGrant class %0d to tile %0d out of log order, the oldest refusal is tile %0d",
                                rsp.cls, rsp.dst, grant_order[rsp.cls][0]));
+        // Round robin over classes
+        if (round_robin_check)
+          for (int step = 1; step < CLASSES; step++) begin
+            int other;
+            other = (last_grant_class + step) % CLASSES;
+            if (other == int'(rsp.cls))
+              break;
+            if (grant_order[other].size() != 0)
+              bench_fail($sformatf("CreditGrant class %0d to tile %0d passes class %0d, the last grant was class %0d",
+                                   rsp.cls, rsp.dst, other, last_grant_class));
+          end
+        last_grant_class = int'(rsp.cls);
+        grant_classes.push_back(int'(rsp.cls));
         void'(grant_order[rsp.cls].pop_front());
         op = slots[rsp.dst][rsp.cls];
         if (op == null || op.state != OP_REFUSED)
@@ -256,7 +290,10 @@ module slc_tb_tiles
         op.granted = 1;
         op.t_grant = cycle;
         op.state   = OP_QUEUED;
-        send_queue.push_back(op);
+        if (hold_grants)
+          held.push_back(op);
+        else
+          send_queue.push_back(op);
         grant_count++;
       end
 
@@ -348,6 +385,9 @@ module slc_tb_tiles
         entry_busy[entry] = 0;
       send_queue.delete();
       data_queue.delete();
+      held.delete();
+      released.delete();
+      last_grant_class = CLASSES - 1;
       req_credits   = 0;
       first_credit  = -1;
       last_progress = cycle;
@@ -381,8 +421,12 @@ module slc_tb_tiles
       end
 
       activate();
+      while (released.size() > 0)
+        send_queue.push_back(released.pop_front());
 
+      // A spacing holds a request until that many cycles after the one before
       if (send_queue.size() > 0 && req_credits > 0
+          && (send_queue[0].spacing == 0 || cycle + 1 >= last_send + send_queue[0].spacing)
           && !(req_stall_percent > 0 && rng.chance(req_stall_percent))) begin
         tile_op op;
         op = send_queue.pop_front();
@@ -391,6 +435,7 @@ module slc_tb_tiles
         req_credits--;
         op.sends++;
         op.t_send = cycle + 1;
+        last_send = cycle + 1;
         op.state  = OP_SENT;
         if (op.t_first_send < 0) begin
           op.t_first_send = cycle + 1;
@@ -399,6 +444,8 @@ module slc_tb_tiles
         sent_count++;
       end else begin
         req_in_valid <= 1'b0;
+        if (req_credits == 0 && cycle + 1 >= window_start && cycle + 1 < window_end)
+          window_no_credit++;
       end
 
       if (data_queue.size() > 0 && data_queue[0].t_dbid + data_queue[0].data_delay <= cycle) begin
