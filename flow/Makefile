@@ -36,8 +36,10 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 # synthesis on, clock_route.mk from the clock tree on.
 STAGES        = synth floorplan place cts route finish
 STAGE_CLEAN   = synth:clean_synth floorplan:clean_floorplan place:clean_place cts:clean_cts route:clean_route finish:clean_finish
-STAGE_INPUTS_synth     = $(RTL_COMMON) $(RTL_BANK) $(RTL_TAG) $(RTL_TOP) $(CURDIR)/common.mk $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
-                         $(SCRIPT_DIR)/partition_cells.tcl
+RTL_slc_bank           = $(RTL_COMMON) $(RTL_BANK)
+RTL_slc_tag            = $(RTL_COMMON) $(RTL_TAG)
+RTL_slc_top            = $(RTL_COMMON) $(RTL_BANK) $(RTL_TAG) $(RTL_TOP)
+STAGE_INPUTS_synth     = $(CURDIR)/common.mk $(SCRIPT_DIR)/partition_cells.tcl
 STAGE_INPUTS_floorplan = $(SCRIPT_DIR)/vt_limits.tcl $(SCRIPT_DIR)/scan_swap.tcl $(SCRIPT_DIR)/macros.tcl \
                          $(SCRIPT_DIR)/pins.tcl $(SCRIPT_DIR)/pdn_partition.tcl $(SCRIPT_DIR)/pdn_top.tcl
 STAGE_INPUTS_place     = $(SCRIPT_DIR)/scan_stitch.tcl $(SCRIPT_DIR)/vt_repair.tcl $(SCRIPT_DIR)/placed_reports.tcl
@@ -47,12 +49,13 @@ STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl
 
 # $(call stamped,level,stage,ORFS target,dont-use list): clean the stage and
 # the ones after it when its stamp changed, run it, record the stamp. With an
-# unchanged stamp the stage's results are touched in their order instead, so
-# that ORFS, which compares dates, keeps them. With
+# unchanged stamp the stage's results get new dates, one second apart in
+# their order and after every other result, so that ORFS, which compares
+# dates, keeps them. With
 # SLC_ADOPT set, the stamps of existing results are recorded and nothing runs.
 define stamped
 	@stamps=$(BUILD_DIR)/$(1)/stamps; mkdir -p $$stamps; \
-	hash=$$( { cat $(CURDIR)/$(1)/config.mk; \
+	hash=$$( { cat $(CURDIR)/$(1)/config.mk $(RTL_$(1)) $(PROJECT_DIR)/constraints/$(1).sdc; \
 	  for stage in $(STAGES); do \
 	    case $$stage in synth) files="$(STAGE_INPUTS_synth)";; floorplan) files="$(STAGE_INPUTS_floorplan)";; \
 	      place) files="$(STAGE_INPUTS_place)";; cts) files="$(STAGE_INPUTS_cts)";; \
@@ -64,7 +67,12 @@ define stamped
 	if [ "$$(cat $$stamps/$(2) 2>/dev/null)" = "$$hash" ]; then \
 	  results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; \
 	  case $(2) in synth) prefix=1;; floorplan) prefix=2;; place) prefix=3;; cts) prefix=4;; route) prefix=5;; finish) prefix=6;; esac; \
-	  for file in $$(ls -tr $$results/$${prefix}_* $$([ $$prefix = 5 ] && echo $$results/route.guide) 2>/dev/null); do touch $$file; done; \
+	  stamp_time=$$(( $$(stat -c %Y $$results/* 2>/dev/null | sort -n | tail -1) + 1 )); \
+	  now=$$(date +%s); [ $$now -gt $$stamp_time ] && stamp_time=$$now; \
+	  for file in $$(stat -c '%.9Y %n' $$results/$${prefix}_* $$([ $$prefix = 5 ] && echo $$results/route.guide) 2>/dev/null \
+	      | sort -k1,1n -k2,2 | cut -d' ' -f2); do \
+	    touch -d @$$stamp_time $$file; stamp_time=$$((stamp_time + 1)); \
+	  done; \
 	else \
 	  echo "$(1): $(2) inputs changed, the stage and the ones after it rerun"; \
 	  clean=0; for entry in $(STAGE_CLEAN); do \
@@ -101,8 +109,14 @@ synth-$(1):
 floorplan-$(1): synth-$(1)
 	$$(call stamped,$(1),floorplan,floorplan,PLACE)
 
+# The clock tree starts from the repaired placement, which ORFS leaves on a
+# side branch (3_6); its date is kept so that ORFS sees the copy in order
 place-$(1): floorplan-$(1)
 	$$(call stamped,$(1),place,place place_repair_timing,PLACE)
+	@results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; \
+	if [ $$$$results/3_6_place_repair_timing.odb -nt $$$$results/3_place.odb ]; then \
+	  cp -p $$$$results/3_6_place_repair_timing.odb $$$$results/3_place.odb; \
+	fi
 
 cts-$(1): place-$(1)
 	$$(call stamped,$(1),cts,cts,ROUTE)

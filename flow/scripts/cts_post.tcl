@@ -10,11 +10,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The tree builder balances the clock gates against the free registers with
-# delay buffers, and overshoots: in the bank the free registers came out 25 ps
-# after the gated ones on average, with the port registers among them up to
-# 70 ps after the mean, which the port budgets cannot take as hold. Delay
-# buffers are taken out of the later branch while it stays later by more
-# than 15 ps on average at the slow corner.
+# delay buffers and can overshoot by one of them (25 ps in a bank trial).
+# The port budgets count from the mean register arrival, so delay buffers
+# are taken out of the later branch while it stays later by more than 15 ps
+# on average at the slow corner.
 
 # 1 when a clock gate lies between the clock port and the register
 proc behind_gate {iterm} {
@@ -134,78 +133,6 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts_post: $trimmed delay buffers taken out"
-
-# ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-
-# The port budgets count from the registers' mean clock arrival, and an input
-# may change right at it, so a port register clocked well after the mean
-# needs more hold delay on its input than the setup budget leaves at the
-# slow corner. Such registers leave their leaf buffer for a buffer of their
-# own on the same parent net, which drives only them over a short wire.
-proc latencies_at {corner} {
-  set found {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      if {[dict exists $corners $corner]} {
-        dict set found [get_full_name $pin] [expr {1e12 * [dict get $corners $corner]}]
-      }
-    }
-  }
-  return $found
-}
-
-set latency [latencies_at slow]
-set total 0
-foreach value [dict values $latency] {
-  set total [expr {$total + $value}]
-}
-set mean [expr {$total / [dict size $latency]}]
-set port_registers {}
-foreach endpoint [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
-  set instance [get_cells -of_objects $endpoint]
-  set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
-  if {[llength $clock_pin]} {
-    dict set port_registers [get_full_name $clock_pin] 1
-  }
-}
-set late {}
-foreach clock_pin [dict keys $port_registers] {
-  if {[dict exists $latency $clock_pin] && [dict get $latency $clock_pin] > $mean + 20} {
-    set iterm [sta::sta_to_db_pin [get_pins $clock_pin]]
-    set leaf [[$iterm getNet] getFirstOutput]
-    if {$leaf ne "NULL" && [string match BUF* [[[$leaf getInst] getMaster] getName]]} {
-      dict lappend late [[$leaf getInst] getName] $iterm
-    }
-  }
-}
-set moved 0
-set index 0
-dict for {leaf_name pins} $late {
-  set leaf [$block findInst $leaf_name]
-  set parent [[$leaf findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] slc_port_clkbuf_$index]
-  set net    [odb::dbNet_create $block slc_port_clk_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-    lassign [$pin getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr moved
-  }
-  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-  incr index
-}
-puts [format "cts_post: mean slow-corner latency %.1f ps, %d late port registers on %d own buffers" $mean $moved $index]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
