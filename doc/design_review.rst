@@ -18,7 +18,8 @@ plan was changed for every one without easing a requirement. Rows DR-1 to
 DR-12 are the findings of that review. Rows R-1 to R-6 are cases from a second
 review of the plan with the design contract, each of which held for the plan.
 Rows M-1 and M-2 were found by the protocol and pipeline models in the
-specification as written. The fixes are part of the Apse-SLC specification.
+specification as written, and row L-1 by the first global routing. The fixes
+are part of the Apse-SLC specification.
 
 A finding is rated high when it corrupts cached data, stalls a requester for
 good or makes a throughput target unreachable, and medium otherwise. A bench
@@ -88,7 +89,9 @@ DR-11  Eight tag macros of 42 um facing one      medium    Four columns of two m
 DR-12  At their real area 7,000 scan flops took  medium    Cells are estimated at 0.3645 um2     utilization.tcl in make
        2,552 of the 3,400 um2 estimated for the            per scan flop and 0.1 um2 per other   check-slc_bank and make
        tag cells, which left 0.057 um2 for each            cell, and the banks widen to 100 um   check-slc_tag
-       other cell.                                         and the outline to 436 um.
+       other cell.                                         and the outline to 436 um. Run R1
+                                                           widened the banks again to 128 um
+                                                           for routing (L-1).
 R-1    An entry released before memory's Comp    high      The set stays in flight until memory  bench run test=victim,
        for its victim writeback let a read miss            returns Comp for the MemWrite.        protocol model
        of the victim line reach memory ahead of
@@ -108,23 +111,33 @@ R-4    The tag macros hold random words after    high      Every tag row and PLR
        can look like valid dirty lines that are            credit, and a mesh reset discards
        later written back to memory.                       the cache contents.
 R-5    A tile could send several requests of     high      The tile rule allows one outstanding  protocol model (tile
-       one class before its first RetryAck came            request per class at a slice, and a   rule). No bench run
-       back and overflow the 64-entry class                full log sets ERR_STATUS[4].          forces an overflow.
-       log.
+       one class before its first RetryAck came            request per class at a slice, and a   rule), bench run
+       back and overflow the 64-entry class                full log sets ERR_STATUS[4].          test=retry (64 tiles
+       log.                                                                                      logged in one class,
+                                                                                                 ERR_STATUS[4] stays 0).
+                                                                                                 No bench run forces an
+                                                                                                 overflow.
 R-6    With one sub-array per macro column,      medium    The columns are bit-sliced, with the  floorplan_check.tcl (bit
        about 544 signals had to cross between              low halves around one logic column    slices), placed timing
        the two bank logic columns through the 6            and the high halves around the        of slc_bank (make
        um strip north of the macros.                       other, two check macros each.         place-slc_bank)
 M-1    Forwarding from T4 and the PLRU write     medium    T3 also takes the PLRU updates of     pipeline model, bench
-       register alone missed an op three or                the two previous cycles, and the      run test=plru. The bench
-       four cycles ahead, whose update the file            file read covers the ops five or      sends its miss only
-       read at T1 does not yet return. A miss              more cycles ahead.                    after the hits complete,
-       three cycles after a hit to its set                                                       so the gaps of three and
-       could evict the way that the hit had                                                      four cycles rest on the
-       just used.                                                                                model.
-M-2    With the grant search starting at the     high      The search starts at the class after  bench run test=retry for
-       class of the entry just freed, a busy               the one granted last, class 0 after   grant order within a
-       class whose freed entries went back to              reset.                                class. No committed run
-       its own log kept another eligible class                                                   checks the order across
-       waiting for good.                                                                         classes.
+       register alone missed an op three or                the two previous cycles, and the      run test=plru (two hits
+       four cycles ahead, whose update the file            file read covers the ops five or      and a miss 1 to 6 cycles
+       read at T1 does not yet return. A miss              more cycles ahead.                    apart, victim checked)
+       three cycles after a hit to its set
+       could evict the way that the hit had
+       just used.
+M-2    With the grant search starting at the     high      The search starts at the class after  bench run test=retry
+       class of the entry just freed, a busy               the one granted last, class 0 after   (grant order within a
+       class whose freed entries went back to              reset.                                class, and alternation
+       its own log kept another eligible class                                                   between two waiting
+       waiting for good.                                                                         classes)
+L-1    The 100 um bank did not route on M2 to    high      Banks of 128 by 236 um with 30.5 um   global routing in runs
+       M5. Its 16.5 um logic columns carry the             logic columns and two 10 um           R1 to R4; no partition
+       vertical data runs to six macros each,              channels through every column; the    is detail-routed yet
+       about twice their M3 and M5 track, and              tag gains a 20 um channel between
+       256 nets between the halves had only the            its ways. The slice box grows to 548
+       6 um north strip (31,565 gcell                      by 396 um.
+       overflows).
 =====  ========================================  ========  ====================================  ========================

@@ -13,7 +13,7 @@ Apse-SLC integration notes
 ====================
 
 Apse-SLC is a 128 KB cache slice that wraps the mesh stop of its tile. Its
-outline is an L in a bounding box of 436 by 376 um, and the mesh stop fills the
+outline is an L in a bounding box of 548 by 396 um, and the mesh stop fills the
 notch of 286 by 136 um at the northeast corner. All mesh interfaces face the
 mesh stop across the two notch edges, and the register and test ports leave on
 the south edge. The slice is built from one tag partition (u_tag) and four

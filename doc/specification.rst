@@ -557,32 +557,44 @@ spent only on the evidence of a placed-timing result.
 8.1 Outline
 -----------
 
-The slice outline is an L in a bounding box of 436 by 376 um. The mesh stop
-fills a notch of 286 by 136 um at the northeast corner (24% of the box), and
-the L covers 125,040 um2. The regions of the first floorplan are listed below
-in um, with x to the east and y to the north. The partition sizes and places
-are those of the trial placement, and the outline fixed at RTL freeze will
-replace them.
+The slice outline is an L in a bounding box of 548 by 396 um. The mesh stop
+fills a notch of 286 by 136 um at the northeast corner (18% of the box), and
+the L covers 178,112 um2. The regions are listed below in um, with x to the
+east and y to the north.
 
 ========================================  =====  =====  =====  ======
 Region                                    x      y      Width  Height
 ========================================  =====  =====  =====  ======
-u_bank0                                   0      0      100    216
-u_bank1                                   112    0      100    216
-u_bank2                                   224    0      100    216
-u_bank3                                   336    0      100    216
-spine (data-in path, steering, data-out)  0      216    436    24
-u_tag                                     26     252    124    110
-registers, bridge, port buffers           0      240    26     136
-notch (mesh stop, outside the slice)      150    240    286    136
+u_bank0                                   0      0      128    236
+u_bank1                                   140    0      128    236
+u_bank2                                   280    0      128    236
+u_bank3                                   420    0      128    236
+spine (data-in path, steering, data-out)  0      236    548    24
+u_tag                                     138    272    124    110
+registers, bridge, port buffers           0      260    138    136
+notch (mesh stop, outside the slice)      262    260    286    136
 ========================================  =====  =====  =====  ======
 
+The plan started from banks of 100 by 216 um in a box of 436 by 376 um. In
+run R1 that bank did not route on M2 to M5: its two logic columns were 16.5 um
+wide, and the write and read data of four sub-arrays, running vertically to
+six macros a column, need about twice the M3 and M5 track that such a column
+has. The macros block M1 to M4, so the free M5 over them cannot be reached.
+A bank of 128 um gives logic columns of 30.5 um. The 256 nets between the
+two halves had no horizontal track but the 6 um strip at the north edge, and
+the router takes no long detour, so two 10 um channels cross every macro
+column: one above the check macros for the check bits of the other half, one
+between the two data macros for the rest. The bank is therefore 128 by
+236 um. The tag partition keeps its 124 by 110 um and gains a 20 um channel
+between the two ways of every column. Runs R1 to R4 record the trials, and
+this outline stands until a partition is detail-routed on it.
+
 The banks fill the long south arm. u_bank3 at its east end lies farthest from
-the tag partition, about 300 um away by Manhattan distance. The tag partition
-stands against the west edge of the notch, where the request and response pins
-are. The 12 um channels between the banks hold buffers only. The spine, the
-region west of the tag partition and the strips below and above it are the
-top's own placement area.
+the tag partition, about 410 um away by Manhattan distance. The tag partition
+stands against the west edge of the notch, where the request and response
+pins are. The 12 um channels between the banks hold buffers only. The spine,
+the region west of the tag partition and the strips below and above it are
+the top's own placement area.
 
 8.2 Bank
 --------
@@ -655,7 +667,18 @@ mesh_clk enters at the notch corner. The top's clock tree drives the top's own
 flops and the mesh_clk pin of every partition. Each partition pin is reached
 earlier by the insertion delay of that partition's own tree, so the registers
 on both sides of every crossing see the same clock arrival. The SRAM clock pins
-hang on the register tree and have no separate macro tree.
+hang on the register tree and have no separate macro tree. Each SRAM is
+clocked by a buffer of its own, fed from the net one stage above the nearest
+leaf buffer, so it sees the clock about one buffer delay before the registers
+around it. The SRAM inputs need 50 ps of hold, which this early clock gives
+them, and the read paths gain the same time.
+
+The tree uses LVT buffers (BUFx4, BUFx8 and BUFx12), which keep the insertion
+at the slow corner near 375 ps in a bank and 300 ps in the tag partition
+(run R1). The tree builder balances the clock gates against the free registers
+with delay buffers. Where that leaves one branch later than the other by more
+than 15 ps on average, a delay buffer of the later branch is removed, because
+the port budgets count from the mean register arrival.
 
 reg_clk enters on the south edge and clocks only the reg side of the register
 bridge. In shift mode both clocks run at 10 ns.
@@ -754,12 +777,13 @@ with room to spare. The top's figure is replaced at trial synthesis.
 Utilization is the standard cell area of the scan-inserted netlist over the
 core area not covered by macros or their halos. The partitions start at 53%.
 
-The bank core is 100 by 216 um (21,600 um2). Its macro columns take 4 x 16.72
-by 210 um (14,045 um2), including the space beside the narrower check macros.
-That leaves 7,555 um2 for the logic columns and the north strip, against the
-6,080 um2 that the cells need at 53%. The remaining 1,475 um2 (7% of the core)
-is left for macro halos. The width of 100 um follows from the four columns
-(66.88 um) and two logic columns of about 16.5 um each.
+The bank core was planned at 100 by 216 um (21,600 um2). Its macro columns
+take 4 x 16.72 by 210 um (14,045 um2), including the space beside the
+narrower check macros, which left 7,555 um2 for the logic columns and the
+north strip against the 6,080 um2 that the cells need at 53%. That bank
+started at 43.3% by the own measure but did not route (section 8.1, run R1),
+so the bank core is now 128 by 236 um (30,208 um2). Routing, not
+utilization, sets this size, and the bank starts well below 53%.
 
 The tag core was planned at 110 by 110 um (12,100 um2), which after the
 3,235 um2 of macros and the 7,640 um2 of estimated cells left 1,225 um2 (10% of
@@ -767,11 +791,10 @@ the core) for halos. The trial netlist (section 12.5) started there at 62.7%
 utilization, above the 53% start. The tag core is therefore widened to 124 by
 110 um (13,640 um2) to bring the start down to 53%.
 
-The top has no utilization target of its own. The L of 125,040 um2 less the
-four banks and the tag partition (100,040 um2) leaves 25,000 um2 to the top.
-This is the spine (10,464 um2), the three channels (7,776 um2) and the region
-around the tag partition (6,760 um2). The spine and that region hold about
-17,200 um2 for the top's own cells.
+The top has no utilization target of its own. The L of 178,112 um2 less the
+four banks and the tag partition (134,472 um2) leaves 43,640 um2 to the top:
+the spine (13,152 um2), the three channels (8,496 um2) and the region west of
+and around the tag partition.
 
 12.3 Channels
 -------------
@@ -779,7 +802,7 @@ around the tag partition (6,760 um2). The spine and that region hold about
 The channels between banks are 12 um wide, the widest plain channel allowed.
 They carry only the buffers of the top's buses, since the buses route over the
 banks on M6 and M7. Three channels and four banks give the outline width, 4 x
-100 + 3 x 12 = 436 um.
+128 + 3 x 12 = 548 um.
 
 12.4 Crossing budget
 --------------------

@@ -28,7 +28,7 @@ proc um {value} {
 # Outline corners (um), top routing layer, halo (um), scan chains by clock
 set targets {
   slc_bank {
-    outline {0 0 100 0 100 216 0 216}
+    outline {0 0 128 0 128 236 0 236}
     top_layer M5 halo 1.0
     chains {mesh_clk 6}
     package_chains BANK_SCAN_CHAINS
@@ -40,7 +40,7 @@ set targets {
     package_chains TAG_SCAN_CHAINS
   }
   slc_top {
-    outline {0 0 436 0 436 240 150 240 150 376 0 376}
+    outline {0 0 548 0 548 260 262 260 262 396 0 396}
     top_layer M7 halo 1.0
     chains {mesh_clk 8 reg_clk 1}
     package_chains TOP_SCAN_CHAINS
@@ -51,6 +51,10 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 set max_chain_length 1000
+
+# The top's notch corner, where the mesh stop meets the slice
+set notch_x [expr {[info exists ::env(SLC_NOTCH_X)] ? $::env(SLC_NOTCH_X) : 0}]
+set notch_y [expr {[info exists ::env(SLC_NOTCH_Y)] ? $::env(SLC_NOTCH_Y) : 0}]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -236,9 +240,9 @@ proc pin_side {bterm} {
     return [list north $layer]
   } elseif {abs($y) < $near} {
     return [list south $layer]
-  } elseif {abs($x - 150.0) < $near && $y > 240.0} {
+  } elseif {abs($x - $::notch_x) < $near && $y > $::notch_y} {
     return [list notch_west $layer]
-  } elseif {abs($y - 240.0) < $near && $x > 150.0} {
+  } elseif {abs($y - $::notch_y) < $near && $x > $::notch_x} {
     return [list notch_south $layer]
   }
   return [list other $layer]
@@ -281,8 +285,8 @@ if {$wrong_pins > 5} {
 if {$level eq "slc_top"} {
   foreach name {mesh_clk mesh_rst_n} {
     set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-    if {[um [$box xMin]] > 155.0} {
-      fail "$name is [format %.1f [expr {[um [$box xMin]] - 150.0}]] um from the notch corner"
+    if {[um [$box xMin]] > $notch_x + 5.0} {
+      fail "$name is [format %.1f [expr {[um [$box xMin]] - $notch_x}]] um from the notch corner"
     }
   }
 }

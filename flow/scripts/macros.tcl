@@ -84,9 +84,18 @@ switch $::env(DESIGN_NAME) {
       {u_sub3_check u_sub2_high u_sub3_high}
     }
 
+    # Horizontal channels above the check macros and between the two data
+    # macros of every column carry the nets between the two logic columns,
+    # since the macros block M1 to M4. The router takes no long detour, so
+    # the check bits of the other half need the south channel and the rest
+    # the middle one.
+    set channel $::env(SLC_MACRO_CHANNEL)
     foreach names $columns x $column_x orient $column_orient {
       set y [on_track $core_y ceil]
       foreach name $names {
+        if {$name ne [lindex $names 0]} {
+          set y [on_track [expr {$y + $channel}] ceil]
+        }
         set matches [find_macros "(^|\\W)${name}(\\W|$)"]
         if {[llength $matches] != 1} {
           error "macros.tcl: $name matches [llength $matches] macros"
@@ -112,7 +121,9 @@ switch $::env(DESIGN_NAME) {
     # --------------------------------------------------------------------------
 
     # Ways 0 to 3 stand around the west logic column and ways 4 to 7 around
-    # the east one, two macros a column, flush with the north edge
+    # the east one, two macros a column, flush with the north edge. A
+    # horizontal channel between the two macros of every column carries the
+    # nets between the logic columns.
     lassign [core_bounds] core_x core_y core_width core_height
     set ways [find_macros . fakeram7_256x34]
     if {[llength $ways] != 8} {
@@ -128,23 +139,24 @@ switch $::env(DESIGN_NAME) {
       [expr {$core_width - $way_width}]]
     set column_orient {MY R0 MY R0}
 
-    set column_y [on_track [expr {$core_height - 2 * $way_height}] floor]
+    set channel $::env(SLC_MACRO_CHANNEL)
+    set column_y [on_track [expr {$core_height - 2 * $way_height - $channel}] floor]
 
     foreach inst $ways index {0 1 2 3 4 5 6 7} {
       set column [expr {$index / 2}]
-      set y [expr {$column_y + ($index % 2) * $way_height}]
+      set y [expr {$column_y + ($index % 2) * ($way_height + $channel)}]
       place_fixed $inst [lindex $column_x $column] $y [lindex $column_orient $column]
     }
 
     # The PLRU register file stands in the south band west of the centre, its
-    # pins facing east into the band. It reaches 2 um above the bottom of the
-    # way columns, so it keeps a full channel from the nearest one.
+    # pins facing east into the band. It reaches above the bottom of the way
+    # columns, so it keeps a 16 um channel from the nearest one.
     set plru [find_macros . fakeregfile_64x64]
     if {[llength $plru] != 1} {
       error "macros.tcl: found [llength $plru] PLRU register files, expected 1"
     }
     lassign [master_size $plru] plru_width plru_height
-    set channel 10.0
+    set channel 16.0
     place_fixed $plru [expr {[lindex $column_x 1] - $channel - $plru_width}] [on_track $core_y ceil] MY
   }
 
@@ -153,11 +165,10 @@ switch $::env(DESIGN_NAME) {
     # Slice top
     # --------------------------------------------------------------------------
 
-    # Banks fill the south arm with equal channels of about 12 um (the core
-    # ends on the site grid just short of 436 um), the tag stands against the
-    # west edge of the notch above the 24 um spine
+    # Banks fill the south arm with equal channels of about 12 um, the tag
+    # stands against the west edge of the notch above the 24 um spine
     set spine   24.0
-    set notch_x 150.0
+    set notch_x $::env(SLC_NOTCH_X)
     set tag_gap 12.0
 
     lassign [core_bounds] core_x core_y core_right

@@ -118,7 +118,9 @@ switch $::env(DESIGN_NAME) {
     # Data bank, north edge on M5
     # --------------------------------------------------------------------------
 
-    set top 216.0
+    set die   [[ord::get_db_block] getDieArea]
+    set top   [ord::dbu_to_microns [$die yMax]]
+    set width [ord::dbu_to_microns [$die dx]]
     set low_half {}
     set high_half {}
     for {set byte 0} {$byte < 32} {incr byte} {
@@ -130,9 +132,9 @@ switch $::env(DESIGN_NAME) {
         lappend high_half {*}$bits
       }
     }
-    place_group $low_half  M5 x $top -1 1.0  40.0
-    place_group $high_half M5 x $top -1 60.0 99.0
-    place_group [open_ports .] M5 x $top -1 40.0 60.0
+    place_group $low_half  M5 x $top -1 1.0 [expr {0.4 * $width}]
+    place_group $high_half M5 x $top -1 [expr {0.6 * $width}] [expr {$width - 1}]
+    place_group [open_ports .] M5 x $top -1 [expr {0.4 * $width}] [expr {0.6 * $width}]
   }
 
   slc_tag {
@@ -155,11 +157,16 @@ switch $::env(DESIGN_NAME) {
     # Slice top
     # --------------------------------------------------------------------------
 
-    set notch_x 150.0
-    set notch_y 240.0
+    # The mesh stop's notch takes the northeast corner of the die
+    set notch_x $::env(SLC_NOTCH_X)
+    set notch_y $::env(SLC_NOTCH_Y)
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die_right [expr {[$die xMax] / double($dbu)}]
+    set die_top   [expr {[$die yMax] / double($dbu)}]
 
     # Requests and responses on the notch west edge, M6
-    place_group [open_ports {^(req|rsp)_}] M6 y $notch_x -1 [expr {$notch_y + 1}] 375.0
+    place_group [open_ports {^(req|rsp)_}] M6 y $notch_x -1 [expr {$notch_y + 1}] [expr {$die_top - 1}]
 
     # Clock and reset at the notch corner, data on the notch south edge, M7
     place_group {mesh_clk mesh_rst_n} M7 x $notch_y -1 [expr {$notch_x + 0.5}] [expr {$notch_x + 2}]
@@ -167,16 +174,18 @@ switch $::env(DESIGN_NAME) {
       [interleave {dat_in_flit dat_out_flit} 0 295] \
       [interleave {dat_in_flit} 296 327] \
       {dat_in_valid dat_in_credit dat_out_valid dat_out_credit}]
-    place_group $data M7 x $notch_y -1 [expr {$notch_x + 3}] 435.0
+    place_group $data M7 x $notch_y -1 [expr {$notch_x + 3}] [expr {$die_right - 1}]
 
     # Register port and test on the south edge, M7; each bank's chains below it
+    set bank_pitch [expr {($die_right + $::env(SLC_BANK_CHANNEL)) / 4}]
+    set bank_width [expr {$bank_pitch - $::env(SLC_BANK_CHANNEL)}]
     for {set bank 1} {$bank < 4} {incr bank} {
       set first [expr {6 * $bank}]
       set chains [interleave {scan_in scan_out} $first [expr {$first + 5}]]
-      set from [expr {112.0 * $bank + 1}]
-      place_group $chains M7 x 0.0 1 $from [expr {$from + 98}]
+      set from [expr {$bank_pitch * $bank + 1}]
+      place_group $chains M7 x 0.0 1 $from [expr {$from + $bank_width - 2}]
     }
-    place_group [open_ports .] M7 x 0.0 1 1.0 99.0
+    place_group [open_ports .] M7 x 0.0 1 1.0 [expr {$bank_width - 1}]
   }
 }
 

@@ -19,10 +19,16 @@ export ADDITIONAL_LIBS = $(MACRO_DIR_LIB)/fakeram_256x128.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA          = 0 0 100 216
+# 128 by 236 um rather than the planned 100 by 216 um. At 100 um the logic
+# columns were 16.5 um wide and global routing overflowed by 31,565 gcells,
+# since the vertical data runs to six macros a column need about 30 um of M3
+# and M5. 10 um channels above the check macros and between the data macros
+# carry the nets between the logic columns (runs R1 to R4).
+export DIE_AREA          = 0 0 128 236
 # The core keeps one row clear at the south and north edges, where the
 # followpin rails would otherwise lose their vias to the straps
-export CORE_AREA         = 0 0.27 100 215.73
+export CORE_AREA         = 0 0.27 128 235.73
+export SLC_MACRO_CHANNEL = 10
 export PDN_TCL           = $(SCRIPT_DIR)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -25,6 +25,10 @@ export DIE_AREA          = 0 0 124 110
 # The core keeps one row clear at the south and north edges, where the
 # followpin rails would otherwise lose their vias to the straps
 export CORE_AREA         = 0 0.27 124 109.73
+# A 20 um channel between the two ways of every column carries the nets
+# between the logic columns, which overflowed global routing around the
+# back-to-back middle columns (runs R1 and R2)
+export SLC_MACRO_CHANNEL = 20
 export PDN_TCL           = $(SCRIPT_DIR)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -44,9 +44,15 @@ endif
 # ----------------------------------------------------------------------------
 
 # An L outline, the mesh stop takes a 286 x 136 um notch at the northeast.
-# The core keeps one row clear along the horizontal edges for the rail vias.
-export DIE_AREA          = 0 0 436 0 436 240 150 240 150 376 0 376
-export CORE_AREA         = 0 0.27 436 0.27 436 239.73 150 239.73 150 375.73 0 375.73
+# The south arm holds the four 128 um banks with 12 um channels and the 24 um
+# spine above them. The core keeps one row clear along the horizontal edges
+# for the rail vias.
+export DIE_AREA          = 0 0 548 0 548 260 262 260 262 396 0 396
+export CORE_AREA         = 0 0.27 548 0.27 548 259.73 262 259.73 262 395.73 0 395.73
+export SLC_NOTCH_X       = 262
+export SLC_NOTCH_Y       = 260
+export SLC_BANK_CHANNEL  = 12
+export SLC_MACRO_CHANNEL = 0
 export PDN_TCL           = $(SCRIPT_DIR)/pdn_top.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
