@@ -11,10 +11,12 @@ Apse-SLC run records
 Every run that decided something is listed below, failed ones too. A run is
 named by its id, and the commit whose committed files it ran on is given. The
 records beside this table give the tool lines, the diagnosis and the fix.
-Timing is the slow corner (SS, 0.63 V, 100 C) in the func mode with OCV
-derates and 30 ps setup uncertainty, at global placement with placement
-parasitics. Routing, DRC and hold are not reached yet, so those columns read
-"not run".
+Runs P1 to P3 give the slow corner (SS, 0.63 V, 100 C) in the func mode at
+placement. From run R1 on, the flow times SS and FF together in the flow mode
+(func clocks, scan enable free) with OCV derates and uncertainty, and the
+figures are those after the clock tree and its repair, with placement
+parasitics and propagated clocks. Overflow is the global router's gcell
+overflow. DRC is not reached yet.
 
 =====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
 Run    Commit     Level     Stage      WNS (ps)    TNS (ps)  Hold       Overflow   DRC        Cells     Area (um2)  Record
@@ -26,6 +28,13 @@ P2     2378d3e    slc_bank  placed     +0.4        0         not run    not run 
 P2     2378d3e    slc_tag   placed     -0.8        -1.6      not run    not run    not run    29,914    4,768       p2_placement_fixes
 P2     2378d3e    slc_top   failed     [2]_        [2]_      not run    not run    not run    20,852    none        p2_placement_fixes
 P3     0ce693c    slc_top   placed     -37.4 [3]_  -37.4     not run    not run    not run    20,858    not kept    p3_top_placement
+R1     322723f    slc_bank  grt fail   -11.1       -144      -65.4      31,565     not run    not kept  not kept    r1_clock_tree_and_routing
+R1     322723f    slc_tag   grt fail   +9.9        0         -38.2      6,615      not run    not kept  not kept    r1_clock_tree_and_routing
+R1w    [4]_       slc_bank  grt fail   not kept    not kept  not kept   9,042      not run    not kept  not kept    r1_clock_tree_and_routing
+R2     [4]_       slc_bank  grt fail   +0.1        0         -40.9      4,204      not run    not kept  not kept    r1_clock_tree_and_routing
+R2     [4]_       slc_tag   grt fail   +7.8        0         -47.9      2,847      not run    not kept  not kept    r1_clock_tree_and_routing
+R3     [4]_       slc_bank  grt fail   -24.9       -222      -77.4      17,362     not run    not kept  not kept    r1_clock_tree_and_routing
+R4     7820344    slc_bank  grt pass   -71.8 [5]_  -4,963    -100.7     0          not run    not kept  not kept    r1_clock_tree_and_routing
 =====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -34,6 +43,11 @@ P3     0ce693c    slc_top   placed     -37.4 [3]_  -37.4     not run    not run 
    exists for this run.
 .. [3] One path, the last flop of a mesh_clk chain to scan_out[41] in func
    mode. Every other mesh_clk path has at least +0.2 ps.
+.. [5] Setup and hold with global-route parasitics after the repair at
+   global routing (after the tree: -52.3 ps and -70.5 ps); the worst setup
+   path is the output b_dout_header[23], the hold misses are input ports.
+.. [4] Commit 322723f with the trial floorplan of the record (outline and
+   channels in the configuration), which was not committed.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -13,86 +13,101 @@ doc/interface.rst.
 
 ![slc_bank placed, run P2](runs/images/p2_slc_bank_placed.png)
 
-The design is **not signed off**. It stands at trial placement: every level has been synthesized and placed on its
-designed floorplan, but nothing has been routed, and `signoff run` has been
-run only for the lock, design, bench, mutants and early groups.
+The design is **not signed off**. The partitions have been taken through the
+clock tree to global routing, which showed that the planned bank outline does
+not route on M2 to M5 (runs R1 to R3). A bank of 128 by 236 um with two
+channels through its macro columns routes globally without overflow (run R4),
+which grows the slice to 548 by 396 um. Nothing has been detail-routed at a
+landed commit, no GDS exists, and `signoff run` has been run only for the
+lock, design, bench, coverage, mutants and early groups.
 
 ## Targets against measured results
 
-Partition figures come from commit 2378d3e (run P2 in runs/), the top's from
-commit 0ce693c (run P3), and the bench figures from the bench runs at commit
-0ce693c. Timing is SS at
-placement with OCV and uncertainty, func mode.
+Bench, coverage and mutant figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on the bench of commit 1d4d53a (the RTL is
+unchanged since 7e3f461). Layout figures name their run in runs/README.rst;
+timing is SS with OCV and uncertainty, flow mode (func clocks, scan enable
+free), placement parasitics, propagated clocks after the tree.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| mesh_clk period, slc_bank | 1.0 ns, WNS >= 0 | WNS +0.4 ps | run P2 |
-| mesh_clk period, slc_tag | 1.0 ns, WNS >= 0 | WNS -0.8 ps, TNS -1.6 ps | run P2 |
-| mesh_clk period, slc_top | 1.0 ns, WNS >= 0 | WNS -37.4 ps (one scan_out path), registers +0.2 ps | run P3 |
-| Read hit latency, every bank | at most 11 cycles, equal | 10 cycles on all four | bench test=workload |
-| dat_out throughput | at least 32.0 GB/s | 30.84 GB/s | bench test=workload |
-| dat_in throughput | at least 32.0 GB/s | 30.86 GB/s | bench test=workload |
-| Requests accepted a cycle | at least 1.0 | 0.964 | bench test=workload |
-| SLVT share | at most 28% a level | bank 3.8%, tag 1.1%, top 0.7% | runs P2, P3 |
-| Partition start utilization | 53% | bank 43.4%, tag 47.9% | run P2 |
-| Channels between partitions | at most 12 um | 12.00 um | run P1 |
-| Cells, slc_bank | about 19,000 | 17,620 synthesized, 18,786 placed | run P2 |
-| Cells, slc_tag | about 22,000 | 29,761 synthesized, 29,914 placed (24 entries) | run P2 |
-| Cells, slc_top own | about 12,000 | 18,335 synthesized (P1) | run P1 |
-| Mutants caught | 85% all, 70% control | tag passes, bank 70%, top 80% | CI |
-| Static IR, routing, DRC, LVS, hold | see the specification | not run | |
-
-The throughput figures sit just under their goals because the workload offers
-slightly less than one request a cycle; the limit is listed as open below.
+| dat_out throughput | at least 32.0 GB/s | 32.00 GB/s | bench test=workload |
+| dat_in throughput | at least 32.0 GB/s | 32.00 GB/s | bench test=workload |
+| Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
+| Read hit latency, every bank | at most 11 cycles, equal | 10 cycles on all four (RTL and synthesized netlists) | bench, tests/netlist |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29/30 and 19/20, tag 29/30 and 19/20, bank 24/30 and 18/20 | signoff mutants |
+| Coverage, lines and branches | 90% | top 99.7/99.4%, bank 99.3/99.0%, tag 99.7/99.7% before exclusions | signoff coverage |
+| mesh_clk setup | WNS >= 0 | bank -71.8 ps at global routing (one output path class), -52.3 ps after the tree; tag +7.8 ps after the tree | runs R4, R2 |
+| Hold, every corner | WNS >= 0 | bank -100.7 ps at global routing, tag -47.9 ps after the tree, input ports at SS only | runs R4, R2 |
+| Global routing | no overflow | bank 0 on 128 x 236 um (R4); tag 2,847 on its first channel (R2) | runs R1 to R4 |
+| Partition start utilization | 53% | bank 19.1% (128 x 236 um, sized for routing), tag 47.9% | runs R4, R2, own script |
+| SLVT share | at most 28% a level | bank 3.6% placed | run R2, own script |
+| Scan chains | every chain shifts | bank placed: 6 chains of 668 or 669 flops pass | tests/scan |
+| Cells, slc_bank | about 19,000 | 17,576 synthesized | run R2 |
+| Cells, slc_tag | about 22,000 | 29,867 synthesized (24 entries) | run R2 |
+| Cells, slc_top own | about 12,000 | 18,335 synthesized | run P1 |
+| Static IR, DRC, LVS, full timing | see the specification | not run | |
 
 ## Tools
 
 The project needs `signoff` (the installed sign-off command; only SIGNOFF PASS
 is signed off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys,
-Verilator, Icarus Verilog, OpenROAD and, outside CI, rumur for the protocol
-models.
+Verilator, Icarus Verilog, OpenROAD and OpenSTA, Python 3 and, outside CI,
+rumur for the protocol models.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (13.5 minutes at commit 0ce693c): lock, bench and mutants at every level, the four-state check, synthesis of every level, slc_bank through global placement with the floorplan checks, and `signoff run --early` at every level |
-| `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants]` at every level |
+| `bash .ci/run` | CI: lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
-| `make -C flow synth-LEVEL place-LEVEL check-LEVEL` | the flow of one level and its own checks |
+| `make -C flow route-LEVEL` | the flow of one level through routing; stages rerun when the content of their inputs changes |
+| `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing and scan shift (not yet run through) |
+| `tests/scan/run.sh LEVEL [NETLIST]` | scan shift simulation of a netlist |
+| `tests/netlist/run.sh rtl\|netlist` | per-bank read-hit latency table |
 
 ## Closed and open
 
 Closed at this commit:
 
 - Specification, interface, integration notes and the review table (DR-1 to
-  DR-12, second review cases R-1 to R-6, model findings M-1 and M-2).
+  DR-12, R-1 to R-6, model findings M-1 and M-2, layout finding L-1).
 - Both Murphi models pass (`make model`), and each fix switched off fails.
-- Full RTL of every level with all 57 macros behind wrappers; lint clean.
-- Self-checking testbench with reference model, twelve runs, all passing at
-  every level; the four-state check passes.
-- Constraints by level and mode, the ORFS flow with own hooks, the own
-  utilization, SLVT, channel and floorplan checks.
-- slc_bank and slc_tag placed on their floorplans within 1 ps of 1.0 ns, and
-  slc_top within 38 ps.
+- Full RTL of every level with all 57 macros behind wrappers.
+- Self-checking testbench with reference model, twelve runs, passing at every
+  level, meeting the workload goals, with grant order, PLRU gaps and every
+  single-bit error position checked; the four-state check passes.
+- Mutant bars at slc_top and slc_tag, coverage at every level, both in CI.
+- Flow with two corners from the floorplan on, a clock tree hook (SRAM clocks
+  one stage ahead, delay-buffer trim, repair against the project's SDC with
+  the tree built), content-stamped stages and per-corner partition views.
+- Own checks: utilization, SLVT share, channels, floorplan, scan shift,
+  per-bank latency (each seen to fail on a bad input).
 
 Open, with the reason:
 
-- slc_top misses by 37.4 ps on one path, a scan chain's last flop to
-  scan_out[41] in func mode (run P3); the chain must end near its pin. Its
-  partitions are still abstracts written before the clock tree, and the top's
-  register pins under the banks rely on a widened legalizer reach.
-- Mutant scores of slc_bank (70%) and slc_top (80%) are under the 85% bar;
-  the survivors need finer error-log and injection tests (signoff/pending).
-- Workload throughput is 30.84 GB/s and 0.964 requests a cycle
-  against 32.0 and 1.0: the bench offers under one request a cycle, and a
-  random mix of two writes in a row costs a data-out cycle in the command queue.
-- slc_tag has 29,761 cells at the smallest accepted tracker size (24) against
-  the plan's 22,000, and the top's own logic 18,335 against 12,000, mainly the
-  class logs, tracker and queues in the tag and the data-in FIFO and retiming
-  registers in the top.
-- No committed bench run checks grant order across classes or the three- and
-  four-cycle PLRU gaps; the protocol and pipeline models check them.
-- Clock tree, routing, GDS, full sign-off, flat timing, scan shift simulation,
-  coverage and RTL freeze are not started.
+- Layout of the partitions (L-1): the 100 um bank overflowed global routing
+  by 31,565 gcells and the tag by 6,615 (run R1). The bank routes globally at
+  128 by 236 um with two channels (run R4) but starts at 19.1% utilization
+  against 53%; a narrower bank is the next trial. The tag with a 20 um
+  channel had not finished global routing at this commit.
+- Bank setup misses by 71.8 ps at global routing on its output ports (150 ps
+  from register to pin), which a taller bank made longer.
+- Input-port hold at SS misses by up to 101 ps: the port budget lets an input
+  change at the mean clock arrival, and the setup budget leaves no room for
+  the delay (runs R1 to R4). Flat timing is to decide these paths.
+- slc_bank mutants 24/30 against 26: the survivors change error-log words
+  that error injection cannot reach.
+- The top is not yet laid out on the new 548 by 386 um outline; its scripts
+  take the notch and bank sizes from the configuration but have not run.
+- Detailed routing, GDS, views, full sign-off in both modes at SS, TT and FF,
+  flat timing (scripts/flat_timing.tcl, written, not run), supply feed points
+  (scripts/bump_sources.tcl, written, not run), the scan shift of the top's
+  own chains and the latency table on final netlists, and RTL freeze.
+- slc_tag has 29,867 cells at the smallest tracker size (24) against the
+  plan's 22,000, and the top's own logic 18,335 against 12,000.
+- With random sets instead of the workload's sub-array order, the bench saw
+  RetryAck refusals and 0.50 requests a cycle (a development run); no
+  committed run measures that mix.
