@@ -34,6 +34,7 @@ R1w    [4]_       slc_bank  grt fail   not kept    not kept  not kept   9,042   
 R2     [4]_       slc_bank  grt fail   +0.1        0         -40.9      4,204      not run    not kept  not kept    r1_clock_tree_and_routing
 R2     [4]_       slc_tag   grt fail   +7.8        0         -47.9      2,847      not run    not kept  not kept    r1_clock_tree_and_routing
 R3     [4]_       slc_bank  grt fail   -24.9       -222      -77.4      17,362     not run    not kept  not kept    r1_clock_tree_and_routing
+R3     7820344    slc_tag   grt fail   +10.2       0         -57.4      174        not run    not kept  not kept    r1_clock_tree_and_routing
 R4     7820344    slc_bank  grt pass   -71.8 [5]_  -4,963    -100.7     0          not run    not kept  not kept    r1_clock_tree_and_routing
 =====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
 

@@ -135,6 +135,8 @@ R1     slc_tag   124 x 110 um                       6,615           middle colum
                                                     (GRT-0116)
 R2     slc_tag   124 x 110 um, 10 um channel        2,847 (round    middle columns, PLRU corner
                  between the ways                   20, stopped)
+R3     slc_tag   20 um channel, 16 um beside the    174             ways_high nets over the
+                 PLRU register file                 (GRT-0116)      middle columns, PLRU corner
 =====  ========  =================================  ==============  ===========================
 
 At 128 um the bank's logic columns carried their own wiring with no overflow,
@@ -166,9 +168,12 @@ The 128 by 236 um bank starts at 19.1% utilization by the own measure,
 against 53% planned. Routing sets that size, and a narrower bank with the
 same channels is the next trial.
 
-Not run in R1 to R4: GDS, views, sign-off, the top, flat timing. The tag on
-its 20 um channel and the detailed routing of the R4 bank were still running
-when this record was written.
+The tag's last 174 overflows sit where the high ways' nets cross the middle
+columns. Run R5 lowers the tag's global-routing capacity reduction from the
+platform's 25% to 20%, since the channels now leave track to spare around
+them.
+
+Not run in R1 to R4: GDS, views, sign-off, the top, flat timing.
 
 .. image:: images/r1_slc_bank_cts.png
 

@@ -121,9 +121,12 @@ if {$intruders > 5} {
   fail "[expr {$intruders - 5}] more cells inside halos or keep-outs"
 }
 
-# Every bank column holds a narrow check macro, and the pocket beside it is kept out
-if {$level eq "slc_bank" && [llength [$block getBlockages]] != 4} {
-  fail "[llength [$block getBlockages]] keep-outs, expected one beside each of the 4 check macros"
+# The pockets beside the check macros are kept free unless a channel above
+# them reaches them
+set channel [expr {[info exists ::env(SLC_MACRO_CHANNEL)] ? $::env(SLC_MACRO_CHANNEL) : 0}]
+set pockets [expr {$channel == 0 ? 4 : 0}]
+if {$level eq "slc_bank" && [llength [$block getBlockages]] != $pockets} {
+  fail "[llength [$block getBlockages]] keep-outs, expected $pockets beside the 4 check macros"
 }
 
 # ----------------------------------------------------------------------------

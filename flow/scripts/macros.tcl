@@ -102,11 +102,12 @@ switch $::env(DESIGN_NAME) {
         }
         set inst [lindex $matches 0]
         lassign [master_size $inst] width height
-        # Narrow check macros sit against the logic column, and the pocket
-        # behind them is blocked because no signal can reach it below M5
+        # Narrow check macros sit against the logic column. Without a
+        # channel above them no signal can reach the pocket behind them
+        # below M5, so it is kept free of cells.
         set inst_x [expr {$orient eq "MY" ? $x + $data_width - $width : $x}]
         place_fixed $inst $inst_x $y $orient
-        if {$width < $data_width} {
+        if {$width < $data_width && $channel == 0} {
           set pocket_x [expr {$orient eq "MY" ? $x : $x + $width}]
           keep_out $pocket_x $y [expr {$pocket_x + $data_width - $width}] [expr {$y + $height}]
         }

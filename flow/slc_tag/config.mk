@@ -29,6 +29,7 @@ export CORE_AREA         = 0 0.27 124 109.73
 # between the logic columns, which overflowed global routing around the
 # back-to-back middle columns (runs R1 and R2)
 export SLC_MACRO_CHANNEL = 20
+export FASTROUTE_TCL      = $(SCRIPT_DIR)/fastroute_tag.tcl
 export PDN_TCL           = $(SCRIPT_DIR)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
