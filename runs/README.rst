@@ -35,7 +35,7 @@ R2     [4]_       slc_bank  grt fail   +0.1        0         -40.9      4,204   
 R2     [4]_       slc_tag   grt fail   +7.8        0         -47.9      2,847      not run    not kept  not kept    r1_clock_tree_and_routing
 R3     [4]_       slc_bank  grt fail   -24.9       -222      -77.4      17,362     not run    not kept  not kept    r1_clock_tree_and_routing
 R3     7820344    slc_tag   grt fail   +10.2       0         -57.4      174        not run    not kept  not kept    r1_clock_tree_and_routing
-R4     7820344    slc_bank  grt pass   -71.8 [5]_  -4,963    -100.7     0          not run    not kept  not kept    r1_clock_tree_and_routing
+R4     7820344    slc_bank  routed     -134 [5]_   -1,962    -104.6     0          0 [6]_     22,862    not kept    r1_clock_tree_and_routing
 =====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -44,9 +44,13 @@ R4     7820344    slc_bank  grt pass   -71.8 [5]_  -4,963    -100.7     0       
    exists for this run.
 .. [3] One path, the last flop of a mesh_clk chain to scan_out[41] in func
    mode. Every other mesh_clk path has at least +0.2 ps.
-.. [5] Setup and hold with global-route parasitics after the repair at
-   global routing (after the tree: -52.3 ps and -70.5 ps); the worst setup
-   path is the output b_dout_header[23], the hold misses are input ports.
+.. [5] Routed, with the flow's extracted parasitics and both corners loaded
+   (at global routing -71.8 ps and -100.7 ps, after the tree -52.3 ps and
+   -70.5 ps). The worst setup paths are the address and write enable of
+   u_sub0_check and u_sub0_low, then the output b_dout_header[23]; the hold
+   misses are input ports.
+.. [6] The detailed router's own violation count after its last iteration.
+   KLayout DRC and LVS have not run.
 .. [4] Commit 322723f with the trial floorplan of the record (outline and
    channels in the configuration), which was not committed.
 

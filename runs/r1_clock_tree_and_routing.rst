@@ -164,6 +164,20 @@ at -100.7 ps on input ports, with 433 more hold buffers. The tree came out at
 285 ps of insertion at SS in this outline, free and gated branches within
 1 ps.
 
+The R4 bank then routed in detail in 40 minutes on six threads, from 7,063
+violations after the first pass to none after the ninth, and was streamed to
+GDS. With the flow's extracted parasitics it reads::
+
+    setup WNS -134.4 ps, TNS -1,962 ps     hold WNS -104.6 ps, TNS -13,542 ps
+    u_sub0_check.u_macro/addr_in[3] (fakeram7_256x32)   -134.43 (VIOLATED)
+    u_sub0_low.u_macro/addr_in[4] (fakeram_256x128)     -104.71 (VIOLATED)
+    b_dout_header[23] (output)                          -101.63 (VIOLATED)
+
+The new worst paths run to the address pins of the south-west macros, below
+the 10 um channel and 20 um further from the logic than before; the hold
+misses are the 373 input-port paths of section 1. The routed bank has 22,862
+cells without taps and fill.
+
 The 128 by 236 um bank starts at 19.1% utilization by the own measure,
 against 53% planned. Routing sets that size, and a narrower bank with the
 same channels is the next trial.
@@ -173,7 +187,30 @@ columns. Run R5 lowers the tag's global-routing capacity reduction from the
 platform's 25% to 20%, since the channels now leave track to spare around
 them.
 
-Not run in R1 to R4: GDS, views, sign-off, the top, flat timing.
+4 Sign-off timing of the routed bank
+====================================
+
+`signoff run signoff/slc_bank.toml --only timing` on the R4 database (fresh
+extraction, one session a mode and corner) failed three groups::
+
+    FAIL  slack        setup/func/SS -0.134 ns, u_drain.head[1] to u_sub0_check addr_in[3]; 63 endpoints
+                       hold/func/TT -0.066 ns, b_din_data[113] to u_low.din_data_q[113]; 244 endpoints
+                       output_setup/func/SS -0.070 ns, b_dout_header[23]
+    FAIL  clocks       port_skew/func/SS 0.109 ns (at most 0.05), 15 of 701 port registers over
+    FAIL  electrical   slew/func/SS 11 pins over 0.32 ns; port_buffers: 8 scan ports meet
+                       logic with no buffer
+    PASS  parasitics, constrained, exceptions, sdc
+
+The worst hold across the corners is -83 ps by sign-off's own count. The
+scan ports lack buffers because the chains are stitched after the flow has
+buffered the ports, and the stitch hook must add them. The port skew comes
+from 15 input registers at the far end of one leaf. None of these has been
+repaired yet.
+
+Not run in R1 to R4: views, the rest of sign-off (DRC, LVS, IR, power,
+function on the netlists), the top, flat timing.
+
+.. image:: images/r4_slc_bank_routed.png
 
 .. image:: images/r1_slc_bank_cts.png
 

@@ -11,23 +11,25 @@ buffers, register port and reset synchronizers. It holds 57 SRAM macros.
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst.
 
-![slc_bank placed, run P2](runs/images/p2_slc_bank_placed.png)
+![slc_bank routed on its 128 x 236 um outline, run R4](runs/images/r4_slc_bank_routed.png)
 
 The design is **not signed off**. The partitions have been taken through the
 clock tree to global routing, which showed that the planned bank outline does
 not route on M2 to M5 (runs R1 to R3). A bank of 128 by 236 um with two
-channels through its macro columns routes globally without overflow (run R4),
-which grows the slice to 548 by 396 um. Nothing has been detail-routed at a
-landed commit, no GDS exists, and `signoff run` has been run only for the
-lock, design, bench, coverage, mutants and early groups.
+channels through its macro columns routes without overflow or router
+violations and was streamed to GDS (run R4, commit 7820344), which grows the
+slice to 548 by 396 um. Its timing misses, the tag partition does not yet
+route, the top has not been laid out, and `signoff run` has been run for the lock, design, bench, coverage,
+mutants and early groups, and for timing on the routed bank.
 
 ## Targets against measured results
 
 Bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on the bench of commit 1d4d53a (the RTL is
 unchanged since 7e3f461). Layout figures name their run in runs/README.rst;
-timing is SS with OCV and uncertainty, flow mode (func clocks, scan enable
-free), placement parasitics, propagated clocks after the tree.
+timing is the flow's view with OCV and uncertainty in the flow mode (func
+clocks, scan enable free), SS and FF loaded together, with placement
+parasitics after the tree and extracted parasitics once routed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,9 +39,9 @@ free), placement parasitics, propagated clocks after the tree.
 | Read hit latency, every bank | at most 11 cycles, equal | 10 cycles on all four (RTL and synthesized netlists) | bench, tests/netlist |
 | Mutants caught | 26 of 30, 14 of 20 control | top 29/30 and 19/20, tag 29/30 and 19/20, bank 24/30 and 18/20 | signoff mutants |
 | Coverage, lines and branches | 90% | top 99.7/99.4%, bank 99.3/99.0%, tag 99.7/99.7% before exclusions | signoff coverage |
-| mesh_clk setup | WNS >= 0 | bank -71.8 ps at global routing (one output path class), -52.3 ps after the tree; tag +7.8 ps after the tree | runs R4, R2 |
-| Hold, every corner | WNS >= 0 | bank -100.7 ps at global routing, tag -47.9 ps after the tree, input ports at SS only | runs R4, R2 |
-| Global routing | no overflow | bank 0 on 128 x 236 um (R4); tag 2,847 on its first channel (R2) | runs R1 to R4 |
+| mesh_clk setup | WNS >= 0 | bank -134.4 ps routed (SRAM address pins, then output ports); tag +10.2 ps after the tree | runs R4, R3 |
+| Hold, every corner | WNS >= 0 | bank -104.6 ps routed, tag -57.4 ps after the tree, input ports at SS only | runs R4, R3 |
+| Routing | no overflow, no violation | bank 0 and 0 on 128 x 236 um (R4); tag 174 gcells of global overflow (R3) | runs R1 to R4 |
 | Partition start utilization | 53% | bank 19.1% (128 x 236 um, sized for routing), tag 47.9% | runs R4, R2, own script |
 | SLVT share | at most 28% a level | bank 3.6% placed | run R2, own script |
 | Scan chains | every chain shifts | bank placed: 6 chains of 668 or 669 flops pass | tests/scan |
@@ -59,7 +61,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (17.5 minutes at commit aa2e245, beside layout runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
@@ -92,17 +94,22 @@ Open, with the reason:
   by 31,565 gcells and the tag by 6,615 (run R1). The bank routes globally at
   128 by 236 um with two channels (run R4) but starts at 19.1% utilization
   against 53%; a narrower bank is the next trial. The tag with a 20 um
-  channel had not finished global routing at this commit.
-- Bank setup misses by 71.8 ps at global routing on its output ports (150 ps
-  from register to pin), which a taller bank made longer.
-- Input-port hold at SS misses by up to 101 ps: the port budget lets an input
+  channel still overflowed by 174 gcells (run R3); it now routes with a 20%
+  capacity reduction, which no landed run has tried yet.
+- Sign-off timing of the routed bank (`signoff run --only timing`, run R4)
+  fails: setup -134 ps at SS on the address pins of the south-west macros and
+  -70 ps on one output port, hold -83 ps on input ports, port-register skew
+  109 ps against 50 ps, slew on 11 pins, and 8 scan ports without a buffer
+  because the chains are stitched after port buffering. No repair after
+  routing has run.
+- Input-port hold at SS misses by up to 105 ps: the port budget lets an input
   change at the mean clock arrival, and the setup budget leaves no room for
   the delay (runs R1 to R4). Flat timing is to decide these paths.
 - slc_bank mutants 24/30 against 26: the survivors change error-log words
   that error injection cannot reach.
 - The top is not yet laid out on the new 548 by 386 um outline; its scripts
   take the notch and bank sizes from the configuration but have not run.
-- Detailed routing, GDS, views, full sign-off in both modes at SS, TT and FF,
+- Detailed routing of the tag and the top, views, full sign-off in both modes at SS, TT and FF,
   flat timing (scripts/flat_timing.tcl, written, not run), supply feed points
   (scripts/bump_sources.tcl, written, not run), the scan shift of the top's
   own chains and the latency table on final netlists, and RTL freeze.
