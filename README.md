@@ -19,8 +19,9 @@ not route on M2 to M5 (runs R1 to R3). A bank of 128 by 236 um with two
 channels through its macro columns routes without overflow or router
 violations and was streamed to GDS (run R4, commit 7820344), which grows the
 slice to 548 by 396 um. Its timing misses, the tag partition does not yet
-route, the top has not been laid out, and `signoff run` has been run for the lock, design, bench, coverage,
-mutants and early groups, and for timing on the routed bank.
+route, and the top has not been laid out. `signoff run` has been run for the
+lock, design, bench, coverage, mutants and early groups, and for timing on
+the routed bank.
 
 ## Targets against measured results
 
