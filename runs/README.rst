@@ -36,6 +36,7 @@ R2     [4]_       slc_tag   grt fail   +7.8        0         -47.9      2,847   
 R3     [4]_       slc_bank  grt fail   -24.9       -222      -77.4      17,362     not run    not kept  not kept    r1_clock_tree_and_routing
 R3     7820344    slc_tag   grt fail   +10.2       0         -57.4      174        not run    not kept  not kept    r1_clock_tree_and_routing
 R4     7820344    slc_bank  routed     -134 [5]_   -1,962    -104.6     0          0 [6]_     22,862    not kept    r1_clock_tree_and_routing
+R5     aa2e245    slc_tag   grt fail   +9.6        0         -66.7      47         not run    not kept  not kept    r1_clock_tree_and_routing
 =====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,

@@ -1,12 +1,12 @@
 ..
    ============================================================================
    r1_clock_tree_and_routing.rst
-   Runs R1 to R4, partitions to global routing
+   Runs R1 to R5, partitions to routing
    ============================================================================
 
-#######################################################
-Runs R1 to R4: partition clock trees and global routing
-#######################################################
+################################################
+Runs R1 to R5: partition clock trees and routing
+################################################
 
 Run R1 took slc_bank and slc_tag from synthesis through the clock tree to
 global routing, with the slow and the fast corner timed together from the
@@ -137,6 +137,7 @@ R2     slc_tag   124 x 110 um, 10 um channel        2,847 (round    middle colum
                  between the ways                   20, stopped)
 R3     slc_tag   20 um channel, 16 um beside the    174             ways_high nets over the
                  PLRU register file                 (GRT-0116)      middle columns, PLRU corner
+R5     slc_tag   as R3, 20% capacity reduction      47 (GRT-0116)   middle columns
 =====  ========  =================================  ==============  ===========================
 
 At 128 um the bank's logic columns carried their own wiring with no overflow,
@@ -183,9 +184,11 @@ against 53% planned. Routing sets that size, and a narrower bank with the
 same channels is the next trial.
 
 The tag's last 174 overflows sit where the high ways' nets cross the middle
-columns. Run R5 lowers the tag's global-routing capacity reduction from the
-platform's 25% to 20%, since the channels now leave track to spare around
-them.
+columns. Run R5 lowered the tag's global-routing capacity reduction from the
+platform's 25% to 20%, since the channels leave track to spare around them,
+and came down to 47 overflows (GRT-0116), with setup +9.6 ps and hold
+-66.7 ps after the tree. A wider channel or a narrower logic region between
+the middle columns is the next trial.
 
 4 Sign-off timing of the routed bank
 ====================================
@@ -207,7 +210,7 @@ buffered the ports, and the stitch hook must add them. The port skew comes
 from 15 input registers at the far end of one leaf. None of these has been
 repaired yet.
 
-Not run in R1 to R4: views, the rest of sign-off (DRC, LVS, IR, power,
+Not run in R1 to R5: views, the rest of sign-off (DRC, LVS, IR, power,
 function on the netlists), the top, flat timing.
 
 .. image:: images/r4_slc_bank_routed.png

@@ -42,7 +42,7 @@ parasitics after the tree and extracted parasitics once routed.
 | Coverage, lines and branches | 90% | top 99.7/99.4%, bank 99.3/99.0%, tag 99.7/99.7% before exclusions | signoff coverage |
 | mesh_clk setup | WNS >= 0 | bank -134.4 ps routed (SRAM address pins, then output ports); tag +10.2 ps after the tree | runs R4, R3 |
 | Hold, every corner | WNS >= 0 | bank -104.6 ps routed, tag -57.4 ps after the tree, input ports at SS only | runs R4, R3 |
-| Routing | no overflow, no violation | bank 0 and 0 on 128 x 236 um (R4); tag 174 gcells of global overflow (R3) | runs R1 to R4 |
+| Routing | no overflow, no violation | bank 0 and 0 on 128 x 236 um (R4); tag 47 gcells of global overflow (R5) | runs R1 to R5 |
 | Partition start utilization | 53% | bank 19.1% (128 x 236 um, sized for routing), tag 47.9% | runs R4, R2, own script |
 | SLVT share | at most 28% a level | bank 3.6% placed | run R2, own script |
 | Scan chains | every chain shifts | bank placed: 6 chains of 668 or 669 flops pass | tests/scan |
@@ -95,8 +95,8 @@ Open, with the reason:
   by 31,565 gcells and the tag by 6,615 (run R1). The bank routes globally at
   128 by 236 um with two channels (run R4) but starts at 19.1% utilization
   against 53%; a narrower bank is the next trial. The tag with a 20 um
-  channel still overflowed by 174 gcells (run R3); it now routes with a 20%
-  capacity reduction, which no landed run has tried yet.
+  channel and a 20% capacity reduction still overflows by 47 gcells over its
+  middle way columns (run R5).
 - Sign-off timing of the routed bank (`signoff run --only timing`, run R4)
   fails: setup -134 ps at SS on the address pins of the south-west macros and
   -70 ps on one output port, hold -83 ps on input ports, port-register skew
