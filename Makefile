@@ -9,7 +9,7 @@ SIGNOFF   ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 OUT     := build/signoff
 
-.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing scan-shift scan-shift-placed-slc_bank ci ci-function ci-flow clean
+.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing scan-shift latency-netlist bump-sources scan-shift-placed-slc_bank ci ci-function ci-flow clean
 
 all: bench
 
@@ -85,7 +85,7 @@ layout-slc_top: layout-slc_bank layout-slc_tag
 signoff: layout
 	$(MAKE) signoff-slc_bank signoff-slc_tag
 	$(MAKE) signoff-slc_top
-	$(MAKE) flat-timing scan-shift
+	$(MAKE) flat-timing scan-shift latency-netlist
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out $(OUT)/$*
@@ -106,6 +106,17 @@ scan-shift:
 	tests/scan/run.sh slc_bank
 	tests/scan/run.sh slc_tag
 	tests/scan/run.sh slc_top
+
+# Supply feed points under the bumps for the top's sign-off (a generated,
+# committed file): they follow the M9 straps, which the floorplan lays
+BUMP_DB ?= $(call FLOW_RESULTS,slc_top)/6_final.odb
+bump-sources:
+	BUMP_DB=$(BUMP_DB) BUMP_OUT=signoff/slc_top.power.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
+
+# Read-hit latency of every bank on the final netlists of all levels
+latency-netlist:
+	tests/netlist/run.sh netlist
 
 # Chains of the placed bank, which CI builds
 scan-shift-placed-slc_bank:

@@ -92,11 +92,16 @@ set sender_share   150
 set input_delay  [expr {$period - $receiver_share}]
 set output_delay [expr {$period - $sender_share}]
 
+# Hold across a crossing: the sender's register and port buffer take at
+# least 20 ps from the mean clock arrival to its pin, which the receiver
+# counts on, and the top's wires only add to it
+set hold_share 20
+
 set outside [at_mean_arrival mesh_clk]
 set_input_delay  {*}$outside -max $input_delay  $data_inputs
-set_input_delay  {*}$outside -min 0             $data_inputs
+set_input_delay  {*}$outside -min $hold_share   $data_inputs
 set_output_delay {*}$outside -max $output_delay $outputs
-set_output_delay {*}$outside -min 0             $outputs
+set_output_delay {*}$outside -min [expr {-$hold_share}] $outputs
 
 # ----------------------------------------------------------------------------
 # Flow mode

@@ -570,7 +570,7 @@ u_bank1                                   140    0      128    236
 u_bank2                                   280    0      128    236
 u_bank3                                   420    0      128    236
 spine (data-in path, steering, data-out)  0      236    548    24
-u_tag                                     138    272    124    110
+u_tag                                     138    272    124    120
 registers, bridge, port buffers           0      260    138    136
 notch (mesh stop, outside the slice)      262    260    286    136
 ========================================  =====  =====  =====  ======
@@ -585,9 +585,13 @@ two halves had no horizontal track but the 6 um strip at the north edge, and
 the router takes no long detour, so two 10 um channels cross every macro
 column: one above the check macros for the check bits of the other half, one
 between the two data macros for the rest. The bank is therefore 128 by
-236 um. The tag partition keeps its 124 by 110 um and gains a 20 um channel
-between the two ways of every column. Runs R1 to R4 record the trials, and
-this outline stands until a partition is detail-routed on it.
+236 um. The tag partition grows to 124 by 120 um. Its nets between the two
+logic columns cross the back-to-back middle way columns only in the channel
+between the two ways of each column and in the band south of them, on M2 and
+M4, since M5 runs north-south; a 24 um channel and an 11 um band carry them
+(runs R1 to R6). The PLRU register file stands 5.4 um above the south edge,
+so that the ports above it keep their tracks below M5 (run R6). Runs R1 to R7
+record the trials.
 
 The banks fill the long south arm. u_bank3 at its east end lies farthest from
 the tag partition, about 410 um away by Manhattan distance. The tag partition
@@ -625,8 +629,8 @@ and bits [255:128] over the east one.
 A fakeram7_256x34 is 8.93 by 42 um with its pins on one short side. Eight ways
 facing a single logic column would need two columns of four, 168 um tall, which
 does not fit in 110 um (DR-11). The eight tag macros therefore stand in four
-columns of two (84 um tall), mirrored in pairs like the bank columns so that
-they face two logic columns. The fakeregfile_64x64 (8.36 by 28 um) is placed
+columns of two (84 um plus a 24 um channel), mirrored in pairs like the bank
+columns so that they face two logic columns. The fakeregfile_64x64 (8.36 by 28 um) is placed
 with the PLRU logic. The request and response ports are on the east edge,
 facing the notch pins, and the command, steering and bank report ports are on
 the south edge, facing the spine.
@@ -825,6 +829,16 @@ clock branches that launch and capture do not share, with about 20 ps left
 partition constraints carry the budget as 800 ps input delay and 850 ps output
 delay at every partition port. One set of bank constraints holds in all four
 placements, and flat timing with extracted parasitics confirms the budget.
+
+For hold, the sender's register and port buffer take at least 20 ps from the
+mean clock arrival to its pin. The partition constraints carry this as a
+minimum output delay of -20 ps and a minimum input delay of 20 ps; the top's
+wires and buffers only add to it. With a minimum of 0 ps on both sides (runs
+R1 to R5) the receiver alone had to delay every input, and a delay cell that
+gives the needed 40 to 80 ps at FF gives twice that at SS, which the 200 ps
+setup share cannot absorb. Each partition's port buffers stand at their pins,
+so that the wire between pin and logic lies inside the partition and the level
+above sees one buffer input as the pin's load.
 
 12.5 Tracker
 ------------

@@ -42,9 +42,11 @@ RTL_slc_top            = $(RTL_COMMON) $(RTL_BANK) $(RTL_TAG) $(RTL_TOP)
 STAGE_INPUTS_synth     = $(CURDIR)/common.mk $(SCRIPT_DIR)/partition_cells.tcl
 STAGE_INPUTS_floorplan = $(SCRIPT_DIR)/vt_limits.tcl $(SCRIPT_DIR)/scan_swap.tcl $(SCRIPT_DIR)/macros.tcl \
                          $(SCRIPT_DIR)/pins.tcl $(SCRIPT_DIR)/pdn_partition.tcl $(SCRIPT_DIR)/pdn_top.tcl \
-                         $(SCRIPT_DIR)/fastroute_tag.tcl
-STAGE_INPUTS_place     = $(SCRIPT_DIR)/scan_stitch.tcl $(SCRIPT_DIR)/vt_repair.tcl $(SCRIPT_DIR)/placed_reports.tcl
-STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SCRIPT_DIR)/cts_post.tcl $(SCRIPT_DIR)/timing_restore.tcl
+                         $(SCRIPT_DIR)/fastroute_tag.tcl $(SCRIPT_DIR)/fastroute_bank.tcl
+STAGE_INPUTS_place     = $(SCRIPT_DIR)/global_place_post.tcl $(SCRIPT_DIR)/scan_stitch.tcl $(SCRIPT_DIR)/port_buffers.tcl \
+                         $(SCRIPT_DIR)/vt_repair.tcl $(SCRIPT_DIR)/placed_reports.tcl
+STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SCRIPT_DIR)/cts_post.tcl $(SCRIPT_DIR)/timing_restore.tcl \
+                         $(SCRIPT_DIR)/port_registers.tcl
 STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl
 STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl
 

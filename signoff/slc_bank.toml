@@ -38,11 +38,12 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis; the RTL ties scan_out low"
 
 # Partition port budgets: 200 ps from pin to register and 150 ps from register
-# to pin inside the partition, out of the 1.0 ns crossing
+# to pin inside the partition, out of the 1.0 ns crossing; for hold, the
+# sender takes at least 20 ps from its clock to the pin
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.8]
+input_ns  = [0.02, 0.8]
 output_ns = [0.0, 0.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -51,7 +52,7 @@ against   = "mean"
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 9.8]
+input_ns  = [0.02, 9.8]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5

@@ -1,5 +1,5 @@
 # Slice top level: implementation files
-include = ["signoff/slc_top.limits.toml", "signoff/slc_top.function.toml"]
+include = ["signoff/slc_top.limits.toml", "signoff/slc_top.function.toml", "signoff/slc_top.power.toml"]
 design  = "design.json"
 
 [files]

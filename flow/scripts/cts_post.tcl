@@ -215,6 +215,16 @@ global_connect
 puts "cts_post: $index SRAM clock pins on own buffers one stage above the leaves"
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, and sign-off holds
+# the registers on port paths within 50 ps of it (port_registers.tcl)
+source $::env(SLC_SCRIPT_DIR)/port_registers.tcl
+estimate_parasitics -placement
+early_port_registers
+
+# ----------------------------------------------------------------------------
 # Timing repair against the built tree
 # ----------------------------------------------------------------------------
 

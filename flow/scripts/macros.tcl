@@ -151,14 +151,16 @@ switch $::env(DESIGN_NAME) {
 
     # The PLRU register file stands in the south band west of the centre, its
     # pins facing east into the band. It reaches above the bottom of the way
-    # columns, so it keeps a 16 um channel from the nearest one.
+    # columns, so it keeps a 16 um channel from the nearest one. It stands
+    # 5.4 um above the core edge: flush with it, it covered the south-edge
+    # pins above it, which then had no track below M5 (run R6).
     set plru [find_macros . fakeregfile_64x64]
     if {[llength $plru] != 1} {
       error "macros.tcl: found [llength $plru] PLRU register files, expected 1"
     }
     lassign [master_size $plru] plru_width plru_height
     set channel 16.0
-    place_fixed $plru [expr {[lindex $column_x 1] - $channel - $plru_width}] [on_track $core_y ceil] MY
+    place_fixed $plru [expr {[lindex $column_x 1] - $channel - $plru_width}] [on_track [expr {$core_y + 5.4}] ceil] MY
   }
 
   slc_top {

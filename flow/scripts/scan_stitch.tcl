@@ -104,6 +104,39 @@ proc nearest_to_front {members bterm} {
   return [concat [list [lindex $members $best]] [lreplace $members $best $best]]
 }
 
+# A buffer between a port and the logic on its net, placed at the pin for
+# the legalizer to settle. An input's loads move to the buffer's output; an
+# output port moves to it.
+proc port_buffer {bterm name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set net    [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner  [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $bterm connect $inner
+  }
+  set box  [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set report {}
 foreach chain_group $::env(SLC_SCAN_CHAINS) {
   lassign [split $chain_group :] clock first last
@@ -186,10 +219,18 @@ foreach chain_group $::env(SLC_SCAN_CHAINS) {
       }
     }
 
+    # The ports were buffered before the chains existed, so the scan ports
+    # get their buffers here, at the pin
+    port_buffer $scan_in_bterm  "scan_in_buf_$port_index"
+    port_buffer $scan_out_bterm "scan_out_buf_$port_index"
+
     lappend report [format "%-3d %-9s %5d  %s  %s" $port_index $clock [llength $order] \
       [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
 }
+
+# The new port buffers join the supply nets
+global_connect
 
 set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $file [format "%-3s %-9s %5s  %s  %s" chain clock flops first last]

@@ -29,6 +29,7 @@ export DIE_AREA          = 0 0 128 236
 # followpin rails would otherwise lose their vias to the straps
 export CORE_AREA         = 0 0.27 128 235.73
 export SLC_MACRO_CHANNEL = 10
+export FASTROUTE_TCL      = $(SCRIPT_DIR)/fastroute_bank.tcl
 export PDN_TCL           = $(SCRIPT_DIR)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

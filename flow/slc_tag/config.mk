@@ -19,16 +19,18 @@ export ADDITIONAL_LIBS = $(MACRO_DIR_LIB)/fakeram7_256x34.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 124 um wide rather than the planned 110 um, so that the scan-inserted
-# netlist starts at 53 % of the free area
-export DIE_AREA          = 0 0 124 110
+# 124 by 120 um rather than the planned 110 by 110 um. The nets between the
+# two logic columns cross the back-to-back middle way columns only in the
+# channel between the two ways of a column and in the band south of them,
+# on M2 and M4 alone, since the ways block M1 to M4 and M5 runs vertically.
+# On 124 by 110 um with a 20 um channel and a 5 um band, 47 gcells still
+# overflowed horizontally at the ends of the channel and in the band (run
+# R5). 10 um more height widens the channel to 24 um and the band to 11 um.
+export DIE_AREA          = 0 0 124 120
 # The core keeps one row clear at the south and north edges, where the
 # followpin rails would otherwise lose their vias to the straps
-export CORE_AREA         = 0 0.27 124 109.73
-# A 20 um channel between the two ways of every column carries the nets
-# between the logic columns, which overflowed global routing around the
-# back-to-back middle columns (runs R1 and R2)
-export SLC_MACRO_CHANNEL = 20
+export CORE_AREA         = 0 0.27 124 119.73
+export SLC_MACRO_CHANNEL = 24
 export FASTROUTE_TCL      = $(SCRIPT_DIR)/fastroute_tag.tcl
 export PDN_TCL           = $(SCRIPT_DIR)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2

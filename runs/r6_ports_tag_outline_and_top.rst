@@ -1,0 +1,126 @@
+..
+   ============================================================================
+   r6_ports_tag_outline_and_top.rst
+   Runs R6 to R8 and T1: port buffers, hold budget, tag outline, top
+   ============================================================================
+
+################################################################
+Runs R6 to R8 and T1: port buffers, hold budget, tag and the top
+################################################################
+
+Runs R6 to R8 took both partitions from synthesis to routing again after four
+changes: buffers on the scan ports, port buffers at their pins, a hold share
+for the sender of every crossing, and a taller tag outline. Run T1 was the
+first top layout on the 548 by 396 um outline, on views written for the trial
+(section 5). Figures are the flow's own with both corners loaded, as in runs
+R1 to R5, unless a section names the sign-off command.
+
+1 Run R6: tag at 124 by 120 um, bank with scan port buffers
+==========================================================
+
+Tag. Global routing on 124 by 110 um overflowed in 47 gcells (run R5), along
+the channel between the ways of the middle columns and in the 5 um band
+south of the macros. 10 um more height gives a 24 um channel and an 11 um
+band. Global routing then left 30 overflowing gcells, all at x = 28.5 to
+36.5 um and y = 0 to 1.7 um, with capacity 0, on nets of the south-edge
+ports t_err_*, t_inj_bit_a and t_init_done::
+
+  Horizontal 28.5000 0.0000 capacity:4 usage:7 overflow:3 net:t_err_way[1] ...
+  Horizontal 36.4800 0.5700 capacity:0 usage:2 overflow:2 net:t_inj_bit_a[2] ...
+
+The PLRU register file stood flush with the south core edge at x = 28.8 to
+37.2 um, under those pins, so their nets had no track below M5 there. It now
+stands 5.4 um above the edge (macros.tcl). The channel overflow was gone.
+
+Bank. The chains are stitched after global placement, after the flow has
+buffered the ports, so sign-off found 8 scan ports without a buffer (run R4).
+The stitcher now puts a buffer at each scan port. The bank run was stopped in
+the repair after global routing, at -130.7 ps on b_cmd_valid to
+u_read.cmd_valid_q. After the tree the same path read -35.3 ps, of which
+78 ps at SS were the port net itself: 17.2 fF of wire from the pin to the
+input buffer, which global placement had pulled towards its load.
+
+2 Port buffers and the hold budget
+==================================
+
+Two changes follow from runs R4 and R6.
+
+Port buffers at their pins (port_buffers.tcl, after global placement). Every
+buffer that the flow put on a signal port moves to its pin, and the
+legalizer settles it in the rows along that edge: 714 in the bank and 371 in
+the tag (run R7). The wire between pin and logic then lies inside the
+partition, behind a buffer, and the level above sees one buffer input as the
+pin's load.
+
+A hold share for the sender. With -min 0 on both sides of a crossing, the
+receiver alone had to delay each input until it was later than its register's
+clock by the uncertainty and the OCV of both clock paths. In run R4 sign-off
+the bank missed input hold by up to 83 ps at FF, and a delay cell that gives
+that at FF gives about twice as much at SS, where the 200 ps setup share has
+no room for it. The budget now gives the sender 20 ps: outputs carry a minimum
+output delay of -20 ps and inputs a minimum input delay of 20 ps, in both
+partitions and both modes. The sign-off port entries follow (input minimum at
+most 0.02 ns).
+
+3 Run R7: both partitions
+=========================
+
+========  ==========  =============  =============  ===========  ========
+Level     Placed WNS  After the tree  Hold buffers   Global route  Result
+========  ==========  =============  =============  ===========  ========
+slc_bank  -8.3 ps     -1.9 / -37.7   3,052 at tree  0 overflow    [1]_
+slc_tag   not kept    see R7 log     see R7 log     0 overflow    routed
+========  ==========  =============  =============  ===========  ========
+
+.. [1] The repair after global routing (setup -107.6 ps at u_drain.inj_bit_b_q,
+   then hold) added 617 hold buffers, and the incremental global route after
+   it failed (GRT-0232): 8 gcells over by one track, all in the strip north
+   of the middle macro columns at y = 230 to 235 um, where the port buffers
+   and the nets between the logic columns meet.
+
+Hold after the tree is still missed on the bank's data inputs by up to
+37.7 ps, at the slow corner. The port register is clocked 28 ps after the
+mean at SS in that estimate, and the 5% derates on both clock paths, which
+share only the clock port, take about 30 ps more.
+
+4 Run R8: bank with 20% capacity reduction
+==========================================
+
+The bank routes with the tag's 20% capacity reduction (fastroute_bank.tcl).
+
+5 Run T1: top trial on the new outline
+======================================
+
+The top was taken through placement on the 548 by 396 um outline with views
+written for the trial: the bank's from the run R4 database with sign-off's
+parasitics of each corner, the tag's from the run R7 database after the tree
+with placement parasitics. The partitions' pins are those of the final
+outlines, so floorplan, pins, grid and placement are those of the real run.
+
+6 Trial: ECO on the routed bank of run R4
+=========================================
+
+A script (not committed) read the run R4 database, extracted it and repaired
+it:
+
+================================  ============  ==========  ===========  ==========
+Step                              Setup WNS     Setup TNS   Hold WNS     Hold TNS
+================================  ============  ==========  ===========  ==========
+routed, extracted                 -134.4 ps     -1,962 ps   -86.8 ps     -6,792 ps
+8 of 15 hold buffers on failing   -101.6 ps     -1,389 ps   -86.8 ps     -6,794 ps
+setup paths bypassed
+15 late port registers one tree   -101.6 ps     -2,214 ps   -40.9 ps     -6,040 ps
+stage up
+setup repaired (sizing, Vt)       -101.6 ps     -995 ps     -40.9 ps     -6,111 ps
+hold repaired                     -101.6 ps     -1,215 ps   -40.9 ps     -5,529 ps
+================================  ============  ==========  ===========  ==========
+
+The extracted figures before the edits equal sign-off's (-134.4 ps). The
+resizer stopped in its buffer-removal move on this database (signal 11 in
+UnbufferMove after RSZ-0075), so setup was repaired without buffering, and
+repair_design stopped with RSZ-0074 (no tree from global routes). The
+incremental global route of the 614 changed nets reported overflow
+(GRT-0116), and the detailed router then routed every net again over the
+existing wires (367,443 violations at 30% of its first pass); the trial was
+stopped there. An ECO stage needs the router's guides in the database and
+the changed nets alone rerouted; it is not part of the flow yet.
