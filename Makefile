@@ -87,8 +87,11 @@ signoff: layout
 	$(MAKE) signoff-slc_top
 	$(MAKE) flat-timing scan-shift latency-netlist
 
+# RECORD=--record writes the run's figures to runs/signoff.csv, which the
+# record check of later runs compares against
+RECORD ?=
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out $(OUT)/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out $(OUT)/$* $(RECORD)
 
 FLAT_RUNS = func-SS func-FF shift-SS shift-FF
 

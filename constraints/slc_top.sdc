@@ -155,6 +155,12 @@ set reset_ports [concat [required ports mesh_rst_n] [required ports reg_rst_n]]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# In test mode the reset synchronizers pass the reset straight through, so
+# the resets also reach rp_ack without a register on the way. That path keeps
+# the same one-period bound on top of the port's own 4.5 ns output budget,
+# which the bound above would otherwise subtract from one period.
+set_max_delay [expr {1000 + 4500}] -ignore_clock_latency -from $reset_ports -to $reg_outputs
+
 # ----------------------------------------------------------------------------
 # Flow mode
 # ----------------------------------------------------------------------------
@@ -164,4 +170,7 @@ set_false_path -hold -from $reset_ports
 # them the whole period.
 if {$mode eq "flow"} {
   set_input_delay {*}$mesh_outside -max 0 [required ports {scan_en test_mode}]
+  # Their nets to the four banks are 500 um long and in sign-off modes they
+  # are constants, so the flow times them for hold only
+  set_false_path -setup -from [required ports {scan_en test_mode}]
 }

@@ -570,8 +570,9 @@ u_bank1                                   140    0      128    236
 u_bank2                                   280    0      128    236
 u_bank3                                   420    0      128    236
 spine (data-in path, steering, data-out)  0      236    548    24
-u_tag                                     138    272    124    120
-registers, bridge, port buffers           0      260    138    136
+u_tag                                     118    272    124    120
+registers, bridge, port buffers           0      260    118    136
+strip east of the tag (pin buffers)       242    272    20     120
 notch (mesh stop, outside the slice)      262    260    286    136
 ========================================  =====  =====  =====  ======
 
@@ -594,9 +595,10 @@ so that the ports above it keep their tracks below M5 (run R6). Runs R1 to R7
 record the trials.
 
 The banks fill the long south arm. u_bank3 at its east end lies farthest from
-the tag partition, about 410 um away by Manhattan distance. The tag partition
-stands against the west edge of the notch, where the request and response
-pins are. The 12 um channels between the banks hold buffers only. The spine,
+the tag partition, about 430 um away by Manhattan distance. The tag partition
+stands 20 um west of the notch, where the request and response pins are; the
+strip between them holds those pins' buffers and the turn of their nets
+(run T1). The 12 um channels between the banks hold buffers only. The spine,
 the region west of the tag partition and the strips below and above it are
 the top's own placement area.
 

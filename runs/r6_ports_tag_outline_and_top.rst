@@ -91,11 +91,36 @@ The bank routes with the tag's 20% capacity reduction (fastroute_bank.tcl).
 5 Run T1: top trial on the new outline
 ======================================
 
-The top was taken through placement on the 548 by 396 um outline with views
-written for the trial: the bank's from the run R4 database with sign-off's
-parasitics of each corner, the tag's from the run R7 database after the tree
-with placement parasitics. The partitions' pins are those of the final
-outlines, so floorplan, pins, grid and placement are those of the real run.
+The top was taken to global routing on the 548 by 396 um outline with views
+written for the trial only: the bank's from the run R4 database with
+sign-off's parasitics of each corner, the tag's from the run R7 database
+after the tree with placement parasitics. The partitions' pins are those of
+their final outlines.
+
+Placement found two faults of the constraints in the flow mode, both fixed
+in slc_top.sdc:
+
+- mesh_rst_n to rp_ack read -3,912 ps. In test mode the reset synchronizers
+  pass the reset straight through to rp_ack, and the one-period bound on the
+  resets then had the port's 4.5 ns output budget subtracted from it. That
+  path now has its own bound of one period on top of the port budget.
+- scan_en to the banks' scan_en pins read -238 ps over 500 um of net. Scan
+  enable and test mode are constants in both sign-off modes, so the flow
+  mode times them for hold only.
+
+After the tree the top read -42.0 ps setup (u_data_in FIFO to the bank 0
+byte enables) and -41.5 ps hold, with the registers at 542 ps (free) and
+552 ps (gated) mean latency at SS and 154 of 1,324 port registers moved one
+stage up. Global routing did not converge: after 15 extra iterations 2,460
+gcells overflowed by 2,920 tracks, 80% of them within 60 um of the notch
+corner (262, 260). A density count in 20 um bins showed the spine at 40 to
+56% and the region west of the tag empty. The tag stood flush with the notch
+edge, so the 296 request and response port buffers, moved to their pins,
+landed on the tag and the legalizer pushed them into the corner, beside the
+628 data pins' buffers. The trial was stopped. The tag now stands 20 um west
+of the notch, which leaves a strip for those buffers and for the turn of
+their nets, and a port buffer whose pin lies in front of a macro keeps its
+place from global placement (no partition port is affected).
 
 6 Trial: ECO on the routed bank of run R4
 =========================================

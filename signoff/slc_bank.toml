@@ -57,3 +57,9 @@ output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 against   = "mean"
+
+# Inputs that the bank does not read
+[[allow]]
+what   = "unread_input"
+names  = ["b_cmd_header[22]", "b_cmd_header[23]", "test_mode"]
+reason = "the bank sets the beat and poison bits of every header it sends itself, so bits 22 and 23 of the command header are not read; test_mode only bypasses the reset synchronizers, which are at the top, and stays on the bank's ports with the rest of the scan interface"

@@ -5,9 +5,9 @@
 
 # One corner is loaded in each run: with several, the fast view would get
 # the slow clock-to-output and hide hold misses at the top
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "abstract.tcl: one corner a run, got '$corner'"
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "abstract.tcl: one corner a run, got '$view_corner'"
 }
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -26,10 +26,10 @@ set_propagated_clock [all_clocks]
 set level   $::env(DESIGN_NAME)
 set out_dir [file normalize $::env(WORK_HOME)/abstract]
 file mkdir $out_dir
-write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$view_corner $out_dir/${level}_$view_corner.lib
 
 # The layout view does not depend on the corner
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }
-puts "abstract: $out_dir/${level}_$corner.lib"
+puts "abstract: $out_dir/${level}_$view_corner.lib"

@@ -15,6 +15,27 @@ set block [ord::get_db_block]
 # are taken out of the later branch while it stays later by more than 15 ps
 # on average at the slow corner.
 
+# The first clock gate above a net, through buffers and inverters, or an
+# empty string when the net comes from the clock port
+proc gate_above {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # 1 when a clock gate lies between the clock port and the register
 proc behind_gate {iterm} {
   set net [$iterm getNet]
@@ -176,19 +197,28 @@ set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set index 0
 foreach entry $::slc_sram_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry inst_name pin_name net_name
   set sram [$block findInst $inst_name]
   set pin  [$sram findITerm $pin_name]
   lassign [$pin getAvgXY] found px py
+  # Only leaves behind the same clock gate as the SRAM's own clock net (or
+  # behind none) serve, so that the function stays that of the netlist
+  set gate [gate_above [$block findNet $net_name]]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
+    if {[gate_above [[$leaf findITerm A] getNet]] ne $gate} {
+      continue
+    }
     set box [$leaf getBBox]
     set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "cts_post.tcl: no leaf buffer behind '$gate' for $inst_name"
   }
   set source [[$best findITerm A] getNet]
   set upper [$source getFirstOutput]

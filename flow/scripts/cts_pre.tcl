@@ -25,7 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$pin getNet] eq "NULL"} {
       error "cts_pre.tcl: SRAM pin [$inst getName]/[[$pin getMTerm] getName] has no clock net"
     }
-    lappend ::slc_sram_clock_pins [list [$inst getName] [[$pin getMTerm] getName]]
+    lappend ::slc_sram_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [[$pin getNet] getName]]
     $pin disconnect
   }
 }

@@ -168,11 +168,15 @@ switch $::env(DESIGN_NAME) {
     # Slice top
     # --------------------------------------------------------------------------
 
-    # Banks fill the south arm with equal channels of about 12 um, the tag
-    # stands against the west edge of the notch above the 24 um spine
-    set spine   24.0
-    set notch_x $::env(SLC_NOTCH_X)
-    set tag_gap 12.0
+    # Banks fill the south arm with equal channels of about 12 um. The tag
+    # stands 20 um west of the notch above the 24 um spine: the strip between
+    # them takes the request and response pins' buffers and the turn of their
+    # nets, which flush with the notch edge were pushed into the notch corner
+    # and overflowed global routing there (run T1).
+    set spine     24.0
+    set notch_x   $::env(SLC_NOTCH_X)
+    set tag_gap   12.0
+    set notch_gap 20.0
 
     lassign [core_bounds] core_x core_y core_right
     lassign [master_size [[ord::get_db_block] findInst u_bank0]] bank_width
@@ -193,6 +197,6 @@ switch $::env(DESIGN_NAME) {
       error "macros.tcl: no instance u_tag"
     }
     lassign [master_size $tag] tag_width tag_height
-    place_fixed $tag [expr {$notch_x - $tag_width}] [expr {$core_y + $bank_height + $spine + $tag_gap}] R0
+    place_fixed $tag [expr {$notch_x - $notch_gap - $tag_width}] [expr {$core_y + $bank_height + $spine + $tag_gap}] R0
   }
 }

@@ -50,7 +50,26 @@ proc port_buffer_of {bterm} {
   return $inst
 }
 
+# Core area that a macro or partition covers, where a buffer cannot stand
+set covered {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc is_covered {x y covered} {
+  foreach box $covered {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved 0
+set left 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
     continue
@@ -63,8 +82,13 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  # A pin in front of a macro keeps its buffer where global placement put it
+  if {[is_covered $x $y $covered]} {
+    incr left
+    continue
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr moved
 }
-puts "port_buffers: $moved port buffers moved to their pins"
+puts "port_buffers: $moved port buffers moved to their pins, $left left in place in front of a macro"
