@@ -665,6 +665,33 @@ slc_top    M1 to M7      buses on M6 (east-west) and M7 (north-south) over the b
 all        M8, M9        power only
 =========  ============  ===================================================
 
+8.6 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen with the outline below (die and core in um, x and y of the
+lower left corner, then the upper right). From here on an RTL change needs a
+reason from a report, a review or a failing test. The core of every level
+keeps one row clear at its south and north edges for the rail vias.
+
+=========  =========================  ===================  ==========  ==========  ===========
+Level      Die                        Core                 Macros      Free core   Start util.
+=========  =========================  ===================  ==========  ==========  ===========
+slc_bank   0 0 128 236                0 0.27 128 235.73    12,640 um2  16,089 um2  17.6%
+slc_tag    0 0 124 120                0 0.27 124 119.73    3,235 um2   11,006 um2  43.0%
+slc_top    L in 548 by 396, notch     the die less one     five        42,400 um2  see 12.2
+           from (262, 260) to the     row at each          partitions
+           northeast corner           horizontal edge
+=========  =========================  ===================  ==========  ==========  ===========
+
+Start utilization is the scan-inserted netlist's cell area over the core
+area that macros and their halos leave free (own utilization check, runs R8
+for the bank and R7 for the tag, whose floorplans are those of run R9). The
+plan asked for 53% in the partitions. The tag is near it; the bank is sized
+by routing, not by its cells: its logic columns must carry the vertical data
+runs to six macros each, and the two channels carry the nets between them
+(section 8.1, review finding L-1). A narrower bank with the same channels is
+the next floorplan trial and would change the outline of the slice.
+
 ============
 9 Clocking
 ============
@@ -794,11 +821,13 @@ utilization, sets this size, and the bank starts well below 53%.
 The tag core was planned at 110 by 110 um (12,100 um2), which after the
 3,235 um2 of macros and the 7,640 um2 of estimated cells left 1,225 um2 (10% of
 the core) for halos. The trial netlist (section 12.5) started there at 62.7%
-utilization, above the 53% start. The tag core is therefore widened to 124 by
-110 um (13,640 um2) to bring the start down to 53%.
+utilization, above the 53% start. The tag core was therefore widened to 124 by
+110 um (13,640 um2) to bring the start down to 53%, and then grown to 124 by
+120 um for routing (section 8.1), where the 24-entry netlist starts at 43.0%
+(run R7).
 
 The top has no utilization target of its own. The L of 178,112 um2 less the
-four banks and the tag partition (134,472 um2) leaves 43,640 um2 to the top:
+four banks and the tag partition (135,712 um2) leaves 42,400 um2 to the top:
 the spine (13,152 um2), the three channels (8,496 um2) and the region west of
 and around the tag partition.
 

@@ -83,10 +83,33 @@ Hold after the tree is still missed on the bank's data inputs by up to
 mean at SS in that estimate, and the 5% derates on both clock paths, which
 share only the clock port, take about 30 ps more.
 
-4 Run R8: bank with 20% capacity reduction
-==========================================
+4 Runs R8 and R9: bank routed, SRAM clocks behind the wrong gate
+=================================================================
 
-The bank routes with the tag's 20% capacity reduction (fastroute_bank.tcl).
+Run R8 routed the bank with the tag's 20% capacity reduction
+(fastroute_bank.tcl): after the tree +7.6 ps setup and -45.1 ps hold, at
+global routing no overflow and, after repair, -35.8 ps setup (b_inj_arm to
+u_drain.inj_bit_b_q[4]) and -57.0 ps hold (b_din_data[113] to
+u_low.din_data_q[113]); the detailed router ended with 0 violations, and the
+GDS and the three views were written.
+
+The first full `signoff run` of the bank on it was stopped after its first
+groups, since two failed:
+
+- equiv: 5 of 1,284 macro inputs differ from the synthesized netlist, the
+  clock pins of u_sub0_check, u_sub0_low, u_sub2_high, u_sub3_check and
+  u_sub3_low. Every SRAM is clocked by the free mesh_clk in the netlist, but
+  the tree hook hung each SRAM on the net above the nearest leaf buffer,
+  which for these five was behind the read clock gate of a data half. The
+  hook now takes only leaves behind the same gate as the SRAM's netlist
+  clock, and stops if there is none.
+- structure: b_cmd_header[22], b_cmd_header[23] and test_mode are not read
+  by the bank (it sets beat and poison itself; the reset bypass is at the
+  top). They are listed under [[allow]] with that reason.
+
+lock, placement, size (16,513 cells of the 38,000 locked), design, grid,
+crossings and lvs passed. Run R9 takes both partitions from the tree on
+again with the corrected hook.
 
 5 Run T1: top trial on the new outline
 ======================================
@@ -149,3 +172,29 @@ incremental global route of the 614 changed nets reported overflow
 existing wires (367,443 violations at 30% of its first pass); the trial was
 stopped there. An ECO stage needs the router's guides in the database and
 the changed nets alone rerouted; it is not part of the flow yet.
+
+7 Runs T2 and T3: the top on the bank's run R8 views
+====================================================
+
+The top was placed on the outline with the tag 20 um west of the notch, with
+the bank views of run R8 (their pins and clock insertion are those of run R9,
+which only moved SRAM clock pins inside the bank) and the tag views of the
+trial (section 5). Sign-off reads the views of run R9.
+
+The density count showed the spine at 43% at most and the strip east of the
+tag at 22 to 34% (run T1: up to 56% in the notch corner); 894 port buffers
+moved to their pins and 161 in front of a partition stayed where global
+placement put them. Placed, the top read -67.7 ps (u_data_in.read_ptr to the
+byte enables of the bank 1 staging registers, 26 stages).
+
+After the tree the top read -251.8 ps setup and -99.5 ps hold. The worst
+path is clocked 260 ps apart at its two ends: the FIFO slots' gated branch
+sits behind a chain of 12 delay buffers that the tree builder added (742 ps
+at SS), while the staging registers' gated branch has none (497 ps). The
+FIFO holds about 40% of the top's registers, so its branch is near the mean,
+and the staging branch is the early one. Run T3 added a per-branch trim of
+surplus delay buffers (cts_trim_branches.tcl, top only); it took 5 buffers
+out elsewhere and left the chain, and the top read -251.5 ps and -84.5 ps.
+The fix is to balance the gated branches against each other, by delaying
+the early ones or by giving the tree builder the gates' branches as one
+level; it is not done yet.

@@ -129,6 +129,12 @@ proc bypass {inst} {
 
 source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
 estimate_parasitics -placement
+
+# The top trims branch by branch first (cts_trim_branches.tcl)
+if {[info exists ::env(SLC_CTS_BRANCH_TRIM)] && $::env(SLC_CTS_BRANCH_TRIM)} {
+  source $::env(SLC_SCRIPT_DIR)/cts_trim_branches.tcl
+}
+
 set trimmed 0
 for {set round 0} {$round < 8} {incr round} {
   set means [branch_means]

@@ -73,3 +73,10 @@ export SLC_SCAN_CHAINS = mesh_clk:34:41 reg_clk:42:42
 # allowed to carry them to the channels and the spine, beyond its default
 # reach of about 27 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 1000}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Delay buffers are trimmed branch by branch before the common trim
+export SLC_CTS_BRANCH_TRIM = 1
