@@ -47,7 +47,7 @@ STAGE_INPUTS_place     = $(SCRIPT_DIR)/global_place_post.tcl $(SCRIPT_DIR)/scan_
                          $(SCRIPT_DIR)/vt_repair.tcl $(SCRIPT_DIR)/placed_reports.tcl
 STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SCRIPT_DIR)/cts_post.tcl $(SCRIPT_DIR)/timing_restore.tcl \
                          $(SCRIPT_DIR)/port_registers.tcl $(SCRIPT_DIR)/cts_trim_branches.tcl
-STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl
+STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/global_route_pre_top.tcl
 STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl
 
 # $(call stamped,level,stage,ORFS target,dont-use list): clean the stage and

@@ -80,3 +80,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 1000}
 
 # Delay buffers are trimmed branch by branch before the common trim
 export SLC_CTS_BRANCH_TRIM = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Routing capacity by layer for the top (global_route_pre_top.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/global_route_pre_top.tcl

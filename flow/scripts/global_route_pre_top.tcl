@@ -1,0 +1,16 @@
+# ============================================================================
+# global_route_pre_top.tcl
+# Project constraints and routing capacity of the top before global routing
+# ============================================================================
+
+source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
+
+# East of the notch corner every net between the mesh pins and the logic west
+# of x = 262 um crosses the 24 um spine on M2, M4 and M6, or the banks on M6
+# alone. With the platform's 25% reduction on every layer, 1,572 gcells there
+# overflowed by 4,129 tracks after 20 extra iterations (run T3). M6 and M7
+# carry no cell pins and few vias at the top, so they keep 95% of their
+# tracks; M4 and M5 keep 80%, M2 and M3 the platform's 75%.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.05
