@@ -16,28 +16,39 @@ placement. From run R1 on, the flow times SS and FF together in the flow mode
 (func clocks, scan enable free) with OCV derates and uncertainty, and the
 figures are those after the clock tree and its repair, with placement
 parasitics and propagated clocks. Overflow is the global router's gcell
-overflow. DRC is not reached yet.
+overflow (for a failed global route, in tracks at its last report), and DRC
+is the detailed router's count after its last iteration.
 
-=====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
-Run    Commit     Level     Stage      WNS (ps)    TNS (ps)  Hold       Overflow   DRC        Cells     Area (um2)  Record
-=====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
-P1     51093d8    slc_bank  placed     +0.4        0         not run    not run    not run    18,786    2,958       p1_trial_placement
-P1     51093d8    slc_tag   placed     -15.8       -22.5     not run    not run    not run    33,678    not kept    p1_trial_placement
-P1     51093d8    slc_top   placed     -81.2 [1]_  [1]_      not run    not run    not run    21,202    not kept    p1_trial_placement
-P2     2378d3e    slc_bank  placed     +0.4        0         not run    not run    not run    18,786    2,958       p2_placement_fixes
-P2     2378d3e    slc_tag   placed     -0.8        -1.6      not run    not run    not run    29,914    4,768       p2_placement_fixes
-P2     2378d3e    slc_top   failed     [2]_        [2]_      not run    not run    not run    20,852    none        p2_placement_fixes
-P3     0ce693c    slc_top   placed     -37.4 [3]_  -37.4     not run    not run    not run    20,858    not kept    p3_top_placement
-R1     322723f    slc_bank  grt fail   -11.1       -144      -65.4      31,565     not run    not kept  not kept    r1_clock_tree_and_routing
-R1     322723f    slc_tag   grt fail   +9.9        0         -38.2      6,615      not run    not kept  not kept    r1_clock_tree_and_routing
-R1w    [4]_       slc_bank  grt fail   not kept    not kept  not kept   9,042      not run    not kept  not kept    r1_clock_tree_and_routing
-R2     [4]_       slc_bank  grt fail   +0.1        0         -40.9      4,204      not run    not kept  not kept    r1_clock_tree_and_routing
-R2     [4]_       slc_tag   grt fail   +7.8        0         -47.9      2,847      not run    not kept  not kept    r1_clock_tree_and_routing
-R3     [4]_       slc_bank  grt fail   -24.9       -222      -77.4      17,362     not run    not kept  not kept    r1_clock_tree_and_routing
-R3     7820344    slc_tag   grt fail   +10.2       0         -57.4      174        not run    not kept  not kept    r1_clock_tree_and_routing
-R4     7820344    slc_bank  routed     -134 [5]_   -1,962    -104.6     0          0 [6]_     22,862    not kept    r1_clock_tree_and_routing
-R5     aa2e245    slc_tag   grt fail   +9.6        0         -66.7      47         not run    not kept  not kept    r1_clock_tree_and_routing
-=====  =========  ========  =========  ==========  ========  =========  =========  =========  ========  ==========  ===================
+===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
+Run  Commit   Level     Stage     WNS (ps)     TNS (ps)  Hold      Overflow  DRC       Cells     Area (um2)  Record
+===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
+P1   51093d8  slc_bank  placed    +0.4         0         not run   not run   not run   18,786    2,958       p1_trial_placement
+P1   51093d8  slc_tag   placed    -15.8        -22.5     not run   not run   not run   33,678    not kept    p1_trial_placement
+P1   51093d8  slc_top   placed    -81.2 [1]_   [1]_      not run   not run   not run   21,202    not kept    p1_trial_placement
+P2   2378d3e  slc_bank  placed    +0.4         0         not run   not run   not run   18,786    2,958       p2_placement_fixes
+P2   2378d3e  slc_tag   placed    -0.8         -1.6      not run   not run   not run   29,914    4,768       p2_placement_fixes
+P2   2378d3e  slc_top   failed    [2]_         [2]_      not run   not run   not run   20,852    none        p2_placement_fixes
+P3   0ce693c  slc_top   placed    -37.4 [3]_   -37.4     not run   not run   not run   20,858    not kept    p3_top_placement
+R1   322723f  slc_bank  grt fail  -11.1        -144      -65.4     31,565    not run   not kept  not kept    r1_clock_tree_and_routing
+R1   322723f  slc_tag   grt fail  +9.9         0         -38.2     6,615     not run   not kept  not kept    r1_clock_tree_and_routing
+R1w  [4]_     slc_bank  grt fail  not kept     not kept  not kept  9,042     not run   not kept  not kept    r1_clock_tree_and_routing
+R2   [4]_     slc_bank  grt fail  +0.1         0         -40.9     4,204     not run   not kept  not kept    r1_clock_tree_and_routing
+R2   [4]_     slc_tag   grt fail  +7.8         0         -47.9     2,847     not run   not kept  not kept    r1_clock_tree_and_routing
+R3   [4]_     slc_bank  grt fail  -24.9        -222      -77.4     17,362    not run   not kept  not kept    r1_clock_tree_and_routing
+R3   7820344  slc_tag   grt fail  +10.2        0         -57.4     174       not run   not kept  not kept    r1_clock_tree_and_routing
+R4   7820344  slc_bank  routed    -134 [5]_    -1,962    -104.6    0         0 [6]_    22,862    not kept    r1_clock_tree_and_routing
+R5   aa2e245  slc_tag   grt fail  +9.6         0         -66.7     47        not run   not kept  not kept    r1_clock_tree_and_routing
+R6   [7]_     slc_tag   grt fail  not kept     not kept  not kept  30        not run   not kept  not kept    r6_ports_tag_outline_and_top
+R6   [7]_     slc_bank  stopped   -130.7 [8]_  not kept  not kept  0         not run   not kept  not kept    r6_ports_tag_outline_and_top
+R7   [7]_     slc_bank  grt fail  -1.9         0         -37.7     8 [9]_    not run   not kept  not kept    r6_ports_tag_outline_and_top
+R7   [7]_     slc_tag   stopped   not kept     not kept  not kept  0         51 [10]_  not kept  not kept    r6_ports_tag_outline_and_top
+R8   8bb4196  slc_bank  routed    +7.6         0         -45.1     0         0         not kept  not kept    r6_ports_tag_outline_and_top
+R9   cd336fc  slc_bank  routed    -84.9 [11]_  -281      -28.6     0         0         22,236    3,402       r6_ports_tag_outline_and_top
+R9   cd336fc  slc_tag   stopped   +9.3         0         -43.8     0         46 [10]_  not kept  not kept    r6_ports_tag_outline_and_top
+T1   [12]_    slc_top   stopped   -42.0        -994      -41.5     2,920     not run   not kept  not kept    r6_ports_tag_outline_and_top
+T3   c6039b6  slc_top   stopped   -251.5       -11,262   -84.5     4,129     not run   not kept  not kept    r6_ports_tag_outline_and_top
+T4   dfd12ab  slc_top   grt fail  -75.7        -1,924    +0.1      1,666     not run   not kept  not kept    r6_ports_tag_outline_and_top
+===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
    because rp_rdata was driven from mesh_clk flops (fixed in ebf9376).
@@ -54,6 +65,18 @@ R5     aa2e245    slc_tag   grt fail   +9.6        0         -66.7      47      
    KLayout DRC and LVS have not run.
 .. [4] Commit 322723f with the trial floorplan of the record (outline and
    channels in the configuration), which was not committed.
+.. [7] The working tree between commits b17203a and 8bb4196; the record says
+   which of the changes of 8bb4196 each run had.
+.. [8] Stopped during the repair after global routing; the figure is that
+   repair's worst slack on global-routing parasitics.
+.. [9] The incremental global route after the repair failed (GRT-0232).
+.. [10] Detailed routing stopped by hand with this many violations left, all
+   at the south-edge M5 pins beside the ends of the M5 straps (section 8 of
+   the record).
+.. [11] From here on the routed figures are `signoff run`'s, worst over SS,
+   TT and FF and both modes; the columns before the router's are the flow's
+   after the tree.
+.. [12] Commit 8bb4196 with the trial views of the record's section 5.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -16,7 +16,7 @@ first top layout on the 548 by 396 um outline, on views written for the trial
 R1 to R5, unless a section names the sign-off command.
 
 1 Run R6: tag at 124 by 120 um, bank with scan port buffers
-==========================================================
+===========================================================
 
 Tag. Global routing on 124 by 110 um overflowed in 47 gcells (run R5), along
 the channel between the ways of the middle columns and in the 5 um band
@@ -65,18 +65,20 @@ most 0.02 ns).
 3 Run R7: both partitions
 =========================
 
-========  ==========  =============  =============  ===========  ========
-Level     Placed WNS  After the tree  Hold buffers   Global route  Result
-========  ==========  =============  =============  ===========  ========
-slc_bank  -8.3 ps     -1.9 / -37.7   3,052 at tree  0 overflow    [1]_
-slc_tag   not kept    see R7 log     see R7 log     0 overflow    routed
-========  ==========  =============  =============  ===========  ========
+========  ==========  ==================  ==============  ============  ========
+Level     Placed WNS  After the tree      Hold buffers    Global route  Result
+========  ==========  ==================  ==============  ============  ========
+slc_bank  -8.3 ps     -1.9 / -37.7 ps     3,052 at tree   [1]_          stopped
+slc_tag   not kept    not kept            not kept        0 overflow    [2]_
+========  ==========  ==================  ==============  ============  ========
 
 .. [1] The repair after global routing (setup -107.6 ps at u_drain.inj_bit_b_q,
    then hold) added 617 hold buffers, and the incremental global route after
    it failed (GRT-0232): 8 gcells over by one track, all in the strip north
    of the middle macro columns at y = 230 to 235 um, where the port buffers
    and the nets between the logic columns meet.
+.. [2] Detailed routing was stopped at 51 violations in its sixth pass, when
+   the SRAM clock fault below was found; section 8 gives their cause.
 
 Hold after the tree is still missed on the bank's data inputs by up to
 37.7 ps, at the slow corner. The port register is clocked 28 ps after the
@@ -198,3 +200,86 @@ out elsewhere and left the chain, and the top read -251.5 ps and -84.5 ps.
 The fix is to balance the gated branches against each other, by delaying
 the early ones or by giving the tree builder the gates' branches as one
 level; it is not done yet.
+
+8 Run R9: both partitions with the corrected SRAM clocks
+========================================================
+
+Bank. After the tree +10.3 ps setup and -49.7 ps hold, at global routing no
+overflow and, after repair, -6.4 ps setup (scan_out[0]) and -47.1 ps hold
+(b_din_data[113]); the detailed router ended with 0 violations. Every SRAM
+clock pin traces back to mesh_clk without a gate. The whole `signoff run`
+(both modes, SS, TT and FF) gave::
+
+  SIGNOFF FAIL slc_bank (not signed off): 22 passed; failed: rtl;
+  open: mutants, slack, clocks, electrical
+
+=======================  ==================================================
+Check                    Result
+=======================  ==================================================
+slack                    setup -84.9 ps at SS (b_cmd_sub[0] to
+                         u_read.cmd_sub_q[0], 21 endpoints), -19.5 ps at
+                         TT, +17.7 ps at FF; hold -28.6 ps (data inputs,
+                         186 endpoints); output hold -10.1 ps at FF
+clocks                   port-register skew 50.4 ps at FF (2 of 701), clock
+                         slew 217 ps at TT on those 2 registers
+electrical               slew over 0.32 ns on 5 pins at SS, worst
+                         u_read.u_header_gate's scan enable (0.370 ns)
+equiv, lvs, drc          passed; DRC ran on 63 of 312 windows
+ir                       0.98% static drop against 1.0%
+power                    40.6 mW, 34.0 mW of it the SRAMs
+gatesim, coverage        passed (24 runs on the final netlist; 100% of
+                         lines and branches after the listed exclusions)
+mutants                  24 of 30 (80%) against 85%
+rtl                      12 outputs, 1,366 registers and 120 macro inputs not
+                         proved equal to the RTL; 59 RTL and 45 netlist
+                         registers without partner
+=======================  ==================================================
+
+Against run R4 setup went from -134 to -85 ps, hold from -83 to -29 ps and
+port-register skew from 109 to 50.4 ps. The two registers that break the
+clock slew limit are the two that the tree hook moved one stage up: on the
+upper net they hang at the end of a long wire. The rtl failure is not
+explained yet. The bench passes all 24 runs on the same netlist and equiv
+proves the final netlist equal to the synthesized one, so the difference lies
+in how the check pairs the synthesized registers with the RTL's (synthesis
+does not keep their names); keeping register names through synthesis is the
+next step. The scan shift simulation passes on the final netlist (6 chains
+of 668 or 669 flops), and the own checks pass: 17.6% start and 18.2% placed
+utilization, SLVT 3.8% of 18,546 cells, 17 channels at 10 um and more.
+
+Tag. After the tree +9.3 ps setup and -43.8 ps hold, global routing without
+overflow. The detailed router went from 13,399 violations to 49 in six
+passes and then stayed between 46 and 56 for 50 minutes; it was stopped.
+All the violations lie at y = 0.23 to 0.42 um on M4 and M5, shorts and
+spacing between south-edge signal pins and the ends of the M5 straps::
+
+  violation type: Short
+    srcs: net:t_cmd_header[37] net:VSS
+    bbox = (59.6390, 0.2470) - (59.6410, 0.3710) on Layer M5
+
+The pin placer keeps pins off the tracks of straps that reach within 0.2 um
+of the edge. The straps end at the core edge, 0.27 um in, so they were not
+counted and pins were put beside their ends (run R7 stopped at 51 such
+violations too). The bank's pins face the north edge, where the same margin
+held. The fix is to count every strap whose end lies within the pin depth
+plus the strap spacing of the edge; it needs the tag's floorplan again. No
+tag GDS, views or sign-off exist from this session.
+
+9 Run T4: the top from the floorplan
+====================================
+
+The top was placed again from its floorplan (commit dfd12ab), with the tag
+20 um west of the notch and the bank views of run R8. After the tree it read
+-75.7 ps setup (u_data_in.read_ptr to the bank 1 staging registers) and
++0.1 ps hold; the branch trim took 8 delay buffers out and 465 of 1,324 port
+registers moved one stage up. Global routing used 95% of M6 and M7 and 80%
+of M4 and M5 (global_route_pre_top.tcl). The overflow fell from 3,586 tracks
+after 5 extra iterations to 1,082 after 10, and stayed near 1,200 after that
+(after 30 extra iterations 1,666 tracks, 1,615 of them on M6, and GRT-0116). The overflowing gcells again lie east of the notch corner, x =
+250 to 340 um and y = 220 to 280 um, and the nets through them are mostly
+b_dout_data of the banks (759 of the gcells' entries), the FIFO heads and
+the FIFO slots' clocks. The read data of banks 0 and 1 and the write data to
+them all cross x = 262 um near the spine, where only the 24 um spine has M2
+and M4 and the banks leave M6 alone. The next floorplan step is to place the
+data-out and data-in logic against the banks they serve, or to move the data
+pins, so that the 1,024 read data nets need not meet at the corner.

@@ -1,0 +1,21 @@
+name,figure,value
+slc_bank,bench_dat_in_gbps,32
+slc_bank,bench_dat_out_gbps,32
+slc_bank,bench_hit_latency_bank0_cycles,10
+slc_bank,bench_hit_latency_bank1_cycles,10
+slc_bank,bench_hit_latency_bank2_cycles,10
+slc_bank,bench_hit_latency_bank3_cycles,10
+slc_bank,bench_hit_latency_cycles,10
+slc_bank,bench_req_per_cycle,1
+slc_bank,cell_area_um2,3402.1
+slc_bank,core_area_um2,30131.6
+slc_bank,die_area_um2,30208
+slc_bank,excepted_endpoints,0
+slc_bank,exceptions,2
+slc_bank,hold_slack_ns,-0.028593
+slc_bank,period_ns,1
+slc_bank,power_mw,40.5804
+slc_bank,setup_slack_ns,-0.084872
+slc_bank,synth_cells,17571
+slc_bank,timed_endpoints,19304
+slc_bank,wire_length_um,270600

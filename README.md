@@ -11,45 +11,43 @@ buffers, register port and reset synchronizers. It holds 57 SRAM macros.
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst.
 
-![slc_bank routed on its 128 x 236 um outline, run R4](runs/images/r4_slc_bank_routed.png)
+![slc_bank routed on its 128 x 236 um outline, run R9](runs/images/r9_slc_bank_routed.png)
 
-The design is **not signed off**. The partitions have been taken through the
-clock tree to global routing, which showed that the planned bank outline does
-not route on M2 to M5 (runs R1 to R3). A bank of 128 by 236 um with two
-channels through its macro columns routes without overflow or router
-violations and was streamed to GDS (run R4, commit 7820344), which grows the
-slice to 548 by 396 um. Its timing misses, the tag partition does not yet
-route, and the top has not been laid out. `signoff run` has been run for the
-lock, design, bench, coverage, mutants and early groups, and for timing on
-the routed bank.
+The design is **not signed off**. RTL is frozen (specification section 8.6,
+unchanged since commit 7e3f461) with the outline stated there. The bank is
+routed with no router violation, streamed to GDS and run through the whole
+`signoff run` in both modes at SS, TT and FF (run R9): it fails on rtl and
+is open on slack, clocks, electrical and mutants (signoff/pending). @@TAG@@
+@@TOP@@
+
+Figures below name their run (runs/README.rst) and come from commits
+cd336fc (runs R9) and dfd12ab (run T4); bench, coverage and mutant figures
+from the full sign-off run of the bank and from `signoff run --only
+lock,design,bench,coverage,mutants` at commit 1d4d53a for the other levels.
 
 ## Targets against measured results
 
-Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on the bench of commit 1d4d53a (the RTL is
-unchanged since 7e3f461). Layout figures name their run in runs/README.rst;
-timing is the flow's view with OCV and uncertainty in the flow mode (func
-clocks, scan enable free), SS and FF loaded together, with placement
-parasitics after the tree and extracted parasitics once routed.
-
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| dat_out throughput | at least 32.0 GB/s | 32.00 GB/s | bench test=workload |
-| dat_in throughput | at least 32.0 GB/s | 32.00 GB/s | bench test=workload |
+| dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank | at most 11 cycles, equal | 10 cycles on all four (RTL and synthesized netlists) | bench, tests/netlist |
 | Mutants caught | 26 of 30, 14 of 20 control | top 29/30 and 19/20, tag 29/30 and 19/20, bank 24/30 and 18/20 | signoff mutants |
-| Coverage, lines and branches | 90% | top 99.7/99.4%, bank 99.3/99.0%, tag 99.7/99.7% before exclusions | signoff coverage |
-| mesh_clk setup | WNS >= 0 | bank -134.4 ps routed (SRAM address pins, then output ports); tag +10.2 ps after the tree | runs R4, R3 |
-| Hold, every corner | WNS >= 0 | bank -104.6 ps routed, tag -57.4 ps after the tree, input ports at SS only | runs R4, R3 |
-| Routing | no overflow, no violation | bank 0 and 0 on 128 x 236 um (R4); tag 47 gcells of global overflow (R5) | runs R1 to R5 |
-| Partition start utilization | 53% | bank 19.1% (128 x 236 um, sized for routing), tag 47.9% | runs R4, R2, own script |
-| SLVT share | at most 28% a level | bank 3.6% placed | run R2, own script |
-| Scan chains | every chain shifts | bank placed: 6 chains of 668 or 669 flops pass | tests/scan |
-| Cells, slc_bank | about 19,000 | 17,576 synthesized | run R2 |
+| Coverage, lines and branches | 90% | bank 100/100% after exclusions (R9 sign-off), top and tag above 99% | signoff coverage |
+| mesh_clk setup, sign-off | WNS >= 0 | bank -84.9 ps at SS (b_cmd_sub[0] input path); @@TAGSETUP@@ | signoff, run R9 |
+| Hold, sign-off | WNS >= 0 | bank -28.6 ps (data inputs), output hold -10.1 ps at FF; @@TAGHOLD@@ | signoff, run R9 |
+| Port-register skew | at most 50 ps | bank 50.4 ps at FF (2 of 701) | signoff, run R9 |
+| Static IR drop, partition | at most 1.0% | bank 0.98% | signoff, run R9 |
+| DRC, LVS | clean | bank: 0 violations (63 of 312 windows), LVS passed | signoff, run R9 |
+| Equivalence, layout to synthesis | proved | bank passed; RTL to layout fails (pending) | signoff, run R9 |
+| Routing | no overflow, no violation | bank 0 and 0 (R9); @@TAGROUTE@@; top @@TOPROUTE@@ | runs R9, T4 |
+| Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 43.0% | own check, runs R8, R7 |
+| SLVT share | at most 28% a level | bank 3.8% routed | own check, run R9 |
+| Scan chains | every chain shifts | bank final netlist: 6 chains of 668 or 669 flops pass; @@TAGSCAN@@ | tests/scan |
+| Cells, slc_bank | about 19,000 | 16,513 logic cells, 22,236 placed | signoff size, run R9 |
 | Cells, slc_tag | about 22,000 | 29,867 synthesized (24 entries) | run R2 |
 | Cells, slc_top own | about 12,000 | 18,335 synthesized | run P1 |
-| Static IR, DRC, LVS, full timing | see the specification | not run | |
+| Top timing, flat timing, top IR | see the specification | not run: the top is not routed | |
 
 ## Tools
 
@@ -78,42 +76,50 @@ Closed at this commit:
 - Specification, interface, integration notes and the review table (DR-1 to
   DR-12, R-1 to R-6, model findings M-1 and M-2, layout finding L-1).
 - Both Murphi models pass (`make model`), and each fix switched off fails.
-- Full RTL of every level with all 57 macros behind wrappers.
+- Full RTL of every level with all 57 macros behind wrappers; RTL freeze with
+  the outline of every level (specification section 8.6).
 - Self-checking testbench with reference model, twelve runs, passing at every
-  level, meeting the workload goals, with grant order, PLRU gaps and every
-  single-bit error position checked; the four-state check passes.
+  level and on the bank's final netlist (gatesim), meeting the workload goals.
 - Mutant bars at slc_top and slc_tag, coverage at every level, both in CI.
-- Flow with two corners from the floorplan on, a clock tree hook (SRAM clocks
-  one stage ahead, delay-buffer trim, repair against the project's SDC with
-  the tree built), content-stamped stages and per-corner partition views.
-- Own checks: utilization, SLVT share, channels, floorplan, scan shift,
-  per-bank latency (each seen to fail on a bad input).
+- Flow: two corners from the floorplan on, port buffers at their pins, scan
+  ports buffered, a 20 ps hold share for the sender of every crossing, a
+  clock tree hook (SRAM clocks one stage ahead behind their own gate,
+  delay-buffer trims, late port registers one stage up, repair against the
+  project's SDC with the tree built), content-stamped stages, per-corner
+  partition views written one corner a run.
+- slc_bank: routed with no violation, GDS, views, and the whole `signoff
+  run` in both modes at SS, TT and FF (run R9): DRC, LVS, equiv, IR, power,
+  grid, placement, crossings, constraints, gatesim and coverage pass.
+- Own checks: utilization, SLVT share, channels, floorplan, scan shift
+  (bank final netlist: every chain shifts), per-bank latency, supply feed
+  points under the bumps (signoff/slc_top.power.toml, generated); each was
+  seen to fail on a bad input except the feed points, which have no check of
+  their own.
 
-Open, with the reason:
+Open, with the reason (signoff/pending holds each miss with its figure):
 
-- Layout of the partitions (L-1): the 100 um bank overflowed global routing
-  by 31,565 gcells and the tag by 6,615 (run R1). The bank routes globally at
-  128 by 236 um with two channels (run R4) but starts at 19.1% utilization
-  against 53%; a narrower bank is the next trial. The tag with a 20 um
-  channel and a 20% capacity reduction still overflows by 47 gcells over its
-  middle way columns (run R5).
-- Sign-off timing of the routed bank (`signoff run --only timing`, run R4)
-  fails: setup -134 ps at SS on the address pins of the south-west macros and
-  -70 ps on one output port, hold -83 ps on input ports, port-register skew
-  109 ps against 50 ps, slew on 11 pins, and 8 scan ports without a buffer
-  because the chains are stitched after port buffering. No repair after
-  routing has run.
-- Input-port hold at SS misses by up to 105 ps: the port budget lets an input
-  change at the mean clock arrival, and the setup budget leaves no room for
-  the delay (runs R1 to R4). Flat timing is to decide these paths.
-- slc_bank mutants 24/30 against 26: the survivors change error-log words
-  that error injection cannot reach.
-- The top is not yet laid out on the new 548 by 386 um outline; its scripts
-  take the notch and bank sizes from the configuration but have not run.
-- Detailed routing of the tag and the top, views, full sign-off in both modes at SS, TT and FF,
-  flat timing (scripts/flat_timing.tcl, written, not run), supply feed points
-  (scripts/bump_sources.tcl, written, not run), the scan shift of the top's
-  own chains and the latency table on final netlists, and RTL freeze.
+- slc_bank sign-off (run R9): rtl fails (12 outputs, 1,366 registers and 120
+  macro inputs not proved equal to the RTL while the bench passes on the same
+  netlist; synthesis does not keep register names); setup -84.9 ps at SS on
+  an input path, hold -28.6 ps on data inputs, output hold -10.1 ps at FF;
+  port-register skew 50.4 ps against 50 and clock slew on the 2 registers the
+  tree hook moved; slew on 5 pins; mutants 24/30 against 26.
+- slc_tag: @@TAGOPEN@@
+- slc_top: not routed. Global routing overflowed by 1,666 tracks, 1,615 on
+  M6, east of the notch corner, where the read and write data of banks 0 and
+  1 cross the spine (run T4). After the tree it read -75.7 ps setup and
+  +0.1 ps hold. The data-out and data-in logic must move against the banks it
+  serves, or the data pins must move, before the top can route. So no top
+  GDS, top sign-off, flat timing (scripts/flat_timing.tcl, not run), top scan
+  shift or latency table on the final netlists exist.
+- The bank starts at 17.6% utilization against the plan's 53%: routing, not
+  cells, sets its size (L-1). A narrower bank is the next floorplan trial.
+- The top's clock tree left one gated branch 260 ps behind another in run
+  T3; run T4 did not show it, but no step balances gated branches on purpose.
+- A timing ECO stage on the routed partitions was tried on the run R4
+  database (runs/r6_ports_tag_outline_and_top.rst, section 6) and is not part
+  of the flow: its incremental routing rerouted every net.
+- Locked cell limits are twice the requirements' estimates (lock_cells).
 - slc_tag has 29,867 cells at the smallest tracker size (24) against the
   plan's 22,000, and the top's own logic 18,335 against 12,000.
 - With random sets instead of the workload's sub-array order, the bench saw
