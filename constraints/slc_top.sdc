@@ -156,10 +156,11 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # In test mode the reset synchronizers pass the reset straight through, so
-# the resets also reach rp_ack without a register on the way. That path keeps
-# the same one-period bound on top of the port's own 4.5 ns output budget,
-# which the bound above would otherwise subtract from one period.
-set_max_delay [expr {1000 + 4500}] -ignore_clock_latency -from $reset_ports -to $reg_outputs
+# the resets also reach rp_ack without a register on the way, and the bound
+# above would subtract the port's 4.5 ns output budget from one period. The
+# tester holds both resets static while it shifts, so that path carries no
+# timing and is false.
+set_false_path -from $reset_ports -to $reg_outputs
 
 # ----------------------------------------------------------------------------
 # Flow mode

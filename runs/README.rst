@@ -44,7 +44,7 @@ R7   [7]_     slc_bank  grt fail  -1.9         0         -37.7     8 [9]_    not
 R7   [7]_     slc_tag   stopped   not kept     not kept  not kept  0         51 [10]_  not kept  not kept    r6_ports_tag_outline_and_top
 R8   8bb4196  slc_bank  routed    +7.6         0         -45.1     0         0         not kept  not kept    r6_ports_tag_outline_and_top
 R9   cd336fc  slc_bank  routed    -84.9 [11]_  -281      -28.6     0         0         22,236    3,402       r6_ports_tag_outline_and_top
-R9   cd336fc  slc_tag   stopped   +9.3         0         -43.8     0         46 [10]_  not kept  not kept    r6_ports_tag_outline_and_top
+R9   cd336fc  slc_tag   routed    -6.8         -14.2     -36.5     0         1 [13]_   35,277    5,433       r6_ports_tag_outline_and_top
 T1   [12]_    slc_top   stopped   -42.0        -994      -41.5     2,920     not run   not kept  not kept    r6_ports_tag_outline_and_top
 T3   c6039b6  slc_top   stopped   -251.5       -11,262   -84.5     4,129     not run   not kept  not kept    r6_ports_tag_outline_and_top
 T4   dfd12ab  slc_top   grt fail  -75.7        -1,924    +0.1      1,666     not run   not kept  not kept    r6_ports_tag_outline_and_top
@@ -77,6 +77,8 @@ T4   dfd12ab  slc_top   grt fail  -75.7        -1,924    +0.1      1,666     not
    TT and FF and both modes; the columns before the router's are the flow's
    after the tree.
 .. [12] Commit 8bb4196 with the trial views of the record's section 5.
+.. [13] The detailed router's own count; sign-off's router check on the
+   same database found none.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

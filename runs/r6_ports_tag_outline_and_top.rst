@@ -248,10 +248,11 @@ of 668 or 669 flops), and the own checks pass: 17.6% start and 18.2% placed
 utilization, SLVT 3.8% of 18,546 cells, 17 channels at 10 um and more.
 
 Tag. After the tree +9.3 ps setup and -43.8 ps hold, global routing without
-overflow. The detailed router went from 13,399 violations to 49 in six
-passes and then stayed between 46 and 56 for 50 minutes; it was stopped.
-All the violations lie at y = 0.23 to 0.42 um on M4 and M5, shorts and
-spacing between south-edge signal pins and the ends of the M5 straps::
+overflow. The detailed router went from 13,399 violations to 49 in six passes,
+stayed between 46 and 56 for 50 minutes and ended with 1 by its own count
+after 2 h 20 min; sign-off's router check on the result found none. The
+residue lay at y = 0.23 to 0.42 um on M4 and M5, shorts and spacing between
+south-edge signal pins and the ends of the M5 straps::
 
   violation type: Short
     srcs: net:t_cmd_header[37] net:VSS
@@ -259,11 +260,22 @@ spacing between south-edge signal pins and the ends of the M5 straps::
 
 The pin placer keeps pins off the tracks of straps that reach within 0.2 um
 of the edge. The straps end at the core edge, 0.27 um in, so they were not
-counted and pins were put beside their ends (run R7 stopped at 51 such
-violations too). The bank's pins face the north edge, where the same margin
-held. The fix is to count every strap whose end lies within the pin depth
-plus the strap spacing of the edge; it needs the tag's floorplan again. No
-tag GDS, views or sign-off exist from this session.
+counted and pins were put beside their ends. Counting every strap whose end
+lies within the pin depth plus the strap spacing of the edge would spare the
+router most of its time; it needs the tag's floorplan again. The whole
+`signoff run` of the tag gave::
+
+  SIGNOFF FAIL slc_tag (not signed off): 24 passed; failed: rtl, structure, slack
+
+with setup -6.8 ps at SS (4 endpoints), hold -36.5 ps on scan-in paths
+between chain neighbours (126 endpoints), port-register skew 18.6 ps, clock
+slew 53.5 ps, static drop 0.41%, 39.3 mW, mutants 29 of 30, coverage 100% of
+lines and branches after the listed exclusions, DRC, LVS, equiv, routing and
+gatesim passed. structure lists 70 constant outputs and 79 unread inputs
+(reserved and unused header and flit bits) that have no [[allow]] entry yet,
+and rtl fails as in the bank (17 outputs, 4,941 registers and 208 macro
+inputs; 150 RTL and 320 netlist registers without partner). The scan shift
+simulation passes on the final netlist (10 chains, 6,598 flops).
 
 9 Run T4: the top from the floorplan
 ====================================
@@ -283,3 +295,21 @@ them all cross x = 262 um near the spine, where only the 24 um spine has M2
 and M4 and the banks leave M6 alone. The next floorplan step is to place the
 data-out and data-in logic against the banks they serve, or to move the data
 pins, so that the 1,024 read data nets need not meet at the corner.
+
+10 Pictures
+===========
+
+.. image:: images/r9_slc_bank_routed.png
+   :width: 45%
+
+.. image:: images/r9_slc_tag_routed.png
+   :width: 45%
+
+slc_bank and slc_tag routed (run R9), macros in green.
+
+.. image:: images/t4_slc_top_cts.png
+   :width: 60%
+
+slc_top after the tree (run T4): the four banks along the south edge, the
+tag west of the notch; the top's own cells are too small to show at this
+scale.

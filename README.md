@@ -17,11 +17,11 @@ The design is **not signed off**. RTL is frozen (specification section 8.6,
 unchanged since commit 7e3f461) with the outline stated there. The bank is
 routed with no router violation, streamed to GDS and run through the whole
 `signoff run` in both modes at SS, TT and FF (run R9): it fails on rtl and
-is open on slack, clocks, electrical and mutants (signoff/pending). @@TAG@@
-@@TOP@@
+is open on slack, clocks, electrical and mutants (signoff/pending). The tag partition is routed with no violation (signoff's router check), streamed to GDS and run through the whole sign-off as well (run R9): it fails on rtl, structure and slack.
+The top is not routed: global routing overflows east of the notch corner (run T4).
 
 Figures below name their run (runs/README.rst) and come from commits
-cd336fc (runs R9) and dfd12ab (run T4); bench, coverage and mutant figures
+cd336fc (runs R9) and dfd12ab (run T4); the sign-off figures are those of `make signoff-LEVEL` on the run R9 results; bench, coverage and mutant figures
 from the full sign-off run of the bank and from `signoff run --only
 lock,design,bench,coverage,mutants` at commit 1d4d53a for the other levels.
 
@@ -32,20 +32,20 @@ lock,design,bench,coverage,mutants` at commit 1d4d53a for the other levels.
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank | at most 11 cycles, equal | 10 cycles on all four (RTL and synthesized netlists) | bench, tests/netlist |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29/30 and 19/20, tag 29/30 and 19/20, bank 24/30 and 18/20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29/30 and 19/20, tag 29/30 (R9 sign-off), bank 24/30 and 18/20 | signoff mutants |
 | Coverage, lines and branches | 90% | bank 100/100% after exclusions (R9 sign-off), top and tag above 99% | signoff coverage |
-| mesh_clk setup, sign-off | WNS >= 0 | bank -84.9 ps at SS (b_cmd_sub[0] input path); @@TAGSETUP@@ | signoff, run R9 |
-| Hold, sign-off | WNS >= 0 | bank -28.6 ps (data inputs), output hold -10.1 ps at FF; @@TAGHOLD@@ | signoff, run R9 |
-| Port-register skew | at most 50 ps | bank 50.4 ps at FF (2 of 701) | signoff, run R9 |
-| Static IR drop, partition | at most 1.0% | bank 0.98% | signoff, run R9 |
-| DRC, LVS | clean | bank: 0 violations (63 of 312 windows), LVS passed | signoff, run R9 |
-| Equivalence, layout to synthesis | proved | bank passed; RTL to layout fails (pending) | signoff, run R9 |
-| Routing | no overflow, no violation | bank 0 and 0 (R9); @@TAGROUTE@@; top @@TOPROUTE@@ | runs R9, T4 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank -84.9 ps at SS (b_cmd_sub[0] input path); tag -6.8 ps at SS (4 endpoints) | signoff, run R9 |
+| Hold, sign-off | WNS >= 0 | bank -28.6 ps (data inputs), output hold -10.1 ps at FF; tag -36.5 ps on scan-in paths | signoff, run R9 |
+| Port-register skew | at most 50 ps | bank 50.4 ps at FF (2 of 701), tag 18.6 ps | signoff, run R9 |
+| Static IR drop, partition | at most 1.0% | bank 0.98%, tag 0.41% | signoff, run R9 |
+| DRC, LVS | clean | bank and tag: 0 violations on the windows the deck ran, LVS passed | signoff, run R9 |
+| Equivalence, layout to synthesis | proved | bank and tag passed; RTL to layout fails at both (pending) | signoff, run R9 |
+| Routing | no overflow, no violation | bank 0 and 0 (R9); tag 0 and 0 (R9); top 1,666 tracks of global overflow | runs R9, T4 |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 43.0% | own check, runs R8, R7 |
 | SLVT share | at most 28% a level | bank 3.8% routed | own check, run R9 |
-| Scan chains | every chain shifts | bank final netlist: 6 chains of 668 or 669 flops pass; @@TAGSCAN@@ | tests/scan |
+| Scan chains | every chain shifts | bank final netlist: 6 chains of 668 or 669 flops pass; tag final netlist: 10 chains, 6,598 flops, pass | tests/scan |
 | Cells, slc_bank | about 19,000 | 16,513 logic cells, 22,236 placed | signoff size, run R9 |
-| Cells, slc_tag | about 22,000 | 29,867 synthesized (24 entries) | run R2 |
+| Cells, slc_tag | about 22,000 | 27,446 logic cells, 35,277 placed (24 entries) | signoff size, run R9 |
 | Cells, slc_top own | about 12,000 | 18,335 synthesized | run P1 |
 | Top timing, flat timing, top IR | see the specification | not run: the top is not routed | |
 
@@ -60,12 +60,14 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (17.5 minutes at commit aa2e245, beside layout runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (@@CITIME@@): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make -C flow route-LEVEL` | the flow of one level through routing; stages rerun when the content of their inputs changes |
-| `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing and scan shift (not yet run through) |
+| `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing, scan shift and the latency table on final netlists (not yet run through: the top does not route) |
+| `make signoff-LEVEL RECORD=--record` | the full sign-off of one level, writing its figures to runs/signoff.csv |
+| `make bump-sources` | supply feed points under the bumps for the top's sign-off |
 | `tests/scan/run.sh LEVEL [NETLIST]` | scan shift simulation of a netlist |
 | `tests/netlist/run.sh rtl\|netlist` | per-bank read-hit latency table |
 
@@ -87,9 +89,10 @@ Closed at this commit:
   delay-buffer trims, late port registers one stage up, repair against the
   project's SDC with the tree built), content-stamped stages, per-corner
   partition views written one corner a run.
-- slc_bank: routed with no violation, GDS, views, and the whole `signoff
-  run` in both modes at SS, TT and FF (run R9): DRC, LVS, equiv, IR, power,
-  grid, placement, crossings, constraints, gatesim and coverage pass.
+- slc_bank and slc_tag: routed with no violation, GDS, views written one
+  corner a run, and the whole `signoff run` in both modes at SS, TT and FF
+  (run R9): DRC, LVS, equiv, IR, power, grid, placement, routing,
+  crossings, constraints, gatesim and coverage pass at both.
 - Own checks: utilization, SLVT share, channels, floorplan, scan shift
   (bank final netlist: every chain shifts), per-bank latency, supply feed
   points under the bumps (signoff/slc_top.power.toml, generated); each was
@@ -104,7 +107,7 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   an input path, hold -28.6 ps on data inputs, output hold -10.1 ps at FF;
   port-register skew 50.4 ps against 50 and clock slew on the 2 registers the
   tree hook moved; slew on 5 pins; mutants 24/30 against 26.
-- slc_tag: @@TAGOPEN@@
+- slc_tag: sign-off (run R9) fails on rtl (17 outputs, 4,941 registers and 208 macro inputs not proved, as in the bank), structure (70 constant outputs and 79 unread inputs not yet listed with reasons) and slack (setup -6.8 ps at SS, hold -36.5 ps on scan-in paths). DRC, LVS, equiv, routing, clocks, electrical, IR (0.41%), bench, gatesim, coverage and mutants (29/30) pass.
 - slc_top: not routed. Global routing overflowed by 1,666 tracks, 1,615 on
   M6, east of the notch corner, where the read and write data of banks 0 and
   1 cross the spine (run T4). After the tree it read -75.7 ps setup and
