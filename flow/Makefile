@@ -47,7 +47,8 @@ STAGE_INPUTS_place     = $(SCRIPT_DIR)/global_place_post.tcl $(SCRIPT_DIR)/scan_
                          $(SCRIPT_DIR)/vt_repair.tcl $(SCRIPT_DIR)/placed_reports.tcl
 STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SCRIPT_DIR)/cts_post.tcl $(SCRIPT_DIR)/timing_restore.tcl \
                          $(SCRIPT_DIR)/port_registers.tcl $(SCRIPT_DIR)/cts_trim_branches.tcl
-STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/global_route_pre_top.tcl
+STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl
+STAGE_INPUTS_route_slc_top = $(SCRIPT_DIR)/global_route_pre_top.tcl
 STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl
 
 # $(call stamped,level,stage,ORFS target,dont-use list): clean the stage and
@@ -62,7 +63,7 @@ define stamped
 	  for stage in $(STAGES); do \
 	    case $$stage in synth) files="$(STAGE_INPUTS_synth)";; floorplan) files="$(STAGE_INPUTS_floorplan)";; \
 	      place) files="$(STAGE_INPUTS_place)";; cts) files="$(STAGE_INPUTS_cts)";; \
-	      route) files="$(STAGE_INPUTS_route)";; finish) files="$(STAGE_INPUTS_finish)";; esac; \
+	      route) files="$(STAGE_INPUTS_route) $(STAGE_INPUTS_route_$(1))";; finish) files="$(STAGE_INPUTS_finish)";; esac; \
 	    cat $$files; \
 	    [ $$stage = $(2) ] && break; \
 	  done; } | sha256sum | cut -c1-16 ); \

@@ -27,12 +27,18 @@ module slc_data_out
   // At most one bank drives a beat in a cycle
   assign any_valid = |bank_valid;
 
-  always_comb begin
-    merged_flit = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      merged_flit = merged_flit | ({DAT_OUT_W{bank_valid[bank]}} & {bank_header[bank], bank_data[bank]});
-    end
-  end
+  // Banks 0 and 1 are merged apart from banks 2 and 3, and the kept pair
+  // results stop synthesis from pairing them otherwise. The west pair's
+  // logic can then stand beside its banks, so that one flit rather than two
+  // crosses the spine at the notch corner.
+  (* keep *) logic [DAT_OUT_W-1:0] west_flit;
+  (* keep *) logic [DAT_OUT_W-1:0] east_flit;
+
+  assign west_flit   = ({DAT_OUT_W{bank_valid[0]}} & {bank_header[0], bank_data[0]})
+                     | ({DAT_OUT_W{bank_valid[1]}} & {bank_header[1], bank_data[1]});
+  assign east_flit   = ({DAT_OUT_W{bank_valid[2]}} & {bank_header[2], bank_data[2]})
+                     | ({DAT_OUT_W{bank_valid[3]}} & {bank_header[3], bank_data[3]});
+  assign merged_flit = west_flit | east_flit;
 
   slc_clock_gate u_out_gate (
     .clk       (clk),
