@@ -14,3 +14,12 @@ source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.05
+
+# Long nets on resistance-aware layers
+# The data-in head crosses 400 um of the spine to the staging registers of
+# banks 0 and 1. Placed on the lowest free layers, its wire took 199 ps and
+# setup missed by 211 ps after the repair at global routing (run T5), against
+# -4.5 ps after the tree. The router then assigns long critical nets to the
+# upper layers first.
+set ::env(ENABLE_RESISTANCE_AWARE) 1
+
