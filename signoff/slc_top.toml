@@ -38,11 +38,11 @@ lib  = { slow = "build/flow/slc_bank/abstract/slc_bank_slow.lib", typical = "bui
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/slc_top.sdc"]
+sdc  = ["constraints/slc_top.sdc", "constraints/slc_top_ties.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/slc_top.sdc"]
+sdc  = ["constraints/slc_top.sdc", "constraints/slc_top_ties.sdc"]
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
