@@ -18,7 +18,8 @@ plan was changed for every one without easing a requirement. Rows DR-1 to
 DR-12 are the findings of that review. Rows R-1 to R-6 are cases from a second
 review of the plan with the design contract, each of which held for the plan.
 Rows M-1 and M-2 were found by the protocol and pipeline models in the
-specification as written, and row L-1 by the first global routing. The fixes
+specification as written, row L-1 by the first global routing of a bank and
+row L-2 by global routing of the top. The fixes
 are part of the Apse-SLC specification.
 
 A finding is rated high when it corrupts cached data, stalls a requester for
@@ -134,10 +135,15 @@ M-2    With the grant search starting at the     high      The search starts at 
        its own log kept another eligible class                                                   between two waiting
        waiting for good.                                                                         classes)
 L-1    The 100 um bank did not route on M2 to    high      Banks of 128 by 236 um with 30.5 um   global routing in runs
-       M5. Its 16.5 um logic columns carry the             logic columns and two 10 um           R1 to R4; no partition
-       vertical data runs to six macros each,              channels through every column; the    is detail-routed yet
+       M5. Its 16.5 um logic columns carry the             logic columns and two 10 um           R1 to R4; bank routed
+       vertical data runs to six macros each,              channels through every column; the    clean in runs R9, R10
        about twice their M3 and M5 track, and              tag gains a 20 um channel between
        256 nets between the halves had only the            its ways. The slice box grows to 548
        6 um north strip (31,565 gcell                      by 396 um.
        overflows).
+L-2    The read data of all four banks met in    high      Banks 0 and 1 and banks 2 and 3 are   global routing in runs
+       one OR a bit by the data-out pins, so               merged in kept pairs beside their     T5 and T6 (no overflow),
+       the read data of banks 0 and 1 crossed              banks, and one flit crosses the       top bench
+       the spine at the notch corner twice                 corner; the function is unchanged.
+       (1,666 tracks of overflow, run T4).
 =====  ========================================  ========  ====================================  ========================

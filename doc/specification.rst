@@ -501,8 +501,11 @@ enable to one. The steering entry is cleared when beat 1 of its line has been
 sent. A beat whose txnid names no valid steering entry is dropped.
 
 The four bank outputs are ORed, since at most one is valid in a cycle, into the
-data-out register that drives the dat_out pins. dat_out_credit is registered
-and passed to the tag partition.
+data-out register that drives the dat_out pins. Banks 0 and 1 are ORed beside
+their banks and banks 2 and 3 beside theirs, and the register ORs the two
+pair results, so that one flit rather than two crosses the spine at the notch
+corner (layout finding L-2). dat_out_credit is registered and passed to the
+tag partition.
 
 Bank commands leave the tag command register, cross the top on wires and
 buffers only, and are registered at the bank input in cycle 5. The top decodes

@@ -17,11 +17,20 @@ The design is **not signed off**. RTL is frozen (specification section 8.6,
 unchanged since commit 7e3f461) with the outline stated there. The bank is
 routed with no router violation, streamed to GDS and run through the whole
 `signoff run` in both modes at SS, TT and FF (run R9): it fails on rtl and
-is open on slack, clocks, electrical and mutants (signoff/pending). The tag partition is routed with no violation (signoff's router check), streamed to GDS and run through the whole sign-off as well (run R9): it fails on rtl, structure and slack.
-The top is not routed: global routing overflows east of the notch corner (run T4).
+is open on slack, clocks, electrical and mutants (signoff/pending); routed
+again from the same tree (run R10), it gave the same figures and SIGNOFF
+OPEN. The tag partition is routed with no violation (signoff's router
+check), streamed to GDS and run through the whole sign-off as well (run R9):
+with its constant outputs and unread inputs now listed, it is SIGNOFF OPEN
+on rtl and slack.
+The top is not routed yet: global routing overflowed east of the notch corner
+in run T4; with the read data of banks 0 and 1 merged beside their banks and
+resistance-aware layer assignment it passes without overflow (runs T5, T6),
+and detailed routing of run T6 is in progress at this commit.
 
 Figures below name their run (runs/README.rst) and come from commits
-cd336fc (runs R9) and dfd12ab (run T4); the sign-off figures are those of `make signoff-LEVEL` on the run R9 results; bench, coverage and mutant figures
+cd336fc (runs R9), dfd12ab (run T4), 969b18f (runs R10 and T5) and fd2ccfa
+(run T6); the sign-off figures are those of `make signoff-LEVEL` on the run R9 results; bench, coverage and mutant figures
 from the full sign-off run of the bank and from `signoff run --only
 lock,design,bench,coverage,mutants` at commit 1d4d53a for the other levels.
 
@@ -76,7 +85,8 @@ rumur for the protocol models.
 Closed at this commit:
 
 - Specification, interface, integration notes and the review table (DR-1 to
-  DR-12, R-1 to R-6, model findings M-1 and M-2, layout finding L-1).
+  DR-12, R-1 to R-6, model findings M-1 and M-2, layout findings L-1 and
+  L-2).
 - Both Murphi models pass (`make model`), and each fix switched off fails.
 - Full RTL of every level with all 57 macros behind wrappers; RTL freeze with
   the outline of every level (specification section 8.6).
@@ -107,14 +117,19 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   an input path, hold -28.6 ps on data inputs, output hold -10.1 ps at FF;
   port-register skew 50.4 ps against 50 and clock slew on the 2 registers the
   tree hook moved; slew on 5 pins; mutants 24/30 against 26.
-- slc_tag: sign-off (run R9) fails on rtl (17 outputs, 4,941 registers and 208 macro inputs not proved, as in the bank), structure (70 constant outputs and 79 unread inputs not yet listed with reasons) and slack (setup -6.8 ps at SS, hold -36.5 ps on scan-in paths). DRC, LVS, equiv, routing, clocks, electrical, IR (0.41%), bench, gatesim, coverage and mutants (29/30) pass.
-- slc_top: not routed. Global routing overflowed by 1,666 tracks, 1,615 on
-  M6, east of the notch corner, where the read and write data of banks 0 and
-  1 cross the spine (run T4). After the tree it read -75.7 ps setup and
-  +0.1 ps hold. The data-out and data-in logic must move against the banks it
-  serves, or the data pins must move, before the top can route. So no top
-  GDS, top sign-off, flat timing (scripts/flat_timing.tcl, not run), top scan
-  shift or latency table on the final netlists exist.
+- slc_tag: sign-off (run R9, run again at commit 969b18f) is open on rtl
+  (17 outputs, 4,941 registers and 208 macro inputs not proved, as in the
+  bank) and slack (setup -6.8 ps at SS, hold -36.5 ps on scan-in paths).
+  structure passes with 70 constant outputs and 79 unread inputs listed with
+  their reasons. DRC, LVS, equiv, routing, clocks, electrical, IR (0.41%),
+  bench, gatesim, coverage and mutants (29/30) pass.
+- slc_top: not routed yet. Global routing overflowed by 1,666 tracks in run
+  T4, where the read data of banks 0 and 1 crossed the spine twice at the
+  notch corner (layout finding L-2). With the pair merge (run T5) it passes
+  without overflow, and with resistance-aware layer assignment (run T6) the
+  repair at global routing ends at +10.0 ps setup and +15.0 ps hold (the
+  flow's own figures). No top GDS, top sign-off, flat timing, top scan shift
+  or latency table on the final netlists exists yet.
 - The bank starts at 17.6% utilization against the plan's 53%: routing, not
   cells, sets its size (L-1). A narrower bank is the next floorplan trial.
 - The top's clock tree left one gated branch 260 ps behind another in run
