@@ -34,7 +34,7 @@ set targets {
     package_chains BANK_SCAN_CHAINS
   }
   slc_tag {
-    outline {0 0 124 0 124 110 0 110}
+    outline {0 0 124 0 124 120 0 120}
     top_layer M5 halo 1.0
     chains {mesh_clk 10}
     package_chains TAG_SCAN_CHAINS
