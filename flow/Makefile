@@ -39,7 +39,7 @@ STAGE_CLEAN   = synth:clean_synth floorplan:clean_floorplan place:clean_place ct
 RTL_slc_bank           = $(RTL_COMMON) $(RTL_BANK)
 RTL_slc_tag            = $(RTL_COMMON) $(RTL_TAG)
 RTL_slc_top            = $(RTL_COMMON) $(RTL_BANK) $(RTL_TAG) $(RTL_TOP)
-STAGE_INPUTS_synth     = $(CURDIR)/common.mk $(SCRIPT_DIR)/partition_cells.tcl
+STAGE_INPUTS_synth     = $(CURDIR)/common.mk $(SCRIPT_DIR)/partition_cells.tcl $(SCRIPT_DIR)/synth.tcl
 STAGE_INPUTS_floorplan = $(SCRIPT_DIR)/vt_limits.tcl $(SCRIPT_DIR)/scan_swap.tcl $(SCRIPT_DIR)/macros.tcl \
                          $(SCRIPT_DIR)/pins.tcl $(SCRIPT_DIR)/pdn_partition.tcl $(SCRIPT_DIR)/pdn_top.tcl \
                          $(SCRIPT_DIR)/fastroute_tag.tcl $(SCRIPT_DIR)/fastroute_bank.tcl
@@ -49,7 +49,7 @@ STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SC
                          $(SCRIPT_DIR)/port_registers.tcl $(SCRIPT_DIR)/cts_trim_branches.tcl
 STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl
 STAGE_INPUTS_route_slc_top = $(SCRIPT_DIR)/global_route_pre_top.tcl
-STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl
+STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/final_report_pre.tcl
 
 # $(call stamped,level,stage,ORFS target,dont-use list): clean the stage and
 # the ones after it when its stamp changed, run it, record the stamp. With an

@@ -32,5 +32,5 @@ export SETUP_SLACK_MARGIN = 10
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/timing_restore.tcl
-export PRE_FINAL_REPORT_TCL = $(SCRIPT_DIR)/timing_restore.tcl
+export PRE_FINAL_REPORT_TCL = $(SCRIPT_DIR)/final_report_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -76,6 +76,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE         =
 export SYNTH_HIERARCHICAL     = 0
 
+# Synthesis keeps the RTL register names, which the rtl sign-off check pairs.
+# FSM recoding and the folding of registers into memory read ports stay off,
+# since the check pairs neither a recoded state register (u_drain.state) nor
+# a register moved behind a read port (u_drain.head_sub).
+export SYNTH_SCRIPT = $(SCRIPT_DIR)/synth.tcl
+export SYNTH_ARGS   = -nofsm -nordff
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
