@@ -48,6 +48,9 @@ R9   cd336fc  slc_tag   routed    -6.8         -14.2     -36.5     0         1 [
 T1   [12]_    slc_top   stopped   -42.0        -994      -41.5     2,920     not run   not kept  not kept    r6_ports_tag_outline_and_top
 T3   c6039b6  slc_top   stopped   -251.5       -11,262   -84.5     4,129     not run   not kept  not kept    r6_ports_tag_outline_and_top
 T4   dfd12ab  slc_top   grt fail  -75.7        -1,924    +0.1      1,666     not run   not kept  not kept    r6_ports_tag_outline_and_top
+R10  969b18f  slc_bank  routed    -84.9 [14]_  -281      -28.6     0         0         22,236    3,402       r10_top_routed
+T5   969b18f  slc_top   stopped   -4.5         -4.5      +14.5     0         not run   not kept  not kept    r10_top_routed
+T6   fd2ccfa  slc_top   routed    -120 [15]_   not kept  -11.0     0         259       not kept  not kept    r10_top_routed
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -79,6 +82,13 @@ T4   dfd12ab  slc_top   grt fail  -75.7        -1,924    +0.1      1,666     not
 .. [12] Commit 8bb4196 with the trial views of the record's section 5.
 .. [13] The detailed router's own count; sign-off's router check on the
    same database found none.
+.. [14] Routed again from the tree of run R9 after a stamp fault had cleaned
+   its routing; every sign-off figure equals run R9's.
+.. [15] Sign-off's, worst over SS, TT and FF and both modes, on the layout
+   of run T6 with commit 85b0fb1's sign-off files; the flow read +10.0 ps
+   setup and +15.0 ps hold after its repair at global routing. The
+   router's count is after 6 iterations, a limit set on the command line for
+   time.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -84,7 +84,7 @@ foreach {side label} {max setup min hold} {
   set worst {}
   set count {}
   set paths [find_timing_paths -path_delay $side -group_path_count 200000 \
-    -endpoint_path_count 1 -slack_max 0.05]
+    -endpoint_path_count 1 -slack_max 0]
   foreach path $paths {
     set key "[region [get_property $path startpoint]] -> [region [get_property $path endpoint]]"
     set slack [get_property $path slack]
@@ -94,7 +94,7 @@ foreach {side label} {max setup min hold} {
     dict incr count $key
   }
   puts $file ""
-  puts $file [format "%s: worst %.1f ps, %d endpoints under 50 ps" $label \
+  puts $file [format "%s: worst %.1f ps, %d endpoints with negative slack" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd $side]] [llength $paths]]
   puts $file [format "  %-22s %10s %10s" region "worst ps" endpoints]
   foreach key [lsort [dict keys $worst]] {
