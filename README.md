@@ -112,9 +112,10 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   by 11.0 ps; port-register skew is 162.6 ps and static IR drop 13.5%, whose
   cause (feed points from the T1 floorplan, or the joint to the partitions'
   M5 straps) was not examined. 42 unread inputs and 78 crossings (the reset
-  synchronizers among them) are not yet listed. The top's drc and mutants
-  checks and the per-bank latency run on the final netlists had not ended
-  when this commit was made.
+  synchronizers among them) are not yet listed. The top's mutant check
+  passed; its drc check (with levels, goals and the record after it) and
+  the per-bank latency run on the final netlists had not ended when this
+  commit was made, so the top's run has no verdict line.
 - Flat timing (run T6) fails in func: setup -174.6 ps at SS (top to
   u_bank3 ports), hold -56.5 ps at SS among the top's own registers, worse
   than the top's sign-off with the partitions' views (-11.0 ps).
