@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 128 by 236 um
+[[goal]]
+figure = "die_area_um2"
+max = 30208

@@ -82,3 +82,30 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# Every bank within the bound and all four equal
+[[goal]]
+figure = "bench_hit_latency_bank0_cycles"
+max = 11
+
+[[goal]]
+figure = "bench_hit_latency_bank1_cycles"
+max = 11
+
+[[goal]]
+figure = "bench_hit_latency_bank2_cycles"
+max = 11
+
+[[goal]]
+figure = "bench_hit_latency_bank3_cycles"
+max = 11
+
+[[goal]]
+figure = "hit_latency_bank_spread_cycles"
+value = "4 * bench_hit_latency_cycles - bench_hit_latency_bank0_cycles - bench_hit_latency_bank1_cycles - bench_hit_latency_bank2_cycles - bench_hit_latency_bank3_cycles"
+max = 0
+
+# Outline at RTL freeze: the L in a 548 by 396 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 217008
