@@ -44,11 +44,15 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable and test mode are static in each mode
+# Test mode is static in each mode, and so is scan enable in func. In shift
+# the enable stays free, so that its nets to every scan flop and clock gate
+# are timed at the shift clock (capture cycles included).
 if {$mode ne "flow"} {
   set test_value [expr {$mode eq "func" ? 0 : 1}]
-  set_case_analysis $test_value [required ports scan_en]
   set_case_analysis $test_value [required ports test_mode]
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [required ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -104,12 +108,18 @@ set_output_delay {*}$outside -max $output_delay $outputs
 set_output_delay {*}$outside -min [expr {-$hold_share}] $outputs
 
 # ----------------------------------------------------------------------------
-# Flow mode
+# Scan enable
 # ----------------------------------------------------------------------------
 
-# Scan enable and test mode are constants in every sign-off mode. The flow
-# leaves them free only so that the shift paths get hold repair, and gives
-# them the whole period.
+# The enable fans out to every scan flop and clock gate of the partition, so
+# in shift it gets 1 ns of the 10 ns period inside the partition, and the
+# top and the tester share the rest
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max [expr {$period - 1000}] [required ports scan_en]
+}
+
+# The flow leaves scan enable and test mode free so that its hold repair sees
+# the shift paths as well, and gives them the whole func period
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [required ports {scan_en test_mode}]
 }

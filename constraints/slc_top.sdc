@@ -46,11 +46,15 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable and test mode are static in each mode
+# Test mode is static in each mode, and so is scan enable in func. In shift
+# the enable stays free, so that its nets to the partitions and to every
+# scan flop and clock gate are timed at the shift clock.
 if {$mode ne "flow"} {
   set test_value [expr {$mode eq "func" ? 0 : 1}]
-  set_case_analysis $test_value [required ports scan_en]
   set_case_analysis $test_value [required ports test_mode]
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [required ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -166,12 +170,11 @@ set_false_path -from $reset_ports -to $reg_outputs
 # Flow mode
 # ----------------------------------------------------------------------------
 
-# Scan enable and test mode are constants in every sign-off mode. The flow
-# leaves them free only so that the shift paths get hold repair, and gives
-# them the whole period.
+# The flow leaves scan enable and test mode free so that its hold repair
+# sees the shift paths as well. Their nets to the four banks are 500 um long
+# and meet setup only at the shift clock, which the shift mode times, so the
+# flow times them for hold only.
 if {$mode eq "flow"} {
   set_input_delay {*}$mesh_outside -max 0 [required ports {scan_en test_mode}]
-  # Their nets to the four banks are 500 um long and in sign-off modes they
-  # are constants, so the flow times them for hold only
   set_false_path -setup -from [required ports {scan_en test_mode}]
 }

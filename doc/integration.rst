@@ -168,8 +168,9 @@ analysis are estimates, so every IR figure is an estimate too.
 
 The tile and memory owners should note these limitations:
 
-* The poison bit of dat_in is ignored. Poisoned fill data from memory is
-  written into the array with good check bits and reads back as good data.
+* A poisoned word read back or written back is also logged as an
+  uncorrectable data error, since the array stores poison as a double-bit
+  syndrome.
 * A mesh reset loses every dirty line, since the slice has no flush.
 * An uncorrectable tag error invalidates its way. If the line was dirty its
   data is lost, and the requester receives Error.

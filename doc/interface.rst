@@ -156,12 +156,38 @@ Bits        Field     Use
 [13:7]      src       sending node
 [21:14]     txnid     entry number on dat_in, see section 4.3 on dat_out
 [22]        beat      0 for bytes 0 to 31, 1 for bytes 32 to 63
-[23]        poison    dat_out only, a word of this beat is uncorrectable
+[23]        poison    the data of this beat is not to be used
 [25:24]     opcode    dat_out only, section 4.3
 [39:26]     reserved
 ==========  ========  ========================================================
 
-The slice ignores src, dst, poison and opcode on dat_in.
+The slice ignores src, dst and opcode on dat_in. On dat_out, poison is set when
+any word of the beat is uncorrectable.
+
+3.3.1 Poison
+^^^^^^^^^^^^
+
+A poisoned dat_in beat is kept with the line. Each of its four 64-bit words
+that the beat writes is stored with the check bits of its data XOR a fixed
+pattern that is a double-bit syndrome, so it decodes as uncorrectable. The
+rules are listed below.
+
+=======================  =====================================================
+Beat                     Stored words
+=======================  =====================================================
+fill, poisoned           all four words of the beat are poisoned
+WriteFull, poisoned      all four words of the beat are poisoned
+WritePartial, poisoned   a word with at least one enabled byte is poisoned
+WritePartial, clean      a poisoned word stays poisoned unless all eight of
+                         its bytes are enabled
+=======================  =====================================================
+
+A poisoned word is returned with the poison bit set in its dat_out beat, to the
+requester on a read and to memory on the writeback of a dirty victim. Because a
+stored poisoned word cannot be told from a double-bit error, every read or merge
+that finds it logs an uncorrectable data error (section 6.3). Poison on a beat
+that is dropped, because its txnid names no entry waiting for data, has no
+effect.
 
 3.4 Data flits
 --------------

@@ -176,8 +176,13 @@ The slice has two clocks and two timing modes, listed below.
 Mode     mesh_clk  reg_clk                                Case analysis
 =======  ========  =====================================  =============================
 func     1.0 ns    10 ns, asynchronous to mesh_clk        scan_en = 0, test_mode = 0
-shift    10 ns     10 ns                                  scan_en = 1, test_mode = 1
+shift    10 ns     10 ns                                  test_mode = 1
 =======  ========  =====================================  =============================
+
+In shift, scan_en is left free, so that its nets to every scan flop and clock
+gate are timed at the shift clock, capture cycles included. Each partition
+takes 1 ns of the 10 ns period for scan_en from its pin to its last flop, and
+the top and the tester share the rest.
 
 Both modes are timed with 30 ps setup and 10 ps hold uncertainty and 5% OCV.
 Setup is timed at SS (0.63 V, 100 C), hold at FF, and TT is also timed. The

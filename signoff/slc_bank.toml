@@ -49,8 +49,37 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 against   = "mean"
 
+# In shift, scan enable gets 1 ns inside the partition, because it reaches
+# every scan flop and clock gate; the other ports keep the func shares
 [[timing.port]]
 name      = "*"
+modes     = ["shift"]
+input_ns  = [0.02, 9.0]
+output_ns = [0.0, 9.85]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+against   = "mean"
+
+[[timing.port]]
+name      = "b_*"
+modes     = ["shift"]
+input_ns  = [0.02, 9.8]
+output_ns = [0.0, 9.85]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+against   = "mean"
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.02, 9.8]
+output_ns = [0.0, 9.85]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+against   = "mean"
+
+[[timing.port]]
+name      = "mesh_srst_n"
 modes     = ["shift"]
 input_ns  = [0.02, 9.8]
 output_ns = [0.0, 9.85]

@@ -30,6 +30,7 @@ module slc_bank
   input  logic [6:0]                  b_din_row,
   input  logic [BEAT_W-1:0]           b_din_data,
   input  logic [BE_W-1:0]             b_din_be,
+  input  logic                        b_din_poison,
   output logic                        b_slot_free,
 
   // Data out beats
@@ -322,6 +323,7 @@ module slc_bank
     .scan_en             (scan_en),
     .din_data            (b_din_data[127:0]),
     .din_be              (b_din_be[15:0]),
+    .din_poison          (b_din_poison),
     .din_be_all          (din_be_all_low),
     .slot_write          (slot_write),
     .read_group_next     (read_group_next),
@@ -354,6 +356,7 @@ module slc_bank
     .scan_en             (scan_en),
     .din_data            (b_din_data[255:128]),
     .din_be              (b_din_be[31:16]),
+    .din_poison          (b_din_poison),
     .din_be_all          (din_be_all_high),
     .slot_write          (slot_write),
     .read_group_next     (read_group_next),

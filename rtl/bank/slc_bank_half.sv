@@ -13,6 +13,7 @@ module slc_bank_half
   // Data in pins
   input  logic [127:0]        din_data,
   input  logic [15:0]         din_be,
+  input  logic                din_poison,
   output logic                din_be_all,
 
   // Write buffer slots
@@ -54,10 +55,12 @@ module slc_bank_half
 
   logic [127:0] din_data_q;
   logic [15:0]  din_be_q;
+  logic         din_poison_q;
 
   always_ff @(posedge clk) begin
-    din_data_q <= din_data;
-    din_be_q   <= din_be;
+    din_data_q   <= din_data;
+    din_be_q     <= din_be;
+    din_poison_q <= din_poison;
   end
 
   assign din_be_all = &din_be_q;
@@ -70,13 +73,16 @@ module slc_bank_half
   logic [5:0]         slot_clk;
   logic [127:0]       slot_data [6];
   logic [15:0]        slot_be   [6];
+  logic [5:0]         slot_poison;
   logic [5:0]         read_group;
   logic [127:0]       slot_read_data;
   logic [15:0]        slot_read_be;
+  logic               slot_read_poison;
 
   for (genvar group = 0; group < 6; group++) begin : gen_slot
     logic [127:0] data_q;
     logic [15:0]  be_q;
+    logic         poison_q;
 
     slc_clock_gate u_slot_gate (
       .clk       (clk),
@@ -86,12 +92,14 @@ module slc_bank_half
     );
 
     always_ff @(posedge slot_clk[group]) begin
-      data_q <= din_data_q;
-      be_q   <= din_be_q;
+      data_q   <= din_data_q;
+      be_q     <= din_be_q;
+      poison_q <= din_poison_q;
     end
 
-    assign slot_data[group] = data_q;
-    assign slot_be[group]   = be_q;
+    assign slot_data[group]   = data_q;
+    assign slot_be[group]     = be_q;
+    assign slot_poison[group] = poison_q;
   end
 
   // Slot read port
@@ -109,6 +117,8 @@ module slc_bank_half
       end
     end
   end
+
+  assign slot_read_poison = |(read_group & slot_poison);
 
   // ==========================================================================
   // Read path
@@ -204,7 +214,9 @@ module slc_bank_half
     merge_row_check <= array_check[merge_sub_q];
   end
 
-  // Correction and byte merge
+  // Correction and byte merge. A word stays poisoned unless the write
+  // covers all of its bytes, and a poisoned write poisons every word that
+  // it touches.
   ecc64_result_t [1:0] merge_result;
   logic [127:0]        merge_fixed;
   logic [127:0]        merged_next;
@@ -216,7 +228,8 @@ module slc_bank_half
     assign merge_corrected[word]      = merge_valid & merge_result[word].corrected;
     assign merge_uncorrectable[word]  = merge_valid & merge_result[word].uncorrectable;
     assign merge_syndrome[word]       = merge_result[word].syndrome;
-    assign poison_next[word]          = merge_result[word].uncorrectable & ~(&slot_read_be[8*word +: 8]);
+    assign poison_next[word]          = (merge_result[word].uncorrectable & ~(&slot_read_be[8*word +: 8]))
+                                      | (slot_read_poison & (|slot_read_be[8*word +: 8]));
   end
 
   for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : gen_merge_byte
@@ -254,7 +267,7 @@ module slc_bank_half
     logic       poison;
 
     assign check  = slc_ecc64_encode(source_data[64*word +: 64]);
-    assign poison = prepare_merged & merged_poison[word];
+    assign poison = prepare_merged ? merged_poison[word] : slot_read_poison;
 
     assign prepared_check[8*word +: 8] = poison ? (check ^ ECC64_POISON) : check;
   end

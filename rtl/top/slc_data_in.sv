@@ -13,7 +13,7 @@ module slc_data_in
   // Mesh data in
   input  logic                       dat_in_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Header fields other than txnid and beat are ignored on input
+  // Header fields other than txnid, beat and poison are ignored on input
   input  logic [DAT_IN_W-1:0]        dat_in_flit,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                       dat_in_credit,
@@ -38,6 +38,7 @@ module slc_data_in
   output logic [3:0][6:0]            bank_row,
   output logic [3:0][BEAT_W-1:0]     bank_data,
   output logic [3:0][BE_W-1:0]       bank_be,
+  output logic [3:0]                 bank_poison,
   output logic [3:0]                 bank_inject
 );
 
@@ -46,6 +47,7 @@ module slc_data_in
   typedef struct packed {
     logic [TXN_BITS-1:0] txnid;
     logic                beat;
+    logic                poison;
     logic [BE_W-1:0]     be;
     logic [BEAT_W-1:0]   data;
   } beat_t;
@@ -66,10 +68,11 @@ module slc_data_in
   logic  input_valid;
   logic  input_clk;
 
-  assign pin_beat.txnid = dat_in_flit[DIN_HDR_LSB + HDR_TXN_LSB +: TXN_BITS];
-  assign pin_beat.beat  = dat_in_flit[DIN_HDR_LSB + HDR_BEAT];
-  assign pin_beat.be    = dat_in_flit[DIN_BE_LSB +: BE_W];
-  assign pin_beat.data  = dat_in_flit[BEAT_W-1:0];
+  assign pin_beat.txnid  = dat_in_flit[DIN_HDR_LSB + HDR_TXN_LSB +: TXN_BITS];
+  assign pin_beat.beat   = dat_in_flit[DIN_HDR_LSB + HDR_BEAT];
+  assign pin_beat.poison = dat_in_flit[DIN_HDR_LSB + HDR_POISON];
+  assign pin_beat.be     = dat_in_flit[DIN_BE_LSB +: BE_W];
+  assign pin_beat.data   = dat_in_flit[BEAT_W-1:0];
 
   slc_clock_gate u_input_gate (
     .clk       (clk),
@@ -302,6 +305,7 @@ module slc_data_in
     logic [6:0]            row_q;
     logic [BEAT_W-1:0]     data_q;
     logic [BE_W-1:0]       be_q;
+    logic                  poison_q;
 
     slc_clock_gate u_gate (
       .clk       (clk),
@@ -321,20 +325,22 @@ module slc_data_in
     end
 
     always_ff @(posedge bank_clk) begin
-      beat_q  <= head.beat;
-      entry_q <= head.txnid[ENTRY_BITS-1:0];
-      sub_q   <= head_steer.sub;
-      row_q   <= head_steer.row;
-      data_q  <= head.data;
-      be_q    <= head_be;
+      beat_q   <= head.beat;
+      entry_q  <= head.txnid[ENTRY_BITS-1:0];
+      sub_q    <= head_steer.sub;
+      row_q    <= head_steer.row;
+      data_q   <= head.data;
+      be_q     <= head_be;
+      poison_q <= head.poison;
     end
 
-    assign bank_beat[bank]  = beat_q;
-    assign bank_entry[bank] = entry_q;
-    assign bank_sub[bank]   = sub_q;
-    assign bank_row[bank]   = row_q;
-    assign bank_data[bank]  = data_q;
-    assign bank_be[bank]    = be_q;
+    assign bank_beat[bank]   = beat_q;
+    assign bank_entry[bank]  = entry_q;
+    assign bank_sub[bank]    = sub_q;
+    assign bank_row[bank]    = row_q;
+    assign bank_data[bank]   = data_q;
+    assign bank_be[bank]     = be_q;
+    assign bank_poison[bank] = poison_q;
   end
 
   // Mesh credits

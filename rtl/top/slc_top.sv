@@ -151,6 +151,7 @@ module slc_top
   logic [3:0][6:0]             b_din_row;
   logic [3:0][BEAT_W-1:0]      b_din_data;
   logic [3:0][BE_W-1:0]        b_din_be;
+  logic [3:0]                  b_din_poison;
   logic [3:0]                  b_slot_free;
   logic [3:0]                  b_dout_valid;
   logic [3:0][BEAT_W-1:0]      b_dout_data;
@@ -284,6 +285,7 @@ module slc_top
     .bank_row      (b_din_row),
     .bank_data     (b_din_data),
     .bank_be       (b_din_be),
+    .bank_poison   (b_din_poison),
     .bank_inject   (b_inj_arm)
   );
 
@@ -452,6 +454,7 @@ module slc_top
     .b_din_row           (b_din_row[0]),
     .b_din_data          (b_din_data[0]),
     .b_din_be            (b_din_be[0]),
+    .b_din_poison        (b_din_poison[0]),
     .b_slot_free         (b_slot_free[0]),
     .b_dout_valid        (b_dout_valid[0]),
     .b_dout_data         (b_dout_data[0]),
@@ -489,6 +492,7 @@ module slc_top
     .b_din_row           (b_din_row[1]),
     .b_din_data          (b_din_data[1]),
     .b_din_be            (b_din_be[1]),
+    .b_din_poison        (b_din_poison[1]),
     .b_slot_free         (b_slot_free[1]),
     .b_dout_valid        (b_dout_valid[1]),
     .b_dout_data         (b_dout_data[1]),
@@ -526,6 +530,7 @@ module slc_top
     .b_din_row           (b_din_row[2]),
     .b_din_data          (b_din_data[2]),
     .b_din_be            (b_din_be[2]),
+    .b_din_poison        (b_din_poison[2]),
     .b_slot_free         (b_slot_free[2]),
     .b_dout_valid        (b_dout_valid[2]),
     .b_dout_data         (b_dout_data[2]),
@@ -563,6 +568,7 @@ module slc_top
     .b_din_row           (b_din_row[3]),
     .b_din_data          (b_din_data[3]),
     .b_din_be            (b_din_be[3]),
+    .b_din_poison        (b_din_poison[3]),
     .b_slot_free         (b_slot_free[3]),
     .b_dout_valid        (b_dout_valid[3]),
     .b_dout_data         (b_dout_data[3]),
