@@ -9,7 +9,7 @@ SIGNOFF   ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 OUT     := build/signoff
 
-.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing scan-shift latency-netlist bump-sources scan-shift-placed-slc_bank ci ci-function ci-flow clean
+.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing scan-shift latency-netlist bump-sources pin-plan scan-shift-placed-slc_bank ci ci-function ci-flow clean
 
 all: bench
 
@@ -116,6 +116,20 @@ BUMP_DB ?= $(call FLOW_RESULTS,slc_top)/6_final.odb
 bump-sources:
 	BUMP_DB=$(BUMP_DB) BUMP_OUT=signoff/slc_top.power.toml \
 	  openroad -no_init -exit scripts/bump_sources.tcl
+
+# Pin plan of every level from its routed database, written to doc/pins
+# (generated, committed files). PIN_RUN_<level> names the run in the header.
+PIN_LIBS_slc_top = build/flow/slc_bank/abstract/slc_bank_slow.lib build/flow/slc_tag/abstract/slc_tag_slow.lib
+pin-plan: $(LEVELS:%=pin-plan-%)
+
+pin-plan-%:
+	@test -f $(call FLOW_RESULTS,$*)/6_final.odb || { echo "pin-plan: no routed database $(call FLOW_RESULTS,$*)/6_final.odb"; exit 1; }
+	mkdir -p build/pins doc/pins
+	PIN_DB=$(call FLOW_RESULTS,$*)/6_final.odb PIN_SDC=constraints/$*.sdc PIN_LIBS="$(PIN_LIBS_$*)" \
+	PIN_RUN=$(PIN_RUN_$*) PIN_WORK=build/pins PIN_OUT=doc/pins FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit -threads 2 scripts/pin_plan.tcl > build/pins/$*.log 2>&1 \
+	  || { tail -20 build/pins/$*.log; exit 1; }
+	grep '^pin_plan:' build/pins/$*.log | tail -1
 
 # Read-hit latency of every bank on the final netlists of all levels
 latency-netlist:

@@ -53,9 +53,9 @@ The pins of slc_top are grouped by edge as listed below.
 ==================================================  ============================  ====
 Ports                                               Edge                          Pins
 ==================================================  ============================  ====
-req_in, req_out, rsp_in, rsp_out                    notch west edge, x = 150 um   296
-dat_in, dat_out                                     notch south edge, y = 240 um  628
-mesh_clk, mesh_rst_n                                notch corner (150, 240)       2
+req_in, req_out, rsp_in, rsp_out                    notch west edge, x = 262 um   296
+dat_in, dat_out                                     notch south edge, y = 260 um  628
+mesh_clk, mesh_rst_n                                notch corner (262, 260)       2
 rp_*, reg_clk, reg_rst_n                            south edge, y = 0             85
 scan_en, test_mode, scan_in, scan_out               south edge, y = 0             88
 ==================================================  ============================  ====

@@ -94,80 +94,30 @@ module slc_data_in
   end
 
   // --------------------------------------------------------------------------
-  // Beat FIFO
+  // FIFO slots
   // --------------------------------------------------------------------------
 
-  localparam int BEAT_BITS  = $bits(beat_t);
+  typedef struct packed {
+    steer_t steer;
+    beat_t  beat_fields;
+  } slot_t;
+
+  localparam int SLOT_BITS  = $bits(slot_t);
   localparam int SEL_COPIES = 4;
-  localparam int SLICE_BITS = (BEAT_BITS + SEL_COPIES - 1) / SEL_COPIES;
+  localparam int SLICE_BITS = (SLOT_BITS + SEL_COPIES - 1) / SEL_COPIES;
 
   logic [PTR_BITS-1:0]                     write_ptr;
   logic [SEL_COPIES-1:0][DAT_IN_DEPTH-1:0] read_sel;
   logic [PTR_BITS:0]                       count;
-  beat_t [DAT_IN_DEPTH-1:0]                fifo;
-  logic [BEAT_BITS-1:0]                    head_bits;
-  beat_t                                   head;
+  slot_t [DAT_IN_DEPTH-1:0]                fifo;
+  logic [DAT_IN_DEPTH-1:0]                 fifo_live;
+  logic [SLOT_BITS-1:0]                    head_bits;
+  slot_t                                   head;
   logic                                    head_valid;
+  logic                                    head_live;
+  steer_t                                  head_steer;
+  slot_t                                   input_slot;
   logic                                    pop;
-
-  assign head_valid = (count != '0);
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      write_ptr <= '0;
-      count     <= '0;
-    end else begin
-      if (input_valid) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
-
-      count <= count + (PTR_BITS + 1)'(input_valid) - (PTR_BITS + 1)'(pop);
-    end
-  end
-
-  // The head is read through a one-hot select in four copies, each of which
-  // drives a quarter of the beat. A binary pointer fanned out to all 2,300
-  // mux inputs took 460 ps of buffering at the slow corner (run T6). Each
-  // copy rotates from its own state, so synthesis keeps all four.
-  for (genvar copy = 0; copy < SEL_COPIES; copy++) begin : g_read_sel
-    always_ff @(posedge clk) begin
-      if (!srst_n) begin
-        read_sel[copy] <= DAT_IN_DEPTH'(1);
-      end else if (pop) begin
-        read_sel[copy] <= {read_sel[copy][DAT_IN_DEPTH-2:0], read_sel[copy][DAT_IN_DEPTH-1]};
-      end
-    end
-  end
-
-  for (genvar bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin : g_head
-    logic [DAT_IN_DEPTH-1:0] hits;
-
-    for (genvar slot = 0; slot < DAT_IN_DEPTH; slot++) begin : g_slot
-      assign hits[slot] = read_sel[bit_index / SLICE_BITS][slot] & fifo[slot][bit_index];
-    end
-
-    assign head_bits[bit_index] = |hits;
-  end
-
-  assign head = head_bits;
-
-  for (genvar slot = 0; slot < DAT_IN_DEPTH; slot++) begin : g_fifo
-    logic  slot_clk;
-    beat_t slot_beat;
-
-    slc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (input_valid && (write_ptr == PTR_BITS'(slot))),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      slot_beat <= input_beat;
-    end
-
-    assign fifo[slot] = slot_beat;
-  end
 
   // --------------------------------------------------------------------------
   // Steering table
@@ -179,8 +129,9 @@ module slc_data_in
   logic   [TRACKER_ENTRIES-1:0] steer_set;
   logic   [TRACKER_ENTRIES-1:0] steer_clear;
   logic   [TRACKER_ENTRIES-1:0] head_match;
-  logic                         head_live;
-  steer_t                       head_steer;
+  logic   [TRACKER_ENTRIES-1:0] input_match;
+  logic                         input_live;
+  steer_t                       input_steer;
   logic                         send_second;
 
   assign steer_write.bank = steer_bank;
@@ -193,7 +144,8 @@ module slc_data_in
     steer_t entry_steer;
 
     assign steer_set[entry]   = steer_valid && (steer_entry == ENTRY_BITS'(entry));
-    assign head_match[entry]  = (head.txnid == TXN_BITS'(entry));
+    assign head_match[entry]  = (head.beat_fields.txnid == TXN_BITS'(entry));
+    assign input_match[entry] = (input_beat.txnid == TXN_BITS'(entry));
     assign steer_clear[entry] = send_second && head_match[entry];
 
     slc_clock_gate u_gate (
@@ -221,14 +173,99 @@ module slc_data_in
     assign steer_table[entry] = entry_steer;
   end
 
-  // Lookup of the head beat, written as an AND-OR so that it stays flat
+  // The beat is looked up as it enters the FIFO, so that the head decision
+  // does not wait for the 24-entry compare (setup -119.8 ps through it in
+  // run T7). Every steering entry is written before its first beat can
+  // arrive, and a clear by beat 1 in the same cycle counts.
   always_comb begin
-    head_live  = 1'b0;
-    head_steer = '0;
+    input_live  = 1'b0;
+    input_steer = '0;
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      head_live  = head_live | (head_match[entry] & steer_live[entry]);
-      head_steer = head_steer | ({$bits(steer_t){head_match[entry]}} & steer_table[entry]);
+      input_live  = input_live | (input_match[entry] & steer_live[entry] & ~steer_clear[entry]);
+      input_steer = input_steer | ({$bits(steer_t){input_match[entry]}} & steer_table[entry]);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat FIFO
+  // --------------------------------------------------------------------------
+
+  assign head_valid = (count != '0);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      write_ptr <= '0;
+      count     <= '0;
+    end else begin
+      if (input_valid) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+
+      count <= count + (PTR_BITS + 1)'(input_valid) - (PTR_BITS + 1)'(pop);
+    end
+  end
+
+  // The head is read through a one-hot select in four copies, each of which
+  // drives a quarter of the slot. A binary pointer fanned out to all 2,300
+  // mux inputs took 460 ps of buffering at the slow corner (run T6). Each
+  // copy rotates from its own state, so synthesis keeps all four.
+  for (genvar copy = 0; copy < SEL_COPIES; copy++) begin : g_read_sel
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        read_sel[copy] <= DAT_IN_DEPTH'(1);
+      end else if (pop) begin
+        read_sel[copy] <= {read_sel[copy][DAT_IN_DEPTH-2:0], read_sel[copy][DAT_IN_DEPTH-1]};
+      end
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < SLOT_BITS; bit_index++) begin : g_head
+    logic [DAT_IN_DEPTH-1:0] hits;
+
+    for (genvar slot = 0; slot < DAT_IN_DEPTH; slot++) begin : g_slot
+      assign hits[slot] = read_sel[bit_index / SLICE_BITS][slot] & fifo[slot][bit_index];
+    end
+
+    assign head_bits[bit_index] = |hits;
+  end
+
+  assign head       = head_bits;
+  assign head_steer = head.steer;
+  assign head_live  = |(read_sel[0] & fifo_live);
+
+  assign input_slot.steer       = input_steer;
+  assign input_slot.beat_fields = input_beat;
+
+  for (genvar slot = 0; slot < DAT_IN_DEPTH; slot++) begin : g_fifo
+    logic  slot_clk;
+    logic  slot_write;
+    slot_t slot_entry;
+
+    assign slot_write = input_valid && (write_ptr == PTR_BITS'(slot));
+
+    slc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_write),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_entry <= input_slot;
+    end
+
+    // A waiting beat loses its entry when beat 1 of the same txnid leaves
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        fifo_live[slot] <= 1'b0;
+      end else if (slot_write) begin
+        fifo_live[slot] <= input_live;
+      end else if (send_second && (slot_entry.beat_fields.txnid == head.beat_fields.txnid)) begin
+        fifo_live[slot] <= 1'b0;
+      end
+    end
+
+    assign fifo[slot] = slot_entry;
   end
 
   // --------------------------------------------------------------------------
@@ -248,13 +285,13 @@ module slc_data_in
   logic                inject_pending;
 
   // Beat 1 goes out only straight after beat 0 of the same line
-  assign second_ok   = expect_second && (head.txnid == first_txnid);
-  assign send_first  = head_valid && head_live && !head.beat && slot_ready[head_steer.bank];
-  assign send_second = head_valid && head_live && head.beat && second_ok;
+  assign second_ok   = expect_second && (head.beat_fields.txnid == first_txnid);
+  assign send_first  = head_valid && head_live && !head.beat_fields.beat && slot_ready[head_steer.bank];
+  assign send_second = head_valid && head_live && head.beat_fields.beat && second_ok;
   assign send        = send_first || send_second;
-  assign drop        = head_valid && (!head_live || (head.beat && !second_ok));
+  assign drop        = head_valid && (!head_live || (head.beat_fields.beat && !second_ok));
   assign pop         = send || drop;
-  assign head_be     = (head_steer.kind == KIND_PARTIAL) ? head.be : '1;
+  assign head_be     = (head_steer.kind == KIND_PARTIAL) ? head.beat_fields.be : '1;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -266,7 +303,7 @@ module slc_data_in
 
   always_ff @(posedge clk) begin
     if (send_first) begin
-      first_txnid <= head.txnid;
+      first_txnid <= head.beat_fields.txnid;
     end
   end
 
@@ -325,13 +362,13 @@ module slc_data_in
     end
 
     always_ff @(posedge bank_clk) begin
-      beat_q   <= head.beat;
-      entry_q  <= head.txnid[ENTRY_BITS-1:0];
+      beat_q   <= head.beat_fields.beat;
+      entry_q  <= head.beat_fields.txnid[ENTRY_BITS-1:0];
       sub_q    <= head_steer.sub;
       row_q    <= head_steer.row;
-      data_q   <= head.data;
+      data_q   <= head.beat_fields.data;
       be_q     <= head_be;
-      poison_q <= head.poison;
+      poison_q <= head.beat_fields.poison;
     end
 
     assign bank_beat[bank]   = beat_q;
