@@ -177,4 +177,9 @@ set_false_path -from $reset_ports -to $reg_outputs
 if {$mode eq "flow"} {
   set_input_delay {*}$mesh_outside -max 0 [required ports {scan_en test_mode}]
   set_false_path -setup -from [required ports {scan_en test_mode}]
+
+  # Sign-off holds clock pins to 60 ps at TT, and a leaf of the data-in
+  # register ended at 60.3 ps (run T7), so the flow's clock nets are
+  # repaired to 70 ps at SS, about 55 ps at TT
+  set_max_transition 70 -clock_path [all_clocks]
 }

@@ -19,8 +19,9 @@ DR-12 are the findings of that review. Rows R-1 to R-6 are cases from a second
 review of the plan with the design contract, each of which held for the plan.
 Rows M-1 and M-2 were found by the protocol and pipeline models in the
 specification as written, row L-1 by the first global routing of a bank and
-row L-2 by global routing of the top. The fixes
-are part of the Apse-SLC specification.
+row L-2 by global routing of the top. Rows C-1 to C-4 are cases found in the
+first full layout pass (runs R11 and T7) and its documents. The fixes are part
+of the Apse-SLC specification.
 
 A finding is rated high when it corrupts cached data, stalls a requester for
 good or makes a throughput target unreachable, and medium otherwise. A bench
@@ -146,4 +147,25 @@ L-2    The read data of all four banks met in    high      Banks 0 and 1 and ban
        the read data of banks 0 and 1 crossed              banks, and one flit crosses the       top bench
        the spine at the notch corner twice                 corner; the function is unchanged.
        (1,666 tracks of overflow, run T4).
+C-1    Poison on dat_in was ignored. A fill      high      The data-in FIFO carries the poison   bench run test=poison
+       that memory returned poisoned, or a                 bit to the bank (b_din_poison),
+       tile's write with poisoned data, was                which writes each poisoned word with
+       installed as good data and later                    its check bits XOR a double-bit
+       returned without poison, and its                    syndrome, so that reads return
+       writeback carried none.                             poison and writebacks carry it
+                                                           (Apse-SLC interface, section 3.3.1).
+C-2    scan_en and test_mode were held by case   medium    The shift mode holds only test_mode,  sign-off timing of the
+       analysis in both sign-off modes, so the             and scan_en takes 1 ns of the 10 ns   shift mode at every
+       scan enable nets to every scan flop,                period inside each partition, with    level after the rebuild
+       about 500 um to the far banks, were                 the reason in the constraints.
+       timed in no sign-off mode.
+C-3    The pin plan of the specification still   medium    scripts/pin_plan.tcl (make pin-plan)  make pin-plan on runs
+       gave the notch edges at x = 150 um and y            writes every port's edge, layer,      R11 and T7
+       = 240 um from the first outline, while              centre and clock from the routed
+       the frozen notch starts at (262, 260).              database, and section 8.4 includes
+                                                           its table.
+C-4    The tag's detailed routing took 1 h 56    medium    Bank and tag are built side by side   run record R12 (tag
+       min from 14,122 violations after the                with pinned threads, and the cause    routing)
+       first iteration, so a build from a clean            of the first-iteration violations is
+       checkout did not fit a working session.             found before any setting changes.
 =====  ========================================  ========  ====================================  ========================

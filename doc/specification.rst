@@ -645,9 +645,10 @@ facing a single logic column would need two columns of four, 168 um tall, which
 does not fit in 110 um (DR-11). The eight tag macros therefore stand in four
 columns of two (84 um plus a 24 um channel), mirrored in pairs like the bank
 columns so that they face two logic columns. The fakeregfile_64x64 (8.36 by 28 um) is placed
-with the PLRU logic. The request and response ports are on the east edge,
-facing the notch pins, and the command, steering and bank report ports are on
-the south edge, facing the spine.
+with the PLRU logic. Every port is on the south edge on M5, facing the spine.
+The configuration, injection, error and initialization ports take the west
+third, the request and response ports the east third, next to the notch pins,
+and the command, steering and bank report ports the middle.
 
 8.4 Pins
 --------
