@@ -9,7 +9,7 @@ SIGNOFF   ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 OUT     := build/signoff
 
-.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing scan-shift latency-netlist bump-sources pin-plan scan-shift-placed-slc_bank ci ci-function ci-flow clean
+.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing flat-budget scan-shift latency-netlist bump-sources pin-plan scan-shift-placed-slc_bank ci ci-function ci-flow clean
 
 all: bench
 
@@ -104,6 +104,24 @@ flat-timing-%:
 	FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
 	  || { tail -20 build/flat/$*.log; exit 1; }
 	cat build/flat/$*.rpt
+
+# Budget shares of every partition port group, setup at SS and hold at FF
+FLAT_SIGNOFF ?= $(abspath $(OUT))
+
+flat-budget: $(FLAT_RUNS:%=flat-budget-%)
+	{ head -1 build/flat/budget-$(firstword $(FLAT_RUNS)).csv; \
+	  for run in $(FLAT_RUNS); do tail -n +2 build/flat/budget-$$run.csv; done; } > build/flat/budget.csv
+	column -s, -t build/flat/budget.csv > build/flat/budget.rpt
+	cat build/flat/budget.rpt
+
+flat-budget-%:
+	mkdir -p build/flat
+	rm -f build/flat/budget-$*.csv
+	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_PROJECT=$(CURDIR) FLAT_REPORT=$(abspath build/flat/budget-$*.csv) \
+	FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/flat_budget.tcl > build/flat/budget-$*.log 2>&1 \
+	  || { tail -20 build/flat/budget-$*.log; exit 1; }
+	test -s build/flat/budget-$*.csv || { tail -20 build/flat/budget-$*.log; exit 1; }
 
 scan-shift:
 	tests/scan/run.sh slc_bank

@@ -96,16 +96,20 @@ set sender_share   150
 set input_delay  [expr {$period - $receiver_share}]
 set output_delay [expr {$period - $sender_share}]
 
-# Hold across a crossing: the sender's register and port buffer take at
-# least 20 ps from the mean clock arrival to its pin, which the receiver
-# counts on, and the top's wires only add to it
-set hold_share 20
+# Hold across a crossing, from flat timing of run T7 at FF with 10 ps of
+# margin (specification section 12.4): data reaches a partition's pins at
+# least 21.4 ps after its mean clock arrival, so an input may change 10 ps
+# after the mean; b_dout_data leaves up to 9.6 ps before the bank mean,
+# so an output may change from 20 ps before the mean. The top's registers
+# take the rest of the hold from their own repair.
+set input_hold  10
+set output_hold -20
 
 set outside [at_mean_arrival mesh_clk]
 set_input_delay  {*}$outside -max $input_delay  $data_inputs
-set_input_delay  {*}$outside -min $hold_share   $data_inputs
+set_input_delay  {*}$outside -min $input_hold   $data_inputs
 set_output_delay {*}$outside -max $output_delay $outputs
-set_output_delay {*}$outside -min [expr {-$hold_share}] $outputs
+set_output_delay {*}$outside -min [expr {-$output_hold}] $outputs
 
 # ----------------------------------------------------------------------------
 # Scan enable

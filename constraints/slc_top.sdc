@@ -152,6 +152,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks mesh_clk] -to [get_cl
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks mesh_clk]
 set_false_path -hold -from [get_clocks mesh_clk] -to [get_clocks reg_clk]
 
+# In shift, scan enable also reaches the reg_clk flops of chain 42 and the
+# register bridge's clock gates. The tester sets it against each shift clock,
+# so it gets a delay on reg_clk as well, and each clock's delay times only
+# that clock's registers. The bound above is for the bridge's held fields and
+# would otherwise cover the enable's whole tree (-478 ps in shift on the T7
+# layout).
+if {$mode eq "shift"} {
+  set_input_delay {*}$reg_outside -max 400 -add_delay [required ports scan_en]
+  set_input_delay {*}$reg_outside -min 0   -add_delay [required ports scan_en]
+  set_false_path -from [get_clocks mesh_clk] -through [required ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [required ports scan_en] -to [get_clocks mesh_clk]
+}
+
 # The resets assert asynchronously into the reset synchronizers (and straight
 # through in test mode). Bound their wires to one mesh period and drop hold,
 # because assertion has no clock to hold against.

@@ -750,10 +750,10 @@ other registers use plain enables.
 =========
 
 The partitions carry M1 and M2 rails and M5 straps, with their supply pins on
-M5. The top adds M6 and M7 straps at a pitch that leaves most tracks to the
-buses over the banks, and a mesh on M8 and M9. The top is fed from flip-chip
-bumps, one VDD and one VSS every 50 um. Sign-off takes the source points on the
-M9 straps under each bump only.
+M5. The top adds its own rails and M5 straps, M6 and M7 straps, a band of M6
+straps across the middle of every partition and a mesh on M8 and M9. The top
+is fed from flip-chip bumps, one VDD and one VSS every 50 um. Sign-off takes
+the source points on the M9 straps under each bump only.
 
 The static IR drop limit of 3% per rail is shared as 1% inside a partition and
 2% at the top, because the drops of the two levels add.
@@ -773,6 +773,133 @@ fakeregfile_64x64   0.3          1 (tag)
 This gives 18.8 mW per bank, 5.9 mW for the tag partition and 81.1 mW for the
 slice. The figures assume every macro at full rate, which overstates a bank, in
 which at most one sub-array reads in a cycle.
+
+10.1 Load on the top grid
+-------------------------
+
+The top's grid is sized for the load that sign-off applies. A partition draws
+its whole current at the middles of its M5 supply pins, shared equally among
+them, and every top cell draws its own current at its rails. The feed points
+are the bump points on M9 (60 for VDD, 73 for VSS), and the layer resistances
+are those of sign-off: 0.463 ohm per square on M5, 0.380 on M6 and 0.401 on M7
+to M9, 11.8 ohm a cut on V5, 8.2 on V6 and V7 and 6.3 on V8. The currents
+below are the power of run T7 at 0.7 V.
+
+==============  ===========  ====================  ===============
+Load            Power (mW)   Current (mA)          M5 pins a net
+==============  ===========  ====================  ===============
+Each bank       40.4         57.7 (2.4 a pin)      24
+Tag             38.8         55.4 (2.4 a pin)      23
+Top cells       9.7          13.8                  none
+Slice           213.5        305                   none
+==============  ===========  ====================  ===============
+
+An M5 pin of 0.12 um has 3.9 ohm per um, so a pin carrying 2.4 mA drops 9 mV
+for every um that its middle lies from the nearest M6 strap of its net. The
+grid of run T7 crossed the bank pins every 21.6 um, 6.9 um from the middle,
+and lost 40 mV there before the current reached M6.
+
+10.2 Grid
+---------
+
+Every partition gets a band of four VSS and VDD pairs of M6 straps across the
+middle of its pins, placed from the pin shapes of its master, so that the band
+follows any orientation. A VSS strap lies on the middle itself, and the VDD
+straps lie 0.64 um to either side, because the VSS bumps are the farther ones
+(the nearest VSS bump row is 18 um from the middle of a bank, the nearest VDD
+row 7 um). Each crossing of a band strap and a pin has 14 single cuts (2 by 7
+at 0.07 by 0.08 um), since the wide-strap via rule gives two bar cuts, each of
+which the analysis counts as one cut of 11.8 ohm. A band crossing with an M7
+strap has 14 cuts as well. Over a partition M7 runs at 2.7 um,
+so that no band current runs more than 1.35 um on M6 before it turns up.
+
+M8 carries no signals. Its pitch of 50/9 um puts every bump row of either net
+(VDD at y = 25 + 50k um, VSS at y = 50k um) on an M8 strap of that net, so the
+bump current enters M8 under the bump, and no point of a partition's band is
+more than 2.8 um from an M8 strap of either net. The M9 straps cover the bump
+points (VDD at x = 33.2 + 50k and 258.2 um, VSS at x = 55 + 50k um). Their
+width of 3.8 um keeps the VDD strap of the north arm 1.2 um from the notch
+edge, because the grid generator drops a strap that comes closer than the
+1.0 um wide-metal spacing (a 4.2 um strap was dropped there).
+
+The layers of the top's grid are listed below. Offsets are to the centre of
+the first strap, which is VSS, from the core origin.
+
+=========  ==========  ============  ==========  ===========  ===============================
+Layer      Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Extent
+=========  ==========  ============  ==========  ===========  ===============================
+M1, M2     0.018       none          0.54        0            rails of the top's rows
+M5         0.12        0.072         5.4         0.3          top's rows
+M6         0.288       0.096         21.6        2.7          whole core
+M6 band    0.544       0.096         1.28        on the pins  4 pairs on each partition
+M7         0.544       0.128         5.4         2.7          whole core
+M7         0.544       0.128         5.4         x = 5.4k     each partition
+M8         1.7         1.077         5.556       5.286        whole core
+M9         3.8         1.0           12.5        4.1          whole core
+=========  ==========  ============  ==========  ===========  ===============================
+
+The partitions' grids have no halo. With the 1 um halo of run T7 the core M5
+straps stopped short of the first rail above each partition, and that rail
+reached the grid only along M1 and M2.
+
+10.3 Static drop at the floorplan
+---------------------------------
+
+The figures of this section come from the floorplan analysis of run T8: the
+grid laid on the placement of run T7 and analyzed with analyze_power_grid under
+the load of section 10.1. With the grid of run T7 the same analysis gives the
+13.40% on VDD that sign-off found after routing in run T7.
+
+==================================  ==============  ==============
+Worst static drop                   Grid of T7      Grid of T8
+==================================  ==============  ==============
+VDD, bank 0 pins                    93.8 mV         9.8 mV
+VDD, worst on the net               13.40%          1.40%
+VSS, bank 0 pins                    97.8 mV         11.0 mV
+VSS, top cells on the first rail    90.0 mV         3.4 mV
+VSS, worst on the net               13.98%          1.57%
+==================================  ==============  ==============
+
+With the feed points taken afresh from the new M9 straps, the same analysis
+gives 1.39% on VDD and 1.57% on VSS.
+
+The next table gives the largest drop on a single segment of each kind within
+bank 0, from the segment currents of the analysis, the drawn widths and cut
+counts and the resistances of section 10.1. These do not add up along one
+path.
+
+===========================  ===========  ===========  ===========  ===========
+Segment                      VDD, T7      VDD, T8      VSS, T7      VSS, T8
+===========================  ===========  ===========  ===========  ===========
+M5 pin (mV)                  59.5         0.9          61.4         2.4
+M5 to M6 cuts (mV)           7.9          0.6          8.4          0.8
+M6 strap (mV)                12.6         1.3          12.9         0.8
+M6 to M7 cuts (mV)           6.1          0.9          6.5          1.2
+M7 strap (mV)                13.5         1.8          16.2         2.5
+M8 strap (mV)                10.0         2.9          12.2         1.9
+M9 strap (mV)                14.5         2.9          15.7         2.5
+===========================  ===========  ===========  ===========  ===========
+
+The top's target at the floorplan is 1.5% on each net, which leaves a margin
+for the routed top under its 2% limit. VDD meets it, and VSS is 0.07 points
+over it at the west end of bank 0, which is 50 um from the first VSS bump
+column.
+
+10.4 Routing tracks
+-------------------
+
+The grid's share of the M6 and M7 tracks is given below with the share that
+the signal routing of run T7 used. A strap takes its width and 0.032 um on
+either side. Over the tag the M6 band takes 4.1% instead of 2.1%.
+
+===========  ===========  ===========  ===========  ===========
+Region       Layer        T7 signals   T7 grid      T8 grid
+===========  ===========  ===========  ===========  ===========
+Banks        M6           1.0 to 1.9%  3.3%         5.3%
+Banks        M7           0.3 to 1.0%  5.6%         45%
+Spine        M6           57%          3.3%         3.3%
+Spine        M7           3.7%         5.6%         22.5%
+===========  ===========  ===========  ===========  ===========
 
 =========
 11 Test
@@ -882,18 +1009,173 @@ The 90 ps covers the 30 ps setup uncertainty and about 40 ps of OCV on the
 clock branches that launch and capture do not share, with about 20 ps left
 (DR-10). The OCV share is an estimate until the clock tree is built. The
 partition constraints carry the budget as 800 ps input delay and 850 ps output
-delay at every partition port. One set of bank constraints holds in all four
-placements, and flat timing with extracted parasitics confirms the budget.
+delay at every partition port. One set of bank constraints must hold in all
+four placements, and flat timing with extracted parasitics measures the shares
+that the layout takes.
 
-For hold, the sender's register and port buffer take at least 20 ps from the
-mean clock arrival to its pin. The partition constraints carry this as a
-minimum output delay of -20 ps and a minimum input delay of 20 ps; the top's
-wires and buffers only add to it. With a minimum of 0 ps on both sides (runs
+For hold, the partition constraints let an input change 10 ps after the mean
+clock arrival and a bank output 20 ps before it (a tag output at the mean), as
+a minimum input delay of 10 ps and minimum output delays of 20 ps and 0 ps.
+These figures come from the flat hold measurements below with 10 ps of margin.
+The top's registers take the hold that the partitions' outputs do not give
+from their own repair, since the top reads the partitions' actual clock to
+output from their views. Earlier runs took 20 ps on both sides, which the bank
+outputs did not give (output hold -16.6 ps at FF in run R11). With a minimum
+of 0 ps on both sides (runs
 R1 to R5) the receiver alone had to delay every input, and a delay cell that
 gives the needed 40 to 80 ps at FF gives twice that at SS, which the 200 ps
 setup share cannot absorb. Each partition's port buffers stand at their pins,
 so that the wire between pin and logic lies inside the partition and the level
 above sees one buffer input as the pin's load.
+
+The shares are measured by flat timing of run T7 with the partitions of run
+R11 (make flat-budget), for setup at SS and for hold at FF. The partition ports
+are grouped by bus name, and the worst path through the pins of each group is
+divided at the port buffers. The sender share runs from the sender's mean clock
+arrival to the output of its last cell, the top share from there to the input
+of the receiver's first cell, and the receiver share from there to register D,
+including the setup or hold time and the offset of the capture clock from the
+receiver's mean. A register of the top is counted in the top share, against the
+top's mean. The clock difference is the receiver's mean less the sender's, so
+the setup slack is 1,000 ps less the three shares and the uncertainty net of
+CRPR, plus the clock difference. The short wire from a partition pin to its
+port buffer falls in the top share.
+
+The mean mesh_clk arrival of the registers in each region, without the macros,
+is listed below (run T7 with R11).
+
+==========  =====  =====  =======  =======  =======  =======
+Corner      top    u_tag  u_bank0  u_bank1  u_bank2  u_bank3
+==========  =====  =====  =======  =======  =======  =======
+SS (ps)     593.5  533.9  496.7    502.1    511.4    524.1
+FF (ps)     344.2  313.0  303.0    296.5    311.9    333.4
+==========  =====  =====  =======  =======  =======  =======
+
+The top's registers therefore see the clock 60 to 97 ps after the partitions'
+registers at SS, and this difference enters every crossing to or from a top
+register.
+
+The worst setup path of each group in func mode at SS divides as listed below
+(ps, run T7 with R11). For the banks the row gives the instance with the least
+slack, and a sender of top means that a top register launches. The groups not
+listed, scan ports aside, have at least 479 ps of slack.
+
+=================  =================  =======  ======  =====  ========  =====
+Group              Path               Slack    Sender  Top    Receiver  Clock
+=================  =================  =======  ======  =====  ========  =====
+b_done_*           u_bank3 to u_tag   -157.7   129.6   577.3  438.4     9.8
+b_gap_req          u_bank3 to u_tag   303.4    110.5   333.1  240.7     9.8
+t_cmd_*            u_tag to u_bank3   -61.9    153.9   567.3  308.8     -9.8
+b_inj_*            top to u_bank3     -108.7   top     706.5  302.9     -69.3
+mesh_srst_n        top to u_bank3     -109.3   top     695.0  314.9     -69.3
+b_din_data         top to u_bank1     331.4    top     423.1  152.6     -91.4
+b_din_be           top to u_bank0     375.0    top     334.9  190.7     -96.8
+b_din_* (rest)     top to u_bank3     347.1    top     356.0  224.9     -69.3
+b_dout_data        u_bank0 to top     279.3    162.7   548.6  84.2      96.8
+b_dout_* (rest)    u_bank0 to top     17.0     114.8   633.0  309.9     96.8
+b_err_*            u_bank3 to top     418.4    111.1   347.0  162.8     69.3
+b_slot_free        u_bank3 to top     374.9    106.0   390.0  168.4     69.3
+t_steer_*          u_tag to top       523.2    133.9   190.7  181.9     59.6
+t_mreq_*           u_tag to top       525.1    132.7   264.3  107.5     59.6
+t_mrsp_*           u_tag to top       504.2    140.3   276.2  108.9     59.6
+t_req_*            req_in to u_tag    64.3     top     701.7  144.5     -59.6
+mesh_srst_n        top to u_tag       356.3    top     384.7  169.4     -59.6
+=================  =================  =======  ======  =====  ========  =====
+
+The scan ports are timed at the func clock as well, where scan_in has -21.6 ps
+into u_tag and 6.2 ps into u_bank0. In shift mode at SS every crossing group
+has at least 127.4 ps of setup slack, the least on mesh_srst_n to u_bank3,
+which test mode passes straight from the mesh_rst_n port under its 1,000 ps
+bound. scan_en reaches u_bank3 with 1,481.2 ps of slack, its receiver share
+being 809.1 ps of the 1,000 ps that the bank constraints give it.
+
+The earliest arrivals in func mode at FF are listed below (ps, run T7 with
+R11), each the least over the bits of the group and over the four banks. The
+sender column is the sender's clock to pin from its mean, and the top column
+the delay of the top's wires and repeaters up to the first other cell. The last
+column is the arrival at the receiver's pin against the receiver's mean, which
+is the hold share that the receiver can count on. Shift mode at FF gives the
+same figures for every group, and scan_en arrives at least 451.4 ps after the
+receiver's mean.
+
+=================  =================  =======  ======  =====  ===============
+Group              Worst hold path    Slack    Sender  Top    At receiver pin
+=================  =================  =======  ======  =====  ===============
+b_din_data         top to u_bank2     18.3     top     6.1    21.4
+b_din_be           top to u_bank2     19.0     top     6.5    24.3
+b_din_* (rest)     top to u_bank2     37.4     top     6.5    25.9
+t_cmd_*            u_tag to u_bank1   27.1     21.9    2.3    55.5
+b_inj_*            top to u_bank1     70.2     top     23.3   53.6
+b_done_*           u_bank0 to u_tag   56.2     9.2     18.8   31.1
+b_gap_req          u_bank0 to u_tag   38.4     4.1     22.4   21.9
+b_dout_data        u_bank1 to top     -18.3    -9.6    0.1    top
+b_dout_* (rest)    u_bank2 to top     25.0     6.2     0.2    top
+b_err_*            u_bank3 to top     36.0     1.1     24.7   top
+b_slot_free        u_bank1 to top     27.7     8.3     18.0   top
+t_steer_*          u_tag to top       -31.5    21.3    4.0    top
+t_mrsp_*           u_tag to top       -9.1     25.3    10.8   top
+t_mreq_*           u_tag to top       -0.3     20.9    4.7    top
+t_err_*            u_tag to top       32.4     14.4    34.7   top
+t_mrsp_*           top to u_tag       33.5     top     32.0   22.0
+t_cfg_*            top to u_tag       47.6     top     7.8    49.2
+=================  =================  =======  ======  =====  ===============
+
+Several groups are over their share at SS. t_done_* takes 438.4 ps as
+receiver in the tag partition, 238.4 ps over its 200 ps, and its path from
+u_bank3 takes 577.3 ps in the top, 17.3 ps over 560 ps. b_cmd_* takes 308.8 ps
+as receiver in u_bank3 (108.8 ps over), with the tag's sender at 153.9 ps
+(3.9 ps over) and the top at 567.3 ps (7.3 ps over). b_inj_* and mesh_srst_n
+take 302.9 and 314.9 ps as receivers in u_bank3 (102.9 and 114.9 ps over).
+The bank's b_dout_data sender takes 169.0 ps in u_bank2 (19.0 ps over), and
+b_din_* in u_bank3 and t_gap_req in the tag partition take 224.9 and 240.7 ps
+as receivers (24.9 and 40.7 ps over), all three with positive slack. The
+receiver share of b_cmd_* grows with the length of the top's net (195.7,
+210.4, 245.7 and 308.8 ps in u_bank1, u_bank0, u_bank2 and u_bank3, against
+top shares of 83.0, 229.8, 394.4 and 567.3 ps), which points at the transition
+of the long nets at the receiver's port buffer. The transitions were not
+measured.
+
+For hold, the data reaches the receivers' pins at least 21.4 ps after the
+bank's mean (b_din_data in u_bank2) and 21.9 ps after the tag's mean
+(t_gap_req), so the 20 ps hold share holds on every flat path into a partition
+with 1.4 ps to spare. The senders do not give the 20 ps at their own pins. The
+bank's b_dout_data leaves up to 9.6 ps before the bank's mean, its other func
+outputs from 1.1 ps after it, and the tag's outputs from 14.4 ps after it
+(t_err_*). The hold failures of the crossings are all into top registers
+(b_dout_data, t_steer_*, t_mrsp_* and t_mreq_*), whose clock arrives 31 to 48
+ps after the sender's mean at FF.
+
+The proposal below takes each share from the worst placement of the bank and
+from the tag partition's own figure, with a margin for the next layout run of
+20 ps at SS and 10 ps at FF, rounded outwards to 10 ps and 5 ps. The margin is
+the spread of one share between placements of the same netlist, since the
+bank's b_dout_data sender share ranges from 152.3 to 169.0 ps over the four
+placements. FF delays are about 0.6 of SS delays (see the mean arrivals above),
+so the hold margin is half the setup margin.
+
+=========================  =====  ==============================  ========
+Share (ps)                 Now    Worst, run T7 with R11          Proposed
+=========================  =====  ==============================  ========
+bank sender, max           150    169.0 (b_dout_data, u_bank2)    190
+bank receiver, max         200    314.9 (mesh_srst_n, u_bank3)    340
+bank sender, min at pin    20     -9.6 (b_dout_data, u_bank2)     -20
+bank receiver, min at pin  20     21.4 (b_din_data, u_bank2)      10
+tag sender, max            150    153.9 (t_cmd_*)                 180
+tag receiver, max          200    438.4 (t_done_*)                460
+tag sender, min at pin     20     14.4 (t_err_*)                  0
+tag receiver, min at pin   20     21.9 (t_gap_req)                10
+top, pin to pin, max       560    577.3 (u_bank3 to u_tag)        600
+=========================  =====  ==============================  ========
+
+The proposed maxima add up to more than the cycle on the crossings between
+u_bank3 and the tag partition, 190 + 600 + 460 = 1,250 ps towards the tag and
+180 + 600 + 340 = 1,120 ps towards the bank before uncertainty. No split of the
+cycle covers them, so t_done_* and b_cmd_* need a design change (a register at
+the receiver's pin, or top repeaters close to u_bank3) before the budget can
+close. The same holds for b_inj_* and mesh_srst_n from the top to u_bank3,
+whose top shares of 706.5 and 695.0 ps leave no room for the receiver. For
+hold, the receivers can count on 10 ps at their pins instead of 20 ps, which
+leaves the bank's input hold repair with 10 ps more to find.
 
 12.5 Tracker
 ------------

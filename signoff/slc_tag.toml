@@ -38,12 +38,13 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis; the RTL ties scan_out low"
 
 # Partition port budgets: 200 ps from pin to register and 150 ps from register
-# to pin inside the partition, out of the 1.0 ns crossing; for hold, the
-# sender takes at least 20 ps from its clock to the pin
+# to pin inside the partition, out of the 1.0 ns crossing. For hold, inputs
+# change at least 10 ps after the mean clock arrival and outputs may change
+# from the mean on, from flat timing (specification section 12.4)
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.02, 0.8]
+input_ns  = [0.01, 0.8]
 output_ns = [0.0, 0.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -54,7 +55,7 @@ against   = "mean"
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.02, 9.0]
+input_ns  = [0.01, 9.0]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -63,7 +64,7 @@ against   = "mean"
 [[timing.port]]
 name      = "t_*"
 modes     = ["shift"]
-input_ns  = [0.02, 9.8]
+input_ns  = [0.01, 9.8]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -72,7 +73,7 @@ against   = "mean"
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [0.02, 9.8]
+input_ns  = [0.01, 9.8]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -81,7 +82,7 @@ against   = "mean"
 [[timing.port]]
 name      = "mesh_srst_n"
 modes     = ["shift"]
-input_ns  = [0.02, 9.8]
+input_ns  = [0.01, 9.8]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
