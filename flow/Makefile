@@ -34,8 +34,9 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 # inputs changed: the stamp of a stage hashes its inputs and the stamp of
 # the stage before it. The level's settings (config.mk, common.mk) count from
 # synthesis on, clock_route.mk from the clock tree on.
-STAGES        = synth floorplan place cts route finish
-STAGE_CLEAN   = synth:clean_synth floorplan:clean_floorplan place:clean_place cts:clean_cts route:clean_route finish:clean_finish
+STAGES        = synth floorplan place cts route eco finish
+STAGE_CLEAN   = synth:clean_synth floorplan:clean_floorplan place:clean_place cts:clean_cts route:clean_route eco:clean_eco \
+                finish:clean_finish
 RTL_slc_bank           = $(RTL_COMMON) $(RTL_BANK)
 RTL_slc_tag            = $(RTL_COMMON) $(RTL_TAG)
 RTL_slc_top            = $(RTL_COMMON) $(RTL_BANK) $(RTL_TAG) $(RTL_TOP)
@@ -52,6 +53,7 @@ STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SC
 STAGE_INPUTS_cts_slc_top = $(SCRIPT_DIR)/cts_trim_branches.tcl
 STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl
 STAGE_INPUTS_route_slc_top = $(SCRIPT_DIR)/global_route_pre_top.tcl
+STAGE_INPUTS_eco       = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/eco.tcl
 STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/final_report_pre.tcl
 
 # $(call stamped,level,stage,ORFS target,dont-use list): clean the stage and
@@ -66,14 +68,15 @@ define stamped
 	  for stage in $(STAGES); do \
 	    case $$stage in synth) files="$(STAGE_INPUTS_synth)";; floorplan) files="$(STAGE_INPUTS_floorplan) $(STAGE_INPUTS_floorplan_$(1))";; \
 	      place) files="$(STAGE_INPUTS_place)";; cts) files="$(STAGE_INPUTS_cts) $(STAGE_INPUTS_cts_$(1))";; \
-	      route) files="$(STAGE_INPUTS_route) $(STAGE_INPUTS_route_$(1))";; finish) files="$(STAGE_INPUTS_finish)";; esac; \
+	      route) files="$(STAGE_INPUTS_route) $(STAGE_INPUTS_route_$(1))";; eco) files="$(STAGE_INPUTS_eco)";; \
+	      finish) files="$(STAGE_INPUTS_finish)";; esac; \
 	    cat $$files; \
 	    [ $$stage = $(2) ] && break; \
 	  done; } | sha256sum | cut -c1-16 ); \
 	if [ -n "$(SLC_ADOPT)" ]; then echo $$hash > $$stamps/$(2); exit 0; fi; \
 	if [ "$$(cat $$stamps/$(2) 2>/dev/null)" = "$$hash" ]; then \
 	  results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; \
-	  case $(2) in synth) prefix=1;; floorplan) prefix=2;; place) prefix=3;; cts) prefix=4;; route) prefix=5;; finish) prefix=6;; esac; \
+	  case $(2) in synth) prefix=1;; floorplan) prefix=2;; place) prefix=3;; cts) prefix=4;; route|eco) prefix=5;; finish) prefix=6;; esac; \
 	  stamp_time=$$(( $$(stat -c %Y $$results/* 2>/dev/null | sort -n | tail -1) + 1 )); \
 	  now=$$(date +%s); [ $$now -gt $$stamp_time ] && stamp_time=$$now; \
 	  for file in $$(stat -c '%.9Y %n' $$results/$${prefix}_* $$([ $$prefix = 5 ] && echo $$results/route.guide) 2>/dev/null \
@@ -85,7 +88,11 @@ define stamped
 	  clean=0; for entry in $(STAGE_CLEAN); do \
 	    [ $${entry%%:*} = $(2) ] && clean=1; \
 	    [ $$clean = 1 ] && { rm -f $$stamps/$${entry%%:*}; \
-	      $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) $${entry#*:} >/dev/null; }; \
+	      if [ $${entry#*:} = clean_eco ]; then \
+	        rm -f $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/5_3_fillcell.odb $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/5_route.*; \
+	      else \
+	        $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) $${entry#*:} >/dev/null; \
+	      fi; }; \
 	  done; \
 	fi; \
 	$(call orfs,$(1),$(3),$(4)) && echo $$hash > $$stamps/$(2)
@@ -108,7 +115,7 @@ ci: synth-slc_bank synth-slc_tag synth-slc_top
 # ----------------------------------------------------------------------------
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) abstract-$(1) check-$(1) image-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1) abstract-$(1) check-$(1) image-$(1) clean-$(1)
 
 synth-$(1):
 	$$(call stamped,$(1),synth,$(if $(filter slc_top,$(1)),$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/1_2_yosys.v,synth),SYNTH)
@@ -129,9 +136,15 @@ cts-$(1): place-$(1)
 	$$(call stamped,$(1),cts,cts,ROUTE)
 
 route-$(1): cts-$(1)
-	$$(call stamped,$(1),route,route,ROUTE)
+	$$(call stamped,$(1),route,$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/5_2_route.odb,ROUTE)
 
-finish-$(1): route-$(1)
+# The timing ECO runs on the routed database ahead of the filler cells
+# (eco.tcl as the fill step's PRE hook), so that ORFS's own steps carry
+# the repaired database to the final one
+eco-$(1): route-$(1)
+	$$(call stamped,$(1),eco,route PRE_FILLCELL_TCL=$(SCRIPT_DIR)/eco.tcl,ROUTE)
+
+finish-$(1): eco-$(1)
 	$$(call stamped,$(1),finish,finish,ROUTE)
 
 # One corner a run, slow first since it also writes the LEF; written again

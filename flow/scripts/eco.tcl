@@ -1,0 +1,292 @@
+# ============================================================================
+# eco.tcl
+# Timing repair and reroute on the routed database
+# ============================================================================
+
+# ORFS sources this hook inside a procedure, and the fill step has erased the
+# repair settings of the earlier stages (HOLD_SLACK_MARGIN and the like), so
+# the margins come from own variables with the project's values as defaults.
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Extraction and reports
+# ----------------------------------------------------------------------------
+
+# The rules hold one corner, so a single extraction serves every timing
+# corner. The SPEF is read once for each corner by name, as sign-off
+# annotates each corner on its own.
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  eco_read_spef $spef
+}
+
+proc eco_read_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {stage} {
+  set reports $::env(REPORTS_DIR)
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    puts [format "eco %s %-5s setup %7.1f ps  hold %7.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts [format "eco %s violations: setup %d, hold %d, slew %d, capacitance %d" $stage \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/eco_${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/eco_${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -violators -digits 1 \
+    > $reports/eco_${stage}_electrical.rpt
+}
+
+# The port budgets take their reference pin from the clock arrivals at the
+# time the SDC is read, so the constraints follow the extraction. The SPEF is
+# read again after them because the SDC sets the output loads.
+define_process_corner -ext_model_index 0 X
+eco_extract $::env(OBJECTS_DIR)/eco_before.spef
+source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
+set_propagated_clock [all_clocks]
+eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
+eco_report before
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+# Instances by master and position, nets by their pins, so that the cells and
+# nets that the repair touches can be found afterwards
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set slew_margin  [env_or SLEW_MARGIN 10]
+set cap_margin   [env_or CAP_MARGIN 10]
+set setup_margin [env_or SLC_ECO_SETUP_MARGIN [env_or SETUP_SLACK_MARGIN 10]]
+set hold_margin  [env_or SLC_ECO_HOLD_MARGIN [env_or HOLD_SLACK_MARGIN 15]]
+set max_buffers  [env_or SLC_ECO_MAX_BUFFERS 600]
+
+# repair_timing caps hold buffers as a share of the instances
+set buffer_percent [expr {100.0 * $max_buffers / [llength [$block getInsts]]}]
+
+set footprint {}
+if {[env_or MATCH_CELL_FOOTPRINT 0]} {
+  set footprint -match_cell_footprint
+}
+
+global_route -start_incremental
+
+log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$footprint -verbose
+log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint -verbose
+
+# Reaching the cap stops hold repair with an error (RSZ-0060). The buffers in
+# place stay, and the misses left over are reported below.
+if {[catch {log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+      -max_buffer_percent $buffer_percent {*}$footprint -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "eco: hold repair stopped at the cap of $max_buffers buffers"
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells may move: the others are locked around the
+# legalizer and placed again after it
+set locked {}
+set added   0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $instances_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $instances_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+set padding [env_or CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]
+set_placement_padding -global -left $padding -right $padding
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Nets on a new, resized or moved cell, and nets whose pins changed
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $instances_before $name] &&
+      [dict get $instances_before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set rerouted $name $net
+  }
+}
+puts "eco: [dict size $rerouted] nets touched"
+
+if {![dict size $rerouted]} {
+  global_route -end_incremental
+  eco_report after
+  return
+}
+
+# A detailed router started afresh assigns tracks to every guide again and
+# takes the kept wires of untouched nets for obstacles. In the ECO trial on
+# the R11 bank it met 324,647 violations in its first pass with only the
+# touched nets stripped, so by default every signal wire goes and the guides
+# stay. SLC_ECO_KEEP_WIRES = 1 strips only the touched nets.
+if {[env_or SLC_ECO_KEEP_WIRES 0]} {
+  dict for {name net} $rerouted {
+    destroy_wire $net
+  }
+} else {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      destroy_wire $net
+    }
+  }
+}
+
+# Started on the guides of a routed database, the incremental router kept
+# working on congestion for as long as it was let run. It gets the flow's 30
+# congestion iterations and leaves what remains to the detailed router.
+log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $reports/congestion_eco.rpt
+
+set drt_args {}
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend drt_args -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set drt_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+  lappend drt_args -drc_report_iter_step 5
+}
+set drt_args [concat -output_drc $reports/5_3_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log $drt_args]
+
+# The router can stop on pins of untouched nets next to the changes (DRT-1231,
+# no access point). Those nets lose their wires as well and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$drt_args} message]
+  set drt_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts "eco: wires of [[$iterm getNet] getName] destroyed for pin $pin"
+      destroy_wire [$iterm getNet]
+    }
+  }
+}
+
+if {![env_or SKIP_ANTENNA_REPAIR_POST_DRT 0] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    log_cmd detailed_route {*}$drt_args
+    incr antenna_rounds
+  }
+}
+check_antennas -report_file $reports/eco_antennas.log
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco.tcl: detailed routing left $violations violations ($reports/5_3_eco_drc.rpt)"
+}
+if {![design_is_routed]} {
+  error "eco.tcl: unrouted nets after the reroute"
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+eco_extract $::env(RESULTS_DIR)/5_3_eco.spef
+eco_report after
