@@ -36,8 +36,10 @@ proc place_group {names layer_name axis edge inward from to} {
   # Supply straps on the same layer that reach the edge take their tracks.
   # A strap that ends short of the edge counts too when its end lies within
   # reach of the pins: a pin beside a strap end leaves the router no room to
-  # leave the pin on its own layer (the tag's straps end 0.27 um inside)
-  set keep_out [expr {[$layer getSpacing] / double($dbu) + $width}]
+  # leave the pin on its own layer (the tag's straps end 0.27 um inside).
+  # The clearance is the wide-metal spacing of the strap's width (0.072 um
+  # for a 0.12 um M5 strap), since a pin at the plain spacing kept the tag's
+  # router busy through 20 iterations (run R12).
   set reach [expr {$pin_depth + 1.0}]
   set blocked {}
   foreach net [$block getNets] {
@@ -55,6 +57,7 @@ proc place_group {names layer_name axis edge inward from to} {
           lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] low high across_low across_high
         }
         set edge_dbu [expr {round($edge * $dbu)}]
+        set keep_out [expr {[$layer getSpacing [expr {$high - $low}] [expr {$across_high - $across_low}]] / double($dbu) + $width}]
         if {$across_low <= $edge_dbu + $reach * $dbu && $across_high >= $edge_dbu - $reach * $dbu} {
           lappend blocked [expr {$low / double($dbu) - $keep_out}] [expr {$high / double($dbu) + $keep_out}]
         }
@@ -80,6 +83,19 @@ proc place_group {names layer_name axis edge inward from to} {
     }
   }
 
+  # A clock pin takes the slots on either side as well, because the tree's
+  # non-default rule doubles its spacing (the tag's mesh_clk pin and its
+  # neighbour, run R12)
+  set slots {}
+  foreach name $names {
+    if {$name in {mesh_clk reg_clk}} {
+      lappend slots "" $name ""
+    } else {
+      lappend slots $name
+    }
+  }
+  set names $slots
+
   # Every pin keeps at least one free track on each side
   set count [llength $names]
   if {[llength $free] < 2 * $count} {
@@ -90,6 +106,10 @@ proc place_group {names layer_name axis edge inward from to} {
   set step [expr {([llength $free] - 1) / double(max($count - 1, 1))}]
   set index 0
   foreach name $names {
+    if {$name eq ""} {
+      incr index
+      continue
+    }
     set position [lindex $free [expr {round($index * $step)}]]
     if {$axis eq "x"} {
       set location [list $position $depth_center]
