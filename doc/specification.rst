@@ -780,7 +780,7 @@ which at most one sub-array reads in a cycle.
 The top's grid is sized for the load that sign-off applies. A partition draws
 its whole current at the middles of its M5 supply pins, shared equally among
 them, and every top cell draws its own current at its rails. The feed points
-are the bump points on M9 (60 for VDD, 73 for VSS), and the layer resistances
+are the bump points on M9 (73 for VDD, 60 for VSS), and the layer resistances
 are those of sign-off: 0.463 ohm per square on M5, 0.380 on M6 and 0.401 on M7
 to M9, 11.8 ohm a cut on V5, 8.2 on V6 and V7 and 6.3 on V8. The currents
 below are the power of run T7 at 0.7 V.
@@ -841,6 +841,14 @@ M9         3.8         1.0           12.5        4.1          whole core
 The partitions' grids have no halo. With the 1 um halo of run T7 the core M5
 straps stopped short of the first rail above each partition, and that rail
 reached the grid only along M1 and M2.
+
+The grid meets every width, spacing and enclosure rule of the kit's KLayout
+deck on M5 to M9 and V5 to V8 (run T8). Every V5, V6 and V7 cut breaks the
+deck's rules V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2, which ask that a cut be
+exactly as wide as the metal above it. As the deck codes them, no cut on a
+horizontal M6 or M8 strap can meet the first and the last, the bar cuts of
+the kit's wide-strap via rules included. All three are among the rules that
+the stock blocks break too, and the grid of run T7 broke them on every cut.
 
 10.3 Static drop at the floorplan
 ---------------------------------

@@ -104,15 +104,63 @@ pairs instead of four gave 1.42% and 1.58%.
 VSS is 0.07 points over the 1.5% target of the floorplan, at the west end of
 bank 0, which lies 50 um from the first VSS bump column. VDD meets it.
 
-4 Not run or not checked
+4 Kit deck on the grid
+======================
+
+The floorplan database of the new grid, and that of the T7 grid, were written
+to DEF with OpenROAD and streamed with KLayout through the platform's
+technology file and layer map, with the partitions as their abstracts. The
+abstracts' M5 pins were copied to the M5 drawing layer, so that the deck sees
+the pin under every band cut. The GDS of the new grid holds every cut of the
+database (14,920 on V5, 17,614 on V6, 1,773,548 on V7 and 2,479,455 on V8).
+The M6 to M9 and V5 to V8 rules of the kit's KLayout deck then ran flat on the
+whole die and on four windows of about 200 by 200 um (banks 0 and 1 with the
+spine, the notch corner with the tag, bank 3 with the notch's south edge, and
+the west of the north arm), and its M5 rules on the whole die.
+
+The whole-die markers are listed below.
+
+=====================================  ========  ==========  =========================
+Rule                                   T7 grid   T8 grid     Example, T8 grid (um)
+=====================================  ========  ==========  =========================
+V5.M6.AUX.2                            6,460     14,920      (59.86, 120.26), bank 0
+V6.M7.AUX.2                            4,824     17,614      (331.93, 240.49)
+V7.M8.AUX.2                            99,666    1,773,548   (353.70, 255.69)
+Other M5 to M9 and V5 to V8 rules      0         0           none
+=====================================  ========  ==========  =========================
+
+The three rules fire on every V5, V6 and V7 cut of both grids. They ask that
+a cut be exactly as wide as the metal above it, but the deck looks for the
+coincident edges among the vertical ones, so on a horizontal M6 or M8 strap a
+cut is marked even when it spans the strap from edge to edge. On a small test
+layout the kit's own bar cut (M6_M5widePWR1p152, 0.024 by 0.288 um on a
+0.288 um strap), a 0.544 um cut on a 0.544 um strap and a full-height V7 cut
+on a 1.7 um M8 strap were all marked. A V6 cut passes only as a bar across the
+whole M7 strap, which the LEF offers for 0.288 um M7 alone
+(M7_M6widePWR1p152). These are three of the 18 rules that the stock blocks
+break as well, and the routed top of run T7 passed the sign-off drc check with
+26,538, 990 and 19,943 markers in them on 440 of its 2,200 windows. The grid
+was therefore not changed.
+
+The windows gave the same three rules. Their only other markers (V7.W.1 and
+V8.W.1) lie on the window edges, where the clip cuts a via, and the whole-die
+run has none.
+
+One variant was tried for the V6 rule. With 0.288 um M7 straps the grid
+generator takes the kit's V6 bar rule, and V6.M7.AUX.2 cleared in the window
+of banks 0 and 1. The bars were placed 0.034 um apart, however, and broke
+V6.S.1-2-3 (45 nm) 2,194 times in that window, and the floorplan drop rose to
+1.49% on VDD and 1.79% on VSS.
+
+5 Not run or not checked
 ========================
 
 - The routed sign-off ir check has not been run on this grid; it is run on
   the rebuilt top.
-- Placement, routing, DRC and LVS of the top were not run with this grid. The
-  kit's DRC deck was not run on the new M5 to M6 cut arrays (0.07 by 0.08 um
-  pitch, inside the LEF spacing of 0.034 um), on the 3.8 um M9 straps or on
-  the M8 pitch.
+- Placement, routing, DRC and LVS of the top were not run with this grid. Of
+  the kit's deck only the M5 to M9 and V5 to V8 rules ran, on the floorplan's
+  grid with the partitions as abstracts (section 4). The partitions' own
+  layout under the band cuts was not checked.
 - M7 now takes about 45% of its tracks over the partitions and 22.5%
   elsewhere, against 0.3 to 1.0% and 3.7% used by the signals of run T7. The
   effect on the top's routing is unknown until it is routed.
