@@ -74,11 +74,11 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=retry",
-      "+test=victim",
+      "+test=victim,poison",
       "+test=partial",
       "+test=plru",
       "+test=fills",
-      "+test=tag_ecc",
+      "+test=tag_ecc,data_ecc",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

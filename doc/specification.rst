@@ -1289,9 +1289,22 @@ test=fills               every entry a read miss to one bank with writes interle
                          fills in flight (DR-6)
 test=tag_ecc             injected single-bit and double-bit tag errors, including an upset in a set
                          whose entry is completing (DR-7)
+test=poison              poisoned fill read by the requester and again as a hit, poisoned fill and
+                         WriteFull lines written back dirty with poison on MemWrite data, clean
+                         and poisoned WritePartial merges, dropped poisoned beats
+test=data_ecc            an uncorrectable word in every word position of both beats in every bank,
+                         on the read path and the merge path, with ERR_FIRST, ERR_COUNT and
+                         ERR_STATUS checked
 test=random +seed=1      random traffic from several tiles, every opcode and class
 test=random +seed=2      the same with another seed and random mesh stalls
 =======================  ==========================================================================
+
+A run may chain tests, separated by commas, and each test then starts from its
+own power-on reset and random seed. test=poison runs after test=victim and
+test=data_ecc after test=tag_ecc, because the bench is limited to twelve runs.
+test=data_ecc places each error with a poisoned WritePartial that enables one
+byte of the word, since error injection reaches only code word 0 of beat 0.
+Correctable errors are therefore checked in word 0 of beat 0 only.
 
 The workload run measures a 10,000-cycle window and prints the figures below,
 which the specification's limits hold to these goals.

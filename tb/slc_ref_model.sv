@@ -74,6 +74,7 @@ package slc_ref_model;
   // --------------------------------------------------------------------------
 
   line_data_t memory [line_t];
+  logic [1:0] memory_poison [line_t];
 
   function automatic line_data_t memory_value(line_t line);
     if (memory.exists(line))
@@ -81,8 +82,24 @@ package slc_ref_model;
     return line_pattern({25'h0, line} ^ 64'h5EED_0000_0000_0000);
   endfunction
 
-  function automatic void memory_store(line_t line, line_data_t data);
-    memory[line] = data;
+  // Memory keeps one poison bit per beat
+  function automatic logic [1:0] memory_poison_of(line_t line);
+    if (memory_poison.exists(line))
+      return memory_poison[line];
+    return '0;
+  endfunction
+
+  function automatic void memory_store(line_t line, line_data_t data, logic [1:0] poison = '0);
+    memory[line]        = data;
+    memory_poison[line] = poison;
+  endfunction
+
+  function automatic void poison_memory(line_t line, logic [1:0] poison);
+    memory_poison[line] = poison;
+  endfunction
+
+  function automatic logic [7:0] beat_words(logic [1:0] poison);
+    return {{4{poison[1]}}, {4{poison[0]}}};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -117,7 +134,7 @@ package slc_ref_model;
       commit            = {-1};
       op_id             = {0};
       dirty             = 0;
-      poison            = '0;
+      poison            = beat_words(memory_poison_of(line));
       last_plain_read   = -1;
       last_granted_read = -1;
     endfunction
@@ -183,10 +200,20 @@ package slc_ref_model;
     h.op_id.push_back(op.id);
     h.dirty = 1;
 
-    // A word keeps its poison unless all eight bytes are written
+    // A poisoned beat poisons every word it writes. A clean beat clears a
+    // word's poison only when it writes all eight bytes.
     for (int slot = 0; slot < 8; slot++)
-      if (&be[8*slot +: 8])
+      if (op.data_poison[slot / 4] && |be[8*slot +: 8])
+        h.poison[slot] = 1'b1;
+      else if (&be[8*slot +: 8])
         h.poison[slot] = 1'b0;
+  endfunction
+
+  // A fill replaces the cached words with memory's, poison included
+  function automatic void line_filled(line_t line, logic [1:0] poison);
+    line_history h;
+    h        = history(line);
+    h.poison = beat_words(poison);
   endfunction
 
   function automatic string write_committed(tile_op op, longint cycle);

@@ -1968,36 +1968,316 @@ module slc_tb;
   endtask
 
   // ==========================================================================
+  // poison
+  // ==========================================================================
+
+  int unc_expected;
+
+  task automatic expect_uncorrectable(int added, string step);
+    logic [31:0] value;
+    unc_expected += added;
+    reg_read(REG_ERR_COUNT, value);
+    if (value !== {16'(unc_expected), 16'h0})
+      bench_fail($sformatf("%s: ERR_COUNT %08h, expected %0d uncorrectable and no corrected errors",
+                           step, value, unc_expected));
+  endtask
+
+  // ERR_FIRST of a data error, any word when word < 0
+  task automatic expect_data_error(int set, int way, int beat, int word, bit uncorrectable, logic [7:0] syndrome,
+                                   bit check_syndrome, string step);
+    logic [31:0] value;
+    reg_read(REG_ERR_FIRST, value);
+    if (!value[31] || value[7:0] != 8'(set) || value[10:8] != 3'(way) || value[11] != beat[0]
+        || (word >= 0 && value[13:12] != 2'(word)) || !value[14] || value[15] != uncorrectable
+        || value[23:16] == '0 || (check_syndrome && value[23:16] != syndrome))
+      bench_fail($sformatf("%s: ERR_FIRST %08h, expected set %02h way %0d beat %0d word %0d uncorrectable %0d%s",
+                           step, value, set, way, beat, word, uncorrectable,
+                           check_syndrome ? $sformatf(" syndrome %02h", syndrome) : ""));
+  endtask
+
+  task automatic test_poison();
+    tile_op     op;
+    line_t      line;
+    int         way;
+    longint     fills;
+    logic [7:0] unused;
+
+    u_dat_out_sink.configure(8, 0, 64'h51);
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    u_memory.configure(30, 60, 20, 40, 41);
+    clear_errors();
+    unc_expected = 0;
+    unused       = '0;
+
+    // Poisoned fill, read by the requester and then as a hit
+    line = fresh_line(8'h21);
+    way  = slc_ref_model::cache_access(line, 0).way;
+    slc_ref_model::poison_memory(line, 2'b01);
+    op = read_line(nodes[0], 0, line);
+    wait_done(op);
+    expect_true(op.poison == 2'b01, $sformatf("read of a fill poisoned in beat 0 returned poison %b", op.poison));
+    reg_expect(REG_ERR_STATUS, 32'h8);
+    expect_data_error(8'h21, way, 0, -1, 1, unused, 0, "poisoned fill");
+    expect_uncorrectable(4, "poisoned fill");
+    fills = u_memory.read_count;
+    op = read_line(nodes[1], 1, line);
+    wait_done(op);
+    expect_true(u_memory.read_count == fills && op.poison == 2'b01,
+                $sformatf("second read of a poisoned fill: poison %b, %0d MemRead", op.poison, u_memory.read_count - fills));
+    expect_uncorrectable(4, "hit on a poisoned fill");
+
+    // Poisoned fill under a WritePartial miss, evicted and filled again
+    line = fresh_line(8'h35);
+    slc_ref_model::poison_memory(line, 2'b10);
+    op = write_partial(nodes[2], 2, line, fresh_data(), 64'h0001_0000_00FF_FF00);
+    wait_done(op);
+    expect_uncorrectable(4, "merge over a poisoned fill");
+    op = read_line(nodes[3], 3, line);
+    wait_done(op);
+    expect_uncorrectable(4, "read of a merged poisoned fill");
+    for (int i = 0; i < WAYS; i++)
+      void'(write_full(-1, 0, fresh_line(8'h35), fresh_data()));
+    wait_idle();
+    expect_true(u_memory.writeback_log.size() > 0 && u_memory.writeback_log[$] == line,
+                "the dirty line with a poisoned beat 1 was not written back");
+    expect_true(slc_ref_model::memory_poison_of(line) == 2'b10, "MemWrite data lost the poison of beat 1");
+    expect_uncorrectable(4, "writeback of a poisoned line");
+    op = read_line(nodes[0], 0, line);
+    wait_done(op);
+    expect_true(op.poison == 2'b10, $sformatf("refill of a poisoned writeback returned poison %b", op.poison));
+    expect_uncorrectable(4, "refill of a poisoned writeback");
+
+    // Poisoned WriteFull, read back and evicted dirty
+    line = fresh_line(8'h4E);
+    op = write_full(nodes[1], 1, line, fresh_data());
+    op.data_poison = 2'b01;
+    wait_done(op);
+    expect_uncorrectable(0, "poisoned WriteFull");
+    op = read_line(nodes[2], 2, line);
+    wait_done(op);
+    expect_true(op.poison == 2'b01, $sformatf("read of a poisoned WriteFull returned poison %b", op.poison));
+    expect_uncorrectable(4, "read of a poisoned WriteFull");
+    for (int i = 0; i < WAYS; i++)
+      void'(write_full(-1, 0, fresh_line(8'h4E), fresh_data()));
+    wait_idle();
+    expect_true(u_memory.writeback_log.size() > 0 && u_memory.writeback_log[$] == line
+                && slc_ref_model::memory_poison_of(line) == 2'b01,
+                "the poisoned WriteFull line was not written back with poison on beat 0");
+    expect_uncorrectable(4, "writeback of a poisoned WriteFull");
+
+    // Clean WritePartial into a poisoned line: full words become clean
+    line = fresh_line(8'h62);
+    way  = slc_ref_model::cache_access(line, 1).way;
+    op = write_full(nodes[3], 3, line, fresh_data());
+    op.data_poison = 2'b01;
+    wait_done(op);
+    reg_write(REG_ERR_FIRST, 32'h8000_0000);
+    op = write_partial(nodes[0], 0, line, fresh_data(), 64'h0000_1000_0000_0FFF);
+    wait_done(op);
+    expect_uncorrectable(4, "clean merge into a poisoned beat");
+    expect_data_error(8'h62, way, 0, -1, 1, unused, 0, "clean merge into a poisoned beat");
+    op = read_line(nodes[1], 1, line);
+    wait_done(op);
+    expect_true(op.poison == 2'b01, $sformatf("words 1 to 3 lost their poison in a merge, read poison %b", op.poison));
+    expect_uncorrectable(3, "read after word 0 was overwritten");
+    op = write_partial(nodes[2], 2, line, fresh_data(), 64'h0000_0100_FFFF_FF00);
+    wait_done(op);
+    expect_uncorrectable(3, "merge that overwrites words 1 to 3");
+    op = read_line(nodes[3], 3, line);
+    wait_done(op);
+    expect_true(op.poison == 2'b00, $sformatf("a fully overwritten beat still reads poison %b", op.poison));
+    expect_uncorrectable(0, "read of a fully overwritten beat");
+
+    // Poisoned WritePartial into a clean line: words with an enabled byte
+    line = fresh_line(8'h77);
+    op = write_full(nodes[0], 0, line, fresh_data());
+    wait_done(op);
+    op = write_partial(nodes[1], 1, line, fresh_data(), 64'h0000_0100_00FF_0008);
+    op.data_poison = 2'b01;
+    wait_done(op);
+    expect_uncorrectable(0, "poisoned merge into a clean line");
+    op = read_line(nodes[2], 2, line);
+    wait_done(op);
+    expect_true(op.poison == 2'b01, $sformatf("poisoned WritePartial read back with poison %b", op.poison));
+    expect_uncorrectable(2, "read of words 0 and 2 poisoned by a merge");
+
+    // A poisoned beat without enabled bytes poisons nothing
+    op = write_partial(nodes[3], 3, line, fresh_data(), 64'h0000_0000_FF00_0000);
+    op.data_poison = 2'b10;
+    wait_done(op);
+    expect_uncorrectable(2, "merge with a poisoned empty beat");
+    op = read_line(nodes[0], 0, line);
+    wait_done(op);
+    expect_true(op.poison == 2'b01, $sformatf("a poisoned beat without enabled bytes gave poison %b", op.poison));
+    expect_uncorrectable(2, "read after a poisoned empty beat");
+    for (int i = 0; i < WAYS; i++)
+      void'(write_full(-1, 0, fresh_line(8'h77), fresh_data()));
+    wait_idle();
+    expect_true(u_memory.writeback_log.size() > 0 && u_memory.writeback_log[$] == line
+                && slc_ref_model::memory_poison_of(line) == 2'b01,
+                "the line poisoned by a WritePartial was not written back with poison on beat 0");
+    expect_uncorrectable(2, "writeback of a line poisoned by a WritePartial");
+
+    // Poisoned beats that name no entry are dropped
+    for (int entry = TRACKER_ENTRIES; entry < TRACKER_ENTRIES + 4; entry++)
+      u_dat_in.send_stray(8'(entry), 1'b1);
+    run(40);
+    line = fresh_line(8'h8B);
+    op = write_full(nodes[1], 1, line, fresh_data());
+    wait_done(op);
+    op = read_line(nodes[2], 2, line);
+    wait_done(op);
+    expect_true(op.poison == 2'b00, "a dropped poisoned beat reached a line");
+    reg_expect(REG_ERR_STATUS, 32'h8);
+    expect_uncorrectable(0, "dropped poisoned beats");
+    clear_errors();
+  endtask
+
+  // ==========================================================================
+  // data_ecc
+  // ==========================================================================
+
+  task automatic expect_data_counts(int corrected, int uncorrectable, string step);
+    logic [31:0] value;
+    reg_read(REG_ERR_COUNT, value);
+    if (value !== {16'(uncorrectable), 16'(corrected)})
+      bench_fail($sformatf("%s: ERR_COUNT %08h, expected %0d corrected and %0d uncorrectable",
+                           step, value, corrected, uncorrectable));
+  endtask
+
+  // Uncorrectable words in every position of both beats in every bank. A
+  // poisoned WritePartial with one enabled byte places a stored double-bit
+  // syndrome in exactly one word, which error injection cannot reach.
+  task automatic test_data_ecc();
+    tile_op     op;
+    line_t      line;
+    int         way;
+    logic [7:0] pattern;
+    logic [31:0] value;
+
+    u_dat_out_sink.configure(8, 0, 64'h51);
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    u_memory.configure(20, 40, 20, 40, 61);
+    clear_errors();
+    pattern = '0;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      int uncorrectable;
+      clear_errors();
+      uncorrectable = 0;
+      for (int position = 0; position < 8; position++) begin
+        int       beat;
+        int       word;
+        int       set;
+        line_be_t one_byte;
+        string    step;
+
+        beat     = position / 4;
+        word     = position % 4;
+        set      = 16 * (2 * position + bank % 2) + 4 * ((position + bank) % 4) + bank;
+        one_byte = 64'(1) << (8 * position + (position + bank) % 8);
+        step     = $sformatf("bank %0d beat %0d word %0d", bank, beat, word);
+
+        line = fresh_line(set);
+        way  = slc_ref_model::cache_access(line, 1).way;
+        op = write_full(nodes[0], 0, line, fresh_data());
+        wait_done(op);
+        op = write_partial(nodes[1], 1, line, fresh_data(), one_byte);
+        op.data_poison = 2'(1 << beat);
+        wait_done(op);
+
+        // Read path
+        reg_write(REG_ERR_FIRST, 32'h8000_0000);
+        op = read_line(nodes[2], 2, line);
+        wait_done(op);
+        expect_true(op.poison == 2'(1 << beat), $sformatf("%s read: poison %b", step, op.poison));
+        reg_read(REG_ERR_FIRST, value);
+        if (bank == 0 && position == 0)
+          pattern = value[23:16];
+        expect_data_error(set, way, beat, word, 1, pattern, 1, {step, " read"});
+        uncorrectable++;
+
+        // Merge path, one other byte of the word: the word stays poisoned
+        reg_write(REG_ERR_FIRST, 32'h8000_0000);
+        op = write_partial(nodes[3], 3, line, fresh_data(), one_byte ^ (64'hFF << (8 * position)));
+        wait_done(op);
+        expect_data_error(set, way, beat, word, 1, pattern, 1, {step, " merge"});
+        uncorrectable++;
+        op = read_line(nodes[0], 0, line);
+        wait_done(op);
+        expect_true(op.poison == 2'(1 << beat), $sformatf("%s merge: read poison %b", step, op.poison));
+        uncorrectable++;
+
+        // All eight bytes: the word is written clean
+        op = write_partial(nodes[1], 1, line, fresh_data(), 64'hFF << (8 * position));
+        wait_done(op);
+        uncorrectable++;
+        op = read_line(nodes[2], 2, line);
+        wait_done(op);
+        expect_true(op.poison == 2'b00, $sformatf("%s overwritten: read poison %b", step, op.poison));
+      end
+      reg_expect(REG_ERR_STATUS, 32'h8);
+      expect_data_counts(0, uncorrectable, $sformatf("bank %0d", bank));
+    end
+    clear_errors();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
+  // A run may chain tests, separated by commas
+  function automatic void split_tests(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string run_name;
+    string tests [$];
+
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    rng           = new(64'(seed) ^ 64'hC0FFEE);
     mesh_reset_ns = (4.0 * mesh_period > 3.0 * REG_PERIOD) ? 4.0 * mesh_period : 3.0 * REG_PERIOD;
     reg_reset_ns  = 3.0 * REG_PERIOD;
-    $display("test %s seed %0d mesh_clk %.3f ns reg_clk %.3f ns", test_name, seed, mesh_period, REG_PERIOD);
+    split_tests(run_name, tests);
 
-    case (test_name)
-      "workload":   test_workload();
-      "reset_mesh": test_reset_mesh();
-      "reset_reg":  test_reset_reg();
-      "reset_both": test_reset_both();
-      "retry":      test_retry();
-      "victim":     test_victim();
-      "partial":    test_partial();
-      "plru":       test_plru();
-      "fills":      test_fills();
-      "tag_ecc":    test_tag_ecc();
-      "random":     test_random();
-      default:      bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      rng       = new(64'(seed) ^ 64'hC0FFEE);
+      $display("test %s seed %0d mesh_clk %.3f ns reg_clk %.3f ns", test_name, seed, mesh_period, REG_PERIOD);
 
-    wait_idle();
-    $display("test %s finished in cycle %0d", test_name, cycle);
+      case (test_name)
+        "workload":   test_workload();
+        "reset_mesh": test_reset_mesh();
+        "reset_reg":  test_reset_reg();
+        "reset_both": test_reset_both();
+        "retry":      test_retry();
+        "victim":     test_victim();
+        "partial":    test_partial();
+        "plru":       test_plru();
+        "fills":      test_fills();
+        "tag_ecc":    test_tag_ecc();
+        "data_ecc":   test_data_ecc();
+        "poison":     test_poison();
+        "random":     test_random();
+        default:      bench_fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      wait_idle();
+      $display("test %s finished in cycle %0d", test_name, cycle);
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -42,12 +42,12 @@ module slc_tb_dat_in
   endfunction
 
   // A line of junk whose txnid names no entry waiting for data
-  function automatic void send_stray(logic [7:0] txnid);
+  function automatic void send_stray(logic [7:0] txnid, bit poison = 0);
     dat_in_flit_t flit;
     for (int beat = 0; beat < 2; beat++) begin
       flit.header.reserved = '0;
       flit.header.opcode   = '0;
-      flit.header.poison   = 1'b0;
+      flit.header.poison   = poison;
       flit.header.beat     = beat[0];
       flit.header.txnid    = txnid;
       flit.header.src      = 7'd99;

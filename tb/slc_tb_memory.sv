@@ -33,6 +33,7 @@ module slc_tb_memory
     int         entry;
     line_t      line;
     line_data_t data;
+    logic [1:0] poison;
     longint     arrival;
     longint     due;
   endclass
@@ -170,6 +171,7 @@ module slc_tb_memory
         read.entry   = entry;
         read.line    = req.addr;
         read.data    = slc_ref_model::memory_value(req.addr);
+        read.poison  = slc_ref_model::memory_poison_of(req.addr);
         read.arrival = cycle;
         read.due     = cycle + rng.range(read_latency_min, read_latency_max);
 
@@ -238,7 +240,7 @@ module slc_tb_memory
     dat_in_flit_t flit;
     flit.header.reserved = '0;
     flit.header.opcode   = '0;
-    flit.header.poison   = 1'b0;
+    flit.header.poison   = read.poison[beat];
     flit.header.beat     = beat[0];
     flit.header.txnid    = 8'(read.entry);
     flit.header.src      = slc_ref_model::mem_node();
@@ -258,9 +260,9 @@ module slc_tb_memory
       if (!in_reset) begin
         foreach (writes[entry])
           if (writes[entry].have_request && writes[entry].beats == 2)
-            slc_ref_model::memory_store(writes[entry].line, writes[entry].data);
+            slc_ref_model::memory_store(writes[entry].line, writes[entry].data, writes[entry].poison);
         foreach (completing[i])
-          slc_ref_model::memory_store(completing[i].line, completing[i].data);
+          slc_ref_model::memory_store(completing[i].line, completing[i].data, completing[i].poison);
         slc_ref_model::mesh_reset();
       end
       in_reset = 1;
@@ -297,7 +299,7 @@ module slc_tb_memory
       // Writes reach the image when their Comp is due
       for (int i = 0; i < completing.size(); ) begin
         if (completing[i].due <= cycle) begin
-          slc_ref_model::memory_store(completing[i].line, completing[i].data);
+          slc_ref_model::memory_store(completing[i].line, completing[i].data, completing[i].poison);
           comp_queue.push_back(completing[i]);
           completing.delete(i);
         end else begin
@@ -337,6 +339,7 @@ module slc_tb_memory
 
       // Fill data handed to the dat_in sender
       if (line_taken && presented != null) begin
+        slc_ref_model::line_filled(presented.line, presented.poison);
         fill_sent[presented.line] = cycle;
         read_entry_busy[presented.entry] = 0;
         fills_outstanding--;

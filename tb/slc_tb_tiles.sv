@@ -183,7 +183,7 @@ module slc_tb_tiles
     dat_in_flit_t flit;
     flit.header.reserved = '0;
     flit.header.opcode   = '0;
-    flit.header.poison   = 1'b0;
+    flit.header.poison   = op.data_poison[beat];
     flit.header.beat     = beat[0];
     flit.header.txnid    = 8'(op.dbid);
     flit.header.src      = 7'(op.tile);
