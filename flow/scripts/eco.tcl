@@ -214,19 +214,25 @@ if {[dict size $rerouted] <= $keep_limit} {
   dict for {name net} $rerouted {
     destroy_wire $net
   }
+
+  # Started on the guides of a routed database, the incremental router kept
+  # working on congestion for as long as it was let run. It gets the flow's
+  # 30 congestion iterations and leaves what remains to the detailed router.
+  log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $reports/congestion_eco.rpt
 } else {
+  # With every wire going, the guides are made afresh. Guides from the
+  # incremental router with congestion left over led the R12 bank's reroute
+  # into shorts with macro blockages that 16 iterations did not clear.
+  log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       destroy_wire $net
     }
   }
+  log_cmd global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -congestion_report_file $reports/congestion_eco.rpt
 }
-
-# Started on the guides of a routed database, the incremental router kept
-# working on congestion for as long as it was let run. It gets the flow's 30
-# congestion iterations and leaves what remains to the detailed router.
-log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $reports/congestion_eco.rpt
 
 set drt_args {}
 append_env_var drt_args dbProcessNode -db_process_node 1
