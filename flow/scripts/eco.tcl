@@ -115,8 +115,13 @@ if {[env_or MATCH_CELL_FOOTPRINT 0]} {
 
 global_route -start_incremental
 
+# The hold buffers stay out of design and setup repair. Allowed there, the
+# R12 bank's repair buffered a macro enable with two HB1xp67 at 206 and
+# 213 ps, and setup fell from -86.5 to -233.3 ps.
+set_dont_use [get_lib_cells */HB*]
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$footprint -verbose
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint -verbose
+unset_dont_use [get_lib_cells */HB*]
 
 # Reaching the cap stops hold repair with an error (RSZ-0060). The buffers in
 # place stay, and the misses left over are reported below.
