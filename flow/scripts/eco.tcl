@@ -301,5 +301,9 @@ if {![design_is_routed]} {
 # Result
 # ----------------------------------------------------------------------------
 
-eco_extract $::env(RESULTS_DIR)/5_3_eco.spef
+# Extraction drops the router's patch wires from the database, which the
+# fill step writes after this hook: the R12 bank lost its min-area patches
+# (15,842 Min_Area markers on M2 at sign-off). The report after the reroute
+# therefore uses the global-routing estimate.
+estimate_parasitics -global_routing
 eco_report after
