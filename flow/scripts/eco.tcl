@@ -211,10 +211,11 @@ if {![dict size $rerouted]} {
 # A detailed router started afresh assigns tracks to every guide again and
 # takes the kept wires of untouched nets for obstacles. In the ECO trial on
 # the R11 bank it met 324,647 violations in its first pass with 1,750 touched
-# nets stripped, so past SLC_ECO_KEEP_LIMIT touched nets every signal wire
-# goes and the guides stay. A small repair keeps the other wires, since a
-# full reroute of the tag takes over an hour.
-set keep_limit [env_or SLC_ECO_KEEP_LIMIT 300]
+# nets stripped. The extraction above has also dropped the patch wires of
+# every net, so by default every signal wire goes and is routed again.
+# SLC_ECO_KEEP_LIMIT keeps the untouched wires of a repair touching at most
+# that many nets, for a database whose nets carry no patches.
+set keep_limit [env_or SLC_ECO_KEEP_LIMIT 0]
 if {[dict size $rerouted] <= $keep_limit} {
   dict for {name net} $rerouted {
     destroy_wire $net
