@@ -152,19 +152,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks mesh_clk] -to [get_cl
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks mesh_clk]
 set_false_path -hold -from [get_clocks mesh_clk] -to [get_clocks reg_clk]
 
-# In shift, scan enable also reaches the reg_clk flops of chain 42 and the
-# register bridge's clock gates. The tester sets it against each shift clock,
-# so it gets a delay on reg_clk as well, and each clock's delay times only
-# that clock's registers. The bound above is for the bridge's held fields and
-# would otherwise cover the enable's whole tree (-478 ps in shift on the T7
-# layout).
-if {$mode eq "shift"} {
-  set_input_delay {*}$reg_outside -max 400 -add_delay [required ports scan_en]
-  set_input_delay {*}$reg_outside -min 0   -add_delay [required ports scan_en]
-  set_false_path -from [get_clocks mesh_clk] -through [required ports scan_en] -to [get_clocks reg_clk]
-  set_false_path -from [get_clocks reg_clk] -through [required ports scan_en] -to [get_clocks mesh_clk]
-}
-
 # The resets assert asynchronously into the reset synchronizers (and straight
 # through in test mode). Bound their wires to one mesh period and drop hold,
 # because assertion has no clock to hold against.
@@ -186,10 +173,14 @@ set_false_path -from $reset_ports -to $reg_outputs
 # The flow leaves scan enable and test mode free so that its hold repair
 # sees the shift paths as well. Their nets to the four banks are 500 um long
 # and meet setup only at the shift clock, which the shift mode times, so the
-# flow times them for hold only.
+# flow times them for hold only on mesh_clk. Scan enable also reaches the
+# reg_clk flops of chain 42 and the register bridge's clock gates, where the
+# 1 ns crossing bound above holds in shift too (-478 ps on the T7 layout,
+# whose flow had left it untimed), so the flow repairs that branch for setup.
 if {$mode eq "flow"} {
   set_input_delay {*}$mesh_outside -max 0 [required ports {scan_en test_mode}]
-  set_false_path -setup -from [required ports {scan_en test_mode}]
+  set_false_path -setup -from [required ports test_mode]
+  set_false_path -setup -from [required ports scan_en] -to [get_clocks mesh_clk]
 
   # Sign-off holds clock pins to 60 ps at TT, and a leaf of the data-in
   # register ended at 60.3 ps (run T7), so the flow's clock nets are
