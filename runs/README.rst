@@ -56,6 +56,10 @@ R11  47f808f  slc_bank  routed    -65.8 [16]_  -658      -75.7     0         0  
 R11  47f808f  slc_tag   routed    -13.8        -29       -30.0     0         0         35,288    5,383       r11_rebuild
 T7   47f808f  slc_top   cts fail  [17]_        not kept  -97.3     not run   not run   not kept  not kept    r11_rebuild
 T7   08ce54b  slc_top   routed    -120 [18]_   -6,026    -75.9     0         0         27,162    4,382       r11_rebuild
+R12  6c01d8d  slc_bank  routed    -86.5 [19]_  not kept  -97.3     0         0         not kept  3,266       r12_closure
+R12  0635a1c  slc_bank  eco       -56.4 [20]_  not kept  -110.9    0         0         not kept  3,266       r12_closure
+R12  6c01d8d  slc_tag   routed    -9.6 [21]_   not kept  -46.2     0         0         not kept  not kept    r12_closure
+T8   6c01d8d  slc_top   grt       -58.2 [22]_  not kept  -19.9     0         not run   not kept  not kept    r12_closure
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -104,6 +108,18 @@ T7   08ce54b  slc_top   routed    -120 [18]_   -6,026    -75.9     0         0  
    early views, with the delay-chain nets renamed by delay_net_names.tcl
    (commit 2c3c6ba); the flow read -2.7 ps setup and +15.0 ps hold after its
    repair at global routing.
+.. [19] The ECO stage's figures before its repair, with extracted parasitics,
+   flow mode; after the tree the flow read -8.2 ps setup and -46.0 ps hold.
+.. [20] Sign-off's output setup at SS after the ECO stage; register setup
+   -41.6 ps, hold on inputs -110.9 ps. SIGNOFF FAIL on routing, drc and lvs,
+   which the ECO's extraction after the reroute caused by dropping patch
+   wires.
+.. [21] The flow after global routing and its repair; hold is after the tree.
+   Detailed routing ended with no violation after 12 iterations; no ECO,
+   finish or sign-off.
+.. [22] The flow after global routing and its repair, estimated parasitics,
+   with the bank's early views of R12 and the tag's views of R11; not routed
+   further.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the
