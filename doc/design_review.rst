@@ -154,9 +154,9 @@ C-1    Poison on dat_in was ignored. A fill      high      The data-in FIFO carr
        returned without poison, and its                    syndrome, so that reads return
        writeback carried none.                             poison and writebacks carry it
                                                            (Apse-SLC interface, section 3.3.1).
-C-2    scan_en and test_mode were held by case   medium    The shift mode holds only test_mode,  sign-off timing of the
-       analysis in both sign-off modes, so the             and scan_en takes 1 ns of the 10 ns   shift mode at every
-       scan enable nets to every scan flop,                period inside each partition, with    level after the rebuild
+C-2    scan_en and test_mode were held by case   medium    The shift mode holds only test_mode,  sign-off shift timing
+       analysis in both sign-off modes, so the             and scan_en takes 1 ns of the 10 ns   of the bank, run R12
+       scan enable nets to every scan flop,                period inside each partition, with    (misses by 76.0 ps)
        about 500 um to the far banks, were                 the reason in the constraints.
        timed in no sign-off mode.
 C-3    The pin plan of the specification still   medium    scripts/pin_plan.tcl (make pin-plan)  make pin-plan on runs
