@@ -72,7 +72,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (about 22 minutes on a clean clone at commit e3ce47f, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (about 17 minutes on a clean clone at commit 160c796, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
@@ -102,9 +102,9 @@ Closed at this commit:
 - Self-checking testbench with reference model, passing at every level on
   RTL; the data-error test puts an uncorrectable word in every word and beat
   position through the pins.
-- Mutant bars met at the bank (28/30 and 18/20) and the tag with this
-  commit's bench, coverage at every level, both in CI (the top's bar is
-  checked there).
+- Mutant bars met at every level with this commit's bench (bank 28/30 and
+  18/20), and coverage at every level, both in CI (passed on a clean clone of
+  commit 160c796).
 - scan_en is timed in the shift mode at every level (C-2); the pin plan is
   generated from the routed databases (C-3, `make pin-plan`); the tag's
   router time was traced to its cause (C-4, run record R12) and its tail
