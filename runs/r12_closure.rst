@@ -207,6 +207,20 @@ FIFO slots, whose launch clock sits behind 13 delay buffers. The top's tree
 delays its registers by about 770 ps to meet the partitions' insertion, and
 the branches of the data-in block end up to 100 ps apart.
 
+5a The corrected ECO stage
+=========================
+
+The bank's ECO stage was run once more with both corrections (commit
+f7ec597): no extraction after the reroute, and a full reroute with fresh
+guides. `signoff run --only routing,lvs` then passes both on the new final
+database (routing 6 of 6, lvs 7 of 7), where the run above failed them. Its
+own report after the reroute, on the global-routing estimate, reads -143.0 ps
+setup and -84.4 ps hold at the slow corner, with 213 setup and 282 hold
+endpoints. `signoff run --only slack,clocks,electrical` gives exactly the figures of
+the first sign-off (setup -41.6 ps, output setup -56.4 ps, hold -110.9 ps,
+shift setup -76.0 ps, port skew 107.4 ps, 50 slew pins), since the reroute
+is the same and only the patch wires differ. The drc deck was not run on it.
+
 6 Not done or not checked
 =========================
 
@@ -215,8 +229,8 @@ the branches of the data-in block end up to 100 ps apart.
 - The top was not built against final partition views, not detail-routed, and
   not signed off; its ir figure is the floorplan analysis of run T8.
 - Flat timing and the scan shift simulation did not run on the R12 results.
-- The two ECO corrections after the bank's sign-off (no extraction after the
-  reroute, full reroute by default) are untested.
+- The corrected ECO's bank went through routing, lvs and the timing checks
+  only (section 5a); drc and the rest of the sign-off did not run on it.
 - The proposals of run R12 for the tag's M2 (a region adjustment over the
   logic columns, room for the tree in placement) were not run.
 - The starvation gap of the bank (specification section 5.2) cannot be

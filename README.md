@@ -128,8 +128,10 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   and lvs: the ECO stage extracted parasitics after its reroute, which drops
   the router's patch wires before the database is written (15,842 Min_Area
   markers on M2, corner spacing, one missing M2 stub). The ECO stage no
-  longer does this and reroutes every net by default; the corrected stage
-  had not finished when this commit was made.
+  longer does this and reroutes every net by default; with the corrected
+  stage, `signoff run --only routing,lvs` passes both on the bank, and the
+  timing checks give the same figures (runs/r12_closure.rst, section 5a).
+  drc has not run on that database.
 - slc_bank (run R12): hold -110.9 ps at SS on input ports and port skew
   107.4 ps on 76 registers, both from the port-register tree, whose upper
   levels sit in the middle of the partition and feed the north-edge
