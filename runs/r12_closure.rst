@@ -29,8 +29,8 @@ Poison kept with the line          review finding C-1              rtl/bank, rtl
                                                                    interface section 3.3.1
 Steering lookup at the FIFO input  top setup -119.8 ps, T7         rtl/top/slc_data_in.sv, section 6
 scan_en timed in shift             review finding C-2              constraints, the partitions' sign-off files
-scan_en branch to reg_clk timed   top shift setup -478 ps on the  constraints/slc_top.sdc (after T8)
-in the flow                        T7 layout
+scan_en to reg_clk in the flow     top shift setup -478 ps on the  constraints/slc_top.sdc (after T8)
+                                   T7 layout
 Hold shares 10 ps in, -20 ps out   flat timing of T7 (section      constraints/slc_bank.sdc, slc_tag.sdc
 (bank), 0 ps out (tag)             12.4)
 Chains regrouped by clock branch   bank hold -75.7 ps on scan-in   flow/scripts/scan_reorder.tcl
@@ -208,7 +208,7 @@ delays its registers by about 770 ps to meet the partitions' insertion, and
 the branches of the data-in block end up to 100 ps apart.
 
 5a The corrected ECO stage
-=========================
+==========================
 
 The bank's ECO stage was run once more with both corrections (commit
 f7ec597): no extraction after the reroute, and a full reroute with fresh
