@@ -73,6 +73,16 @@ proc eco_report {stage} {
 eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(OBJECTS_DIR)/eco_before.spef
 source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
 set_propagated_clock [all_clocks]
+
+# A partition's scan inputs carry data only in shift, and its func and shift
+# modes give them half the period (constraints, scan inputs). The flow mode
+# keeps them at the crossing share of 200 ps, which left the R13 tag's chain
+# heads 46 ps of setup against 40 to 50 ps of hold to repair, so the ECO
+# times them as sign-off does.
+if {$::env(DESIGN_NAME) ne "slc_top"} {
+  set scan_period [get_property [get_clocks mesh_clk] period]
+  set_input_delay {*}[at_mean_arrival mesh_clk] -max [expr {$scan_period / 2}] [get_ports {scan_in[*]}]
+}
 eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
 eco_report before
 
@@ -119,11 +129,12 @@ proc env_or {name default} {
 
 set slew_margin  [env_or SLEW_MARGIN 10]
 set cap_margin   [env_or CAP_MARGIN 10]
-# The parasitics here are the sign-off's extraction, so hold keeps only the
-# 4 to 6 ps by which flat timing reads a partition's hold worse than the
-# partition alone
+# The parasitics here are the sign-off's extraction, so hold keeps the 4 to
+# 6 ps by which flat timing reads a partition's hold worse than the partition
+# alone, and the TT corner, which the flow does not load: after the R13
+# bank's ECO at a margin of 5 ps, TT hold read -1.3 ps on six inputs
 set setup_margin [env_or SLC_ECO_SETUP_MARGIN [env_or SETUP_SLACK_MARGIN 10]]
-set hold_margin  [env_or SLC_ECO_HOLD_MARGIN 5]
+set hold_margin  [env_or SLC_ECO_HOLD_MARGIN 10]
 set max_buffers  [env_or SLC_ECO_MAX_BUFFERS 1000]
 
 # repair_timing caps hold buffers as a share of the instances
@@ -134,7 +145,62 @@ if {[env_or MATCH_CELL_FOOTPRINT 0]} {
   set footprint -match_cell_footprint
 }
 
+# Sign-off limits the clock transition at TT, which the flow does not load.
+# The R13 bank's u_drain.inj_arm_q sits 37 um from its leaf buffer (BUFx8),
+# which the tree's relocation put at the median of its five loads: 68.0 ps at
+# SS and 61.3 ps at TT against 60. A register clock pin over
+# SLC_ECO_CLOCK_SLEW at SS (62 ps, about 56 ps at TT by that ratio) gets the
+# next stronger buffer as its net's driver. Macros keep the limits of their
+# own views and are left out. The sizes change before the global-routing
+# estimate is set up below: changed after it, the next repair stopped with
+# EST-0104 (inconsistent parasitics state).
+proc eco_clock_slew {limit} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set steps {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\w+)$} $master match size flavor]} {
+      puts "eco: clock driver $name ($master) is not a buffer and keeps its size"
+      continue
+    }
+    set step [lsearch $steps $size]
+    if {$step < 0 || $step == [llength $steps] - 1} {
+      puts "eco: clock driver $name ($master) has no stronger size"
+      continue
+    }
+    set stronger [lindex $steps [expr {$step + 1}]]$flavor
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
+    puts "eco: clock driver $name $master -> $stronger"
+  }
+  return [dict size $drivers]
+}
+eco_clock_slew [env_or SLC_ECO_CLOCK_SLEW 62]
+
 global_route -start_incremental
+
+# The resizer estimates the nets that it changes from its parasitics source.
+# With only the SPEF read it has none and falls back to wire load (EST-0027):
+# in run R13 the bank's hold pass then saw no wire behind a BUFx2 that it put
+# ahead of an input buffer, and setup on b_cmd_valid fell from -21.1 to
+# -83.8 ps. The global-routing estimate is made the source and the SPEF read
+# over it, so that untouched nets keep the extraction and changed nets get
+# the estimate (on the R13 bank both reports then equal the extraction's).
+estimate_parasitics -global_routing
+eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
 
 # The hold buffers stay out of design and setup repair. Allowed there, the
 # R12 bank's repair buffered a macro enable with two HB1xp67 at 206 and
@@ -167,6 +233,66 @@ eco_repair_hold $setup_margin $hold_margin $buffer_percent $footprint
 set_dont_use [get_lib_cells */HB*]
 eco_repair_hold $setup_margin $hold_margin $buffer_percent $footprint
 unset_dont_use [get_lib_cells */HB*]
+
+# Both passes can stop with endpoints under the margin (RSZ-0064): on the R13
+# tag the hold cells went in for one endpoint of 189 and the plain buffers for
+# 117. What is left gets delay cells at the endpoint's own pin, one a round
+# for each endpoint (insert_buffer -load_pins). A cell after which the
+# endpoint's setup falls under the setup margin is taken out again, and the
+# endpoint tries the smaller cell or is left.
+proc eco_hold_pins {hold_margin setup_margin max_cells} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells [list [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]]
+  set step [dict create]
+  set added 0
+  set undone 0
+  for {set round 1} {$round <= 8 && $added < $max_cells} {incr round} {
+    set endpoints [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max [expr {$hold_margin - 0.01}]] {
+      set pin [get_property $path endpoint]
+      dict set endpoints [get_full_name $pin] $pin
+    }
+    set round_added 0
+    set round_undone $undone
+    dict for {name pin} $endpoints {
+      if {![dict exists $step $name]} {
+        # A hold cell for a miss over 20 ps, else a plain buffer
+        dict set step $name [expr {$hold_margin - [get_property $pin slack_min] > 20 ? 0 : 1}]
+      }
+      set index [dict get $step $name]
+      if {$index >= [llength $cells] || [get_property $pin slack_max] < $setup_margin} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set id [incr ::eco_hold_pin_id]
+      insert_buffer -buffer_cell [lindex $cells $index] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$id -net_name eco_hold_net_$id
+      if {[get_property $pin slack_max] < $setup_margin} {
+        set inst [get_cells -quiet eco_hold_$id]
+        if {[llength $inst] != 1} {
+          error "eco.tcl: delay cell eco_hold_$id not found"
+        }
+        remove_buffers $inst
+        dict set step $name [expr {$index + 1}]
+        incr undone
+        continue
+      }
+      incr round_added
+      if {[incr added] >= $max_cells} {
+        break
+      }
+    }
+    puts "eco: hold round $round, [dict size $endpoints] endpoints under the margin, $round_added delay cells kept, $undone taken out so far"
+    if {!$round_added && $undone == $round_undone} {
+      break
+    }
+  }
+  return $added
+}
+set ::eco_hold_pin_id 0
+eco_hold_pins $hold_margin $setup_margin [env_or SLC_ECO_HOLD_PIN_CELLS 600]
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -251,6 +377,23 @@ if {![dict size $rerouted]} {
 # the wires of the others; a larger one reroutes every signal net.
 set keep_limit [env_or SLC_ECO_KEEP_LIMIT 2000]
 if {[dict size $rerouted] <= $keep_limit} {
+  # The tree's nets were routed under its non-default rules (double spacing).
+  # Checked again around the rerouted nets, their kept wires met the rails'
+  # spacing of that rule: the R13 tag's reroute stayed at 1,584 violations for
+  # 58 iterations, 1,275 of them M1 and M2 spacing between VDD or VSS and the
+  # gated clock nets of the class logs, with gaps of 27 nm, legal at the
+  # layers' own spacing. The rules guide new clock wiring only; the kept wires
+  # keep their shape, and the clock nets that the ECO reroutes take the
+  # layers' own rules.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "eco: non-default rules taken off $ndr_nets nets"
+
   dict for {name net} $rerouted {
     destroy_wire $net
   }
