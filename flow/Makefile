@@ -61,7 +61,8 @@ STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/final_re
 # the ones after it when its stamp changed, run it, record the stamp. With an
 # unchanged stamp the stage's results get new dates, one second apart in
 # their order and after every other result, so that ORFS, which compares
-# dates, keeps them. With
+# dates, keeps them. The clock period that ORFS derives from the SDC comes
+# first among the synthesis results. With
 # SLC_ADOPT set, the stamps of existing results are recorded and nothing runs.
 define stamped
 	@stamps=$(BUILD_DIR)/$(1)/stamps; mkdir -p $$stamps; \
@@ -80,7 +81,7 @@ define stamped
 	  case $(2) in synth) prefix=1;; floorplan) prefix=2;; place) prefix=3;; cts) prefix=4;; route|eco) prefix=5;; finish) prefix=6;; esac; \
 	  stamp_time=$$(( $$(stat -c %Y $$results/* 2>/dev/null | sort -n | tail -1) + 1 )); \
 	  now=$$(date +%s); [ $$now -gt $$stamp_time ] && stamp_time=$$now; \
-	  for file in $$(stat -c '%.9Y %n' $$results/$${prefix}_* $$([ $$prefix = 5 ] && echo $$results/route.guide) 2>/dev/null \
+	  for file in $$([ $$prefix = 1 ] && echo $$results/clock_period.txt) $$(stat -c '%.9Y %n' $$results/$${prefix}_* $$([ $$prefix = 5 ] && echo $$results/route.guide) 2>/dev/null \
 	      | sort -k1,1n -k2,2 | cut -d' ' -f2); do \
 	    touch -d @$$stamp_time $$file; stamp_time=$$((stamp_time + 1)); \
 	  done; \
