@@ -237,15 +237,16 @@ unset_dont_use [get_lib_cells */HB*]
 # Both passes can stop with endpoints under the margin (RSZ-0064): on the R13
 # tag the hold cells went in for one endpoint of 189 and the plain buffers for
 # 117. What is left gets delay cells at the endpoint's own pin, one a round
-# for each endpoint (insert_buffer -load_pins). A cell after which the
-# endpoint's setup falls under the setup margin is taken out again, and the
-# endpoint tries the smaller cell or is left.
+# for each endpoint (insert_buffer -load_pins), where the endpoint's setup
+# slack covers the cell's delay at SS with the setup margin: 100 ps for the
+# hold cell and 50 ps for a BUFx2 (48 ps on a tag input in a trial of this
+# pass). Taking a cell out again inside the incremental global route stopped
+# the router (GRT-0013), so a cell is only put in where it fits.
 proc eco_hold_pins {hold_margin setup_margin max_cells} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set cells [list [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]]
-  set step [dict create]
+  set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+  set buf_cell  [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   set added 0
-  set undone 0
   for {set round 1} {$round <= 8 && $added < $max_cells} {incr round} {
     set endpoints [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
@@ -254,38 +255,28 @@ proc eco_hold_pins {hold_margin setup_margin max_cells} {
       dict set endpoints [get_full_name $pin] $pin
     }
     set round_added 0
-    set round_undone $undone
     dict for {name pin} $endpoints {
-      if {![dict exists $step $name]} {
-        # A hold cell for a miss over 20 ps, else a plain buffer
-        dict set step $name [expr {$hold_margin - [get_property $pin slack_min] > 20 ? 0 : 1}]
-      }
-      set index [dict get $step $name]
-      if {$index >= [llength $cells] || [get_property $pin slack_max] < $setup_margin} {
+      set hold  [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold_margin - $hold > 20 && $setup - 100 > $setup_margin} {
+        set cell $hold_cell
+      } elseif {$setup - 50 > $setup_margin} {
+        set cell $buf_cell
+      } else {
         continue
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set id [incr ::eco_hold_pin_id]
-      insert_buffer -buffer_cell [lindex $cells $index] -load_pins [list $pin] \
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_hold_$id -net_name eco_hold_net_$id
-      if {[get_property $pin slack_max] < $setup_margin} {
-        set inst [get_cells -quiet eco_hold_$id]
-        if {[llength $inst] != 1} {
-          error "eco.tcl: delay cell eco_hold_$id not found"
-        }
-        remove_buffers $inst
-        dict set step $name [expr {$index + 1}]
-        incr undone
-        continue
-      }
       incr round_added
       if {[incr added] >= $max_cells} {
         break
       }
     }
-    puts "eco: hold round $round, [dict size $endpoints] endpoints under the margin, $round_added delay cells kept, $undone taken out so far"
-    if {!$round_added && $undone == $round_undone} {
+    puts "eco: hold round $round, [dict size $endpoints] endpoints under the margin, $round_added delay cells"
+    if {!$round_added} {
       break
     }
   }
@@ -437,24 +428,45 @@ set drt_args [concat -output_drc $reports/5_3_eco_drc.rpt \
 
 # The router can stop on pins of untouched nets next to the changes (DRT-1231,
 # no access point). Those nets lose their wires as well and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$drt_args} message]
-  set drt_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
-  if {$attempt >= 3 || ![llength $pins]} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      puts "eco: wires of [[$iterm getNet] getName] destroyed for pin $pin"
-      destroy_wire [$iterm getNet]
+proc eco_detailed_route {drt_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$drt_args} message]
+    set drt_log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
+    if {$attempt >= 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        puts "eco: wires of [[$iterm getNet] getName] destroyed for pin $pin"
+        destroy_wire [$iterm getNet]
+      }
     }
   }
+}
+eco_detailed_route $drt_args
+
+# The reroute with kept wires can end on violations among the kept wires that
+# the router does not clear: the R14 bank stayed at 67 (M2 shorts between port
+# nets and new hold buffers along the north pin edge) for seven iterations.
+# Every signal net is then routed again from a fresh global route, as the
+# stage does for a larger repair.
+if {[dict size $rerouted] <= $keep_limit && [drt::detailed_route_num_drvs] > 0} {
+  puts "eco: the reroute with kept wires left [drt::detailed_route_num_drvs] violations; every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      destroy_wire $net
+    }
+  }
+  log_cmd global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -congestion_report_file $reports/congestion_eco_full.rpt
+  eco_detailed_route $drt_args
 }
 
 if {![env_or SKIP_ANTENNA_REPAIR_POST_DRT 0] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
