@@ -122,19 +122,6 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max [expr {$period - 1000}] [required ports scan_en]
 }
 
-# The scan inputs carry data only in shift, where they take the chain before
-# them through the top: about 1 ns of wire and buffers at most, at the 10 ns
-# shift clock. In func they carry nothing, yet the scan flops' checks on them
-# stay timed (sign-off's func mode reports scan_in to SI hold). Both modes
-# give the partition half the period for them, so that a chain head on a late
-# branch has room for the hold delay that the 10 ps input share asks
-# (in the R13 bank, 13 scan inputs kept -3.0 ps of hold at FF
-# behind the 200 ps share). The flow mode below keeps the crossing share, and the ECO stage
-# times the scan inputs as these modes do.
-if {$mode ne "flow"} {
-  set_input_delay {*}$outside -max [expr {$period / 2}] [required ports {scan_in[*]}]
-}
-
 # The flow leaves scan enable and test mode free so that its hold repair sees
 # the shift paths as well, and gives them the whole func period
 if {$mode eq "flow"} {

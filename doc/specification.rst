@@ -1125,15 +1125,6 @@ which test mode passes straight from the mesh_rst_n port under its 1,000 ps
 bound. scan_en reaches u_bank3 with 1,481.2 ps of slack, its receiver share
 being 809.1 ps of the 1,000 ps that the bank constraints give it.
 
-The partitions' scan inputs carry data only in shift, yet the scan flops'
-checks on them are timed in func as well. The partition constraints give them
-half the period in both modes (500 ps and 5,000 ps after the mean), since a
-chain head on a late clock branch needs hold delay that a 200 ps receiver
-share leaves no room for: the tag's class-log chain heads of run R13 sit 50 to
-60 ps after the partition's mean at FF, with 46 ps of setup slack at SS under
-the 200 ps share. The flow mode keeps the 200 ps up to the ECO stage, which
-times the scan inputs as the sign-off modes do.
-
 The earliest arrivals in func mode at FF are listed below (ps, run T7 with
 R11), each the least over the bits of the group and over the four banks. The
 sender column is the sender's clock to pin from its mean, and the top column

@@ -74,15 +74,6 @@ eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(OBJECTS_DIR)/eco_before.spe
 source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
 set_propagated_clock [all_clocks]
 
-# A partition's scan inputs carry data only in shift, and its func and shift
-# modes give them half the period (constraints, scan inputs). The flow mode
-# keeps them at the crossing share of 200 ps, which left the R13 tag's chain
-# heads 46 ps of setup against 40 to 50 ps of hold to repair, so the ECO
-# times them as sign-off does.
-if {$::env(DESIGN_NAME) ne "slc_top"} {
-  set scan_period [get_property [get_clocks mesh_clk] period]
-  set_input_delay {*}[at_mean_arrival mesh_clk] -max [expr {$scan_period / 2}] [get_ports {scan_in[*]}]
-}
 eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
 eco_report before
 
