@@ -443,6 +443,41 @@ proc eco_detailed_route {drt_args} {
 }
 eco_detailed_route $drt_args
 
+# What the router leaves is first taken at its nets: the signal nets named in
+# the violation report lose their wires and the route runs again, up to two
+# rounds. The R14 bank's full reroute stayed at one short between a macro and
+# its own pin's net (u_sub1_high, rdata[22], M4) for nine iterations.
+proc eco_violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set file [open $report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
+    if {[string match net:* $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  close $file
+  return $nets
+}
+proc eco_reroute_violations {drt_args report} {
+  for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+    set nets [eco_violation_nets $report]
+    puts "eco: [drt::detailed_route_num_drvs] violations left, [dict size $nets] nets routed again (round $round)"
+    if {![dict size $nets]} {
+      return
+    }
+    dict for {name net} $nets {
+      destroy_wire $net
+    }
+    eco_detailed_route $drt_args
+  }
+}
+eco_reroute_violations $drt_args $reports/5_3_eco_drc.rpt
+
 # The reroute with kept wires can end on violations among the kept wires that
 # the router does not clear: the R14 bank stayed at 67 (M2 shorts between port
 # nets and new hold buffers along the north pin edge) for seven iterations.
@@ -458,6 +493,7 @@ if {[dict size $rerouted] <= $keep_limit && [drt::detailed_route_num_drvs] > 0} 
   log_cmd global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
     -congestion_report_file $reports/congestion_eco_full.rpt
   eco_detailed_route $drt_args
+  eco_reroute_violations $drt_args $reports/5_3_eco_drc.rpt
 }
 
 if {![env_or SKIP_ANTENNA_REPAIR_POST_DRT 0] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
