@@ -181,6 +181,14 @@ proc eco_clock_slew {limit} {
 }
 eco_clock_slew [env_or SLC_ECO_CLOCK_SLEW 62]
 
+# The stage's global routing takes the routing layers and adjustments of the
+# level's route stage (FASTROUTE_TCL), which this step of ORFS does not read.
+# Without them the R14 bank's full reroute met its guides with one short
+# between u_sub1_high and its own pin's net (rdata[22], M4), which the
+# router did not clear in 60 iterations nor after that net was routed again.
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
 global_route -start_incremental
 
 # The resizer estimates the nets that it changes from its parasitics source.
