@@ -63,6 +63,10 @@ T8   6c01d8d  slc_top   grt       -58.2 [22]_  not kept  -19.9     0         not
 R13  fa1ebf9  slc_bank  eco       -83.8 [23]_  -148.9    -3.0      0         0         20,703    3,238       r13_closure
 R13  fa1ebf9  slc_tag   routed    -4.8 [25]_   not kept  -29.5     0         0         not kept  not kept    r13_closure
 T9   fa1ebf9  slc_top   grt       -9.7 [24]_   -17.1     +15.0     0         not run   not kept  not kept    r13_closure
+R14  ea35ae7  slc_tag   eco       -84.8 [26]_  not kept  -15.9     0         0         not kept  5,207       r14_eco_rework
+R14  857960d  slc_bank  eco fail  not kept     not kept  not kept  0         76 [27]_  not kept  not kept    r14_eco_rework
+T10  ea35ae7  slc_top   grt       +10.3 [28]_  not kept  +8.7      0         not run   not kept  not kept    r14_eco_rework
+R15  857960d  slc_tag   eco       -12.8 [29]_  -128.4    -20.4     0         0         not kept  5,207       r14_eco_rework
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -132,6 +136,17 @@ T9   fa1ebf9  slc_top   grt       -9.7 [24]_   -17.1     +15.0     0         not
 .. [25] The flow after global routing and its repair; hold is after the tree.
    Detailed routing ended with no violation after 8 iterations; the ECO
    stage then failed with 1,584 violations in its reroute.
+.. [26] Sign-off's setup at SS with the committed constraints (a slack run),
+   on scan_in into the class-log chain heads, which the ECO had repaired
+   under a scan-input budget that was then withdrawn; hold is at FF. The
+   database was lost to a stamp clean (record section 7).
+.. [27] Every reroute of the ECO stage ended at 67 to 76 violations along the
+   north pin edge; no finished database.
+.. [28] The flow after global routing and its repair (the repair tables'
+   final rows), with tag views of the lost R14 database and bank views of
+   R13. Not routed further.
+.. [29] Sign-off's setup at SS with its TNS; hold is at FF. SIGNOFF FAIL with
+   slack open; routing, drc, lvs, ir, electrical and clocks pass.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the
