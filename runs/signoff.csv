@@ -38,23 +38,39 @@ slc_bank,wire_length_um,275393
 slc_tag,bench_dat_in_gbps,32
 slc_tag,bench_dat_out_gbps,32
 slc_tag,bench_hit_latency_bank0_cycles,10
+slc_tag,bench_hit_latency_bank0_sub0_cycles,10
+slc_tag,bench_hit_latency_bank0_sub1_cycles,10
+slc_tag,bench_hit_latency_bank0_sub2_cycles,10
+slc_tag,bench_hit_latency_bank0_sub3_cycles,10
 slc_tag,bench_hit_latency_bank1_cycles,10
+slc_tag,bench_hit_latency_bank1_sub0_cycles,10
+slc_tag,bench_hit_latency_bank1_sub1_cycles,10
+slc_tag,bench_hit_latency_bank1_sub2_cycles,10
+slc_tag,bench_hit_latency_bank1_sub3_cycles,10
 slc_tag,bench_hit_latency_bank2_cycles,10
+slc_tag,bench_hit_latency_bank2_sub0_cycles,10
+slc_tag,bench_hit_latency_bank2_sub1_cycles,10
+slc_tag,bench_hit_latency_bank2_sub2_cycles,10
+slc_tag,bench_hit_latency_bank2_sub3_cycles,10
 slc_tag,bench_hit_latency_bank3_cycles,10
+slc_tag,bench_hit_latency_bank3_sub0_cycles,10
+slc_tag,bench_hit_latency_bank3_sub1_cycles,10
+slc_tag,bench_hit_latency_bank3_sub2_cycles,10
+slc_tag,bench_hit_latency_bank3_sub3_cycles,10
 slc_tag,bench_hit_latency_cycles,10
 slc_tag,bench_req_per_cycle,1
-slc_tag,cell_area_um2,5382.78
+slc_tag,cell_area_um2,5207.23
 slc_tag,core_area_um2,14796.3
 slc_tag,die_area_um2,14880
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,-0.030009
+slc_tag,hold_slack_ns,-0.020424
 slc_tag,period_ns,1
 slc_tag,power_mw,38.7932
-slc_tag,setup_slack_ns,-0.013769
+slc_tag,setup_slack_ns,-0.012752
 slc_tag,synth_cells,29343
 slc_tag,timed_endpoints,27446
-slc_tag,wire_length_um,222848
+slc_tag,wire_length_um,241610
 slc_top,bench_dat_in_gbps,32
 slc_top,bench_dat_out_gbps,32
 slc_top,bench_hit_latency_bank0_cycles,10
