@@ -233,7 +233,17 @@ in the band in front of the pins, not the wires kept. In run R13 the ECO put
 278 BUFx2 in and routed clean with kept wires; which of this run's changes
 (the estimate for changed nets, the 10 ps margin) moved the buffers into the
 band was not found. The next attempt keeps the ECO's new cells out of a band
-in front of the pin edges while they are legalized.
+in front of the pin edges while they are legalized (tried once, below).
+
+A fifth attempt (scratch change to eco.tcl, not committed) moved the ECO's
+new cells 5 um inside the die edges before legalization: 303 of the 317 new
+cells were in that band. The kept-wire reroute then went 943, 155, DRT-1231
+on the same two SI pins, and after the restart stayed at 134 violations, 71
+of them M2 shorts, again between y = 230 and 235 um: 5 um put the cells at
+the inner side of the same crowded band. It was stopped in its first
+rerouting round for lack of time. The band the repair has to avoid is
+deeper than 5 um, and a hold buffer there lengthens the port's net; both
+were not worked out.
 
 The R13 routing (5_2_route.odb) stands, and the bank's last sign-off is
 still run R13.

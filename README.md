@@ -164,8 +164,9 @@ Open, with the reason (signoff/pending holds each miss with its figure):
 - Nothing is signed off. slc_bank has no finished database: its ECO on the
   R13 routing ended every reroute, with wires kept or not, at 67 to 76
   violations (M2 shorts among port nets and the new hold buffers along the
-  north pin edge, run R14); the next attempt keeps the ECO's new cells out
-  of a band in front of the pin edges. Its last sign-off, run R13, fails or
+  north pin edge, run R14). Moving the ECO's new cells 5 um inside the edge
+  was tried and left 134 in the same band; the band they have to avoid is
+  deeper. Its last sign-off, run R13, fails or
   leaves open setup -83.8 ps at SS on b_cmd_valid (12 endpoints, caused by
   the wire-load estimate that the ECO no longer uses), hold -3.0 ps at FF
   and -1.3 ps at TT, clock slew 61.3 ps at TT on one register 37 um from its
