@@ -55,6 +55,8 @@ STAGE_INPUTS_cts_slc_top = $(SCRIPT_DIR)/cts_trim_branches.tcl
 STAGE_INPUTS_route     = $(SCRIPT_DIR)/timing_restore.tcl
 STAGE_INPUTS_route_slc_top = $(SCRIPT_DIR)/global_route_pre_top.tcl
 STAGE_INPUTS_eco       = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/eco.tcl
+STAGE_INPUTS_eco_slc_bank = $(CURDIR)/slc_bank/eco_clock.tcl
+STAGE_INPUTS_eco_slc_tag  = $(CURDIR)/slc_tag/eco_clock.tcl
 STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/final_report_pre.tcl
 
 # $(call stamped,level,stage,ORFS target,dont-use list): clean the stage and
@@ -70,7 +72,7 @@ define stamped
 	  for stage in $(STAGES); do \
 	    case $$stage in synth) files="$(STAGE_INPUTS_synth)";; floorplan) files="$(STAGE_INPUTS_floorplan) $(STAGE_INPUTS_floorplan_$(1))";; \
 	      place) files="$(STAGE_INPUTS_place)";; cts) files="$(STAGE_INPUTS_cts) $(STAGE_INPUTS_cts_$(1))";; \
-	      route) files="$(STAGE_INPUTS_route) $(STAGE_INPUTS_route_$(1))";; eco) files="$(STAGE_INPUTS_eco)";; \
+	      route) files="$(STAGE_INPUTS_route) $(STAGE_INPUTS_route_$(1))";; eco) files="$(STAGE_INPUTS_eco) $(STAGE_INPUTS_eco_$(1))";; \
 	      finish) files="$(STAGE_INPUTS_finish)";; esac; \
 	    cat $$files; \
 	    [ $$stage = $(2) ] && break; \

@@ -145,8 +145,44 @@ if {[env_or MATCH_CELL_FOOTPRINT 0]} {
 # own views and are left out. The sizes change before the global-routing
 # estimate is set up below: changed after it, the next repair stopped with
 # EST-0104 (inconsistent parasitics state).
-proc eco_clock_slew {limit} {
+#
+# The upsizing did not serve that register: in run R16 its pin read 80.9 ps
+# at SS and 74.2 ps at TT behind a BUFx10, since it stands 40.6 um from the
+# buffer and the wire sets the transition. A register more than
+# SLC_ECO_CLOCK_MOVE (20 um) from its driver therefore moves to the leaf
+# net of the same tree whose buffer is nearest to it, where that buffer is
+# at most half as far; the leaves of one tree are balanced against each
+# other, so its arrival stays within the tree's skew.
+proc eco_clock_nearest_leaf {iterm} {
+  set net [$iterm getNet]
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] match tree]} {
+    return [list NULL 0]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best NULL
+  set best_distance -1
+  foreach other [[ord::get_db_block] getNets] {
+    if {$other eq $net || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$other getName] match other_tree] ||
+        $other_tree ne $tree} {
+      continue
+    }
+    set driver [$other getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc eco_clock_slew {limit move_limit} {
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set drivers [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $limit} {
@@ -157,9 +193,24 @@ proc eco_clock_slew {limit} {
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    if {$driver eq "NULL"} {
+      continue
     }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance > $move_limit * $dbu} {
+      lassign [eco_clock_nearest_leaf $iterm] leaf leaf_distance
+      if {$leaf ne "NULL" && $leaf_distance <= $distance / 2} {
+        set from [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $leaf
+        puts [format "eco: clock pin %s moved from %s (%.1f um) to %s (%.1f um)" [get_full_name $pin] \
+          $from [expr {double($distance) / $dbu}] [$leaf getName] [expr {double($leaf_distance) / $dbu}]]
+        continue
+      }
+    }
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
   }
   set steps {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   dict for {name inst} $drivers {
@@ -179,7 +230,146 @@ proc eco_clock_slew {limit} {
   }
   return [dict size $drivers]
 }
-eco_clock_slew [env_or SLC_ECO_CLOCK_SLEW 62]
+eco_clock_slew [env_or SLC_ECO_CLOCK_SLEW 62] [env_or SLC_ECO_CLOCK_MOVE 20]
+
+# Port registers against the mean. The port budgets count from the mean
+# clock arrival of all registers, and most of a partition's registers hang
+# below clock gates (the bank's slot registers, the tag's class-log rows).
+# The tree builder balanced the free register tree against those gated
+# branches with delay buffers on its trunk, so that the port registers,
+# which are on the free tree, arrive after the mean: in the R13 bank the
+# input registers sat up to 43 ps after the mean (leaf_50 at 298.6 ps
+# against the reference register at 255.1 ps at SS), so that every data
+# input missed hold by up to 20.9 ps at SS (233 endpoints, all from ports)
+# and took about 110 hold buffers in the band in front of the pin edge,
+# which the router then could not clear (run R14). In the R15 tag the
+# configuration inputs' registers were 49 ps after the reference.
+#
+# A level's eco_clock.tcl may name trunk buffers of its free register tree
+# to take out (::eco_clock_bypass): the trunk then moves earlier by that
+# buffer's delay, and so do the port registers against the mean. Inputs
+# whose logic needs the time (for example the bank's b_cmd_valid) then miss
+# setup instead: the registers at the end of such input paths take their
+# clock through one buffer (::eco_clock_late_cell), one for each clock net,
+# so that they keep about the arrival they had; the paths picked are those
+# from an input with setup slack under ::eco_clock_late_slack (0 unless the
+# level sets it), in up to ::eco_clock_late_rounds rounds (1 unless the
+# level sets it), each of which puts one more buffer ahead of the registers
+# that still miss. Both edits come before the
+# incremental global route: a buffer removed inside it stopped the router
+# (GRT-0013), and a buffer put on a clock net inside it crashed the session.
+proc eco_clock_bypass {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: clock buffer $name to bypass is not in the design"
+    }
+    set in_term  [$inst findITerm A]
+    set out_term [$inst findITerm Y]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+      error "eco.tcl: $name ([[$inst getMaster] getName]) is no buffer with pins A and Y"
+    }
+    set in  [$in_term getNet]
+    set out [$out_term getNet]
+    if {$in eq "NULL" || $out eq "NULL" || [$in getSigType] ne "CLOCK" ||
+        [llength [$out getBTerms]]} {
+      error "eco.tcl: $name is not a buffer inside a clock tree"
+    }
+    # The input net takes the loads, since a net that the incremental
+    # router does not know yet leaves it without routes (EST-0005)
+    set moved 0
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $in
+      incr moved
+    }
+    $in_term disconnect
+    $out_term disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    puts "eco: clock buffer $name bypassed, its $moved loads on [$in getName]"
+  }
+}
+
+proc eco_clock_late {cell slack_limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [lindex [get_lib_cells */$cell] 0]
+  if {$master eq ""} {
+    error "eco.tcl: late clock cell $cell not found"
+  }
+  set groups [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $slack_limit] {
+    if {![get_property [get_property $path startpoint] is_port]} {
+      continue
+    }
+    set inst [[get_property $path endpoint] instance]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    dict set groups [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] $clock_pin
+  }
+  set added 0
+  dict for {net pins} $groups {
+    set xs 0
+    set ys 0
+    dict for {name pin} $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set count [dict size $pins]
+    set id [incr ::eco_late_clock_id]
+    insert_buffer -buffer_cell $master -load_pins [dict values $pins] \
+      -location [list [expr {double($xs) / $count / $dbu}] [expr {double($ys) / $count / $dbu}]] \
+      -buffer_name eco_late_clk_$id -net_name eco_late_clk_net_$id
+    puts "eco: $count register clock pins of $net behind a late clock buffer"
+    incr added
+  }
+  return $added
+}
+set ::eco_late_clock_id 0
+
+# The port budgets take their reference register from the arrivals at the
+# time the SDC is read, and the register nearest the mean can be one that the
+# edits moved (in the R15 tag the hold report after the bypass still counted
+# from the old reference and read -52.8 ps on scan_in): the SDC is read again
+# after each edit, and the SPEF after it for the output loads
+proc eco_clock_budgets {} {
+  source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
+  set_propagated_clock [all_clocks]
+  eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
+}
+
+set ::eco_clock_bypass {}
+set ::eco_clock_late_cell ""
+set ::eco_clock_late_slack 0
+set ::eco_clock_late_rounds 1
+set clock_settings [file join [file dirname $::env(DESIGN_CONFIG)] eco_clock.tcl]
+if {[file exists $clock_settings]} {
+  source $clock_settings
+}
+set late_clock_buffers 0
+if {[llength $::eco_clock_bypass]} {
+  eco_clock_bypass $::eco_clock_bypass
+  eco_clock_budgets
+  if {$::eco_clock_late_cell ne ""} {
+    for {set round 1} {$round <= $::eco_clock_late_rounds} {incr round} {
+      set added [eco_clock_late $::eco_clock_late_cell $::eco_clock_late_slack]
+      incr late_clock_buffers $added
+      if {!$added} {
+        break
+      }
+      eco_clock_budgets
+    }
+  }
+  eco_report bypass
+}
 
 # The stage's global routing takes the routing layers and adjustments of the
 # level's route stage (FASTROUTE_TCL), which this step of ORFS does not read.
@@ -191,6 +381,31 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 global_route -start_incremental
 
+# The late clock buffers' nets were made before the incremental route began,
+# so it has no guides for them and would leave them unrouted (the R16 bank's
+# first ECO stopped at the routed check below). Each gets a new net made
+# inside the incremental route, which the router then routes.
+if {$late_clock_buffers} {
+  set late_nets {}
+  foreach net [$block getNets] {
+    if {[string match eco_late_clk_net_* [$net getName]]} {
+      lappend late_nets $net
+    }
+  }
+  foreach net $late_nets {
+    set name [$net getName]
+    set iterms [$net getITerms]
+    set renewed [odb::dbNet_create $block ${name}_r]
+    $renewed setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $renewed
+    }
+    odb::dbNet_destroy $net
+  }
+  puts "eco: [llength $late_nets] late clock nets made again inside the incremental route"
+}
+
 # The resizer estimates the nets that it changes from its parasitics source.
 # With only the SPEF read it has none and falls back to wire load (EST-0027):
 # in run R13 the bank's hold pass then saw no wire behind a BUFx2 that it put
@@ -198,7 +413,14 @@ global_route -start_incremental
 # -83.8 ps. The global-routing estimate is made the source and the SPEF read
 # over it, so that untouched nets keep the extraction and changed nets get
 # the estimate (on the R13 bank both reports then equal the extraction's).
-estimate_parasitics -global_routing
+# Nets made before the incremental route began (the late clock buffers')
+# leave it without routes to estimate from (EST-0005); the placement
+# estimate is the source then, which still is no wire load.
+if {$late_clock_buffers} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
 
 # The hold buffers stay out of design and setup repair. Allowed there, the

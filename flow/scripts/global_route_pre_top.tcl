@@ -13,7 +13,14 @@ source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
 # tracks; M4 and M5 keep 80%, M2 and M3 the platform's 75%.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.05
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# Run T11 ended its 30 extra iterations at 1,264 tracks of overflow (1,235
+# on M6), in one gcell row at y = 217.2 um across the banks, where M6 keeps
+# 3 tracks a gcell between the grid's straps and 5% more took one of them
+# (GRT-0704 named that adjustment); run T10 had met no overflow on another
+# placement. M6 and M7 keep every track, and the router gets 60 iterations.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"
 
 # Long nets on resistance-aware layers
 # The data-in head crosses 400 um of the spine to the staging registers of

@@ -1,0 +1,24 @@
+# ============================================================================
+# eco_clock.tcl
+# Clock edits of the tag's timing ECO (read by flow/scripts/eco.tcl)
+# ============================================================================
+
+# The tree builder balanced the free register tree against the class-log
+# rows' gated branches with two delay buffers on its trunk (delaybuf_12 and
+# delaybuf_13, 52.5 and 26.3 ps at SS in run R15), which puts the
+# configuration inputs' registers 49 ps after the register nearest the mean
+# arrival that the port budgets count from. With delaybuf_13 taken out, the
+# routed R15 database read 9 hold misses from inputs instead of 188
+# (-38.7 ps at SS before repair), 53 new ones between registers, which have
+# the setup to take delay cells, and 8 setup misses instead of 44
+# (diagnostic session on 5_2_route.odb with the ECO's extraction). Taking
+# delaybuf_12 out instead gave 656 hold misses between registers.
+set ::eco_clock_bypass    {delaybuf_13_mesh_clk}
+set ::eco_clock_late_cell BUFx4_ASAP7_75t_L
+
+# With the bypass alone (run R16), the ECO's repair left t_rsp_valid into
+# rsp_valid_q at -3.6 ps of setup at SS in sign-off; after the bypass that
+# input path had +1.4 ps of setup at SS, under the repair's own margin of
+# 10 ps (diagnostic session on 5_2_route.odb with the ECO's extraction), so it
+# takes the late clock as well
+set ::eco_clock_late_slack 10
