@@ -460,9 +460,14 @@ unset_dont_use [get_lib_cells */HB*]
 # 117. What is left gets delay cells at the endpoint's own pin, one a round
 # for each endpoint (insert_buffer -load_pins), where the endpoint's setup
 # slack covers the cell's delay at SS with the setup margin: 100 ps for the
-# hold cell and 50 ps for a BUFx2 (48 ps on a tag input in a trial of this
-# pass). Taking a cell out again inside the incremental global route stopped
-# the router (GRT-0013), so a cell is only put in where it fits.
+# hold cell and 25 ps for a BUFx2. A BUFx2 put at a scan chain head's SI pin
+# of the R16 bank cost 23.7 and 36.1 ps of setup at SS for 11.3 and 17.5 ps
+# of hold at FF (diagnostic session on its final database); where the cell
+# leaves less setup than the margin it becomes the LVT flavour of its size.
+# The R16 bank kept five chain heads at up to -7.4 ps of hold at FF in
+# sign-off with 37 to 40 ps of setup, under the earlier bar of 50 ps.
+# Taking a cell out again inside the incremental global route stopped the
+# router (GRT-0013), so a cell is only put in where it fits.
 proc eco_hold_pins {hold_margin setup_margin max_cells} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
@@ -481,7 +486,7 @@ proc eco_hold_pins {hold_margin setup_margin max_cells} {
       set setup [get_property $pin slack_max]
       if {$hold_margin - $hold > 20 && $setup - 100 > $setup_margin} {
         set cell $hold_cell
-      } elseif {$setup - 50 > $setup_margin} {
+      } elseif {$setup - 25 > $setup_margin} {
         set cell $buf_cell
       } else {
         continue
@@ -491,6 +496,14 @@ proc eco_hold_pins {hold_margin setup_margin max_cells} {
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_hold_$id -net_name eco_hold_net_$id
+      # A cell that took the endpoint's setup under the margin goes to the
+      # faster flavour of its size
+      if {[get_property $pin slack_max] < $setup_margin} {
+        set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        set faster [string map {_75t_R _75t_L} [[$inst getMaster] getName]]
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$faster] 0]
+        puts [format "eco: delay cell at %s to %s, setup %.1f ps" $name $faster [get_property $pin slack_max]]
+      }
       incr round_added
       if {[incr added] >= $max_cells} {
         break
