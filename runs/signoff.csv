@@ -23,18 +23,18 @@ slc_bank,bench_hit_latency_bank3_sub2_cycles,10
 slc_bank,bench_hit_latency_bank3_sub3_cycles,10
 slc_bank,bench_hit_latency_cycles,10
 slc_bank,bench_req_per_cycle,1
-slc_bank,cell_area_um2,3266.49
+slc_bank,cell_area_um2,3233.09
 slc_bank,core_area_um2,30131.6
 slc_bank,die_area_um2,30208
 slc_bank,excepted_endpoints,0
 slc_bank,exceptions,2
-slc_bank,hold_slack_ns,-0.003025
+slc_bank,hold_slack_ns,-0.003335
 slc_bank,period_ns,1
-slc_bank,power_mw,40.7121
-slc_bank,setup_slack_ns,-0.083808
+slc_bank,power_mw,40.3499
+slc_bank,setup_slack_ns,-0.01337
 slc_bank,synth_cells,17583
 slc_bank,timed_endpoints,23382
-slc_bank,wire_length_um,275393
+slc_bank,wire_length_um,275011
 slc_tag,bench_dat_in_gbps,32
 slc_tag,bench_dat_out_gbps,32
 slc_tag,bench_hit_latency_bank0_cycles,10
@@ -59,18 +59,18 @@ slc_tag,bench_hit_latency_bank3_sub2_cycles,10
 slc_tag,bench_hit_latency_bank3_sub3_cycles,10
 slc_tag,bench_hit_latency_cycles,10
 slc_tag,bench_req_per_cycle,1
-slc_tag,cell_area_um2,5207.23
+slc_tag,cell_area_um2,5209.48
 slc_tag,core_area_um2,14796.3
 slc_tag,die_area_um2,14880
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,-0.020424
+slc_tag,hold_slack_ns,-0.012686
 slc_tag,period_ns,1
-slc_tag,power_mw,38.7932
-slc_tag,setup_slack_ns,-0.012752
+slc_tag,power_mw,38.7388
+slc_tag,setup_slack_ns,-0.006613
 slc_tag,synth_cells,29343
 slc_tag,timed_endpoints,27446
-slc_tag,wire_length_um,241610
+slc_tag,wire_length_um,241559
 slc_top,bench_dat_in_gbps,32
 slc_top,bench_dat_out_gbps,32
 slc_top,bench_hit_latency_bank0_cycles,10

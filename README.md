@@ -21,27 +21,34 @@ timing), poison on dat_in kept with the line (review finding C-1, interface
 section 3.3.1), and the steering lookup moved to the FIFO input (T7 sign-off
 timing, specification section 6).
 
-This commit holds the changes of runs R14, R15 and T10 (runs/r14_eco_rework.rst)
-on top of run R13 (runs/r13_closure.rst). The ECO stage now estimates the
-nets it changes from global routing under the sign-off extraction, takes the
-tree's non-default rules off the wires it keeps, upsizes clock drivers over
-62 ps at SS, uses the route stage's layers and adjustments, and routes the
-nets of leftover violations again before it falls back to a full reroute.
-The tag was rebuilt from synthesis (run R15) and went through the full
-`signoff run`: 26 checks pass, among them routing, drc, lvs, ir, electrical
-and clocks, and slack stays open (table below). The bank's ECO on its R13
-routing did not finish (every reroute ended at 67 to 76 violations along its
-north pin edge, run R14), so the bank has no finished database and its last
-sign-off is run R13. The top's last complete sign-off is still run T7, on an
-RTL without the two newest changes; trial run T10 reached global routing
-only.
+This commit holds the changes of runs R16 and T11 (runs/r16_clock_trunk.rst)
+on top of runs R14 and R15 (runs/r14_eco_rework.rst). The port budgets count
+from the mean arrival of all registers, which the gated registers dominate,
+and the tree builder's trunk delay buffers had left each partition's free
+tree, with its port registers, up to 43 ps (bank) and 49 ps (tag) after it.
+The ECO stage now takes one such buffer out (flow/LEVEL/eco_clock.tcl),
+puts the registers of input paths that then miss setup behind late clock
+buffers, moves a register far from its leaf buffer to the nearest leaf, and
+puts delay cells at endpoint pins where the setup slack covers them. Both
+partitions then routed clean through their ECO and went through the full
+`signoff run`: 27 checks pass at each, among them routing, drc, lvs, ir,
+electrical and clocks, and each is SIGNOFF FAIL on slack only (bank -13.4 ps
+setup at SS on two scan chain heads and -3.3 ps hold at FF on one input;
+tag -6.6 ps setup at SS on one input and -12.7 ps hold at FF on 38 inputs
+and chain heads). The top was rebuilt from its floorplan against the R13
+bank and R15 tag views (run T11); its global routing reached no overflow
+once M6 and M7 kept every track, and its detailed routing is the state
+given in the run record; it was not signed off in this commit. The top's
+last complete sign-off is still run T7, on an RTL without the two newest
+changes.
 
 Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
 (the bank's ECO on 0635a1c), run R13 on the flow files of commit fa1ebf9
 with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
 and sign-off files of commit 857960d, the last R14 bank attempt on 857960d,
-and T10 on ea35ae7.
+and T10 on ea35ae7. The final attempts of run R16 ran on the flow and
+sign-off files of commit de250bb, and T11 on 693a2dc.
 
 ## Targets against measured results
 
@@ -50,19 +57,19 @@ and T10 on ea35ae7.
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist, this commit); 10 cycles in every bank on the final netlists of runs R11 and T7 (one read a bank) | bench, tests/netlist, run T7 |
-| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R13 sign-off); tag 29/30 and 19/20 (R15 sign-off); top passes in CI at this commit's bench | signoff mutants, runs R13, R15; CI at commit 857960d |
+| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20, tag 29/30 and 19/20 (R16 sign-off); top passes in CI at this commit's bench | signoff mutants, run R16; CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank -83.8 ps at SS on b_cmd_valid (12 endpoints, R13); tag -12.8 ps at SS (30 endpoints, tracker state to class-log gate enables, R15); top -119.8 ps at SS through the steering lookup (T7), +10.3 ps at global routing with non-final views (T10, flow) | signoff, runs R13, R15, T7; flow, T10 |
-| Hold, sign-off | WNS >= 0 | bank -3.0 ps at FF on 13 scan paths and -1.3 ps at TT on 6 inputs, SS met (R13); tag -15.5 ps at SS on t_cfg inputs, -20.4 ps at FF on scan_in into class-log chain heads (R15); top -75.9 ps at SS (T7, early tag views) | signoff, runs R13, R15, T7 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank -13.4 ps at SS (2 endpoints, scan_in into chain heads behind two ECO delay cells; +5.1 ps in attempt R16 c); tag -6.6 ps at SS (1 endpoint, t_cfg_slice[5]; +1.9 ps in attempt R16 b); top -119.8 ps at SS through the steering lookup (T7) | signoff, runs R16, T7 |
+| Hold, sign-off | WNS >= 0 | bank -3.3 ps at FF (1 endpoint, b_cmd_sub[0]), SS and TT met (R16); tag -5.6 ps at TT and -12.7 ps at FF (16 and 38 endpoints, scan_in into class-log chain heads and inputs into port registers), SS met (R16); top -75.9 ps at SS (T7, early tag views) | signoff, runs R16, T7 |
 | Flat timing, func | WNS >= 0 | setup -157.7 ps at SS (u_bank3 to u_tag), -121.3 ps top to top; hold -75.7 ps at SS and -62.9 ps at FF inside the banks, -73.2 ps tag to top | scripts/flat_timing.tcl, run T7 |
 | Flat timing, shift | WNS >= 0 | setup +127.4 ps at SS; hold +3.9 ps at SS, -25.8 ps at FF (12 top endpoints) | scripts/flat_timing.tcl, run T7 |
-| Port-register skew | at most 50 ps | bank 33.9 ps (R13), tag 24.4 ps (R15), top 59.4 ps at SS (T7) | signoff, runs R13, R15, T7 |
-| Clock slew at TT | at most 60 ps | bank 61.3 ps on one pin (R13); tag 43.9 ps (R15); top 60.3 ps on 3 pins (T7) | signoff, runs R13, R15, T7 |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R13), tag 0.41% VDD and 0.48% VSS (R15); top 13.4% VDD, 17.3% VSS routed (T7), 1.40% and 1.57% at the floorplan with the new grid (T8, not sign-off) | signoff, runs R13, R15, T7; analyze_power_grid, T8 |
-| DRC, LVS | clean | bank passes (R13); tag passes (R15); top clean in run T7 | signoff, runs R13, R15, T7 |
+| Port-register skew | at most 50 ps | bank 39.9 ps, tag 48.4 ps (R16); top 59.4 ps at SS (T7) | signoff, runs R16, T7 |
+| Clock slew at TT | at most 60 ps | bank and tag pass (R16, tag 43.7 ps); top 60.3 ps on 3 pins (T7) | signoff, runs R16, T7 |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81%, tag 0.48% (R16); top 13.4% VDD, 17.3% VSS routed (T7), 1.40% and 1.57% at the floorplan with the new grid (T8, not sign-off) | signoff, runs R16, T7; analyze_power_grid, T8 |
+| DRC, LVS | clean | bank and tag pass (R16); top clean in run T7 | signoff, runs R16, T7 |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank passes (R13), its R14 ECO reroute ended at 76 violations; tag passes (R15); top 0 overflow at global routing (T10) | signoff, runs R13, R14, R15, T10 |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R16); top 0 overflow at global routing (T11) | signoff, run R16; flow, T11 |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
 | Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions') pass | tests/scan, runs R11, T7 |
@@ -143,42 +150,42 @@ Closed at this commit:
 - Clock tree buffers go back to their loads after the tree: the bank's
   port-register skew fell from 107.4 to 33.9 ps and its hold at SS passes
   (run R13); at the top the register mean fell from 772 to 698 ps (T9).
-- slc_bank of run R13 passes 25 sign-off checks, among them routing, drc,
-  lvs, ir (0.81%), crossings, gatesim and mutants.
-- slc_tag of run R15 passes 26 sign-off checks, among them routing, drc,
-  lvs, ir (0.41% and 0.48%), electrical (33 slew pins in R11, none now),
-  clocks, crossings, gatesim and mutants; its figures are recorded.
+- slc_bank and slc_tag of run R16 pass 27 sign-off checks each, among them
+  routing, drc, lvs, ir (0.81% and 0.48%), electrical, clocks (port-register
+  skew 39.9 and 48.4 ps), crossings, gatesim and mutants (28/30 and 18/20,
+  29/30 and 19/20); their figures are recorded. Taking one trunk delay
+  buffer out of each free register tree brought the bank's input hold
+  misses before repair from 233 to 12 and let its ECO route clean (run
+  R14's had ended at 67 to 76 violations), and brought the tag's setup
+  misses from 30 endpoints at -12.8 ps to one.
 - The gap request's pin cycle is stated in specification section 5.2 from
   the RTL (16 cycles after the first held-off cycle, through the output
   register), which is what the probe version of the test saw.
 - The read-hit latency of all 16 bank and sub-array pairs is 10 cycles on
   RTL (bench and tests/netlist, this commit).
-- `make handoff` writes the hand-off views with a manifest (run on the R13
-  bank).
+- `make handoff` writes the hand-off views with a manifest (run on the R16
+  bank and tag, whose manifest names the run, the commit and each file's
+  sha256; the views are not committed).
 - Every level was routed, streamed to GDS and run through `signoff run` in
   runs R11 and T7, with flat timing, the scan shift through every chain and
   the latency table (10 cycles at every bank) on those results.
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- Nothing is signed off. slc_bank has no finished database: its ECO on the
-  R13 routing ended every reroute, with wires kept or not, at 67 to 76
-  violations (M2 shorts among port nets and the new hold buffers along the
-  north pin edge, run R14). Moving the ECO's new cells 5 um inside the edge
-  was tried and left 134 in the same band; the band they have to avoid is
-  deeper. Its last sign-off, run R13, fails or
-  leaves open setup -83.8 ps at SS on b_cmd_valid (12 endpoints, caused by
-  the wire-load estimate that the ECO no longer uses), hold -3.0 ps at FF
-  and -1.3 ps at TT, clock slew 61.3 ps at TT on one register 37 um from its
-  leaf buffer (the ECO now upsizes such drivers), and one slew pin.
-- slc_tag of run R15 is SIGNOFF FAIL with slack open: setup -12.8 ps at SS
-  (30 endpoints, tracker state into the class-log clock-gate enables), hold
-  -15.5 ps at SS on t_cfg inputs and -20.4 ps at FF on scan_in into the
-  class-log chain heads. The inputs that miss hold have 40 to 60 ps of setup
-  under the 200 ps receiver share, so no delay cell fits; they need their
-  registers earlier on the tree. A try at giving the scan inputs half the
-  period was withdrawn, since sign-off's sdc check holds every input's
-  budget (run R14, section 2.4).
+- Nothing is signed off. slc_bank of run R16 is SIGNOFF FAIL on slack
+  only: setup -13.4 ps at SS on scan_in into two scan chain heads behind two
+  ECO delay cells, hold -3.3 ps at FF on b_cmd_sub[0] behind two late clock
+  buffers; the attempt before met setup and left hold at -7.4 ps at FF. The
+  ECO judges inputs against one reference register for SS and FF together,
+  sign-off against each corner's own, and the two differ by 10 to 25 ps on
+  these paths; judging each corner on its own in the ECO was not done.
+- slc_tag of run R16 is SIGNOFF FAIL on slack only: setup -6.6 ps at SS on
+  t_cfg_slice[5], hold -5.6 ps at TT and -12.7 ps at FF (16 and 38
+  endpoints) on scan_in into the class-log chain heads and on configuration,
+  request and done inputs into their port registers. These inputs need more
+  delay at FF than their setup at SS admits, because their registers share
+  only the tree's root with the reference register; three tries (runs R15,
+  R14 and R16) did not close them.
 - slc_top has not been built against final partition views, routed or
   signed off on the new RTL. Trial run T10 (tag views of a database since
   lost, bank views of R13) reached +10.3 ps setup and +8.7 ps hold after the
