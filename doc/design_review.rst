@@ -20,7 +20,8 @@ review of the plan with the design contract, each of which held for the plan.
 Rows M-1 and M-2 were found by the protocol and pipeline models in the
 specification as written, row L-1 by the first global routing of a bank and
 row L-2 by global routing of the top. Rows C-1 to C-4 are cases found in the
-first full layout pass (runs R11 and T7) and its documents. The fixes are part
+first full layout pass (runs R11 and T7) and its documents, row C-5 in the
+ECO runs on the routed partitions (run R16). The fixes are part
 of the Apse-SLC specification.
 
 A finding is rated high when it corrupts cached data, stalls a requester for
@@ -168,4 +169,12 @@ C-4    The tag's detailed routing took 1 h 56    medium    Bank and tag are buil
        min from 14,122 violations after the                with pinned threads, and the cause    routing)
        first iteration, so a build from a clean            of the first-iteration violations is
        checkout did not fit a working session.             found before any setting changes.
+C-5    The timing ECO judges input paths         medium    Not fixed: the ECO has to judge each  run record R16,
+       against one reference register for SS               corner against that corner's own      section 4; open in the
+       and FF together, while sign-off takes               reference (a session a corner, or a   bank's and tag's slack
+       the register nearest the mean at each               per-corner input delay). The misses   rows
+       corner on its own. On the bank's scan               stay listed with their figures.
+       chain heads the two differ by 10 to 25
+       ps, so the ECO leaves misses that it
+       reads as met.
 =====  ========================================  ========  ====================================  ========================

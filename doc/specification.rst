@@ -765,6 +765,20 @@ with delay buffers. Where that leaves one branch later than the other by more
 than 15 ps on average, a delay buffer of the later branch is removed, because
 the port budgets count from the mean register arrival.
 
+After routing, the free tree of each partition still came out after the
+mean (run R16 record, section 1): the bank's input registers up to 43 ps,
+the tag's configuration registers 49 ps after the register nearest the
+mean. The timing ECO on the routed database therefore takes one trunk
+delay buffer of the free register tree out (the bank's delaybuf_3, the
+tag's delaybuf_13, named in flow/LEVEL/eco_clock.tcl), which moves the
+port registers earlier against the mean. The registers at the end of input
+paths that then have too little setup (the bank's b_cmd_valid, b_cmd_sub,
+b_inj_arm, b_din_valid, b_din_row and b_din_entry, the tag's t_rsp_valid)
+take their clock through one or two BUFx4 on their own net, which gives
+them back about the arrival they had before. A register more than 20 um
+from its leaf buffer whose clock transition exceeds 62 ps at SS moves to
+the nearest leaf of the same tree.
+
 reg_clk enters on the south edge and clocks only the reg side of the register
 bridge. In shift mode both clocks run at 10 ns.
 

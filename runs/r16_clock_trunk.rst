@@ -229,3 +229,33 @@ endpoint delay cells of this run.
 
 .. image:: images/r16_slc_tag_routed.png
    :width: 300
+
+6 slc_top, run T11
+==================
+
+Run T11 rebuilt the top from its floorplan at 8 threads (commit 0840130's
+flow files, and from global routing on commit 693a2dc's) against the bank
+views of run R13 and the tag views of run R15, the partitions' routed views
+of that time.
+
+=========================================  =========================================
+Stage                                      Figure (flow mode)
+=========================================  =========================================
+Tree, after its repair                     setup +10.4 ps, hold +14.1 ps; 1,320 port
+                                           registers of 6,360, the latest 105.3 ps
+                                           after the mean
+Global routing, first start                1,264 tracks of overflow after 30 extra
+                                           iterations (1,235 on M6, in one gcell row
+                                           at y = 217.2 um across the banks, 3 tracks
+                                           a gcell), 812,622 um; GRT-0116
+Global routing, M6 and M7 unadjusted       no overflow after 8 extra iterations,
+                                           689,459 um
+Repair at global routing                   320 buffers for slew, setup +11.2 ps, 277
+                                           hold buffers, hold +15.0 ps (its margin)
+=========================================  =========================================
+
+T10's global routing of another placement had met no overflow with the 5%
+adjustment, so the row at y = 217.2 um was not seen before: there M6 keeps
+3 tracks a gcell between the grid's straps, and the adjustment took one of
+them (GRT-0704 named it). M6 and M7 carry no cell pins at the top, so they
+now keep every track.

@@ -186,14 +186,19 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   delay at FF than their setup at SS admits, because their registers share
   only the tree's root with the reference register; three tries (runs R15,
   R14 and R16) did not close them.
-- slc_top has not been built against final partition views, routed or
-  signed off on the new RTL. Trial run T10 (tag views of a database since
-  lost, bank views of R13) reached +10.3 ps setup and +8.7 ps hold after the
-  repair at global routing, with no overflow after 47 extra iterations. The
-  routed ir check has not run on the new grid. Run T7's sign-off figures
-  stand for the top in the table above.
+- slc_top has not been signed off on the new RTL. Run T11 rebuilt it from
+  its floorplan against the R13 bank and R15 tag views: after the tree
+  +10.4 ps setup and +14.1 ps hold, no overflow at global routing once M6
+  and M7 kept every track (the first start ended at 1,264 tracks of
+  overflow in one M6 gcell row), +11.2 ps and +15.0 ps after the repair
+  there. Its detailed routing had not converged when this commit was made
+  (run record R16, section 6): the violations lie at the notch corner. Its
+  ECO against the R16 views, the routed ir check on the new grid and its
+  sign-off have not run; run T7's sign-off figures stand for the top in the
+  table above, and the top's port registers reach 105.3 ps after the mean
+  after the tree (limit 50 ps).
 - Flat timing, the scan shift and the latency table on final netlists need
-  the routed top and were not run on R12 to R15; flat timing failed in run
+  the routed top and were not run on R12 to R16; flat timing failed in run
   T7. The crossing budgets are not yet confirmed by flat timing.
 - The bank's starvation gap cannot be measured from the pins; two bank
   mutants and two control mutants survive (read syndrome compare, merge
