@@ -69,6 +69,7 @@ T10  ea35ae7  slc_top   grt       +10.3 [28]_  not kept  +8.7      0         not
 R15  857960d  slc_tag   eco       -12.8 [29]_  -128.4    -20.4     0         0         not kept  5,207       r14_eco_rework
 R16  de250bb  slc_bank  eco       -13.4 [30]_  -23.7     -3.3      0         0         20,605    3,233       r16_clock_trunk
 R16  de250bb  slc_tag   eco       -6.6 [31]_   -6.6      -12.7     0         0         33,701    5,209       r16_clock_trunk
+T11  693a2dc  slc_top   route     +11.2 [32]_  not kept  +15.0     0         65        not kept  not kept    r16_clock_trunk
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -151,11 +152,15 @@ R16  de250bb  slc_tag   eco       -6.6 [31]_   -6.6      -12.7     0         0  
    slack open; routing, drc, lvs, ir, electrical and clocks pass.
 .. [30] Sign-off's setup at SS with its TNS, scan_in into two scan chain
    heads behind ECO delay cells; hold is at FF. SIGNOFF FAIL with slack open
-   and 27 checks passing. Attempt R16 c of the record met setup (+5.1 ps)
+   and 27 checks passing. Attempt R16 d of the record met setup (+5.1 ps)
    and left hold at -7.4 ps at FF.
 .. [31] Sign-off's setup at SS on t_cfg_slice[5]; hold is at FF. SIGNOFF FAIL
    with slack open and 27 checks passing. Attempt R16 b of the record met
    setup (+1.9 ps) and left hold at -23.7 ps at FF.
+.. [32] The flow after global routing and its repair, with the bank views of
+   R13 and the tag views of R15; floorplan to the tree on the flow files of
+   commit 0840130. Detailed routing ended its 12 iterations at 65
+   violations, all at the notch corner; no ECO, finish or sign-off.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -100,44 +100,51 @@ incremental router does not know yet leaves it without routes (EST-0005).
 4 slc_bank
 ==========
 
-The bank's ECO ran four times on the R13 routing (5_2_route.odb), each at 6
-or 5 threads, and each full `signoff run` ran on the sign-off files of the
-commit it names. Attempts a to c ran on working copies of the ECO script on
+The bank's ECO ran five times on the R13 routing (5_2_route.odb), at 6 or
+5 threads, and each full `signoff run` ran on the sign-off files of the
+commit it names. Attempts a to d ran on working copies of the ECO script on
 the way to commit 693a2dc (a: bypass and one late round, SDC not read again;
-b: SDC read again, late nets left unrouted; c: 693a2dc itself); attempt d is
-commit de250bb's ECO, which the committed files reproduce.
+b: SDC read again, late nets left unrouted; c: late nets made again inside
+the incremental route; d: 693a2dc itself); attempt e is commit de250bb's
+ECO, which the committed files reproduce.
 
 =====================  ===========================  ==============================  ===================================
 Attempt                ECO                          Routing                         Sign-off (SS setup; hold SS / TT / FF)
 =====================  ===========================  ==============================  ===================================
-R14 (run R14 record)   111 hold buffers             67 to 76 violations, stopped    none (R13 stands: -83.8; met /
+R14 (run R14 record)   111 hold buffers             67 to 76 violations, stopped    none (R13 stands: -83.8 ps; met /
                                                                                     -1.3 / -3.0 ps)
 R16 a                  stopped by hand (SDC not     not reached                     none
                        read again after the edits)
-R16 b                  74 hold buffers, 8 late      625 to 0, but 8 late clock      none (stopped at the routed check)
-                       clock buffers                nets unrouted
-R16 c                  75 hold buffers, 9 late      512 to 0                        +5.1 ps; -1.6 / -1.7 / -7.4 ps (1 /
-                       clock buffers (two rounds),                                  1 / 5 endpoints, scan_in into chain
-                       inj_arm_q moved to a leaf                                    heads)
+R16 b                  74 hold buffers, 8 late      625 to 0, but the 8 late        none (stopped at the routed check)
+                       clock buffers                clock nets unrouted
+R16 c                  as b                         656 to 0                        -5.5 ps (1, b_cmd_valid); -2.0 /
+                                                                                    -4.2 / -8.0 ps (1 / 2 / 5, scan_in
+                                                                                    into chain heads); clock slew
+                                                                                    74.2 ps at TT on inj_arm_q
+R16 d                  75 hold buffers, 9 late      512 to 0                        +5.1 ps; -1.6 / -1.7 / -7.4 ps (1 /
+                       clock buffers (two rounds),                                  1 / 5, scan_in into chain heads)
+                       inj_arm_q moved to a leaf
                        7 um away
-R16 d                  as c, and 97 delay cells at  609 to 0                        -13.4 ps (2, scan_in into chain
+R16 e                  as d, and 97 delay cells at  609 to 0                        -13.4 ps (2, scan_in into chain
                        endpoint pins                                                heads behind two delay cells);
                                                                                     +0.7 / +2.2 / -3.3 ps (1,
                                                                                     b_cmd_sub[0])
 =====================  ===========================  ==============================  ===================================
 
-Run R16 c's full sign-off (commit 693a2dc) gave SIGNOFF FAIL with 25 checks
-passing and electrical and clocks failing only on their pending rows, which
-no longer matched anything and are removed: electrical has no pin over a
-limit, and the clock slew of u_drain.inj_arm_q, 74.2 ps at TT in attempt a
-behind the upsized BUFx10 at 40.6 um, passes now that the register hangs on
-a leaf 7.0 um away. Port-register skew is 40.0 ps.
+In attempt c the clock driver of u_drain.inj_arm_q had been upsized to
+BUFx10, and its pin still read 74.2 ps at TT: the register stands 40.6 um
+from that buffer and the wire sets the transition. From attempt d on it
+hangs on a leaf 7.0 um away and clocks passes. Run R16 d's full sign-off
+(commit 693a2dc) gave SIGNOFF FAIL with 25 checks passing; electrical and
+clocks failed only on their pending rows, which no longer matched anything
+and are removed, and record on the setup figure, which had moved.
+Port-register skew was 40.0 ps.
 
-Run R16 d's full sign-off (commit de250bb) gives SIGNOFF FAIL: 27 checks
+Run R16 e's full sign-off (commit de250bb) gives SIGNOFF FAIL: 27 checks
 pass, among them routing, drc, lvs, ir (0.81%), electrical, clocks (port
 skew 39.9 ps), crossings, gatesim and mutants (28/30, 18/20); record fails
-on the setup figure, which moved from the recorded -83.8 ps, and slack
-stays open on four items:
+on the setup figure, which moved from the recorded -83.8 ps (the figures
+were then recorded), and slack stays open on four items:
 
 =====================  ==========================================  =============================================
 Item                   Worst                                       Path
@@ -152,9 +159,9 @@ The flow's mode and sign-off disagree on these input paths by 10 to 25 ps.
 The input budgets count from the register nearest the mean arrival at every
 corner loaded. The ECO loads SS and FF together and takes one register that
 suits both; sign-off loads one corner a run and takes the nearest at that
-corner. In the R16 c bank the flow read u_low.dout_data_q[98]/SI at +0.9 ps
+corner. In the R16 d bank the flow read u_low.dout_data_q[98]/SI at +0.9 ps
 of hold and 37.1 ps of setup, where sign-off at FF counted from
-u_high.gen_slot[0].data_q[114] and read -7.4 ps; in attempt d the second
+u_high.gen_slot[0].data_q[114] and read -7.4 ps; in attempt e the second
 delay cell on dout_data_q[65]/SI went in with the flow's setup above its
 10 ps margin and sign-off reads -13.4 ps. Closing these misses needs the
 ECO to judge each corner against that corner's own reference register (a
@@ -164,7 +171,7 @@ session a corner, or a per-corner input delay), which was not done.
    :width: 200
 
 Sign-off's worst setup path at SS, func mode (timing/func/SS/setup.rpt of
-attempt d, excerpt)::
+attempt e, excerpt)::
 
   0.8000    1.0988 v input external delay
   0.0516    1.1528 v scan_in_buf_1/Y (BUFx2_ASAP7_75t_R)
@@ -259,3 +266,36 @@ adjustment, so the row at y = 217.2 um was not seen before: there M6 keeps
 3 tracks a gcell between the grid's straps, and the adjustment took one of
 them (GRT-0704 named it). M6 and M7 carry no cell pins at the top, so they
 now keep every track.
+
+Detailed routing (8 threads, 12 iterations as the top's configuration sets)
+went 18,398, 5,980, 4,804, 833, 395, 329, 293, 214, 204, 141, 55 and ended
+at 65 violations after 3 h 45 min (13,452 s, 18.7 GB), against 1 h 37 min
+to none in run T7. After its fifth iteration 254 of 355 violations lay in the
+gcells at x = 260 to 280 um, y = 240 to 260 um, and all 65 at the end lie
+there (19 metal spacing, 15 end-of-line keep-out, 4 shorts, on M2 to M6):
+the corner of the notch, where the column of mesh pins on the notch's edge
+meets the spine that carries every bank net. T7's placement had routed
+there; what made T11's crowd it was not found in this run. The ECO stage
+against the R16 views, the top's final stage and its sign-off were not
+started.
+
+.. image:: images/t11_slc_top_routed.png
+   :width: 500
+
+7 Not done or not checked
+=========================
+
+- No level is signed off. slc_bank and slc_tag of run R16 are SIGNOFF FAIL
+  on slack only (sections 4 and 5); closing their last misses needs the ECO
+  to judge each corner against that corner's own reference register
+  (review finding C-5), which was not done.
+- The top of run T11 ends detailed routing at 65 violations at the notch
+  corner; its ECO, final stage, routed ir check and sign-off, flat timing,
+  the scan shift and the latency table on final netlists were not run. The
+  top's pin plan in the specification is run T7's.
+- The trials of section 2 ran in scratch sessions whose scripts are not
+  committed; their figures come from the ECO's own extraction of the routed
+  databases, not from sign-off.
+- The bank's attempt e traded the hold misses of attempt d for two setup
+  misses; attempt d's database is not kept, and the committed files
+  reproduce attempt e.

@@ -37,8 +37,8 @@ setup at SS on two scan chain heads and -3.3 ps hold at FF on one input;
 tag -6.6 ps setup at SS on one input and -12.7 ps hold at FF on 38 inputs
 and chain heads). The top was rebuilt from its floorplan against the R13
 bank and R15 tag views (run T11); its global routing reached no overflow
-once M6 and M7 kept every track, and its detailed routing is the state
-given in the run record; it was not signed off in this commit. The top's
+once M6 and M7 kept every track, and its detailed routing ended at 65
+violations at the notch corner; it was not signed off in this commit. The top's
 last complete sign-off is still run T7, on an RTL without the two newest
 changes.
 
@@ -59,7 +59,7 @@ sign-off files of commit de250bb, and T11 on 693a2dc.
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist, this commit); 10 cycles in every bank on the final netlists of runs R11 and T7 (one read a bank) | bench, tests/netlist, run T7 |
 | Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20, tag 29/30 and 19/20 (R16 sign-off); top passes in CI at this commit's bench | signoff mutants, run R16; CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank -13.4 ps at SS (2 endpoints, scan_in into chain heads behind two ECO delay cells; +5.1 ps in attempt R16 c); tag -6.6 ps at SS (1 endpoint, t_cfg_slice[5]; +1.9 ps in attempt R16 b); top -119.8 ps at SS through the steering lookup (T7) | signoff, runs R16, T7 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank -13.4 ps at SS (2 endpoints, scan_in into chain heads behind two ECO delay cells; +5.1 ps in attempt R16 d); tag -6.6 ps at SS (1 endpoint, t_cfg_slice[5]; +1.9 ps in attempt R16 b); top -119.8 ps at SS through the steering lookup (T7) | signoff, runs R16, T7 |
 | Hold, sign-off | WNS >= 0 | bank -3.3 ps at FF (1 endpoint, b_cmd_sub[0]), SS and TT met (R16); tag -5.6 ps at TT and -12.7 ps at FF (16 and 38 endpoints, scan_in into class-log chain heads and inputs into port registers), SS met (R16); top -75.9 ps at SS (T7, early tag views) | signoff, runs R16, T7 |
 | Flat timing, func | WNS >= 0 | setup -157.7 ps at SS (u_bank3 to u_tag), -121.3 ps top to top; hold -75.7 ps at SS and -62.9 ps at FF inside the banks, -73.2 ps tag to top | scripts/flat_timing.tcl, run T7 |
 | Flat timing, shift | WNS >= 0 | setup +127.4 ps at SS; hold +3.9 ps at SS, -25.8 ps at FF (12 top endpoints) | scripts/flat_timing.tcl, run T7 |
@@ -128,7 +128,8 @@ Closed at this commit:
   18/20), and coverage at every level, both in CI (passed on a clean clone of
   commit 160c796).
 - scan_en is timed in the shift mode at every level (C-2); the pin plan is
-  generated from the routed databases (C-3, `make pin-plan`); the tag's
+  generated from the routed databases (C-3, `make pin-plan`; bank and tag
+  from run R16, the top from run T7); the tag's
   router time was traced to its cause (C-4, run record R12) and its tail
   removed by the pin clearances (12 iterations instead of 26).
 - The crossing shares are measured by flat timing (`make flat-budget`,
@@ -191,9 +192,10 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   +10.4 ps setup and +14.1 ps hold, no overflow at global routing once M6
   and M7 kept every track (the first start ended at 1,264 tracks of
   overflow in one M6 gcell row), +11.2 ps and +15.0 ps after the repair
-  there. Its detailed routing had not converged when this commit was made
-  (run record R16, section 6): the violations lie at the notch corner. Its
-  ECO against the R16 views, the routed ir check on the new grid and its
+  there. Its detailed routing ended its 12 iterations at 65 violations, all
+  at the notch corner where the column of mesh pins meets the spine (run
+  record R16, section 6; run T7 had routed clean). Its ECO against the R16
+  views, the routed ir check on the new grid and its
   sign-off have not run; run T7's sign-off figures stand for the top in the
   table above, and the top's port registers reach 105.3 ps after the mean
   after the tree (limit 50 ps).
