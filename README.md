@@ -48,7 +48,8 @@ run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
 with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
 and sign-off files of commit 857960d, the last R14 bank attempt on 857960d,
 and T10 on ea35ae7. The final attempts of run R16 ran on the flow and
-sign-off files of commit de250bb, and T11 on 693a2dc.
+sign-off files of commit de250bb, and T11 on 0840130 to the tree and on
+693a2dc from global routing.
 
 ## Targets against measured results
 
@@ -87,7 +88,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (about 18 minutes on a clean clone at commit 857960d, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (about 14 minutes on a clean clone at commit 49dadec, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
