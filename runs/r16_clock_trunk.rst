@@ -44,17 +44,17 @@ On the routed databases (5_2_route.odb with the ECO's own extraction, the
 SDC read again after each edit so that the reference register follows;
 scratch scripts, not committed), one trunk buffer was taken out at a time:
 
-===============  ===================  =====================  ===================================
-Level, edit      SS setup (misses)    SS hold (misses)       Misses by start
-===============  ===================  =====================  ===================================
-bank, as routed  -19.3 ps (4)         -20.4 ps (233)         hold: 233 from inputs
-bank, delaybuf_3 -43.3 ps (22)        -4.6 ps (12)           setup: 22 from 8 control inputs
-bank, delaybuf_2 -44.8 ps (22)        -4.6 ps (8)            setup: 22 from inputs
-tag, as routed   -10.8 ps (44)        -38.7 ps (188)         hold: 188 from inputs
-tag, delaybuf_13 -13.7 ps (8)         -32.4 ps (62)          hold: 9 from inputs, 53 between
+=================  ===================  ===================  ===================================
+Level, edit        SS setup (misses)    SS hold (misses)     Misses by start
+=================  ===================  ===================  ===================================
+bank, as routed    -19.3 ps (4)         -20.4 ps (233)       hold: 233 from inputs
+bank, delaybuf_3   -43.3 ps (22)        -4.6 ps (12)         setup: 22 from 8 control inputs
+bank, delaybuf_2   -44.8 ps (22)        -4.6 ps (8)          setup: 22 from inputs
+tag, as routed     -10.8 ps (44)        -38.7 ps (188)       hold: 188 from inputs
+tag, delaybuf_13   -13.7 ps (8)         -32.4 ps (62)        hold: 9 from inputs, 53 between
                                                              registers
-tag, delaybuf_12 -40.0 ps (162)       -32.4 ps (659)         hold: 656 between registers
-===============  ===================  =====================  ===================================
+tag, delaybuf_12   -40.0 ps (162)       -32.4 ps (659)       hold: 656 between registers
+=================  ===================  ===================  ===================================
 
 The inputs whose logic needs the time then miss setup instead: in the bank
 b_cmd_valid, b_cmd_sub, b_inj_arm (14 registers), b_din_valid, b_din_row
@@ -66,30 +66,32 @@ with BUFx4 the bank's setup misses went from 22 at -43.3 ps to 4 at
 3 Changes
 =========
 
-===================================================  ===============================  =========================
-Change                                               Cause                            Where
-===================================================  ===============================  =========================
-A trunk buffer of the free register tree taken out   section 1                        flow/scripts/eco.tcl,
-(bank delaybuf_3, tag delaybuf_13)                                                    flow/LEVEL/eco_clock.tcl
-Registers of input paths that then miss setup        section 2                        same
+===================================================  ==================================  =========================
+Change                                               Cause                               Where
+===================================================  ==================================  =========================
+A trunk buffer of the free register tree taken out   section 1                           flow/scripts/eco.tcl,
+(bank delaybuf_3, tag delaybuf_13)                                                       flow/LEVEL/eco_clock.tcl
+Registers of input paths that then miss setup        section 2                           same
 behind a late BUFx4, one a clock net; the tag also
 for slack under 10 ps, the bank in two rounds
-The SDC read again after each clock edit             the tag's first R16 attempt      flow/scripts/eco.tcl
+The SDC read again after each clock edit             the tag's first R16 attempt         flow/scripts/eco.tcl
                                                      counted from the old reference
                                                      (-52.8 ps on scan_in)
-Late clock nets made again inside the incremental    the bank's first R16 attempt     flow/scripts/eco.tcl
-route, placement estimate as the resizer's source    left them unrouted (the stage's
-then                                                 routed check stopped it);
-                                                     EST-0005 with the global-routing
-                                                     estimate
-A register over the clock-slew limit and over 20 um  bank R16: u_drain.inj_arm_q at   flow/scripts/eco.tcl
+Late clock nets made again inside the incremental    the bank's first R16 attempt left   flow/scripts/eco.tcl
+route, placement estimate as the resizer's source    them unrouted (the stage's routed
+then                                                 check stopped it); EST-0005 with
+                                                     the global-routing estimate
+A register over the clock-slew limit and over 20 um  bank R16: u_drain.inj_arm_q at      flow/scripts/eco.tcl
 from its leaf buffer moves to the nearest leaf of    74.2 ps at TT, 40.6 um from a
 the same tree                                        BUFx10
-The ECO's per-level settings are an input of its     new file                         flow/Makefile
+Delay cells at endpoint pins where the setup slack   bank R16: five chain heads at up    flow/scripts/eco.tcl
+covers 25 ps (was 50), LVT where the cell takes      to -7.4 ps of hold at FF with 37
+setup under the margin                               to 40 ps of setup
+The ECO's per-level settings are an input of its     new file                            flow/Makefile
 stamp
-Top global routing: no adjustment on M6 and M7, 60   T11: 1,264 tracks of overflow    flow/scripts/
-iterations                                           in one M6 gcell row              global_route_pre_top.tcl
-===================================================  ===============================  =========================
+Top global routing: no adjustment on M6 and M7, 60   T11: 1,264 tracks of overflow in    flow/scripts/
+iterations                                           one M6 gcell row                    global_route_pre_top.tcl
+===================================================  ==================================  =========================
 
 The edits come before the incremental global route: a buffer removed inside
 it stopped the router in run R14 (GRT-0013), and insert_buffer on a clock
