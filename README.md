@@ -115,7 +115,8 @@ Closed at this commit:
 
 - Specification, interface, integration notes and the review table (DR-1 to
   DR-12, R-1 to R-6, model findings M-1 and M-2, layout findings L-1 and
-  L-2, and C-1 to C-4 from the first full layout pass).
+  L-2, C-1 to C-4 from the first full layout pass, and C-5 from run R16,
+  which is not fixed and is listed below).
 - Both Murphi models pass (`make model`), and each fix switched off fails.
 - Full RTL of every level with all 57 macros behind wrappers; RTL freeze with
   the outline of every level (specification section 8.6), and the four RTL
@@ -127,7 +128,7 @@ Closed at this commit:
   position through the pins.
 - Mutant bars met at every level with this commit's bench (bank 28/30 and
   18/20), and coverage at every level, both in CI (passed on a clean clone of
-  commit 160c796).
+  commit 49dadec).
 - scan_en is timed in the shift mode at every level (C-2); the pin plan is
   generated from the routed databases (C-3, `make pin-plan`; bank and tag
   from run R16, the top from run T7); the tag's
@@ -180,7 +181,8 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   buffers; the attempt before met setup and left hold at -7.4 ps at FF. The
   ECO judges inputs against one reference register for SS and FF together,
   sign-off against each corner's own, and the two differ by 10 to 25 ps on
-  these paths; judging each corner on its own in the ECO was not done.
+  these paths (review finding C-5); judging each corner on its own in the
+  ECO was not done.
 - slc_tag of run R16 is SIGNOFF FAIL on slack only: setup -6.6 ps at SS on
   t_cfg_slice[5], hold -5.6 ps at TT and -12.7 ps at FF (16 and 38
   endpoints) on scan_in into the class-log chain heads and on configuration,
