@@ -67,6 +67,175 @@ proc eco_report {stage} {
     > $reports/eco_${stage}_electrical.rpt
 }
 
+# ----------------------------------------------------------------------------
+# Port budgets at each corner's own reference register
+# ----------------------------------------------------------------------------
+
+# The SDC counts the port budgets from the register whose clock arrival is
+# nearest the mean (at_mean_arrival). With SS and FF loaded together, as
+# here, it takes one register that suits both corners; sign-off loads one
+# corner a session and takes the register nearest the mean at that corner.
+# The late and early arrivals of the two registers differ by more than their
+# midway arrivals do, since their trees differ. On the final database of the
+# R16 bank (diagnostic sessions with sign-off's parasitics) scan_in[1] into
+# u_low.dout_data_q[65]/SI read -8.6 ps of setup at SS with both corners
+# loaded and -13.4 ps with SS alone, as sign-off did: the flow's reference
+# register was clocked 4.7 ps earlier (late arrival at SS) than the one
+# sign-off took at SS. b_cmd_sub[0] read -1.5 ps of hold at FF against
+# sign-off's -3.3 ps.
+#
+# The ECO therefore finds, in a session of SS alone and one of FF alone, the
+# register that the SDC takes at that corner, and moves each port budget by
+# the difference between the latencies of that register and of this
+# session's own: the -max delays by SS's latencies, for setup, and the -min
+# delays by FF's, for hold. Setup at SS and hold at FF, where the port paths
+# bind, are then judged as sign-off judges them; hold at SS and setup at FF
+# keep an error of the same size, inside the margins.
+proc eco_corner_reference {odb spef corner clocks} {
+  set script [file join $::env(OBJECTS_DIR) eco_reference_$corner.tcl]
+  set found  [file join $::env(OBJECTS_DIR) eco_reference_$corner.txt]
+  set log    [file join $::env(LOG_DIR) 5_3_eco_reference_$corner.log]
+  file delete -force $found
+  set file [open $script w]
+  puts $file "set ::env(CORNERS) $corner"
+  puts $file "source \$::env(SCRIPTS_DIR)/util.tcl"
+  puts $file "source \$::env(SCRIPTS_DIR)/read_liberty.tcl"
+  puts $file "read_db {$odb}"
+  puts $file "read_spef -corner $corner {$spef}"
+  puts $file "set ::env(SLC_MODE) flow"
+  puts $file "source \$::env(SLC_SCRIPT_DIR)/timing_restore.tcl"
+  puts $file "set found \[open {$found} w\]"
+  foreach clock $clocks {
+    puts $file "puts \$found \[list $clock \[get_full_name \[lindex \[at_mean_arrival $clock\] 3\]\]\]"
+  }
+  puts $file "close \$found"
+  close $file
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >& $log} message]} {
+    error "eco.tcl: the reference session at $corner failed ($log): $message"
+  }
+  if {![file exists $found]} {
+    error "eco.tcl: the reference session at $corner wrote nothing ($log)"
+  }
+  set file [open $found]
+  set references [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] != 2 || [lindex $line 0] ni $clocks} {
+      close $file
+      error "eco.tcl: unread line '$line' in $found"
+    }
+    dict set references {*}$line
+  }
+  close $file
+  foreach clock $clocks {
+    if {![dict exists $references $clock]} {
+      error "eco.tcl: no reference register for $clock at $corner ($log)"
+    }
+  }
+  return $references
+}
+
+# The latency of a register clock pin's rising edge at one corner, late
+# (max) or early (min), with the derates, in the session's time unit
+proc eco_latency {pin clock corner side} {
+  # The arrivals are read from the timing graph, which is brought up to date
+  # first
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+  set key [list $clock $corner rise]
+  if {![dict exists $found $key]} {
+    error "eco.tcl: no $side latency of $clock at $corner on [get_full_name $pin] (found: $found)"
+  }
+  return [sta::time_sta_ui [dict get $found $key]]
+}
+
+# The port delays with a reference pin, as the SDC set them in this session,
+# moved to each corner's reference register. odb is the database as the
+# session holds it, for the sessions of one corner.
+proc eco_corner_budgets {odb} {
+  foreach corner {slow fast} {
+    if {$corner ni $::env(CORNERS)} {
+      error "eco.tcl: corner $corner is not loaded ($::env(CORNERS))"
+    }
+  }
+  set written [file join $::env(OBJECTS_DIR) eco_budgets.sdc]
+  write_sdc -no_timestamp -digits 4 $written
+  set file [open $written]
+  set lines [split [read $file] "\n"]
+  close $file
+  set delays {}
+  set clocks {}
+  set pattern {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+  foreach line $lines {
+    if {[string first -reference_pin $line] < 0} {
+      continue
+    }
+    if {![regexp $pattern $line match kind value clock side reference port]} {
+      error "eco.tcl: unread port delay in $written: $line"
+    }
+    lappend delays [list $kind $value $clock $side $reference $port]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
+  }
+  if {![llength $delays]} {
+    puts "eco: no port delay with a reference register"
+    return
+  }
+  set references [dict create]
+  foreach corner {slow fast} {
+    dict set references $corner [eco_corner_reference $odb $::env(OBJECTS_DIR)/eco_before.spef $corner $clocks]
+  }
+  # The shift of each delay: inputs launch at the reference's late latency
+  # for setup and its early one for hold, outputs are captured at its early
+  # latency for setup and its late one for hold
+  set shifts [dict create]
+  set groups [dict create]
+  foreach delay $delays {
+    lassign $delay kind value clock side reference port
+    set corner [expr {$side eq "max" ? "slow" : "fast"}]
+    set own [dict get $references $corner $clock]
+    set key [list $kind $clock $side $reference]
+    if {![dict exists $shifts $key]} {
+      set here  [get_pins $reference]
+      set there [get_pins $own]
+      if {$kind eq "input"} {
+        set latency_side $side
+        set sign 1
+      } else {
+        set latency_side [expr {$side eq "max" ? "min" : "max"}]
+        set sign -1
+      }
+      set shift [expr {$sign * ([eco_latency $there $clock $corner $latency_side] -
+                                [eco_latency $here $clock $corner $latency_side])}]
+      dict set shifts $key $shift
+      puts [format "eco: %s -%s delays on %s at %s: reference %s instead of %s, %+.1f ps" \
+        $kind $side $clock $corner $own $reference $shift]
+    }
+    set moved [format %.4f [expr {$value + [dict get $shifts $key]}]]
+    dict lappend groups [list $kind $clock $side $reference $moved] $port
+  }
+  dict for {group ports} $groups {
+    lassign $group kind clock side reference moved
+    set_${kind}_delay $moved -clock [get_clocks $clock] -$side -reference_pin [get_pins $reference] \
+      [get_ports $ports]
+  }
+  # The delays as they now stand, read back: each port keeps one delay a
+  # side and clock
+  write_sdc -no_timestamp -digits 4 $written
+  set file [open $written]
+  set seen [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp $pattern $line match kind value clock side reference port]} {
+      if {[dict exists $seen $kind $clock $side $port]} {
+        close $file
+        error "eco.tcl: $kind $port has two -$side delays on $clock after the move"
+      }
+      dict set seen $kind $clock $side $port $value
+    }
+  }
+  close $file
+}
+
 # The port budgets take their reference pin from the clock arrivals at the
 # time the SDC is read, so the constraints follow the extraction. The SPEF is
 # read again after them because the SDC sets the output loads.
@@ -75,6 +244,7 @@ source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
 set_propagated_clock [all_clocks]
 
 eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
+eco_corner_budgets $::env(RESULTS_DIR)/5_2_route.odb
 eco_report before
 
 # ----------------------------------------------------------------------------
@@ -344,6 +514,9 @@ proc eco_clock_budgets {} {
   source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
   set_propagated_clock [all_clocks]
   eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
+  set edited [file join $::env(OBJECTS_DIR) eco_budgets.odb]
+  write_db $edited
+  eco_corner_budgets $edited
 }
 
 set ::eco_clock_bypass {}

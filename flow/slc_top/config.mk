@@ -79,6 +79,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 1000}
 # over, while global routing of run T8 found no overflow, so the top places
 # for wire length and timing only.
 export GPL_ROUTABILITY_DRIVEN = 0
+# The top's own cells fill about 8% of its free core, so the partitions'
+# target density of 0.62 only packs them into clusters at their pins. In run
+# T11 the data-in steering table, whose lookup sits at the FIFO input, stood
+# at the notch corner where the mesh pins of both notch edges meet the spine:
+# its 24 entry clock gates and their trees filled a 5 x 10 um window to 92%,
+# and detailed routing ended there at 65 violations after 3 h 45 min. A lower
+# target gives the corner's cells and their routes room.
+export PLACE_DENSITY = 0.40
 
 # ----------------------------------------------------------------------------
 # Clock tree
