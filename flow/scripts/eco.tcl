@@ -23,7 +23,7 @@ set reports $::env(REPORTS_DIR)
 # sign-off). It therefore runs in a session of its own on the routed
 # database as written, and this session keeps every wire, so that the
 # untouched nets can keep their routing.
-proc eco_extract {odb spef} {
+proc eco_extract {odb spef {stem 5_3_eco_extract}} {
   set script [file join $::env(OBJECTS_DIR) eco_extract.tcl]
   set file [open $script w]
   puts $file "read_db {$odb}"
@@ -32,7 +32,7 @@ proc eco_extract {odb spef} {
   puts $file "write_spef {$spef}"
   close $file
   file delete -force $spef
-  set log [file join $::env(LOG_DIR) 5_3_eco_extract.log]
+  set log [file join $::env(LOG_DIR) $stem.log]
   if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >& $log} message]} {
     error "eco.tcl: extraction failed ($log): $message"
   }
@@ -151,7 +151,10 @@ proc eco_latency {pin clock corner side} {
 # The port delays with a reference pin, as the SDC set them in this session,
 # moved to each corner's reference register. odb is the database as the
 # session holds it, for the sessions of one corner.
-proc eco_corner_budgets {odb} {
+proc eco_corner_budgets {odb {spef ""}} {
+  if {$spef eq ""} {
+    set spef $::env(OBJECTS_DIR)/eco_before.spef
+  }
   foreach corner {slow fast} {
     if {$corner ni $::env(CORNERS)} {
       error "eco.tcl: corner $corner is not loaded ($::env(CORNERS))"
@@ -183,7 +186,7 @@ proc eco_corner_budgets {odb} {
   }
   set references [dict create]
   foreach corner {slow fast} {
-    dict set references $corner [eco_corner_reference $odb $::env(OBJECTS_DIR)/eco_before.spef $corner $clocks]
+    dict set references $corner [eco_corner_reference $odb $spef $corner $clocks]
   }
   # The shift of each delay: inputs launch at the reference's late latency
   # for setup and its early one for hold, outputs are captured at its early
@@ -931,12 +934,142 @@ if {![design_is_routed]} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold swaps on the extracted result
+# ----------------------------------------------------------------------------
+
+# The repair above judges the nets that it changes by estimates, and the
+# reroute changes them again. In run R17 the bank's ECO left b_cmd_valid into
+# u_read.cmd_valid_q at -13.0 ps of setup at SS in sign-off, behind a hold
+# buffer (29.2 ps at SS) that the hold repair had put in with the setup
+# margin met in its own view, and b_cmd_sub[0] at -1.6 ps of hold at FF. On
+# the final database, a session of both corners with the budgets moved to
+# each corner's reference register read both figures as sign-off did
+# (diagnostic session with sign-off's parasitics).
+#
+# The rerouted database is therefore extracted (in a session of its own,
+# since extraction drops the router's patch wires from the database it runs
+# on), the SDC is read again with the budgets at each corner's reference,
+# and what misses is closed by threshold swaps alone: the R, L and SL
+# flavours of a cell have one layout but for the implant, so a swap needs no
+# routing. A path short of setup takes the faster flavour of its slowest data
+# cell, where the hold slack through that cell stays above its floor; a path
+# short of hold takes the slower flavour of its slowest data cell, where the
+# setup slack through it stays above its floor. Each round swaps at most one
+# cell a path, for up to SLC_ECO_SWAP_ROUNDS rounds. The floors
+# (SLC_ECO_SWAP_SETUP and SLC_ECO_SWAP_HOLD, 1 ps each) stand for the TT
+# corner, which this session does not load; in the R16 bank and tag, hold at
+# FF was the worst of the three corners on every port path that missed.
+#
+# On the final database of the R17 bank (diagnostic session with sign-off's
+# parasitics) the swaps took setup at SS from -13.0 to -5.7 ps with two cells
+# (hold5536 to LVT, input53 to SLVT) at floors of 2 and 3 ps.
+proc eco_flavour {master step} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master match base vt]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $base[lindex $order $index]
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $name
+}
+
+# The data cells of a path with their delays, slowest first: the cells that
+# drive an output pin along it, other than registers, clock gates and macros
+proc eco_path_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+          lappend cells [list [[$iterm getInst] getName] [expr {$arrival - $previous}] [get_full_name $pin]]
+        }
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+
+proc eco_swap_round {side floor other_floor used} {
+  upvar $used swapped
+  set step      [expr {$side eq "max" ? 1 : -1}]
+  set other     [expr {$side eq "max" ? "slack_min" : "slack_max"}]
+  set made 0
+  # The paths are read out before any swap: a swap updates the timing graph,
+  # and a path found before it then crashes the session when expanded
+  set paths {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max [expr {$floor - 0.01}]] {
+    lappend paths [eco_path_cells $path]
+  }
+  foreach cells $paths {
+    foreach cell $cells {
+      lassign $cell name delay pin_name
+      set pin [get_pins $pin_name]
+      if {[dict exists $swapped $name]} {
+        continue
+      }
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set flavour [eco_flavour $master $step]
+      if {$flavour eq ""} {
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
+      if {[get_property $pin $other] < $other_floor} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      dict set swapped $name [list $master $flavour]
+      incr made
+      break
+    }
+  }
+  return $made
+}
+
+proc eco_swap_close {setup_floor hold_floor rounds} {
+  set swapped [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set setup [eco_swap_round max $setup_floor $hold_floor swapped]
+    set hold  [eco_swap_round min $hold_floor $setup_floor swapped]
+    puts "eco: swap round $round, $setup cells faster for setup, $hold slower for hold"
+    if {!$setup && !$hold} {
+      break
+    }
+  }
+  dict for {name change} $swapped {
+    puts "eco: swapped $name [lindex $change 0] -> [lindex $change 1]"
+  }
+  return [dict size $swapped]
+}
+
+set routed_odb  [file join $::env(OBJECTS_DIR) eco_routed.odb]
+set routed_spef [file join $::env(OBJECTS_DIR) eco_routed.spef]
+write_db $routed_odb
+eco_extract $routed_odb $routed_spef 5_3_eco_extract_routed
+source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
+set_propagated_clock [all_clocks]
+eco_read_spef $routed_spef
+eco_corner_budgets $routed_odb $routed_spef
+eco_report routed
+eco_swap_close [env_or SLC_ECO_SWAP_SETUP 1] [env_or SLC_ECO_SWAP_HOLD 1] [env_or SLC_ECO_SWAP_ROUNDS 8]
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-# Extraction drops the router's patch wires from the database, which the
-# fill step writes after this hook: the R12 bank lost its min-area patches
-# (15,842 Min_Area markers on M2 at sign-off). The report after the reroute
-# therefore uses the global-routing estimate.
-estimate_parasitics -global_routing
+# The report after the swaps reads the extraction of the rerouted database,
+# which the swaps leave valid
 eco_report after
