@@ -1067,6 +1067,130 @@ eco_report routed
 eco_swap_close [env_or SLC_ECO_SWAP_SETUP 1] [env_or SLC_ECO_SWAP_HOLD 1] [env_or SLC_ECO_SWAP_ROUNDS 8]
 
 # ----------------------------------------------------------------------------
+# Second pass
+# ----------------------------------------------------------------------------
+
+# What the swaps leave needs cells or sizes, and so routing. In run R17 the
+# bank's swaps left b_cmd_valid into u_read.cmd_valid_q at -5.7 ps of setup
+# at SS, where input54 (BUFx3, SLVT) drives 26 fF of wire into an AND2 whose
+# input slew is 78 ps: the first pass had read that path as met and not
+# sized the buffer. A second pass repairs on the extraction of the rerouted
+# database (estimates only for the nets that it changes itself), with the
+# margins of SLC_ECO_PASS2_MARGIN (3 ps) for the reroute that follows,
+# legalizes and reroutes what it changed, extracts again and swaps again.
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set instances [dict create]
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return [list $instances $nets]
+}
+
+# New and resized cells are legalized with the others locked; the nets on
+# new, resized or moved cells and the nets whose pins changed are returned
+proc eco_legalize_touched {instances_before nets_before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name] &&
+        [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name] &&
+        [dict get $instances_before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+
+if {[env_or SLC_ECO_PASS2 1] &&
+    ([sta::endpoint_violation_count max] || [sta::endpoint_violation_count min])} {
+  set margin [env_or SLC_ECO_PASS2_MARGIN 3]
+  puts "eco: second pass on [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses"
+  lassign [eco_snapshot] instances_before nets_before
+  global_route -start_incremental
+  # A net that the incremental router holds no route for stops the
+  # global-routing estimate (EST-0005); the placement estimate serves then
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "eco: second pass estimates from placement ($message)"
+    estimate_parasitics -placement
+  }
+  eco_read_spef $routed_spef
+  set_dont_use [get_lib_cells */HB*]
+  log_cmd repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$footprint -verbose
+  unset_dont_use [get_lib_cells */HB*]
+  eco_repair_hold $margin $margin $buffer_percent $footprint
+  set_dont_use [get_lib_cells */HB*]
+  eco_repair_hold $margin $margin $buffer_percent $footprint
+  unset_dont_use [get_lib_cells */HB*]
+  eco_report pass2
+  set touched [eco_legalize_touched $instances_before $nets_before]
+  puts "eco: second pass touched [dict size $touched] nets"
+  dict for {name net} $touched {
+    destroy_wire $net
+  }
+  log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $reports/congestion_eco_pass2.rpt
+  if {[dict size $touched]} {
+    eco_detailed_route $drt_args
+    eco_reroute_violations $drt_args $reports/5_3_eco_drc.rpt
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+      error "eco.tcl: the second pass's routing left $violations violations ($reports/5_3_eco_drc.rpt)"
+    }
+    if {![design_is_routed]} {
+      error "eco.tcl: unrouted nets after the second pass's reroute"
+    }
+    check_antennas -report_file $reports/eco_antennas_pass2.log
+    write_db $routed_odb
+    eco_extract $routed_odb $routed_spef 5_3_eco_extract_pass2
+    source $::env(SLC_SCRIPT_DIR)/timing_restore.tcl
+    set_propagated_clock [all_clocks]
+    eco_read_spef $routed_spef
+    eco_corner_budgets $routed_odb $routed_spef
+    eco_report routed2
+    eco_swap_close [env_or SLC_ECO_SWAP_SETUP 1] [env_or SLC_ECO_SWAP_HOLD 1] [env_or SLC_ECO_SWAP_ROUNDS 8]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
