@@ -1160,10 +1160,6 @@ if {[env_or SLC_ECO_PASS2 1] &&
   set_dont_use [get_lib_cells */HB*]
   eco_repair_hold $margin $margin $buffer_percent $footprint
   unset_dont_use [get_lib_cells */HB*]
-  # The R17 tag's second repair left 55 of 65 hold misses, most of them
-  # scan_in into class-log chain heads with the setup to take a delay cell
-  # at the pin
-  eco_hold_pins $margin $margin [env_or SLC_ECO_HOLD_PIN_CELLS 600]
   eco_report pass2
   set touched [eco_legalize_touched $instances_before $nets_before]
   puts "eco: second pass touched [dict size $touched] nets"
