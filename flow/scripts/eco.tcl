@@ -167,7 +167,9 @@ proc eco_corner_budgets {odb {spef ""}} {
   close $file
   set delays {}
   set clocks {}
-  set pattern {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+  # A delay whose -min and -max values are equal is written without either
+  # (the top's scan_en, 0 ps both), and stands for both sides
+  set pattern {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\](?: -(min|max))? -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
   foreach line $lines {
     if {[string first -reference_pin $line] < 0} {
       continue
@@ -175,7 +177,9 @@ proc eco_corner_budgets {odb {spef ""}} {
     if {![regexp $pattern $line match kind value clock side reference port]} {
       error "eco.tcl: unread port delay in $written: $line"
     }
-    lappend delays [list $kind $value $clock $side $reference $port]
+    foreach one [expr {$side eq "" ? {min max} : [list $side]}] {
+      lappend delays [list $kind $value $clock $one $reference $port]
+    }
     if {$clock ni $clocks} {
       lappend clocks $clock
     }
@@ -229,11 +233,16 @@ proc eco_corner_budgets {odb {spef ""}} {
   set seen [dict create]
   foreach line [split [read $file] "\n"] {
     if {[regexp $pattern $line match kind value clock side reference port]} {
-      if {[dict exists $seen $kind $clock $side $port]} {
-        close $file
-        error "eco.tcl: $kind $port has two -$side delays on $clock after the move"
+      foreach one [expr {$side eq "" ? {min max} : [list $side]}] {
+        if {[dict exists $seen $kind $clock $one $port]} {
+          close $file
+          error "eco.tcl: $kind $port has two -$one delays on $clock after the move"
+        }
+        dict set seen $kind $clock $one $port $value
       }
-      dict set seen $kind $clock $side $port $value
+    } elseif {[string first -reference_pin $line] >= 0} {
+      close $file
+      error "eco.tcl: unread port delay in $written after the move: $line"
     }
   }
   close $file
