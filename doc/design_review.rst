@@ -21,7 +21,7 @@ Rows M-1 and M-2 were found by the protocol and pipeline models in the
 specification as written, row L-1 by the first global routing of a bank and
 row L-2 by global routing of the top. Rows C-1 to C-4 are cases found in the
 first full layout pass (runs R11 and T7) and its documents, row C-5 in the
-ECO runs on the routed partitions (run R16). The fixes are part
+ECO runs on the routed partitions (runs R16 and R17). The fixes are part
 of the Apse-SLC specification.
 
 A finding is rated high when it corrupts cached data, stalls a requester for
@@ -169,12 +169,15 @@ C-4    The tag's detailed routing took 1 h 56    medium    Bank and tag are buil
        min from 14,122 violations after the                with pinned threads, and the cause    routing)
        first iteration, so a build from a clean            of the first-iteration violations is
        checkout did not fit a working session.             found before any setting changes.
-C-5    The timing ECO judges input paths         medium    Not fixed: the ECO has to judge each  run record R16,
-       against one reference register for SS               corner against that corner's own      section 4; open in the
-       and FF together, while sign-off takes               reference (a session a corner, or a   bank's and tag's slack
-       the register nearest the mean at each               per-corner input delay). The misses   rows
-       corner on its own. On the bank's scan               stay listed with their figures.
-       chain heads the two differ by 10 to 25
-       ps, so the ECO leaves misses that it
-       reads as met.
+C-5    The timing ECO judges input paths         medium    The ECO names the reference register  run record R17,
+       against one reference register for SS               of each corner in a session of that   sections 1 to 3; bank
+       and FF together, while sign-off takes               corner and moves the -max port        slack passes in run
+       the register nearest the mean at each               delays by SS's latencies, the -min    R17 c
+       corner on its own. On the R16 bank's                delays by FF's; after its reroute it
+       final database the two references'                  extracts the routed database and
+       late arrivals at SS differ by 4.7 ps;               closes the rest by threshold swaps
+       the rest of the 10 to 25 ps between                 and a second repair on that
+       the ECO's figures and sign-off's came               extraction.
+       from its estimates for the nets it
+       changed.
 =====  ========================================  ========  ====================================  ========================

@@ -779,6 +779,17 @@ them back about the arrival they had before. A register more than 20 um
 from its leaf buffer whose clock transition exceeds 62 ps at SS moves to
 the nearest leaf of the same tree.
 
+The ECO loads SS and FF in one session, while sign-off times each corner on
+its own and counts the port budgets from the register nearest the mean at
+that corner. The ECO therefore names that register in a session of each
+corner and moves its -max port delays by the SS latencies, and its -min
+delays by the FF latencies, of that register against its own reference, so
+that setup at SS and hold at FF are judged as sign-off judges them (run R17
+record, section 1). After its reroute it extracts the routed database and
+closes what still misses by threshold swaps (R, L and SL share one layout),
+and where swaps are not enough, by a second repair, reroute and swap on that
+extraction (run R17 record, section 2).
+
 reg_clk enters on the south edge and clocks only the reg side of the register
 bridge. In shift mode both clocks run at 10 ns.
 

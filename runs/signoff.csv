@@ -23,18 +23,18 @@ slc_bank,bench_hit_latency_bank3_sub2_cycles,10
 slc_bank,bench_hit_latency_bank3_sub3_cycles,10
 slc_bank,bench_hit_latency_cycles,10
 slc_bank,bench_req_per_cycle,1
-slc_bank,cell_area_um2,3233.09
+slc_bank,cell_area_um2,3235.46
 slc_bank,core_area_um2,30131.6
 slc_bank,die_area_um2,30208
 slc_bank,excepted_endpoints,0
 slc_bank,exceptions,2
-slc_bank,hold_slack_ns,-0.003335
+slc_bank,hold_slack_ns,0.001596
 slc_bank,period_ns,1
-slc_bank,power_mw,40.3499
-slc_bank,setup_slack_ns,-0.01337
+slc_bank,power_mw,40.3471
+slc_bank,setup_slack_ns,0.000258
 slc_bank,synth_cells,17583
 slc_bank,timed_endpoints,23382
-slc_bank,wire_length_um,275011
+slc_bank,wire_length_um,275168
 slc_tag,bench_dat_in_gbps,32
 slc_tag,bench_dat_out_gbps,32
 slc_tag,bench_hit_latency_bank0_cycles,10
