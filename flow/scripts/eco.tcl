@@ -535,6 +535,7 @@ set ::eco_clock_bypass {}
 set ::eco_clock_late_cell ""
 set ::eco_clock_late_slack 0
 set ::eco_clock_late_rounds 1
+set ::eco_pass2_hold_pins 0
 set clock_settings [file join [file dirname $::env(DESIGN_CONFIG)] eco_clock.tcl]
 if {[file exists $clock_settings]} {
   source $clock_settings
@@ -1169,6 +1170,14 @@ if {[env_or SLC_ECO_PASS2 1] &&
   set_dont_use [get_lib_cells */HB*]
   eco_repair_hold $margin $margin $buffer_percent $footprint
   unset_dont_use [get_lib_cells */HB*]
+  # A level may let the second pass put delay cells at endpoint pins as the
+  # first pass does (::eco_pass2_hold_pins in its eco_clock.tcl, 0 unless
+  # set): the R17 c tag's second hold repair left 55 of 65 hold misses, most
+  # of them scan_in into class-log chain heads, which have the setup for a
+  # delay cell at the pin
+  if {$::eco_pass2_hold_pins} {
+    eco_hold_pins $margin $margin [env_or SLC_ECO_HOLD_PIN_CELLS 600]
+  }
   eco_report pass2
   set touched [eco_legalize_touched $instances_before $nets_before]
   puts "eco: second pass touched [dict size $touched] nets"

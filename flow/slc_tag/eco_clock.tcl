@@ -22,3 +22,8 @@ set ::eco_clock_late_cell BUFx4_ASAP7_75t_L
 # 10 ps (diagnostic session on 5_2_route.odb with the ECO's extraction), so it
 # takes the late clock as well
 set ::eco_clock_late_slack 10
+
+# The second pass's hold repair of run R17 c left 55 of 65 hold misses, most
+# of them scan_in into the class-log chain heads, which have the setup for a
+# delay cell at the pin: the second pass puts them in as the first does
+set ::eco_pass2_hold_pins 1
