@@ -70,6 +70,10 @@ R15  857960d  slc_tag   eco       -12.8 [29]_  -128.4    -20.4     0         0  
 R16  de250bb  slc_bank  eco       -13.4 [30]_  -23.7     -3.3      0         0         20,605    3,233       r16_clock_trunk
 R16  de250bb  slc_tag   eco       -6.6 [31]_   -6.6      -12.7     0         0         33,701    5,209       r16_clock_trunk
 T11  693a2dc  slc_top   route     +11.2 [32]_  not kept  +15.0     0         65        not kept  not kept    r16_clock_trunk
+R17  b172a52  slc_bank  eco       -13.0 [33]_  -14.5     -1.6      0         0         not kept  not kept    r17_corner_budgets
+R17  b172a52  slc_tag   eco       -8.2 [34]_   -10.5     -13.2     0         0         not kept  not kept    r17_corner_budgets
+R17  5a536c3  slc_bank  eco       +0.3 [35]_   0         +1.6      0         0         20,638    3,235       r17_corner_budgets
+R17  5a536c3  slc_tag   eco       +4.0 [36]_   0         -13.0     0         0         not kept  not kept    r17_corner_budgets
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -161,6 +165,15 @@ T11  693a2dc  slc_top   route     +11.2 [32]_  not kept  +15.0     0         65 
    R13 and the tag views of R15; floorplan to the tree on the flow files of
    commit 0840130. Detailed routing ended its 12 iterations at 65
    violations, all at the notch corner; no ECO, finish or sign-off.
+.. [33] Attempt R17 a: sign-off's setup at SS (a slack run) on b_cmd_valid,
+   with its TNS; hold is at FF on b_cmd_sub[0].
+.. [34] Attempt R17 a: sign-off's setup at SS (a slack run) on
+   t_done_entry[9]; hold is at FF (73 endpoints).
+.. [35] Attempt R17 c: SIGNOFF PASS, the full `signoff run` with 28 checks
+   passing; setup at SS, hold at FF (+8.4 ps at TT, +18.8 ps at SS).
+.. [36] Attempt R17 c: sign-off's setup at SS (the slack item of a full run
+   that was stopped later); hold is at FF (54 endpoints), -8.8 ps at TT (36),
+   SS met.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the
