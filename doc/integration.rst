@@ -112,7 +112,7 @@ shift      10 ns         both clocks in scan shift, scan_en = 1 and test_mode = 
 The mesh ports are budgeted at 400 ps of input and output delay, measured from
 the mean mesh_clk arrival at the slice's port registers. Inside a bank the
 mean register arrival is 278 ps at SS, 198 ps at TT and 153 ps at FF, and
-inside the tag partition 364, 259 and 202 ps (run R16, sign-off). The top delays its own registers to match the partitions, and at
+inside the tag partition 364, 259 and 202 ps (sign-off of run R17 c for the bank, run R16 for the tag). The top delays its own registers to match the partitions, and at
 global routing of run T9, with non-final partition views, their mean arrival
 was 698 ps at SS. The top's final insertion delay will be given by its Liberty
 model once it is built against the final views. The mesh stop's
@@ -204,7 +204,7 @@ The figures measured so far are listed below.
 ==========  ===============  ================  ======================================
 Level       Power (TT)       Static drop       Run
 ==========  ===============  ================  ======================================
-slc_bank    40.3 mW          0.81%             R16, sign-off (macros 34.0 mW)
+slc_bank    40.3 mW          0.81%             R17 c, sign-off (macros 34.0 mW)
 slc_tag     38.7 mW          0.48%             R16, sign-off (macros 28.1 mW)
 slc_top     not measured     1.40% VDD,        T8, floorplan analysis under the
                              1.57% VSS         sign-off load, not sign-off

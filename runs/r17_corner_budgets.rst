@@ -152,3 +152,68 @@ Detailed routing, 8 threads                18,398 ... 55, 65 after     20,456, 4
 
 .. image:: images/t12_slc_top_routed.png
    :width: 500
+
+The top's ECO stage (commit 7671436's flow files, with the R17 c views of
+both partitions) read, on its own extraction of T12's routed database:
+
+=========================================  =============================================
+Item                                       Figure (flow mode, budgets at each corner's
+                                           reference)
+=========================================  =============================================
+Before repair                              setup -119.5 ps at SS, hold -31.9 ps at FF
+Worst setup path                           u_data_in.g_fifo[0].slot_entry[298] into
+                                           u_data_in.g_bank[0].be_q[27]: the head's
+                                           OR5 (_13848_) stands at x = 502 um, so the
+                                           path runs east from the slot at x = 280 um
+                                           and back west to bank 0 through six BUFx6f
+                                           (up to 169.8 ps a stage at SS)
+Repair                                     672 cells added, 155 resized, 1,645 nets
+                                           touched; setup +10.5 ps in its estimate
+Reroute with the other wires kept          20,553 violations after its first iteration,
+                                           as many as T12's routing from its guides
+                                           (20,456); stopped after 30 minutes, since
+                                           it would not have ended in this session
+=========================================  =============================================
+
+The repair at global routing had read +10.7 ps on the same paths, so the
+estimate missed the routed transport by about 130 ps. Why the reroute with
+kept wires met as many violations as a routing from scratch was not found.
+
+6 Sign-off of run R17 c
+=======================
+
+slc_bank, commit 7671436's flow files (the ECO as of commit 5a536c3; the
+later change to the ECO's SDC parse reads the bank's delays as before, and
+its stamps were adopted), full `signoff run` with the figures recorded:
+**SIGNOFF PASS**, 28 checks passing.
+
+=======================  ===================================================
+Item                     Figure
+=======================  ===================================================
+Setup                    +0.3 ps at SS, +37.8 ps at TT, +49.1 ps at FF
+Hold                     +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS
+Port-register skew       40.0 ps (limit 50)
+Clock slew at TT         22.3 ps (limit 60)
+Static IR drop           0.81% (limit 1.0%)
+Mutants                  28 of 30, control 18 of 20
+Power                    40.3 mW at TT (34.0 mW of it the SRAMs, typical
+                         views only)
+Cells, area              20,638 placed, 3,235 um2 of cells, 53.2% of the
+                         free core
+=======================  ===================================================
+
+slc_tag of R17 c: the full run was stopped after its slack item (the next
+attempt's ECO had begun to clean its results); slack read setup met, hold
+-8.8 ps at TT (36 endpoints) and -13.0 ps at FF (54), SS met.
+
+7 Not done or not checked
+=========================
+
+- slc_top: its ECO against the R17 views, its final stage, sign-off, flat
+  timing, the scan shift, the latency table on final netlists and the
+  top's pin plan were not run on T12. The top's long data-in transport
+  (section 5) is the next cause to fix: the FIFO head's multiplexer sits at
+  the east end while bank 0's staging registers are at the west end.
+- slc_tag stays SIGNOFF FAIL on hold (section 4).
+- The trials of section 1 and the notch-corner density query ran in
+  scratch sessions whose scripts are not committed.
