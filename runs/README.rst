@@ -74,6 +74,7 @@ R17  b172a52  slc_bank  eco       -13.0 [33]_  -14.5     -1.6      0         0  
 R17  b172a52  slc_tag   eco       -8.2 [34]_   -10.5     -13.2     0         0         not kept  not kept    r17_corner_budgets
 R17  5a536c3  slc_bank  eco       +0.3 [35]_   0         +1.6      0         0         20,638    3,235       r17_corner_budgets
 R17  5a536c3  slc_tag   eco       +4.0 [36]_   0         -13.0     0         0         not kept  not kept    r17_corner_budgets
+R17  40c04f2  slc_tag   eco       +2.1 [37]_   0         -12.9     0         0         33,710    5,210       r17_corner_budgets
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -174,6 +175,9 @@ R17  5a536c3  slc_tag   eco       +4.0 [36]_   0         -13.0     0         0  
 .. [36] Attempt R17 c: sign-off's setup at SS (the slack item of a full run
    that was stopped later); hold is at FF (54 endpoints), -8.8 ps at TT (36),
    SS met.
+.. [37] Attempt R17 d: the full `signoff run`, SIGNOFF OPEN with slack open
+   on its pending row and 27 checks passing; setup at SS, hold at FF (29
+   endpoints), -9.0 ps at TT (8), SS met.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

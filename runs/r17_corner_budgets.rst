@@ -117,7 +117,16 @@ R17 c      second pass: 10 hold buffers, 24 nets          the hold repair left 5
            rerouted; after the swaps setup +4.0, hold     of them scan_in into class-log chain heads,
            -4.3 / -13.0 ps, 55 misses                     which have the setup for a delay cell; the
                                                           first pass puts delay cells at endpoint pins
-                                                          after its hold repair, the second does not
+                                                          after its hold repair, the second did not
+R17 d      second pass as c with delay cells at endpoint  full sign-off: SIGNOFF OPEN, 27 checks
+           pins (::eco_pass2_hold_pins in the tag's       passing; slack open on its pending row:
+           eco_clock.tcl, commit 40c04f2): 10 hold        setup +2.1 ps at SS, hold +2.3 ps at SS,
+           buffers, 37 delay cells (76 endpoints had no   -9.0 ps at TT (8 endpoints), -12.9 ps at FF
+           setup for one), 98 nets rerouted; after the    (29; scan_in[2] into
+           swaps setup +2.1, hold -2.9 / -12.9 ps, 29     u_grant.g_class[3].u_log.g_row[22].row_q[1]
+           misses                                         /SI); port-register skew 48.9 ps, clock slew
+                                                          43.7 ps, ir 0.48%, mutants 29/30 and 19/20;
+                                                          figures recorded
 =========  =============================================  =============================================
 
 5 slc_top, run T12
@@ -204,7 +213,8 @@ Cells, area              20,638 placed, 3,235 um2 of cells, 53.2% of the
 
 slc_tag of R17 c: the full run was stopped after its slack item (the next
 attempt's ECO had begun to clean its results); slack read setup met, hold
--8.8 ps at TT (36 endpoints) and -13.0 ps at FF (54), SS met.
+-8.8 ps at TT (36 endpoints) and -13.0 ps at FF (54), SS met. R17 d's full
+run is in section 4.
 
 7 Not done or not checked
 =========================

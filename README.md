@@ -11,35 +11,31 @@ buffers, register port and reset synchronizers. It holds 57 SRAM macros.
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst.
 
-![slc_top routed, run T7: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t7_slc_top_routed.png)
+![slc_top routed, run T12: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t12_slc_top_routed.png)
 
-The design is **not signed off**. RTL is frozen (specification section 8.6)
-with the outline stated there. Four RTL changes since have their reasons from
-reports or review: the data-out merge in two pairs (T4 routing report,
-layout finding L-2), the data-in FIFO's one-hot read select (T6 sign-off
-timing), poison on dat_in kept with the line (review finding C-1, interface
-section 3.3.1), and the steering lookup moved to the FIFO input (T7 sign-off
-timing, specification section 6).
+The design is **not signed off** as a whole: **slc_bank is signed off**
+(SIGNOFF PASS, run R17 c), slc_tag and slc_top are not. RTL is frozen
+(specification section 8.6) with the outline stated there. Four RTL changes
+since have their reasons from reports or review: the data-out merge in two
+pairs (T4 routing report, layout finding L-2), the data-in FIFO's one-hot
+read select (T6 sign-off timing), poison on dat_in kept with the line
+(review finding C-1, interface section 3.3.1), and the steering lookup moved
+to the FIFO input (T7 sign-off timing, specification section 6).
 
-This commit holds the changes of runs R16 and T11 (runs/r16_clock_trunk.rst)
-on top of runs R14 and R15 (runs/r14_eco_rework.rst). The port budgets count
-from the mean arrival of all registers, which the gated registers dominate,
-and the tree builder's trunk delay buffers had left each partition's free
-tree, with its port registers, up to 43 ps (bank) and 49 ps (tag) after it.
-The ECO stage now takes one such buffer out (flow/LEVEL/eco_clock.tcl),
-puts the registers of input paths that then miss setup behind late clock
-buffers, moves a register far from its leaf buffer to the nearest leaf, and
-puts delay cells at endpoint pins where the setup slack covers them. Both
-partitions then routed clean through their ECO and went through the full
-`signoff run`: 27 checks pass at each, among them routing, drc, lvs, ir,
-electrical and clocks, and each is SIGNOFF FAIL on slack only (bank -13.4 ps
-setup at SS on two scan chain heads and -3.3 ps hold at FF on one input;
-tag -6.6 ps setup at SS on one input and -12.7 ps hold at FF on 38 inputs
-and chain heads). The top was rebuilt from its floorplan against the R13
-bank and R15 tag views (run T11); its global routing reached no overflow
-once M6 and M7 kept every track, and its detailed routing ended at 65
-violations at the notch corner; it was not signed off in this commit. The top's
-last complete sign-off is still run T7, on an RTL without the two newest
+This commit holds the changes of runs R17 and T12
+(runs/r17_corner_budgets.rst) on top of runs R16 and T11
+(runs/r16_clock_trunk.rst). The ECO stage now judges the port budgets at
+each corner's own reference register, as sign-off does, extracts its
+rerouted database and closes what still misses by threshold swaps and a
+second repair pass on that extraction. With it the bank passes every
+sign-off check (setup +0.3 ps at SS, hold +1.6 ps at FF). The tag meets
+setup and misses hold at TT and FF on scan_in into its class-log chain
+heads and on inputs into port registers. The top was rebuilt at a lower
+placement density (T12), which cleared the notch corner that T11 could not
+route: detailed routing ended with no violation in 1 h 34 min. Its ECO read
+-119.5 ps of setup on the data-in FIFO's transport to bank 0 and was stopped
+in its reroute for time, so the top has no final database in this commit;
+its last complete sign-off is still run T7, on an RTL without the two newest
 changes.
 
 Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
@@ -49,7 +45,10 @@ with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
 and sign-off files of commit 857960d, the last R14 bank attempt on 857960d,
 and T10 on ea35ae7. The final attempts of run R16 ran on the flow and
 sign-off files of commit de250bb, and T11 on 0840130 to the tree and on
-693a2dc from global routing.
+693a2dc from global routing. Run R17 a ran on commit b172a52, R17 c on the
+ECO of commit 5a536c3 (its bank sign-off on the files of commit 7671436,
+whose ECO change does not alter the bank's run), R17 d (the tag) on commit
+40c04f2, and T12 on commit b172a52 to detailed routing.
 
 ## Targets against measured results
 
@@ -58,24 +57,24 @@ sign-off files of commit de250bb, and T11 on 0840130 to the tree and on
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist, this commit); 10 cycles in every bank on the final netlists of runs R11 and T7 (one read a bank) | bench, tests/netlist, run T7 |
-| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20, tag 29/30 and 19/20 (R16 sign-off); top passes in CI at this commit's bench | signoff mutants, run R16; CI |
+| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R17 d sign-off); top passes in CI at this commit's bench | signoff mutants, runs R17, R16; CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank -13.4 ps at SS (2 endpoints, scan_in into chain heads behind two ECO delay cells; +5.1 ps in attempt R16 d); tag -6.6 ps at SS (1 endpoint, t_cfg_slice[5]; +1.9 ps in attempt R16 b); top -119.8 ps at SS through the steering lookup (T7) | signoff, runs R16, T7 |
-| Hold, sign-off | WNS >= 0 | bank -3.3 ps at FF (1 endpoint, b_cmd_sub[0]), SS and TT met (R16); tag -5.6 ps at TT and -12.7 ps at FF (16 and 38 endpoints, scan_in into class-log chain heads and inputs into port registers), SS met (R16); top -75.9 ps at SS (T7, early tag views) | signoff, runs R16, T7 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag met (R17 d); top -119.8 ps at SS through the steering lookup (T7), -119.5 ps at SS on the FIFO transport to bank 0 in the ECO's extraction of T12 (not sign-off) | signoff, runs R17, T7; ECO, T12 |
+| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag -9.0 ps at TT and -12.9 ps at FF (8 and 29 endpoints, scan_in into class-log chain heads and inputs into port registers), SS met (R17 d); top -75.9 ps at SS (T7, early tag views) | signoff, runs R17, T7 |
 | Flat timing, func | WNS >= 0 | setup -157.7 ps at SS (u_bank3 to u_tag), -121.3 ps top to top; hold -75.7 ps at SS and -62.9 ps at FF inside the banks, -73.2 ps tag to top | scripts/flat_timing.tcl, run T7 |
 | Flat timing, shift | WNS >= 0 | setup +127.4 ps at SS; hold +3.9 ps at SS, -25.8 ps at FF (12 top endpoints) | scripts/flat_timing.tcl, run T7 |
-| Port-register skew | at most 50 ps | bank 39.9 ps, tag 48.4 ps (R16); top 59.4 ps at SS (T7) | signoff, runs R16, T7 |
-| Clock slew at TT | at most 60 ps | bank and tag pass (R16, tag 43.7 ps); top 60.3 ps on 3 pins (T7) | signoff, runs R16, T7 |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81%, tag 0.48% (R16); top 13.4% VDD, 17.3% VSS routed (T7), 1.40% and 1.57% at the floorplan with the new grid (T8, not sign-off) | signoff, runs R16, T7; analyze_power_grid, T8 |
-| DRC, LVS | clean | bank and tag pass (R16); top clean in run T7 | signoff, runs R16, T7 |
+| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 48.9 ps (R17 d); top 59.4 ps at SS (T7) | signoff, runs R17, R16, T7 |
+| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.7 ps (R17 d); top 60.3 ps on 3 pins (T7) | signoff, runs R17, R16, T7 |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R17 d); top 13.4% VDD, 17.3% VSS routed (T7), 1.40% and 1.57% at the floorplan with the new grid (T8, not sign-off) | signoff, runs R17, R16, T7; analyze_power_grid, T8 |
+| DRC, LVS | clean | bank and tag pass (R17 c, R17 d); top clean in run T7 | signoff, runs R17, T7 |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R16); top 0 overflow at global routing (T11) | signoff, run R16; flow, T11 |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R17 d); top routed with no violation in run T12 (router), no sign-off on T12 | signoff, run R17; flow, T12 |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
 | Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions') pass | tests/scan, runs R11, T7 |
-| Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,703 placed, 3,238 um2 of placed cells (R13) | signoff size, run R13 |
-| Cells, slc_tag | about 22,000 | 27,074 logic cells, 35,288 placed (24 entries) | signoff size, run R11 |
+| Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R17 c) | signoff size, run R17 |
+| Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,710 placed, 5,210 um2 of placed cells (24 entries) | signoff size, runs R11, R17 |
 
 ## Tools
 
@@ -88,7 +87,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (about 14 minutes on a clean clone at commit 49dadec, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (about 14 minutes on a clean clone at commit d5fab37, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
@@ -113,10 +112,21 @@ input stops the target with the name of the file.
 
 Closed at this commit:
 
+- slc_bank is signed off: SIGNOFF PASS in run R17 c, 28 checks passing
+  (setup +0.3 ps at SS, hold +1.6 ps at FF, port-register skew 40.0 ps,
+  ir 0.81%, drc, lvs, mutants 28/30 and 18/20), figures recorded in
+  runs/signoff.csv.
+- The ECO judges the port budgets at each corner's own reference register,
+  extracts its rerouted database and closes what misses there by threshold
+  swaps and a second repair pass (review finding C-5, run record R17): on
+  the final databases its figures equal sign-off's.
+- The top routes with no violation again (run T12): at a placement density
+  of 0.40 the steering table no longer packs the notch corner (T11 had
+  stopped at 65 violations there), in 1 h 34 min instead of 3 h 45 min.
 - Specification, interface, integration notes and the review table (DR-1 to
   DR-12, R-1 to R-6, model findings M-1 and M-2, layout findings L-1 and
-  L-2, C-1 to C-4 from the first full layout pass, and C-5 from run R16,
-  which is not fixed and is listed below).
+  L-2, C-1 to C-4 from the first full layout pass, and C-5 from runs R16
+  and R17).
 - Both Murphi models pass (`make model`), and each fix switched off fails.
 - Full RTL of every level with all 57 macros behind wrappers; RTL freeze with
   the outline of every level (specification section 8.6), and the four RTL
@@ -128,10 +138,10 @@ Closed at this commit:
   position through the pins.
 - Mutant bars met at every level with this commit's bench (bank 28/30 and
   18/20), and coverage at every level, both in CI (passed on a clean clone of
-  commit 49dadec).
+  commit d5fab37).
 - scan_en is timed in the shift mode at every level (C-2); the pin plan is
   generated from the routed databases (C-3, `make pin-plan`; bank and tag
-  from run R16, the top from run T7); the tag's
+  from run R17, the top from run T7); the tag's
   router time was traced to its cause (C-4, run record R12) and its tail
   removed by the pin clearances (12 iterations instead of 26).
 - The crossing shares are measured by flat timing (`make flat-budget`,
@@ -153,58 +163,50 @@ Closed at this commit:
 - Clock tree buffers go back to their loads after the tree: the bank's
   port-register skew fell from 107.4 to 33.9 ps and its hold at SS passes
   (run R13); at the top the register mean fell from 772 to 698 ps (T9).
-- slc_bank and slc_tag of run R16 pass 27 sign-off checks each, among them
-  routing, drc, lvs, ir (0.81% and 0.48%), electrical, clocks (port-register
-  skew 39.9 and 48.4 ps), crossings, gatesim and mutants (28/30 and 18/20,
-  29/30 and 19/20); their figures are recorded. Taking one trunk delay
-  buffer out of each free register tree brought the bank's input hold
-  misses before repair from 233 to 12 and let its ECO route clean (run
-  R14's had ended at 67 to 76 violations), and brought the tag's setup
-  misses from 30 endpoints at -12.8 ps to one.
+- slc_tag of run R17 d passes every sign-off check but slack (27 checks:
+  routing, drc, lvs, ir 0.48%, electrical, clocks with port-register skew
+  48.9 ps, crossings, gatesim, mutants 29/30 and 19/20); its figures are
+  recorded.
+  Taking one trunk delay buffer out of each free register tree (run R16)
+  brought the bank's input hold misses before repair from 233 to 12 and
+  the tag's setup misses from 30 endpoints to one.
 - The gap request's pin cycle is stated in specification section 5.2 from
   the RTL (16 cycles after the first held-off cycle, through the output
   register), which is what the probe version of the test saw.
 - The read-hit latency of all 16 bank and sub-array pairs is 10 cycles on
   RTL (bench and tests/netlist, this commit).
-- `make handoff` writes the hand-off views with a manifest (run on the R16
+- `make handoff` writes the hand-off views with a manifest (run on the R17
   bank and tag, whose manifest names the run, the commit and each file's
-  sha256; the views are not committed).
+  sha256; the views are not committed). The top's views wait for its final
+  database.
 - Every level was routed, streamed to GDS and run through `signoff run` in
   runs R11 and T7, with flat timing, the scan shift through every chain and
   the latency table (10 cycles at every bank) on those results.
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- Nothing is signed off. slc_bank of run R16 is SIGNOFF FAIL on slack
-  only: setup -13.4 ps at SS on scan_in into two scan chain heads behind two
-  ECO delay cells, hold -3.3 ps at FF on b_cmd_sub[0] behind two late clock
-  buffers; the attempt before met setup and left hold at -7.4 ps at FF. The
-  ECO judges inputs against one reference register for SS and FF together,
-  sign-off against each corner's own, and the two differ by 10 to 25 ps on
-  these paths (review finding C-5); judging each corner on its own in the
-  ECO was not done.
-- slc_tag of run R16 is SIGNOFF FAIL on slack only: setup -6.6 ps at SS on
-  t_cfg_slice[5], hold -5.6 ps at TT and -12.7 ps at FF (16 and 38
-  endpoints) on scan_in into the class-log chain heads and on configuration,
-  request and done inputs into their port registers. These inputs need more
-  delay at FF than their setup at SS admits, because their registers share
-  only the tree's root with the reference register; three tries (runs R15,
-  R14 and R16) did not close them.
-- slc_top has not been signed off on the new RTL. Run T11 rebuilt it from
-  its floorplan against the R13 bank and R15 tag views: after the tree
-  +10.4 ps setup and +14.1 ps hold, no overflow at global routing once M6
-  and M7 kept every track (the first start ended at 1,264 tracks of
-  overflow in one M6 gcell row), +11.2 ps and +15.0 ps after the repair
-  there. Its detailed routing ended its 12 iterations at 65 violations, all
-  at the notch corner where the column of mesh pins meets the spine (run
-  record R16, section 6; run T7 had routed clean). Its ECO against the R16
-  views, the routed ir check on the new grid and its
-  sign-off have not run; run T7's sign-off figures stand for the top in the
-  table above, and the top's port registers reach 105.3 ps after the mean
-  after the tree (limit 50 ps).
+- slc_tag is SIGNOFF FAIL on hold (run R17 d): -9.0 ps at TT (8 endpoints)
+  and -12.9 ps at FF (29) on scan_in into the class-log chain heads and on
+  inputs into port registers; setup and SS hold are met. These inputs need
+  more delay at FF than their setup at SS admits, since their registers
+  share only the tree's root with the reference register; the attempts of
+  runs R14 to R17 did not close them. The top's levels check needs the
+  tag's PASS.
+- slc_top has not been signed off on the new RTL. Run T12 routed it with no
+  violation; its ECO, against the R17 views, read -119.5 ps of setup at SS
+  on its own extraction, on the data-in FIFO's transport to bank 0's
+  staging registers: the FIFO head's multiplexer stands at x = 502 um, the
+  path runs east from the slot and back west through six BUFx6f, and the
+  repair at global routing had read +10.7 ps there. The ECO's reroute with
+  the other wires kept met 20,553 violations after its first iteration, as
+  many as a routing from scratch, and was stopped for time, so the top has
+  no final database at this commit. Run T7's sign-off figures stand for the
+  top in the table above; the top's port registers reach 83.4 ps after the
+  mean after T12's tree (limit 50 ps).
 - Flat timing, the scan shift and the latency table on final netlists need
-  the routed top and were not run on R12 to R16; flat timing failed in run
-  T7. The crossing budgets are not yet confirmed by flat timing.
+  the top's final database and were not run on R12 to R17; flat timing
+  failed in run T7. The crossing budgets are not yet confirmed by flat
+  timing.
 - The bank's starvation gap cannot be measured from the pins; two bank
   mutants and two control mutants survive (read syndrome compare, merge
   uncorrectable flag, drain's fired flag, injection arm).
