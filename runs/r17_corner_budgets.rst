@@ -184,8 +184,15 @@ Reroute with the other wires kept          20,553 violations after its first ite
                                            it would not have ended in this session
 =========================================  =============================================
 
-The repair at global routing had read +10.7 ps on the same paths, so the
-estimate missed the routed transport by about 130 ps. Why the reroute with
+The repair at global routing had read +10.7 ps as its worst slack. A
+diagnostic session on T12's globally routed database with the
+global-routing estimate (scratch script) read the transport into
+u_data_in.g_bank[0].be_q[27] at +56.2 ps: place7920 at 73.9 ps against
+109.7 ps extracted, place7882 at 110.3 against 118.6 ps and place7881 at
+115.6 against 169.8 ps, and the extraction adds 85.7 ps of wire from
+place7881 to the staging register. The routed long nets of the spine are
+slower than global routing estimated them by up to half, so the top's
+repairs before routing see too little of this path. Why the reroute with
 kept wires met as many violations as a routing from scratch was not found.
 
 6 Sign-off of run R17 c
