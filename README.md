@@ -196,8 +196,10 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   violation; its ECO, against the R17 views, read -119.5 ps of setup at SS
   on its own extraction, on the data-in FIFO's transport to bank 0's
   staging registers: the FIFO head's multiplexer stands at x = 502 um, the
-  path runs east from the slot and back west through six BUFx6f, and the
-  repair at global routing had read +10.7 ps there. The ECO's reroute with
+  path runs east from the slot and back west through six BUFx6f, and
+  global routing's estimate had read +56.2 ps on it: the routed long nets
+  of the spine are up to half slower than estimated (run record R17,
+  section 5). The ECO's reroute with
   the other wires kept met 20,553 violations after its first iteration, as
   many as a routing from scratch, and was stopped for time, so the top has
   no final database at this commit. Run T7's sign-off figures stand for the
