@@ -87,7 +87,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (about 14 minutes on a clean clone at commit d5fab37, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (about 15 minutes on a clean clone at commit fbd81cc, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
@@ -138,7 +138,7 @@ Closed at this commit:
   position through the pins.
 - Mutant bars met at every level with this commit's bench (bank 28/30 and
   18/20), and coverage at every level, both in CI (passed on a clean clone of
-  commit d5fab37).
+  commit fbd81cc).
 - scan_en is timed in the shift mode at every level (C-2); the pin plan is
   generated from the routed databases (C-3, `make pin-plan`; bank and tag
   from run R17, the top from run T7); the tag's
