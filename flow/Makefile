@@ -48,6 +48,7 @@ STAGE_INPUTS_floorplan_slc_tag  = $(SCRIPT_DIR)/pdn_partition.tcl $(SCRIPT_DIR)/
 STAGE_INPUTS_floorplan_slc_top  = $(SCRIPT_DIR)/pdn_top.tcl
 STAGE_INPUTS_place     = $(SCRIPT_DIR)/global_place_post.tcl $(SCRIPT_DIR)/scan_stitch.tcl $(SCRIPT_DIR)/port_buffers.tcl \
                          $(SCRIPT_DIR)/vt_repair.tcl $(SCRIPT_DIR)/placed_reports.tcl
+STAGE_INPUTS_place_slc_top = $(SCRIPT_DIR)/fences.tcl $(SCRIPT_DIR)/global_place_post_top.tcl
 STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SCRIPT_DIR)/cts_post.tcl $(SCRIPT_DIR)/timing_restore.tcl \
                          $(SCRIPT_DIR)/port_registers.tcl $(SCRIPT_DIR)/scan_reorder.tcl \
                          $(SCRIPT_DIR)/cts_relocate.tcl
@@ -57,6 +58,7 @@ STAGE_INPUTS_route_slc_top = $(SCRIPT_DIR)/global_route_pre_top.tcl
 STAGE_INPUTS_eco       = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/eco.tcl
 STAGE_INPUTS_eco_slc_bank = $(CURDIR)/slc_bank/eco_clock.tcl
 STAGE_INPUTS_eco_slc_tag  = $(CURDIR)/slc_tag/eco_clock.tcl
+STAGE_INPUTS_eco_slc_top  = $(CURDIR)/slc_top/eco_clock.tcl
 STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/final_report_pre.tcl
 
 # $(call stamped,level,stage,ORFS target,dont-use list): clean the stage and
@@ -71,7 +73,7 @@ define stamped
 	hash=$$( { cat $(CURDIR)/$(1)/config.mk $(RTL_$(1)) $(PROJECT_DIR)/constraints/$(1).sdc; \
 	  for stage in $(STAGES); do \
 	    case $$stage in synth) files="$(STAGE_INPUTS_synth)";; floorplan) files="$(STAGE_INPUTS_floorplan) $(STAGE_INPUTS_floorplan_$(1))";; \
-	      place) files="$(STAGE_INPUTS_place)";; cts) files="$(STAGE_INPUTS_cts) $(STAGE_INPUTS_cts_$(1))";; \
+	      place) files="$(STAGE_INPUTS_place) $(STAGE_INPUTS_place_$(1))";; cts) files="$(STAGE_INPUTS_cts) $(STAGE_INPUTS_cts_$(1))";; \
 	      route) files="$(STAGE_INPUTS_route) $(STAGE_INPUTS_route_$(1))";; eco) files="$(STAGE_INPUTS_eco) $(STAGE_INPUTS_eco_$(1))";; \
 	      finish) files="$(STAGE_INPUTS_finish)";; esac; \
 	    cat $$files; \

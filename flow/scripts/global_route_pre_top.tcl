@@ -30,3 +30,29 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_
 # upper layers first.
 set ::env(ENABLE_RESISTANCE_AWARE) 1
 
+
+# Wire capacitance of the estimate
+# Against the extraction of run T12's routed top, the global-routing estimate
+# (the platform's per-layer values) gave the nets of 20 to 50 fF a median of
+# 1.20 times less capacitance, and those of 5 to 20 fF 1.09 times less, while
+# the resistance agreed (median ratio 1.01 and 0.96). The repair at global
+# routing read +56.2 ps on the data-in head's worst path, which the
+# extraction read at -119.5 ps. The top's repairs from here on take the
+# signal layers' capacitance 15% above the platform's value; the resistance
+# and the vias stay as they are.
+set slc_cap_scale 1.15
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set scaled_layers {}
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(M[2-7])\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+        $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $slc_cap_scale}]
+    lappend scaled_layers $layer
+  }
+}
+close $rc_file
+if {[lsort $scaled_layers] ne {M2 M3 M4 M5 M6 M7}} {
+  error "global_route_pre_top.tcl: the platform's RC file gave layers {$scaled_layers}, not M2 to M7"
+}
+puts "global_route_pre_top.tcl: capacitance of $scaled_layers taken at $slc_cap_scale times the platform's"
