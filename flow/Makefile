@@ -48,7 +48,6 @@ STAGE_INPUTS_floorplan_slc_tag  = $(SCRIPT_DIR)/pdn_partition.tcl $(SCRIPT_DIR)/
 STAGE_INPUTS_floorplan_slc_top  = $(SCRIPT_DIR)/pdn_top.tcl
 STAGE_INPUTS_place     = $(SCRIPT_DIR)/global_place_post.tcl $(SCRIPT_DIR)/scan_stitch.tcl $(SCRIPT_DIR)/port_buffers.tcl \
                          $(SCRIPT_DIR)/vt_repair.tcl $(SCRIPT_DIR)/placed_reports.tcl
-STAGE_INPUTS_place_slc_top = $(SCRIPT_DIR)/fences.tcl $(SCRIPT_DIR)/global_place_post_top.tcl
 STAGE_INPUTS_cts       = $(CURDIR)/clock_route.mk $(SCRIPT_DIR)/cts_pre.tcl $(SCRIPT_DIR)/cts_post.tcl $(SCRIPT_DIR)/timing_restore.tcl \
                          $(SCRIPT_DIR)/port_registers.tcl $(SCRIPT_DIR)/scan_reorder.tcl \
                          $(SCRIPT_DIR)/cts_relocate.tcl

@@ -88,20 +88,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # target gives the corner's cells and their routes room.
 export PLACE_DENSITY = 0.40
 
-# The data-in FIFO's slots, its read selects and the steering table are
-# moved to the middle of the spine after global placement, and the rest of
-# the design is placed again around them (global_place_post_top.tcl gives
-# the cause, fences.tcl the method). The box spans 176 um around x = 274 um,
-# the middle of the four banks' pin edges, and leaves the 4.7 um under it,
-# along the banks' north edges, to the staging registers. The members fill
-# about a third of it.
-export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/global_place_post_top.tcl
-export SLC_FENCE_BOX   = 186 241 362 259.6
-export SLC_FENCE_CELLS = u_data_in.g_fifo* u_data_in.g_steer* u_data_in.steer_live* \
-                         u_data_in.read_sel* u_data_in.fifo_live* u_data_in.count* \
-                         u_data_in.write_ptr* u_data_in.first_txnid* u_data_in.expect_second* \
-                         u_data_in.slot_count* u_data_in.inject_pending*
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
