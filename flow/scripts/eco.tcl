@@ -289,16 +289,32 @@ foreach net [$block getNets] {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
   return $default
 }
+
+# A level may keep its routing as it is (::eco_keep_routing in its
+# eco_clock.tcl, 0 unless set): its ECO then skips the repair, the clock
+# edits and the reroute, and closes what the extraction reads by threshold
+# swaps alone, which need no routing. The settings are read here for that
+# flag and again below, where the clock edits take theirs.
+set ::eco_keep_routing 0
+set clock_settings [file join [file dirname $::env(DESIGN_CONFIG)] eco_clock.tcl]
+if {[file exists $clock_settings]} {
+  source $clock_settings
+}
+
+if {$::eco_keep_routing} {
+  puts "eco: routing kept as it is; what the extraction reads is closed by threshold swaps"
+} else {
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 
 set slew_margin  [env_or SLEW_MARGIN 10]
 set cap_margin   [env_or CAP_MARGIN 10]
@@ -943,6 +959,8 @@ if {![design_is_routed]} {
   error "eco.tcl: unrouted nets after the reroute"
 }
 
+}
+
 # ----------------------------------------------------------------------------
 # Threshold swaps on the extracted result
 # ----------------------------------------------------------------------------
@@ -1150,7 +1168,7 @@ proc eco_legalize_touched {instances_before nets_before} {
   return $touched
 }
 
-if {[env_or SLC_ECO_PASS2 1] &&
+if {[env_or SLC_ECO_PASS2 1] && !$::eco_keep_routing &&
     ([sta::endpoint_violation_count max] || [sta::endpoint_violation_count min])} {
   set margin [env_or SLC_ECO_PASS2_MARGIN 3]
   puts "eco: second pass on [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses"
