@@ -144,7 +144,7 @@ pin-plan-%:
 	@test -f $(call FLOW_RESULTS,$*)/6_final.odb || { echo "pin-plan: no routed database $(call FLOW_RESULTS,$*)/6_final.odb"; exit 1; }
 	mkdir -p build/pins doc/pins
 	PIN_DB=$(call FLOW_RESULTS,$*)/6_final.odb PIN_SDC=constraints/$*.sdc PIN_LIBS="$(PIN_LIBS_$*)" \
-	PIN_RUN=$(PIN_RUN_$*) PIN_WORK=build/pins PIN_OUT=doc/pins FLOW_HOME=$(FLOW_HOME) \
+	PIN_RUN='$(PIN_RUN_$*)' PIN_WORK=build/pins PIN_OUT=doc/pins FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit -threads 2 scripts/pin_plan.tcl > build/pins/$*.log 2>&1 \
 	  || { tail -20 build/pins/$*.log; exit 1; }
 	grep '^pin_plan:' build/pins/$*.log | tail -1

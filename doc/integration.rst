@@ -122,7 +122,8 @@ driver and a 5 fF load. The register port is budgeted at 4.5 ns against reg_clk
 with a 10 fF load.
 
 scan_en and test_mode must be held at 0 in functional operation. test_mode
-connects both resets straight to the logic, bypassing the synchronizers.
+connects both resets straight to the logic, bypassing the synchronizers, so
+mesh_rst_n and reg_rst_n must be held high for the whole of a scan shift.
 
 =============
 5 Resets

@@ -54,8 +54,10 @@ scan_in           in   43     test      scan chain inputs
 scan_out          out  43     test      scan chain outputs
 ================  ===  =====  ========  ==============================================
 
-scan_en and test_mode are held at 0 in functional operation. The scan chains
-map onto scan_in and scan_out as listed below.
+scan_en and test_mode are held at 0 in functional operation. During a scan
+shift mesh_rst_n and reg_rst_n are held high, because test_mode connects them
+straight to the registers. The scan chains map onto scan_in and scan_out as
+listed below.
 
 ==========  ======================================
 Bits        Chains

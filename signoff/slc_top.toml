@@ -76,13 +76,12 @@ what   = "unread_input"
 names  = [
   "dat_in_flit[288]", "dat_in_flit[289]", "dat_in_flit[290]", "dat_in_flit[291]", "dat_in_flit[292]",
   "dat_in_flit[293]", "dat_in_flit[294]", "dat_in_flit[295]", "dat_in_flit[296]", "dat_in_flit[297]",
-  "dat_in_flit[298]", "dat_in_flit[299]", "dat_in_flit[300]", "dat_in_flit[301]", "dat_in_flit[311]",
-  "dat_in_flit[312]", "dat_in_flit[313]", "dat_in_flit[314]", "dat_in_flit[315]", "dat_in_flit[316]",
+  "dat_in_flit[298]", "dat_in_flit[299]", "dat_in_flit[300]", "dat_in_flit[301]", "dat_in_flit[312]", "dat_in_flit[313]", "dat_in_flit[314]", "dat_in_flit[315]", "dat_in_flit[316]",
   "dat_in_flit[317]", "dat_in_flit[318]", "dat_in_flit[319]", "dat_in_flit[320]", "dat_in_flit[321]",
   "dat_in_flit[322]", "dat_in_flit[323]", "dat_in_flit[324]", "dat_in_flit[325]", "dat_in_flit[326]",
   "dat_in_flit[327]",
 ]
-reason = "the data header's dst, src, poison, opcode and reserved bits (flit bits 301 to 288 and 327 to 311) are ignored on dat_in, which reads txnid and beat only (Apse-SLC interface, section 3.3)"
+reason = "the data header's dst, src, opcode and reserved bits (flit bits 301 to 288 and 327 to 312) are ignored on dat_in, which reads txnid, beat and poison only (Apse-SLC interface, sections 3.3 and 3.3.1)"
 
 [[allow]]
 what   = "unread_input"
@@ -100,6 +99,12 @@ reason = "no register has a writable field at write-data bits 15 and 23 to 30, s
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["mesh_rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in shift, test_mode takes both resets past their synchronisers straight to the registers (Apse-SLC specification, section 2.3), and both resets stay inactive for the whole shift, so no reset edge reaches a register while it is clocked"
 
 [[crossing]]
 scheme = "synchroniser"
