@@ -9,7 +9,7 @@ SIGNOFF   ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 OUT     := build/signoff
 
-.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing flat-budget scan-shift latency-netlist bump-sources pin-plan scan-shift-placed-slc_bank handoff handoff-run-set $(LEVELS:%=handoff-%) ci ci-function ci-flow clean
+.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing flat-budget budget-table scan-shift latency-netlist bump-sources pin-plan scan-shift-placed-slc_bank handoff handoff-run-set $(LEVELS:%=handoff-%) ci ci-function ci-flow clean
 
 all: bench
 
@@ -122,6 +122,13 @@ flat-budget-%:
 	FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/flat_budget.tcl > build/flat/budget-$*.log 2>&1 \
 	  || { tail -20 build/flat/budget-$*.log; exit 1; }
 	test -s build/flat/budget-$*.csv || { tail -20 build/flat/budget-$*.log; exit 1; }
+
+# Table of every crossing group from the flat budget (a generated, committed
+# file); BUDGET_RUN names the run in its header
+BUDGET_RUN ?=
+budget-table:
+	@test -n "$(BUDGET_RUN)" || { echo "budget-table: BUDGET_RUN is not set"; exit 1; }
+	python3 scripts/budget_table.py build/flat/budget.csv doc/crossing_budget.rst --run '$(BUDGET_RUN)'
 
 scan-shift:
 	tests/scan/run.sh slc_bank

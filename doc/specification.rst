@@ -1238,6 +1238,20 @@ whose top shares of 706.5 and 695.0 ps leave no room for the receiver. For
 hold, the receivers can count on 10 ps at their pins instead of 20 ps, which
 leaves the bank's input hold repair with 10 ps more to find.
 
+Flat timing of run T13 b, with the partitions of run R17, measured every
+group again on the final netlists of all levels. Every functional group
+meets setup at SS, the least by 27.1 ps (b_inj into u_bank3), and every
+input group of a partition meets hold at FF by at least 30.2 ps (b_cmd into
+u_bank1). The earliest data reach a bank's pins 11.9 ps after the bank's
+mean clock arrival and the tag's pins 41.3 ps after the tag's, so the bank's
+input hold share of 10 ps stands, and the tag's could rise to about 30 ps,
+which its constraints do not yet take.
+The tag's outputs t_mrsp and t_mreq miss hold by 18.3 and 14.6 ps into the
+top's output entries, and the scan inputs miss setup by up to 77.7 ps. The
+table below gives every group.
+
+.. include:: crossing_budget.rst
+
 12.5 Tracker
 ------------
 

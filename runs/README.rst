@@ -75,6 +75,9 @@ R17  b172a52  slc_tag   eco       -8.2 [34]_   -10.5     -13.2     0         0  
 R17  5a536c3  slc_bank  eco       +0.3 [35]_   0         +1.6      0         0         20,638    3,235       r17_corner_budgets
 R17  5a536c3  slc_tag   eco       +4.0 [36]_   0         -13.0     0         0         not kept  not kept    r17_corner_budgets
 R17  40c04f2  slc_tag   eco       +2.1 [37]_   0         -12.9     0         0         33,710    5,210       r17_corner_budgets
+T13  72e3b7b  slc_top   grt fail  +10.8 [38]_  not kept  -10.6     [38]_     not run   not kept  not kept    t13_top_transport
+T13  b0a1416  slc_top   route     +10.1 [39]_  0         +15.0     0         0         not kept  not kept    t13_top_transport
+T13  acdde64  slc_top   eco       -113 [40]_   -695.5    -17.3     0         0         24,768    4,205       t13_top_transport
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -178,6 +181,18 @@ R17  40c04f2  slc_tag   eco       +2.1 [37]_   0         -12.9     0         0  
 .. [37] Attempt R17 d: the full `signoff run`, SIGNOFF OPEN with slack open
    on its pending row and 27 checks passing; setup at SS, hold at FF (29
    endpoints), -9.0 ps at TT (8), SS met.
+.. [38] Trial T13 a, the data-in FIFO moved to mid-spine: the flow after the
+   tree and its repair. Global routing was stopped after 10 of its 60 extra
+   iterations with 10,817 congested gcells around the FIFO; no detailed
+   route.
+.. [39] Run T13 b: the flow after global routing and its repair, with the
+   signal layers' capacitance at 1.15 times; detailed routing with no
+   violation in 1 h 10 min at 12 threads.
+.. [40] Run T13 b: `signoff run` without drc, lvs, gatesim, coverage,
+   mutants, frozen, rebuilt, faults and record (no verdict), setup at SS in
+   func on scan inputs into chain heads (-394.8 ps at SS in shift on
+   scan_en), hold at FF (38 endpoints); functional paths meet setup. The ECO
+   kept the routing and made threshold swaps only.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

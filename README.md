@@ -11,7 +11,7 @@ buffers, register port and reset synchronizers. It holds 57 SRAM macros.
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst.
 
-![slc_top routed, run T12: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t12_slc_top_routed.png)
+![slc_top routed, run T13 b: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t13_slc_top_routed.png)
 
 The design is **not signed off** as a whole: **slc_bank is signed off**
 (SIGNOFF PASS, run R17 c), slc_tag and slc_top are not. RTL is frozen
@@ -20,23 +20,23 @@ since have their reasons from reports or review: the data-out merge in two
 pairs (T4 routing report, layout finding L-2), the data-in FIFO's one-hot
 read select (T6 sign-off timing), poison on dat_in kept with the line
 (review finding C-1, interface section 3.3.1), and the steering lookup moved
-to the FIFO input (T7 sign-off timing, specification section 6).
+to the FIFO input (T7 sign-off timing, specification section 6). A fifth, a
+transfer register between the data-in FIFO's head and the banks' staging
+registers, is prepared on the branch data-in-retime and is not on this line.
 
-This commit holds the changes of runs R17 and T12
-(runs/r17_corner_budgets.rst) on top of runs R16 and T11
-(runs/r16_clock_trunk.rst). The ECO stage now judges the port budgets at
-each corner's own reference register, as sign-off does, extracts its
-rerouted database and closes what still misses by threshold swaps and a
-second repair pass on that extraction. With it the bank passes every
-sign-off check (setup +0.3 ps at SS, hold +1.6 ps at FF). The tag meets
-setup and misses hold at TT and FF on scan_in into its class-log chain
-heads and on inputs into port registers. The top was rebuilt at a lower
-placement density (T12), which cleared the notch corner that T11 could not
-route: detailed routing ended with no violation in 1 h 34 min. Its ECO read
--119.5 ps of setup on the data-in FIFO's transport to bank 0 and was stopped
-in its reroute for time, so the top has no final database in this commit;
-its last complete sign-off is still run T7, on an RTL without the two newest
-changes.
+This commit holds run T13 (runs/t13_top_transport.rst) on top of runs R17
+and T12 (runs/r17_corner_budgets.rst). The top was rebuilt against the R17
+partition views. Its repair at global routing now takes the signal layers'
+capacitance 15% above the platform's, as measured against T12's extraction,
+and its ECO keeps the routing and closes by threshold swaps, since a reroute
+at the top ran as long as a fresh route. The top has a final database again:
+its functional paths meet setup at every corner (the data-in transport to
+bank 0, -119.5 ps in T12, is met), its static drop passes at 1.78%, and
+flat timing, the scan shift through every chain and the latency table ran
+on the final netlists of all levels. It misses setup on scan inputs and the
+scan enable, hold by up to 17.3 ps, and its clock slew and port-register
+skew limits. A move of the data-in FIFO to mid-spine (trial T13 a) was
+stopped at global routing by congestion and is not in the flow.
 
 Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
@@ -48,7 +48,10 @@ sign-off files of commit de250bb, and T11 on 0840130 to the tree and on
 693a2dc from global routing. Run R17 a ran on commit b172a52, R17 c on the
 ECO of commit 5a536c3 (its bank sign-off on the files of commit 7671436,
 whose ECO change does not alter the bank's run), R17 d (the tag) on commit
-40c04f2, and T12 on commit b172a52 to detailed routing.
+40c04f2, and T12 on commit b172a52 to detailed routing. Trial T13 a ran on
+commit 72e3b7b, run T13 b on commit b0a1416 to detailed routing and on
+acdde64 for its ECO, finish and sign-off (with the configuration fixes of
+this commit, run record T13 section 6).
 
 ## Targets against measured results
 
@@ -59,20 +62,20 @@ whose ECO change does not alter the bank's run), R17 d (the tag) on commit
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist, this commit); 10 cycles in every bank on the final netlists of runs R11 and T7 (one read a bank) | bench, tests/netlist, run T7 |
 | Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R17 d sign-off); top passes in CI at this commit's bench | signoff mutants, runs R17, R16; CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag met (R17 d); top -119.8 ps at SS through the steering lookup (T7), -119.5 ps at SS on the FIFO transport to bank 0 in the ECO's extraction of T12 (not sign-off) | signoff, runs R17, T7; ECO, T12 |
-| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag -9.0 ps at TT and -12.9 ps at FF (8 and 29 endpoints, scan_in into class-log chain heads and inputs into port registers), SS met (R17 d); top -75.9 ps at SS (T7, early tag views) | signoff, runs R17, T7 |
-| Flat timing, func | WNS >= 0 | setup -157.7 ps at SS (u_bank3 to u_tag), -121.3 ps top to top; hold -75.7 ps at SS and -62.9 ps at FF inside the banks, -73.2 ps tag to top | scripts/flat_timing.tcl, run T7 |
-| Flat timing, shift | WNS >= 0 | setup +127.4 ps at SS; hold +3.9 ps at SS, -25.8 ps at FF (12 top endpoints) | scripts/flat_timing.tcl, run T7 |
-| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 48.9 ps (R17 d); top 59.4 ps at SS (T7) | signoff, runs R17, R16, T7 |
-| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.7 ps (R17 d); top 60.3 ps on 3 pins (T7) | signoff, runs R17, R16, T7 |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R17 d); top 13.4% VDD, 17.3% VSS routed (T7), 1.40% and 1.57% at the floorplan with the new grid (T8, not sign-off) | signoff, runs R17, R16, T7; analyze_power_grid, T8 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag met (R17 d); top -113.0 ps at SS in func on scan inputs into chain heads, -394.8 ps at SS in shift on scan_en, functional paths met at every corner (T13 b, without drc) | signoff, runs R17, T13 |
+| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag -9.0 ps at TT and -12.9 ps at FF (8 and 29 endpoints, scan_in into class-log chain heads and inputs into port registers), SS met (R17 d); top -17.3 ps at FF, -13.3 ps at TT, -8.6 ps at SS on the tag's outputs into the top's output entries (T13 b) | signoff, runs R17, T13 |
+| Flat timing, func | WNS >= 0 | setup -77.7 ps at SS on scan inputs into the partitions, every functional crossing met; hold -9.6 ps at SS and -18.3 ps at FF tag to top, -45.3 ps at FF on mesh input ports counted from the slice's mean clock (run record T13, section 7) | scripts/flat_timing.tcl, run T13 b |
+| Flat timing, shift | WNS >= 0 | setup -312.1 ps at SS (scan_en, 74 top endpoints); hold as in func | scripts/flat_timing.tcl, run T13 b |
+| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 48.9 ps (R17 d); top 99.5 ps at SS on 9 of 1,242 port registers (T13 b) | signoff, runs R17, T13 |
+| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.7 ps (R17 d); top 171.7 ps on 13 pins of the data-in register (T13 b) | signoff, runs R17, T13 |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R17 d); top 1.78% (T13 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, T13 |
 | DRC, LVS | clean | bank and tag pass (R17 c, R17 d); top clean in run T7 | signoff, runs R17, T7 |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R17 d); top routed with no violation in run T12 (router), no sign-off on T12 | signoff, run R17; flow, T12 |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R17 d), top passes (T13 b) | signoff, runs R17, T13 |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
-| Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions') pass | tests/scan, runs R11, T7 |
+| Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops) pass | tests/scan, runs R17, T13 b |
 | Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R17 c) | signoff size, run R17 |
 | Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,710 placed, 5,210 um2 of placed cells (24 entries) | signoff size, runs R11, R17 |
 
@@ -120,9 +123,23 @@ Closed at this commit:
   extracts its rerouted database and closes what misses there by threshold
   swaps and a second repair pass (review finding C-5, run record R17): on
   the final databases its figures equal sign-off's.
-- The top routes with no violation again (run T12): at a placement density
-  of 0.40 the steering table no longer packs the notch corner (T11 had
-  stopped at 65 violations there), in 1 h 34 min instead of 3 h 45 min.
+- The top has a final database again (run T13 b): routed with no violation
+  in 1 h 10 min, its functional paths meet setup at every corner (the
+  data-in FIFO's transport to bank 0 had read -119.5 ps in T12), and its
+  sign-off checks of routing, grid, placement, macros, equivalence, RTL to
+  layout, lvs, power, constraints, exceptions and goals pass. Its repair at
+  global routing takes the signal layers' capacitance 15% above the
+  platform's, as measured against T12's extraction, which halved the setup
+  and hold misses before the ECO.
+- The top's static drop passes on the routed database: 1.78% against 2%
+  (T7: 13.4% on VDD and 17.3% on VSS), with the grid of run T8.
+- The ECO can keep a level's routing and close by threshold swaps alone;
+  the top does, since its reroute ran as long as a fresh route (T12) and
+  stopped on pin access (T13 b).
+- Flat timing, the crossing shares and the scan shift through every chain
+  ran on the final netlists of all levels (run record T13, section 7):
+  every functional crossing meets setup at SS, and every input of a
+  partition meets hold at FF by at least 30.2 ps.
 - Specification, interface, integration notes and the review table (DR-1 to
   DR-12, R-1 to R-6, model findings M-1 and M-2, layout findings L-1 and
   L-2, C-1 to C-4 from the first full layout pass, and C-5 from runs R16
@@ -141,7 +158,7 @@ Closed at this commit:
   commit fbd81cc).
 - scan_en is timed in the shift mode at every level (C-2); the pin plan is
   generated from the routed databases (C-3, `make pin-plan`; bank and tag
-  from run R17, the top from run T7); the tag's
+  from run R17, the top from run T13 b); the tag's
   router time was traced to its cause (C-4, run record R12) and its tail
   removed by the pin clearances (12 iterations instead of 26).
 - The crossing shares are measured by flat timing (`make flat-budget`,
@@ -176,9 +193,9 @@ Closed at this commit:
 - The read-hit latency of all 16 bank and sub-array pairs is 10 cycles on
   RTL (bench and tests/netlist, this commit).
 - `make handoff` writes the hand-off views with a manifest (run on the R17
-  bank and tag, whose manifest names the run, the commit and each file's
-  sha256; the views are not committed). The top's views wait for its final
-  database.
+  bank and tag and on the T13 b top, whose manifest names the run, the
+  commit and each file's sha256; the views are not committed). The top's
+  views are those of a design that is not signed off.
 - Every level was routed, streamed to GDS and run through `signoff run` in
   runs R11 and T7, with flat timing, the scan shift through every chain and
   the latency table (10 cycles at every bank) on those results.
@@ -187,28 +204,32 @@ Open, with the reason (signoff/pending holds each miss with its figure):
 
 - slc_tag is SIGNOFF FAIL on hold (run R17 d): -9.0 ps at TT (8 endpoints)
   and -12.9 ps at FF (29) on scan_in into the class-log chain heads and on
-  inputs into port registers; setup and SS hold are met. These inputs need
-  more delay at FF than their setup at SS admits, since their registers
-  share only the tree's root with the reference register; the attempts of
-  runs R14 to R17 did not close them. The top's levels check needs the
-  tag's PASS.
-- slc_top has not been signed off on the new RTL. Run T12 routed it with no
-  violation; its ECO, against the R17 views, read -119.5 ps of setup at SS
-  on its own extraction, on the data-in FIFO's transport to bank 0's
-  staging registers: the FIFO head's multiplexer stands at x = 502 um, the
-  path runs east from the slot and back west through six BUFx6f, and
-  global routing's estimate had read +56.2 ps on it: the routed long nets
-  of the spine are up to half slower than estimated (run record R17,
-  section 5). The ECO's reroute with
-  the other wires kept met 20,553 violations after its first iteration, as
-  many as a routing from scratch, and was stopped for time, so the top has
-  no final database at this commit. Run T7's sign-off figures stand for the
-  top in the table above; the top's port registers reach 83.4 ps after the
-  mean after T12's tree (limit 50 ps).
-- Flat timing, the scan shift and the latency table on final netlists need
-  the top's final database and were not run on R12 to R17; flat timing
-  failed in run T7. The crossing budgets are not yet confirmed by flat
-  timing.
+  inputs into port registers; setup and SS hold are met. The chain head and
+  the reference register share only the tree's root, and the derates on
+  their branches take 48.6 ps of the window at SS and 27 ps at FF, so the
+  delay that hold needs at FF does not fit under setup at SS (run record
+  T13, section 8). Flat timing of T13 b shows that the slice gives the tag's
+  inputs at least 41.3 ps after the tag's mean clock arrival, against the
+  10 ps hold share of its SDC: the share, raised from flat timing, is the
+  fix, and it rebuilds the tag and then the top. The top's levels check
+  needs the tag's PASS.
+- slc_top is not signed off (T13 b, without drc in that run): setup
+  -113.0 ps at SS in func on scan inputs into chain heads (the repair put
+  hold cells on them), -394.8 ps at SS in shift on scan_en into the register
+  bridge; hold -17.3 ps at FF on the tag's t_mrsp and t_mreq outputs into
+  the top's output entries; clock slew 171.7 ps at TT on the data-in
+  register and port-register skew 99.5 ps at SS, which the ECO's clock
+  edits mend but which are skipped with the reroute; slew over 0.32 ns on
+  18 pins. The top's drc ran in a run of its own (run record
+  T13, section 7).
+- Flat timing counts the mesh ports' budgets from the mean clock arrival of
+  the whole slice, so it reads -45.3 ps of hold on 545 mesh input ports
+  that the top's sign-off meets; the crossing budgets are confirmed for the
+  partitions' groups only.
+- A transfer register between the data-in FIFO's head and the banks'
+  staging registers is prepared on the branch data-in-retime (the top's
+  bench, the four-state check and the mutants pass there) and has not been
+  built.
 - The bank's starvation gap cannot be measured from the pins; two bank
   mutants and two control mutants survive (read syndrome compare, merge
   uncorrectable flag, drain's fired flag, injection arm).
