@@ -577,8 +577,10 @@ Bank    Sub-array 0  Sub-array 1  Sub-array 2  Sub-array 3
 3       10           10           10           10
 ======  ===========  ===========  ===========  ===========
 
-On the gate-level netlists the table has not yet been taken for every
-sub-array. Runs R11 and T7 measured one read per bank, 10 cycles in each.
+On the final netlists of all levels (slc_bank of run R17 c, slc_tag of run
+R17 d, slc_top of run T13 b) the netlist latency check read the same table:
+10 cycles in all 16 pairs, four reads in each bank. Runs R11 and T7 had
+measured one read per bank, 10 cycles in each.
 
 ============
 8 Floorplan

@@ -275,10 +275,24 @@ and t_inj 120.1 ps. The bank's input hold share of 10 ps stands. The tag's
 hold misses (section 8) lie against a share that the slice gives by more
 than 31 ps: flat timing reads no hold miss into u_tag.
 
+The table of every group in the specification's crossing budget section is
+generated from these figures by scripts/budget_table.py (make budget-table).
+The generator stops on a file without rows and on a group that lacks one of
+the four runs, which it was seen to do on two doctored copies of the file.
+
+The top's drc did not end in this run. Started beside the other checks at
+two threads, it had judged 96 of its 440 windows after 63 minutes, which
+puts the whole check at about four hours at that rate; it was started again
+at twelve threads and stopped for time before its first window, so drc has
+no result on T13 b (run T7's top was clean).
+
 The scan shift through every chain passed on the final netlists of all
 three levels (`make scan-shift`, SCAN PASS at each, 28,809 scan flops at
 the top with the partitions'). The top's lvs passed (7 of 7 items,
-857 s). `make handoff-slc_top HANDOFF_RUN=T13b` wrote the top's GDS, LEF,
+857 s). The netlist latency check on the final netlists of all three levels
+read 10 cycles in all 16 bank and sub-array pairs, four reads in each bank,
+LATENCY PASS (`make latency-netlist`, 34 minutes of build and 33 of
+simulation). `make handoff-slc_top HANDOFF_RUN=T13b` wrote the top's GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and SDC by mode into the manifest
 beside the partitions' views of run R17 (commit 98ded5c, with this record's
 documents uncommitted).

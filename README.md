@@ -59,7 +59,7 @@ this commit, run record T13 section 6).
 |---|---|---|---|
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
-| Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist, this commit); 10 cycles in every bank on the final netlists of runs R11 and T7 (one read a bank) | bench, tests/netlist, run T7 |
+| Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
 | Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R17 d sign-off); top passes in CI at this commit's bench | signoff mutants, runs R17, R16; CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
 | mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag met (R17 d); top -113.0 ps at SS in func on scan inputs into chain heads, -394.8 ps at SS in shift on scan_en, functional paths met at every corner (T13 b, without drc) | signoff, runs R17, T13 |
@@ -69,7 +69,7 @@ this commit, run record T13 section 6).
 | Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 48.9 ps (R17 d); top 99.5 ps at SS on 9 of 1,242 port registers (T13 b) | signoff, runs R17, T13 |
 | Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.7 ps (R17 d); top 171.7 ps on 13 pins of the data-in register (T13 b) | signoff, runs R17, T13 |
 | Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R17 d); top 1.78% (T13 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, T13 |
-| DRC, LVS | clean | bank and tag pass (R17 c, R17 d); top clean in run T7 | signoff, runs R17, T7 |
+| DRC, LVS | clean | bank and tag pass (R17 c, R17 d); top lvs passes (T13 b), top drc not completed on T13 b (clean in run T7) | signoff, runs R17, T13 b, T7 |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
 | Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R17 d), top passes (T13 b) | signoff, runs R17, T13 |
@@ -90,7 +90,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (about 15 minutes on a clean clone at commit fbd81cc, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (about 20 minutes on a clean clone at commit 98ded5c at JOBS=4, beside other runs): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
@@ -100,6 +100,7 @@ rumur for the protocol models.
 | `make bump-sources` | supply feed points under the bumps for the top's sign-off |
 | `make pin-plan` | the pin plan of every level from its routed database, into doc/pins |
 | `make flat-budget` | the crossing shares of every partition port group by flat timing, into build/flat |
+| `make budget-table BUDGET_RUN=RUN` | the crossing table of the specification's crossing budget section from the flat budget (a generated file) |
 | `make -C flow eco-LEVEL` | the timing ECO stage on the routed database (run by `finish-LEVEL`) |
 | `tests/scan/run.sh LEVEL [NETLIST]` | scan shift simulation of a netlist |
 | `tests/netlist/run.sh rtl\|netlist` | per-bank read-hit latency table |
@@ -191,7 +192,8 @@ Closed at this commit:
   the RTL (16 cycles after the first held-off cycle, through the output
   register), which is what the probe version of the test saw.
 - The read-hit latency of all 16 bank and sub-array pairs is 10 cycles on
-  RTL (bench and tests/netlist, this commit).
+  RTL and on the final netlists of all levels (runs R17 c, R17 d and T13 b,
+  tests/netlist), equal in every bank and under the bound of 11.
 - `make handoff` writes the hand-off views with a manifest (run on the R17
   bank and tag and on the T13 b top, whose manifest names the run, the
   commit and each file's sha256; the views are not committed). The top's
@@ -220,8 +222,8 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   the top's output entries; clock slew 171.7 ps at TT on the data-in
   register and port-register skew 99.5 ps at SS, which the ECO's clock
   edits mend but which are skipped with the reroute; slew over 0.32 ns on
-  18 pins. The top's drc ran in a run of its own (run record
-  T13, section 7).
+  18 pins. The top's drc on T13 b was started in a run of its own
+  and stopped for time, so it has no result (run record T13, section 7).
 - Flat timing counts the mesh ports' budgets from the mean clock arrival of
   the whole slice, so it reads -45.3 ps of hold on 545 mesh input ports
   that the top's sign-off meets; the crossing budgets are confirmed for the
