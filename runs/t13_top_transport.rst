@@ -164,9 +164,12 @@ extracts the routed database and closes what it reads by threshold swaps,
 which need no routing. It made 70 swaps in three rounds, 65 to a faster
 flavour for setup and 5 to a slower one for hold: 43 of them HB4xp67 hold
 cells, 12 BUFx6f and 5 OR4 and OR5 gates of the data-in head's
-multiplexer. The bank and the tag run the stage exactly as before (their settings
-are read once more ahead of the repair), and their stage stamps were
-recorded again without a run.
+multiplexer. The ECO's own report after the swaps read a setup WNS of
+-866.9 ps at SS with no endpoint counted as missing, against -60.2 ps on
+56 endpoints before them; that figure was not traced, and sign-off's
+figures stand in section 5. The bank and the tag run the stage exactly as
+before (their settings are read once more ahead of the repair), and their
+stage stamps were recorded again without a run.
 
 5 Run T13 b at sign-off
 =======================
@@ -210,7 +213,10 @@ data-in FIFO's transport to bank 0, -119.5 ps on T12's extraction, reads
 setup is test logic. The scan inputs take the mesh ports' 400 ps, and the
 repair put hold cells on them for FF (four HB4xp67, 480 ps at SS, on
 scan_in[34]). The scan enable crosses the die to the register bridge's
-flops on the south edge inside its 1 ns share of the shift period. Hold
+flops on the south edge inside its 1 ns share of the shift period. A scan
+input is read only in shift, whose period is 10 ns, while the func mode
+times it at 1 GHz with the mesh ports' budget; that is a matter of the
+constraints, which this run did not change. Hold
 misses by up to 17.3 ps on the tag's outputs into the top's output entries.
 The clock slew at the data-in register and the port-register skew were
 left by the ECO's clock edits, which are skipped with the reroute.
