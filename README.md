@@ -204,7 +204,7 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- slc_tag is SIGNOFF FAIL on hold (run R17 d): -9.0 ps at TT (8 endpoints)
+- slc_tag is SIGNOFF OPEN on hold, under its pending row (run R17 d): -9.0 ps at TT (8 endpoints)
   and -12.9 ps at FF (29) on scan_in into the class-log chain heads and on
   inputs into port registers; setup and SS hold are met. The chain head and
   the reference register share only the tree's root, and the derates on
