@@ -96,13 +96,14 @@ set sender_share   150
 set input_delay  [expr {$period - $receiver_share}]
 set output_delay [expr {$period - $sender_share}]
 
-# Hold across a crossing, from flat timing of run T7 at FF with 10 ps of
-# margin (specification section 12.4): data reaches a partition's pins at
-# least 21.4 ps after its mean clock arrival, so an input may change 10 ps
-# after the mean; the earliest tag output, t_err, leaves 14.4 ps after the tag mean,
-# so an output may change from the mean on. The top's registers
-# take the rest of the hold from their own repair.
-set input_hold  10
+# Hold across a crossing (specification section 12.4). Flat timing of run
+# T13 b at FF, with the partitions of run R17, gives the earliest data at the
+# tag's pins 41.3 ps after the tag's mean clock arrival (t_done), so an input
+# may change 30 ps after the mean, with 11 ps of margin. Run T7 gave the
+# earliest tag output, t_err, 14.4 ps after the tag mean, so an output may
+# change from the mean on. The top's registers take the rest of the hold from
+# their own repair.
+set input_hold  30
 set output_hold 0
 
 set outside [at_mean_arrival mesh_clk]

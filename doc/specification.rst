@@ -1076,10 +1076,12 @@ delay at every partition port. One set of bank constraints must hold in all
 four placements, and flat timing with extracted parasitics measures the shares
 that the layout takes.
 
-For hold, the partition constraints let an input change 10 ps after the mean
-clock arrival and a bank output 20 ps before it (a tag output at the mean), as
-a minimum input delay of 10 ps and minimum output delays of 20 ps and 0 ps.
-These figures come from the flat hold measurements below with 10 ps of margin.
+For hold, the partition constraints let a bank input change 10 ps after the
+mean clock arrival, a tag input 30 ps after it, and a bank output 20 ps before
+it (a tag output at the mean), as minimum input delays of 10 ps and 30 ps and
+minimum output delays of 20 ps and 0 ps. These figures come from the flat hold
+measurements below with about 10 ps of margin: the bank's from run T7, the
+tag's input share from run T13 b.
 The top's registers take the hold that the partitions' outputs do not give
 from their own repair, since the top reads the partitions' actual clock to
 output from their views. Earlier runs took 20 ps on both sides, which the bank
@@ -1246,8 +1248,8 @@ meets setup at SS, the least by 27.1 ps (b_inj into u_bank3), and every
 input group of a partition meets hold at FF by at least 30.2 ps (b_cmd into
 u_bank1). The earliest data reach a bank's pins 11.9 ps after the bank's
 mean clock arrival and the tag's pins 41.3 ps after the tag's, so the bank's
-input hold share of 10 ps stands, and the tag's could rise to about 30 ps,
-which its constraints do not yet take.
+input hold share of 10 ps stands, and the tag's rises to 30 ps, with 11.3 ps
+of margin, from run R18 on.
 The tag's outputs t_mrsp and t_mreq miss hold by 18.3 and 14.6 ps into the
 top's output entries, and the scan inputs miss setup by up to 77.7 ps. The
 table below gives every group.
