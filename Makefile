@@ -9,7 +9,7 @@ SIGNOFF   ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 OUT     := build/signoff
 
-.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing flat-budget budget-table scan-shift latency-netlist bump-sources pin-plan scan-shift-placed-slc_bank handoff handoff-run-set $(LEVELS:%=handoff-%) ci ci-function ci-flow clean
+.PHONY: all model lock bench mutants xcheck synth place early check layout signoff flat-timing flat-budget budget-table scan-func-proof scan-shift latency-netlist bump-sources pin-plan scan-shift-placed-slc_bank handoff handoff-run-set $(LEVELS:%=handoff-%) ci ci-function ci-flow clean
 
 all: bench
 
@@ -85,7 +85,7 @@ layout-slc_top: layout-slc_bank layout-slc_tag
 signoff: layout
 	$(MAKE) signoff-slc_bank signoff-slc_tag
 	$(MAKE) signoff-slc_top
-	$(MAKE) flat-timing scan-shift latency-netlist
+	$(MAKE) flat-timing scan-func-proof scan-shift latency-netlist
 
 # RECORD=--record writes the run's figures to runs/signoff.csv, which the
 # record check of later runs compares against
@@ -129,6 +129,25 @@ BUDGET_RUN ?=
 budget-table:
 	@test -n "$(BUDGET_RUN)" || { echo "budget-table: BUDGET_RUN is not set"; exit 1; }
 	python3 scripts/budget_table.py build/flat/budget.csv doc/crossing_budget.rst --run '$(BUDGET_RUN)'
+
+# Proof behind the func mode's false path from the scan inputs: under the
+# func case analysis every endpoint that a scan input reaches, flat across
+# the final netlists, is an SI pin whose SE is at 0. The shift mode, where
+# scan enable is free, is the bad input on which the proof is seen to fail.
+scan-func-proof:
+	mkdir -p build/flat
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_SIGNOFF=$(abspath $(OUT)) FLAT_PROJECT=$(CURDIR) \
+	FLAT_REPORT=$(abspath build/flat/scan-func-proof.rpt) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -exit scripts/scan_func_proof.tcl > build/flat/scan-func-proof.log 2>&1 \
+	  || { tail -5 build/flat/scan-func-proof.rpt build/flat/scan-func-proof.log; exit 1; }
+	tail -1 build/flat/scan-func-proof.rpt
+	FLAT_MODE=shift FLAT_CORNER=SS FLAT_SIGNOFF=$(abspath $(OUT)) FLAT_PROJECT=$(CURDIR) \
+	FLAT_REPORT=$(abspath build/flat/scan-func-proof-shift.rpt) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -exit scripts/scan_func_proof.tcl > build/flat/scan-func-proof-shift.log 2>&1 \
+	  && { echo "scan-func-proof: the proof passed in shift, where it must fail"; exit 1; } || true
+	grep -q '^SCAN FUNC PROOF FAIL' build/flat/scan-func-proof-shift.rpt \
+	  || { echo "scan-func-proof: no verdict in shift"; exit 1; }
+	echo "scan-func-proof: fails in shift as it must"
 
 scan-shift:
 	tests/scan/run.sh slc_bank

@@ -138,6 +138,19 @@ set_input_delay  {*}$reg_outside  -min 0    $reg_test_inputs
 set_output_delay {*}$reg_outside  -max 4500 $reg_test_outputs
 set_output_delay {*}$reg_outside  -min 0    $reg_test_outputs
 
+# Scan enable is held at 0 in func, so every scan flop selects its D input
+# and no register of the slice captures a scan input: the setup from the
+# scan inputs is false in func. The shift mode times it at the shift clock,
+# and the hold from them stays timed in both modes. The proof is
+# scripts/scan_func_proof.tcl (make scan-func-proof): under this mode's case
+# analysis every endpoint that a scan input reaches is the scan input of a
+# scan flop whose scan enable is at 0 or of a partition whose scan enable
+# is at 0. Timed at 1 GHz, the scan inputs behind the hold cells that their
+# hold takes in shift missed setup by up to 113.0 ps at SS (run T13 b).
+if {$mode eq "func"} {
+  set_false_path -setup -from [required ports [concat $mesh_scan_in {scan_in[42]}]]
+}
+
 # ----------------------------------------------------------------------------
 # Crossings between reg_clk and mesh_clk
 # ----------------------------------------------------------------------------
@@ -174,9 +187,9 @@ set_false_path -from $reset_ports -to $reg_outputs
 # sees the shift paths as well. Their nets to the four banks are 500 um long
 # and meet setup only at the shift clock, which the shift mode times, so the
 # flow times them for hold only on mesh_clk. Scan enable also reaches the
-# reg_clk flops of chain 42 and the register bridge's clock gates, where the
-# 1 ns crossing bound above holds in shift too (-478 ps on the T7 layout,
-# whose flow had left it untimed), so the flow repairs that branch for setup.
+# reg_clk flops of chain 42 and the register bridge's clock gates, whose
+# bound below the flow repairs for setup (-478 ps on the T7 layout, whose
+# flow had left it untimed).
 if {$mode eq "flow"} {
   set_input_delay {*}$mesh_outside -max 0 [required ports {scan_en test_mode}]
   set_false_path -setup -from [required ports test_mode]
@@ -189,19 +202,54 @@ if {$mode eq "flow"} {
 
   # The partitions' receiver shares assume a pin driven like a BUFx2 over a
   # short wire. Flat timing of run T7 found 438 ps in the tag behind
-  # t_done, from slow edges at its pins, so the flow repeats the top's data
-  # nets to 100 ps at SS once the tree is built. Read by the timing-driven
-  # placer, the limit inflated the placement by 15% more and global
-  # placement diverged (GPL-0305).
+  # t_done, from slow edges at its pins, and sign-off of run T13 b found 18
+  # pins over the 320 ps of the Liberty at SS, up to 354 ps behind a BUFx5
+  # over 170 um, where the placement estimate had read under the flow's
+  # 256 ps. Once the tree is built the flow therefore repairs every net to
+  # 200 ps at SS, 160 ps with the flow's slew margin. A limit on the data
+  # paths of the clocks (set_max_transition -data_path) is reported by the
+  # timer but not repaired by repair_design: on the placed T13 b top it found
+  # 45 nets to repair against 1,590 with the design's limit. Read by the
+  # timing-driven placer, a limit inflated the placement by 15% more and
+  # global placement diverged (GPL-0305), so placement goes without it.
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_max_transition 100 -data_path [all_clocks]
+    set_max_transition 200 [current_design]
   }
 
   # The scan inputs and the partitions' scan pins carry data only while
   # scan enable is high, which happens only in shift, and the shift mode
-  # times them at the 10 ns shift clock. At the func period of the flow they
-  # failed by 58.2 ps into u_bank3 (run T8), and their repair would add
-  # repeaters to the chains' 500 um wires for no gain.
+  # times them at the 10 ns shift clock; the func mode leaves their setup
+  # out as well (below). At the func period of the flow they failed by
+  # 58.2 ps into u_bank3 (run T8), and by 218.5 ps into the head of chain
+  # 41 when timed (trial U1 of run T14), whose repair would add repeaters
+  # to the chains' 500 um wires for no gain.
   set_false_path -setup -from [required ports $mesh_scan_in]
   set_false_path -setup -through [required pins {u_bank*/scan_in[*] u_tag/scan_in[*]}]
+
+  # The tag's t_mrsp and t_mreq outputs into the top's output entries met
+  # hold at FF with the flow's 15 ps margin at global routing and missed it
+  # by 17.3 ps in sign-off (run T13 b), 32 ps apart; their capture clock
+  # runs through about 380 ps of tree and delay chain that the launch does
+  # not share. A margin of 35 ps on every path took 6,047 hold cells at the
+  # tree and still stopped at the buffer cap (trial U1 of run T14). The flow
+  # therefore reads the tag's clock to output 31 ps earlier at FF than
+  # sign-off does (early derate 0.80 against 0.95 on its 206 ps), which adds
+  # that much hold margin on the tag's outputs alone; setup and sign-off keep
+  # the 5% derates.
+  set_timing_derate -early 0.80 -cell_delay [required cells u_tag]
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable into the reg_clk chain
+# ----------------------------------------------------------------------------
+
+# Scan enable is a mesh_clk test input and also reaches the reg_clk flops of
+# chain 42 and the register bridge's clock gates. The crossing bound above
+# is meant for the bridge's held fields: on the enable it counted the mesh
+# port's 400 ps and the reference register's clock latency (0.72 ns at SS)
+# against one mesh period, which no net can meet (-394.8 ps at SS in shift,
+# run T13 b). The tester changes the enable once between shift and capture
+# and gives it a whole shift period before the next clock edge of either
+# chain, so the enable into reg_clk registers is bounded by one mesh_clk
+# period of the mode instead, which in the flow's mode is the func period.
+set_max_delay $mesh_period -from [required ports scan_en] -to [get_clocks reg_clk]

@@ -195,3 +195,74 @@ dict for {gate lateness} $late_gates {
 }
 estimate_parasitics -placement
 puts "cts_trim_branches: $raised clock gate stages raised for late port registers"
+
+# ----------------------------------------------------------------------------
+# Far registers on a leaf
+# ----------------------------------------------------------------------------
+
+# The tree builder's sink clustering can leave the registers that no other
+# cluster took on one leaf: in run T13 b the leaf
+# clknet_leaf_24_u_data_in.input_clk drove seven registers from x = 265 to
+# 508 um from its buffer at x = 351 um, and the farthest pin read 171.7 ps
+# of clock slew at TT against 60 ps in sign-off. A register clock pin more
+# than SLC_CTS_LEAF_REACH (40 um) from its leaf buffer moves to the leaf net
+# of the same tree whose buffer is nearest to it, where that buffer is at
+# most half as far. The leaves of one tree stand behind the same clock gate
+# and are balanced against each other, so the function stays that of the
+# netlist and the arrival stays within the tree's skew.
+set leaf_reach [expr {[info exists ::env(SLC_CTS_LEAF_REACH)] ? $::env(SLC_CTS_LEAF_REACH) : 40}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_drivers_by_tree {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] match tree]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  dict lappend leaf_drivers_by_tree $tree [list $net $dx $dy]
+}
+set moved_far 0
+dict for {tree leaves} $leaf_drivers_by_tree {
+  foreach leaf $leaves {
+    lassign $leaf net dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] ||
+          ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance <= $leaf_reach * $dbu} {
+        continue
+      }
+      set best NULL
+      set best_distance -1
+      foreach other $leaves {
+        lassign $other other_net ox oy
+        if {$other_net eq $net} {
+          continue
+        }
+        set other_distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best_distance < 0 || $other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq "NULL" || $best_distance > $distance / 2} {
+        puts [format "cts_trim_branches: %s stays %.1f um from its leaf buffer (%s), no nearer leaf" \
+          [[$iterm getInst] getName] [expr {double($distance) / $dbu}] [$net getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "cts_trim_branches: %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [$net getName] [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+      incr moved_far
+    }
+  }
+}
+estimate_parasitics -placement
+puts "cts_trim_branches: $moved_far far registers moved to nearer leaves"
