@@ -83,6 +83,30 @@ puts "cts_trim_branches: $branch_trimmed delay buffers taken out in all"
 source $::env(SLC_SCRIPT_DIR)/port_registers.tcl
 
 set port_registers [port_register_pins]
+
+# Sign-off counts the scan chains' heads and tails as port registers too,
+# since the scan inputs and outputs are ports of the top: in run T13 b the
+# head of chain 39, u_registers.bank_sub_q[6], stood 99.5 ps before the
+# mean at SS. The partitions' scan pins keep the place that their tree gave
+# them.
+set block [ord::get_db_block]
+foreach pin [get_fanout -from [get_ports -quiet {scan_in[*]}] -endpoints_only -flat] {
+  set name [get_full_name [$pin instance]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    dict set port_registers $name 1
+  }
+}
+foreach pin [get_fanin -to [get_ports -quiet {scan_out[*]}] -startpoints_only -flat] {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set name [get_full_name [$pin instance]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    dict set port_registers $name 1
+  }
+}
 set latencies [::clock_arrival::latencies]
 set sum 0.0
 set count 0
