@@ -27,3 +27,14 @@ set ::eco_clock_late_slack 10
 # of them scan_in into the class-log chain heads, which have the setup for a
 # delay cell at the pin: the second pass puts them in as the first does
 set ::eco_pass2_hold_pins 1
+
+# Run R18 (input hold share of 30 ps) came out of detailed routing with 5
+# setup misses (-5.5 ps at SS) and 5 hold misses (-12.0 ps at SS) in the
+# ECO's extraction. The ECO's repair added 90 cells, and its reroute then
+# stood at 544 to 564 violations (shorts and end-of-line spacing on M2 to
+# M4, most along the south pin edge), which neither two rounds on the
+# violating nets nor a reroute of every signal net cleared. The tag
+# therefore keeps its routing as the top does and closes by threshold swaps
+# alone; the clock edits above need a reroute and are skipped with it.
+set ::eco_keep_routing 1
+set ::env(SLC_ECO_PASS2) 0

@@ -1,0 +1,206 @@
+..
+   ============================================================================
+   r18_t14_shares_and_modes.rst
+   Runs R18 and T14: the tag's input hold share, the top's scan timing by
+   mode, its repaired slew limit, tag output hold and clock fixes
+   ============================================================================
+
+###############################################################################
+Runs R18 and T14: the tag's hold share, and the top's constraints by mode
+###############################################################################
+
+Run R18 rebuilt the tag partition from synthesis with a new input hold share
+(commit 44fe9a0). Run T14 rebuilds the top against the bank of run R17 c and
+the tag of run R18; its trials U1 and U2 ran from synthesis to global routing
+against the tag views of run R17 d while R18 was being built, in a separate
+build folder. Flow figures are in the flow mode (func clocks, scan enable
+free, SS and FF together); sign-off figures are `signoff run` in its own
+modes, one corner a session. Probes on run T13 b's final database were
+sessions of OpenROAD with sign-off's libraries, parasitics and the
+constraints named; their scripts are scratch files, not committed.
+
+1 The tag's input hold share
+============================
+
+Every hold miss of run R17 d (SIGNOFF OPEN: -9.0 ps at TT on 8 endpoints,
+-12.9 ps at FF on 29) started at an input port: scan_in into the class-log
+chain heads, t_gap_req into gap_q and t_inj_bit_b into inj_bit_b_q. The tag
+constraints let an input change 10 ps after the tag's mean clock arrival.
+Flat timing of run T13 b, with the partitions of run R17, gives the earliest
+data at the tag's pins 41.3 ps after the tag's mean (t_done), t_gap_req at
+44.7 ps, scan_in at 97.0 ps and t_inj at 120.1 ps. The share is now 30 ps
+(constraints/slc_tag.sdc), 11.3 ps inside the flat figure. The receiver's
+own repair therefore has 20 ps less hold to find on every input path, and
+the setup that the hold cells took comes back.
+
+Run R18 rebuilt the tag from synthesis at ten threads (NUM_CORES=10), with
+every other input unchanged:
+
+=========================  ===================  ===================
+Flow figure                R17 d                R18
+=========================  ===================  ===================
+tree, hold WNS / TNS       -29.5 / -2,967.1 ps  -9.5 / -205.4 ps
+tree, setup WNS            +3.8 ps              +3.8 ps
+global route, hold WNS     -70.2 ps             -50.2 ps
+global route, hold TNS     -6,339.3 ps          -2,610.6 ps
+global route, setup WNS    -4.8 ps              -4.8 ps
+=========================  ===================  ===================
+
+The worst hold endpoint at global routing is the same in both runs,
+u_grant.g_class[3].u_log.g_row[10].row_q[2]/SI, a chain neighbour inside
+the tag, which the ECO stage repairs.
+
+2 The top's scan inputs in func
+===============================
+
+Run T13 b missed setup at SS in func on 18 endpoints, every one a scan input
+into a chain head or a partition's scan pin: scan_in[34] into
+u_reg_bridge.bus_addr[4]/SI took 527 ps behind four HB4xp67 hold cells and
+missed by 113.0 ps. The flow left the scan inputs out of setup (their data
+matters only in shift) but not out of hold, so its hold repair put cells on
+them with nothing to stop it. On the final database the same path met hold
+at FF by 120.3 ps (probe), far more than it needed.
+
+Sign-off's func mode times the SI pins at 1 GHz, although scan enable is
+held at 0 by case analysis there and every scan flop then selects D. The
+func mode now leaves the setup from the scan inputs out, and keeps their
+hold (constraints/slc_top.sdc). The exception rests on a proof,
+make scan-func-proof (scripts/scan_func_proof.tcl): flat across the final
+netlists of all levels, under the func case analysis, every endpoint that a
+scan input reaches through any arc must be an SI pin whose SE pin is at the
+constant 0. On the netlists of runs T13 b, R17 c and R17 d it passed: 43
+scan inputs, 43 SI pins with SE at 0, nothing else reached. In shift, where
+scan enable is free, the same script fails on all 43 (SE at X), which is how
+it is seen to fail on a bad input; the make target runs both and requires
+the second to fail.
+
+With the new func mode, a probe on T13 b's final database with sign-off's SS
+parasitics read the worst func setup at +1.19 ps (u_req_in.count[1]), and
+no unconstrained endpoint (check_setup).
+
+Trial U1 first timed the scan inputs at the func period in the flow as well.
+At the tree its repair left -218.5 ps of setup at SS on the head of chain 41
+(u_data_in.g_bank[3].data_q[106]/SI), 500 um of wire from its pin, and the
+trial was changed back: the flow keeps the scan inputs out of setup.
+
+3 Scan enable into the reg_clk chain
+====================================
+
+Run T13 b missed setup at SS in shift by 394.8 ps on 74 endpoints, scan_en
+into the SE pins of the register bridge's reg_clk flops. The bound on that
+path was the register bridge's crossing bound, set_max_delay 1000
+-ignore_clock_latency from mesh_clk to reg_clk. A mesh input's delay counts
+from its reference register, so the path started at 0.716 ns (the reference
+register's clock at SS) plus the mesh port's 400 ps, at 1.116 ns, before
+its first cell: no net could meet it. The tester changes scan enable once
+between shift and capture, with a whole shift period before the next edge of
+either chain's clock, so scan enable into reg_clk registers is now bounded by
+one mesh_clk period of the mode (10 ns in shift, the func period in the
+flow's mode). A probe on T13 b's final database read the shift setup at SS
+with the new bound at +9,133 ps on that path, and the worst shift setup of
+the top at +1,412.8 ps (scan_en into u_bank3).
+
+4 The top's slew limit
+======================
+
+Run T13 b's sign-off found 18 pins over the 320 ps slew limit at SS, the
+worst u_data_in.g_bank[0].data_q[195]/D at 354 ps behind place8272, a
+BUFx5_ASAP7_75t_R at x = 260 um driving 170 um of wire to banks 1 and 0.
+The flow's constraints had asked for 100 ps on the data paths after the
+tree (set_max_transition 100 -data_path [all_clocks]). On T13 b's placed
+database with the tree (4_cts.odb), placement parasitics and the SS
+libraries, repair_design with a slew margin of 20% found:
+
+==========================================  ==========  ========  ========
+Limit in the flow's constraints             Nets found  Buffers   Resized
+==========================================  ==========  ========  ========
+100 ps on the clocks' data paths (as T13)   45          64        10
+100 ps on the design                        5,007       8,754     3,744
+150 ps on the design                        3,293       5,410     1,647
+200 ps on the design                        1,590       2,278     521
+==========================================  ==========  ========  ========
+
+The timer reports the clock-scoped limit, but repair_design does not repair
+it: T13 b's ECO report counted 22,844 pins over 100 ps after routing. The
+flow now sets 200 ps on the design once the tree is built, 160 ps with the
+slew margin, so that the estimate's shortfall on long nets (354 ps against
+the 256 ps that the margin allowed before) stays under the sign-off limit.
+
+5 Tag output hold into the top's entries
+========================================
+
+Run T13 b missed hold at FF by 17.3 ps on 38 endpoints, the tag's t_mrsp and
+t_mreq outputs into the top's output entries
+(u_rsp_out.g_entry[1].entry_flit[9]: the tag's clock pin at 94.8 ps, its
+clock to output 206.1 ps, three repeaters, against the entry's clock at
+430.1 ps behind a chain of 15 delay buffers). At global routing every hold
+endpoint met the flow's 15 ps margin, so the estimate and the extraction
+read these paths 32 ps apart. Trial U1 raised the top's hold margin to 35 ps
+for every path: the repair at the tree found 9,843 endpoints under it,
+inserted 6,047 hold cells and stopped at the buffer cap (RSZ-0060). The
+flow's constraints now read the tag's clock to output with an early derate
+of 0.80 (sign-off: 0.95), 31 ps more hold margin on the tag's outputs
+alone; setup and sign-off keep the 5% derates. In trial U2's tree the same
+path read 173.5 ps for the tag's arc (206.1 / 0.95 x 0.80) and +28.7 ps of
+hold with placement parasitics, the tag's outputs at least +12.2 ps.
+
+6 Clock fixes at the tree
+=========================
+
+Far registers on a leaf. In run T13 b the leaf
+clknet_leaf_24_u_data_in.input_clk drove seven registers from x = 265 to
+508 um, its buffer at x = 351 um, and u_data_in.input_beat[287], 157 um
+away, read 171.7 ps of clock slew at TT against 60 ps. The tree already had
+that leaf so (4_cts.odb): the tree builder's clustering had left the
+registers that no cluster took on one leaf. A register more than 40 um from
+its leaf buffer now moves to the nearest leaf of the same tree, where that
+buffer is at most half as far (flow/scripts/cts_trim_branches.tcl). In trial
+U1's tree 22 registers moved, and four stayed for want of a nearer leaf.
+
+Chain heads and tails. T13 b's worst port-register skew, 99.5 ps before the
+mean at SS, was u_registers.bank_sub_q[6], the head of chain 39: sign-off
+counts the scan ports' registers as port registers, the flow did not. On
+T13 b's tree its clock stood 82.4 ps before the mean at the tree's own
+estimate and 99.2 ps after extraction (probe). The top's tree now counts the
+chain heads and tails among the port registers whose early ones get delay
+buffers. Trial U2's tree had started before this change.
+
+7 The top's drc on run T13 b
+============================
+
+`signoff run signoff/slc_top.toml --only drc -j 4` on run T13 b's GDS (the
+T13 b top with the R17 c bank and R17 d tag, from a checkout of commit
+1b5f5ce with those results) ran for 77.5 minutes and passed its three
+items: no wire, via or pin of the database missing from the GDS, no cell
+differing between GDS and database, and the deck's 258 rules without a
+judged marker. The deck ran on 440 of the die's 2,200 windows, as drawn by
+sign-off; 508,395 markers lie in 17 rules that stock blocks break too and
+are not judged (violations.txt: V7.M8.AUX.2 365,439, V4.M5.AUX.2 44,778,
+V5.M6.AUX.2 39,020, V2.M3.AUX.2 18,730, the rest under 11,000 each). It is
+the first drc result on a routed top since run T7. The run had no other
+check, so it is no sign-off.
+
+8 Flat timing of run T13 b under the new constraints
+====================================================
+
+make flat-timing on the final netlists and parasitics of runs T13 b, R17 c
+and R17 d, with the constraints of commit 70a0f7b (func setup from the scan
+inputs false, scan enable into reg_clk bounded by the mode's mesh period):
+
+==========  =========================  =====================================
+Mode, SS/FF Setup, worst               Hold, worst (endpoints)
+==========  =========================  =====================================
+func SS     +3.5 ps (T13 b: -77.7)     -9.6 ps (5: u_tag to top 4, top 1)
+func FF     +234.7 ps                  -45.3 ps (581: top to top 545, u_tag
+                                       to top 36 at -18.3 ps)
+shift SS    +472.6 ps (T13 b: -312.1)  -9.6 ps, as func SS
+shift FF    +671.5 ps                  -45.3 ps, as func FF
+==========  =========================  =====================================
+
+Every setup path of the slice meets at both corners in both modes. The hold
+misses are those of T13 b: the tag's outputs into the top's output entries,
+which the top's rebuild repairs against the flow's tag derate (section 5),
+and the mesh input ports, whose budget flat timing counts from the whole
+slice's mean clock arrival (286.8 ps at FF) where the top's sign-off counts
+it from the top's (382.6 ps), so that the 545 ports read 95.8 ps earlier
+against their registers than in the top's own sign-off, which meets them.
