@@ -187,9 +187,13 @@ set_false_path -from $reset_ports -to $reg_outputs
 # sees the shift paths as well. Their nets to the four banks are 500 um long
 # and meet setup only at the shift clock, which the shift mode times, so the
 # flow times them for hold only on mesh_clk. Scan enable also reaches the
-# reg_clk flops of chain 42 and the register bridge's clock gates, whose
-# bound below the flow repairs for setup (-478 ps on the T7 layout, whose
-# flow had left it untimed).
+# reg_clk flops of chain 42 and the register bridge's clock gates, where the
+# 1 ns crossing bound above holds in shift too (-478 ps on the T7 layout,
+# whose flow had left it untimed), so the flow repairs that branch for setup.
+# In shift that bound counts the mesh port's 400 ps from the reference
+# register's clock (0.72 ns at SS), which leaves no time for the net
+# (-394.8 ps at SS in run T13 b); a bound of one shift period exceeds the
+# locked limit of 1 ns on set_max_delay, so the miss stays listed.
 if {$mode eq "flow"} {
   set_input_delay {*}$mesh_outside -max 0 [required ports {scan_en test_mode}]
   set_false_path -setup -from [required ports test_mode]
@@ -238,18 +242,3 @@ if {$mode eq "flow"} {
   # the 5% derates.
   set_timing_derate -early 0.80 -cell_delay [required cells u_tag]
 }
-
-# ----------------------------------------------------------------------------
-# Scan enable into the reg_clk chain
-# ----------------------------------------------------------------------------
-
-# Scan enable is a mesh_clk test input and also reaches the reg_clk flops of
-# chain 42 and the register bridge's clock gates. The crossing bound above
-# is meant for the bridge's held fields: on the enable it counted the mesh
-# port's 400 ps and the reference register's clock latency (0.72 ns at SS)
-# against one mesh period, which no net can meet (-394.8 ps at SS in shift,
-# run T13 b). The tester changes the enable once between shift and capture
-# and gives it a whole shift period before the next clock edge of either
-# chain, so the enable into reg_clk registers is bounded by one mesh_clk
-# period of the mode instead, which in the flow's mode is the func period.
-set_max_delay $mesh_period -from [required ports scan_en] -to [get_clocks reg_clk]

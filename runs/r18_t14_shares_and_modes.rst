@@ -83,22 +83,25 @@ At the tree its repair left -218.5 ps of setup at SS on the head of chain 41
 (u_data_in.g_bank[3].data_q[106]/SI), 500 um of wire from its pin, and the
 trial was changed back: the flow keeps the scan inputs out of setup.
 
-3 Scan enable into the reg_clk chain
-====================================
+3 Scan enable into the reg_clk chain (tried, withdrawn)
+======================================================
 
 Run T13 b missed setup at SS in shift by 394.8 ps on 74 endpoints, scan_en
 into the SE pins of the register bridge's reg_clk flops. The bound on that
-path was the register bridge's crossing bound, set_max_delay 1000
+path is the register bridge's crossing bound, set_max_delay 1000
 -ignore_clock_latency from mesh_clk to reg_clk. A mesh input's delay counts
-from its reference register, so the path started at 0.716 ns (the reference
+from its reference register, so the path starts at 0.716 ns (the reference
 register's clock at SS) plus the mesh port's 400 ps, at 1.116 ns, before
-its first cell: no net could meet it. The tester changes scan enable once
-between shift and capture, with a whole shift period before the next edge of
-either chain's clock, so scan enable into reg_clk registers is now bounded by
-one mesh_clk period of the mode (10 ns in shift, the func period in the
-flow's mode). A probe on T13 b's final database read the shift setup at SS
-with the new bound at +9,133 ps on that path, and the worst shift setup of
-the top at +1,412.8 ps (scan_en into u_bank3).
+its first cell: no net can meet it. Commit 43947cc bounded scan enable into
+reg_clk registers by one mesh_clk period of the mode instead (10 ns in
+shift), since the tester changes the enable once between shift and capture.
+A probe on T13 b's final database read that path at +9,133 ps. The early
+sign-off of the top then failed two checks on it: sdc (limits/shift:
+set_max_delay of 10 ns against the locked limit of 1 ns) and exceptions
+(the bound matched no path on the synthesized netlist, which has no scan
+chains yet). The bound was taken out again; the miss stays listed, and the
+way to time the enable into the reg_clk chain within the locked limit (an
+input delay on reg_clk as well, or a register stage) is open.
 
 4 The top's slew limit
 ======================
@@ -185,7 +188,7 @@ check, so it is no sign-off.
 
 make flat-timing on the final netlists and parasitics of runs T13 b, R17 c
 and R17 d, with the constraints of commit 70a0f7b (func setup from the scan
-inputs false, scan enable into reg_clk bounded by the mode's mesh period):
+inputs false, and the scan enable bound of section 3, since withdrawn):
 
 ==========  =========================  =====================================
 Mode, SS/FF Setup, worst               Hold, worst (endpoints)
@@ -197,7 +200,8 @@ shift SS    +472.6 ps (T13 b: -312.1)  -9.6 ps, as func SS
 shift FF    +671.5 ps                  -45.3 ps, as func FF
 ==========  =========================  =====================================
 
-Every setup path of the slice meets at both corners in both modes. The hold
+Every setup path of the slice meets at both corners in both modes; in shift
+that rests on the withdrawn scan enable bound (T13 b: -312.1 ps). The hold
 misses are those of T13 b: the tag's outputs into the top's output entries,
 which the top's rebuild repairs against the flow's tag derate (section 5),
 and the mesh input ports, whose budget flat timing counts from the whole
