@@ -78,6 +78,11 @@ R17  40c04f2  slc_tag   eco       +2.1 [37]_   0         -12.9     0         0  
 T13  72e3b7b  slc_top   grt fail  +10.8 [38]_  not kept  -10.6     [38]_     not run   not kept  not kept    t13_top_transport
 T13  b0a1416  slc_top   route     +10.1 [39]_  0         +15.0     0         0         not kept  not kept    t13_top_transport
 T13  acdde64  slc_top   eco       -113 [40]_   -695.5    -17.3     0         0         24,768    4,205       t13_top_transport
+R18  44fe9a0  slc_tag   grt       -4.8 [41]_   not kept  -50.2     0         not run   not kept  not kept    r18_t14_shares_and_modes
+R18  44fe9a0  slc_tag   eco fail  -5.5 [42]_   not kept  -12.0     0         564       not kept  not kept    r18_t14_shares_and_modes
+R18  9a174f0  slc_tag   eco       -1.9 [43]_   -1.9      -15.2     0         0         not kept  5,195       r18_t14_shares_and_modes
+T14  43947cc  slc_top   cts fail  -218 [44]_   not kept  -68.3     not run   not run   not kept  not kept    r18_t14_shares_and_modes
+T14  43947cc  slc_top   grt       +12.8 [45]_  0         +15.0     0         not run   28,666    not kept    r18_t14_shares_and_modes
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -193,6 +198,25 @@ T13  acdde64  slc_top   eco       -113 [40]_   -695.5    -17.3     0         0  
    func on scan inputs into chain heads (-394.8 ps at SS in shift on
    scan_en), hold at FF (38 endpoints); functional paths meet setup. The ECO
    kept the routing and made threshold swaps only.
+.. [41] Run R18, the tag from synthesis with an input hold share of 30 ps:
+   the flow after global routing and its repair (R17 d: hold -70.2 ps).
+   Detailed routing ended at 0 violations in 1 h 13 min at ten threads.
+.. [42] Run R18's ECO with repair: worst setup and hold in its extraction
+   before repair, at SS. Its reroute stood at 544 to 564 violations with
+   kept wires and after a reroute of every signal net, and was stopped.
+.. [43] Run R18's ECO keeping the routing (threshold swaps only): the full
+   `signoff run`, SIGNOFF FAIL (electrical: 34 pins over 0.32 ns at SS;
+   slack open). Setup at SS on one endpoint; hold at SS (43 endpoints),
+   -11.9 ps at TT (47), -10.3 ps at FF (45).
+.. [44] Trial U1 of run T14 (against the R17 d tag views, in its own build
+   folder): scan inputs timed at the func period in the flow and a hold
+   margin of 35 ps. The repair after the tree left setup at -218.5 ps at SS
+   on the head of chain 41 and inserted 6,047 hold cells before the buffer cap
+   stopped it (RSZ-0060); hold WNS there.
+.. [45] Trial U2 of run T14 (against the R17 d tag views): the flow of
+   commit 43947cc (its func-mode exception aside, which the flow does not
+   read), after global routing and its repair; 4,351 buffers from the 200 ps
+   slew limit and 849 hold cells at global routing.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

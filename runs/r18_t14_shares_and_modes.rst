@@ -30,8 +30,7 @@ Flat timing of run T13 b, with the partitions of run R17, gives the earliest
 data at the tag's pins 41.3 ps after the tag's mean (t_done), t_gap_req at
 44.7 ps, scan_in at 97.0 ps and t_inj at 120.1 ps. The share is now 30 ps
 (constraints/slc_tag.sdc), 11.3 ps inside the flat figure. The receiver's
-own repair therefore has 20 ps less hold to find on every input path, and
-the setup that the hold cells took comes back.
+own repair therefore has 20 ps less hold to find on every input path.
 
 Run R18 rebuilt the tag from synthesis at ten threads (NUM_CORES=10), with
 every other input unchanged:
@@ -48,7 +47,7 @@ global route, setup WNS    -4.8 ps              -4.8 ps
 
 The worst hold endpoint at global routing is the same in both runs,
 u_grant.g_class[3].u_log.g_row[10].row_q[2]/SI, a chain neighbour inside
-the tag, which the ECO stage repairs.
+the tag, which the ECO stage's repair is there for (section 9).
 
 2 The top's scan inputs in func
 ===============================
@@ -84,7 +83,7 @@ At the tree its repair left -218.5 ps of setup at SS on the head of chain 41
 trial was changed back: the flow keeps the scan inputs out of setup.
 
 3 Scan enable into the reg_clk chain (tried, withdrawn)
-======================================================
+=======================================================
 
 Run T13 b missed setup at SS in shift by 394.8 ps on 74 endpoints, scan_en
 into the SE pins of the register bridge's reg_clk flops. The bound on that
@@ -191,7 +190,7 @@ and R17 d, with the constraints of commit 70a0f7b (func setup from the scan
 inputs false, and the scan enable bound of section 3, since withdrawn):
 
 ==========  =========================  =====================================
-Mode, SS/FF Setup, worst               Hold, worst (endpoints)
+Mode        Setup, worst               Hold, worst (endpoints)
 ==========  =========================  =====================================
 func SS     +3.5 ps (T13 b: -77.7)     -9.6 ps (5: u_tag to top 4, top 1)
 func FF     +234.7 ps                  -45.3 ps (581: top to top 545, u_tag
@@ -208,3 +207,70 @@ and the mesh input ports, whose budget flat timing counts from the whole
 slice's mean clock arrival (286.8 ps at FF) where the top's sign-off counts
 it from the top's (382.6 ps), so that the 545 ports read 95.8 ps earlier
 against their registers than in the top's own sign-off, which meets them.
+
+9 Run R18: routing, the ECO and sign-off
+========================================
+
+Detailed routing of R18 (ten threads) started at 2,664 violations after its
+first iteration, against 18,398 in R17, and ended at 0 in 1 h 13 min.
+
+In the ECO's extraction of 5_2_route.odb, R18's worst setup was -5.5 ps and
+its worst hold -12.0 ps, both at SS (t_done_entry[14] into done_entry_q[14]);
+R17 d's had been -33.1 ps of hold. After the repair's two hold passes 15
+endpoints stood under the hold margin, against 174 in R17 d. The repair
+added 90 cells, resized 26 and removed one, touching 263 nets. Its reroute
+did not converge:
+
+==========================================  ================================
+Reroute                                     Violations
+==========================================  ================================
+kept wires, 263 nets stripped               544 (282 shorts, 186 end-of-line
+                                            keep-out; 255 on M2, 157 on M3,
+                                            104 on M4)
+two rounds on the violating nets (308)      544, 544
+every signal net, fresh global route        13,674 after the first
+                                            iteration, 554 from the fifth to
+                                            the 64th
+two rounds on the violating nets (311)      564, stopped
+==========================================  ================================
+
+The shorts lie between the new cells' nets and the pins of neighbouring
+cells (net8691 across u_grant.g_class[3].u_log.g_row[22].row_q[4] and
+t_err_syndrome[1] at y = 0.99 um), many of them in the rows along the south
+pin edge, and at x = 23.9, 27.9, 31.9, 35.9 and 40.0 um. Their cause was not
+found in this run. The tag's ECO then kept its routing as the top's does
+(flow/slc_tag/eco_clock.tcl, commit 9a174f0) and closed by threshold swaps:
+19 cells swapped, after which the ECO's own view read setup -1.9 ps (one
+endpoint) and hold -12.0 ps as before. Without the repair, the trunk
+bypass and the late clock buffers of the earlier ECOs do not run either.
+
+Sign-off of R18 on the flow of commit 9a174f0 and the sign-off files of this
+commit (the tag's input budget in signoff/slc_tag.toml raised to 30 ps with
+the constraints; the first run, with the 10 ps budget, failed its sdc check
+on 189 inputs for that reason) is SIGNOFF FAIL:
+
+=====================  ===================================  ===================================
+Item                   R17 d (OPEN)                         R18 (FAIL)
+=====================  ===================================  ===================================
+setup                  met, +2.1 ps at SS                   -1.9 ps at SS, 1 endpoint (a tracker
+                                                            state into a class-log clock gate)
+hold, SS               met, +2.3 ps                         -15.2 ps, 43 endpoints
+hold, TT               -9.0 ps, 8 endpoints                 -11.9 ps, 47 endpoints
+hold, FF               -12.9 ps, 29 endpoints               -10.3 ps, 45 endpoints
+slew                   met                                  34 pins over 0.32 ns at SS, worst
+                                                            0.423 ns (place6697/A)
+port-register skew     39.4 ps at SS                        26.4 ps at SS
+ir (VDD, VSS)          0.41%, 0.48%                         0.41%, 0.48%
+mutants                29/30, 19/20                         29/30, 19/20
+drc, lvs, routing,     pass                                 pass
+gatesim, bench,
+coverage, crossings
+=====================  ===================================  ===================================
+
+The input hold share cut what the ECO's repair has to find (-12.0 against
+-33.1 ps, 15 endpoints left under the margin against 174), but without the
+repair the tag ends worse than R17 d, which stays its best
+database (kept outside the build folder; it cannot be rebuilt from this
+commit). The figures are recorded in runs/signoff.csv. The next step is the
+cause of the ECO's unroutable cells, so that the repair runs again on R18's
+routed database.

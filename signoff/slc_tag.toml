@@ -39,12 +39,12 @@ reason = "scan flops are swapped in and stitched by placement after synthesis; t
 
 # Partition port budgets: 200 ps from pin to register and 150 ps from register
 # to pin inside the partition, out of the 1.0 ns crossing. For hold, inputs
-# change at least 10 ps after the mean clock arrival and outputs may change
+# change at least 30 ps after the mean clock arrival and outputs may change
 # from the mean on, from flat timing (specification section 12.4)
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.01, 0.8]
+input_ns  = [0.03, 0.8]
 output_ns = [0.0, 0.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -55,7 +55,7 @@ against   = "mean"
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.01, 9.0]
+input_ns  = [0.03, 9.0]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -64,7 +64,7 @@ against   = "mean"
 [[timing.port]]
 name      = "t_*"
 modes     = ["shift"]
-input_ns  = [0.01, 9.8]
+input_ns  = [0.03, 9.8]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -73,7 +73,7 @@ against   = "mean"
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [0.01, 9.8]
+input_ns  = [0.03, 9.8]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -82,7 +82,7 @@ against   = "mean"
 [[timing.port]]
 name      = "mesh_srst_n"
 modes     = ["shift"]
-input_ns  = [0.01, 9.8]
+input_ns  = [0.03, 9.8]
 output_ns = [0.0, 9.85]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
