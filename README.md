@@ -14,7 +14,8 @@ doc/interface.rst.
 ![slc_top routed, run T13 b: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t13_slc_top_routed.png)
 
 The design is **not signed off** as a whole: **slc_bank is signed off**
-(SIGNOFF PASS, run R17 c), slc_tag and slc_top are not. RTL is frozen
+(SIGNOFF PASS, run R17 c), slc_tag (run R18: SIGNOFF FAIL on slew, slack
+open) and slc_top are not. RTL is frozen
 (specification section 8.6) with the outline stated there. Four RTL changes
 since have their reasons from reports or review: the data-out merge in two
 pairs (T4 routing report, layout finding L-2), the data-in FIFO's one-hot
@@ -24,19 +25,24 @@ to the FIFO input (T7 sign-off timing, specification section 6). A fifth, a
 transfer register between the data-in FIFO's head and the banks' staging
 registers, is prepared on the branch data-in-retime and is not on this line.
 
-This commit holds run T13 (runs/t13_top_transport.rst) on top of runs R17
-and T12 (runs/r17_corner_budgets.rst). The top was rebuilt against the R17
-partition views. Its repair at global routing now takes the signal layers'
-capacitance 15% above the platform's, as measured against T12's extraction,
-and its ECO keeps the routing and closes by threshold swaps, since a reroute
-at the top ran as long as a fresh route. The top has a final database again:
-its functional paths meet setup at every corner (the data-in transport to
-bank 0, -119.5 ps in T12, is met), its static drop passes at 1.78%, and
-flat timing, the scan shift through every chain and the latency table ran
-on the final netlists of all levels. It misses setup on scan inputs and the
-scan enable, hold by up to 17.3 ps, and its clock slew and port-register
-skew limits. A move of the data-in FIFO to mid-spine (trial T13 a) was
-stopped at global routing by congestion and is not in the flow.
+This commit holds runs R18 and T14 (runs/r18_t14_shares_and_modes.rst) on
+top of run T13 (runs/t13_top_transport.rst). Run R18 rebuilt the tag with
+the input hold share that flat timing gives (30 ps instead of 10 ps). That
+cut the hold its ECO has to find from -33.1 to -12.0 ps, but the ECO's
+reroute of its 90 new cells did not converge, so the tag's ECO now keeps its
+routing and closes by threshold swaps, and R18 ends with hold misses on 43
+to 47 endpoints and 34 slew misses, worse than R17 d. The top's constraints
+and flow were changed at the causes that T13 b's sign-off showed: the func
+mode no longer times setup from the scan inputs (a proof, make
+scan-func-proof, shows that no register captures them there), the flow
+repairs slew against a limit that repair_design honours, it reads the tag's
+clock to output earlier for hold, and the tree moves far registers to
+nearer leaves and counts the scan chains' heads and tails as port
+registers. Flat timing of T13 b's netlists under the new func mode meets
+setup everywhere. The top has not been rebuilt on these changes: trial U2
+(against the R17 d tag views) reached global routing with setup +12.8 ps
+and hold +15.0 ps in the flow. The top's drc passed on T13 b's GDS, its
+first drc result since T7.
 
 Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
@@ -51,7 +57,12 @@ whose ECO change does not alter the bank's run), R17 d (the tag) on commit
 40c04f2, and T12 on commit b172a52 to detailed routing. Trial T13 a ran on
 commit 72e3b7b, run T13 b on commit b0a1416 to detailed routing and on
 acdde64 for its ECO, finish and sign-off (with the configuration fixes of
-this commit, run record T13 section 6).
+commit 98ded5c, run record T13 section 6). Run R18 ran on commit 44fe9a0
+to detailed routing and on 9a174f0 for its ECO and finish, with its sign-off
+on the sign-off files of commit 32cc92c. Trials U1 and U2 of run T14 ran on
+the flow files of commit 43947cc (U1 with a hold margin of 35 ps and the
+scan inputs timed in the flow, which that commit does not have), and the
+top's drc on T13 b on commit 1b5f5ce.
 
 ## Targets against measured results
 
@@ -60,24 +71,24 @@ this commit, run record T13 section 6).
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
-| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R17 d sign-off); top passes in CI at this commit's bench | signoff mutants, runs R17, R16; CI |
+| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R18 sign-off); top passes in CI at this commit's bench | signoff mutants, runs R17, R18; CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag met (R17 d); top -113.0 ps at SS in func on scan inputs into chain heads, -394.8 ps at SS in shift on scan_en, functional paths met at every corner (T13 b, without drc) | signoff, runs R17, T13 |
-| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag -9.0 ps at TT and -12.9 ps at FF (8 and 29 endpoints, scan_in into class-log chain heads and inputs into port registers), SS met (R17 d); top -17.3 ps at FF, -13.3 ps at TT, -8.6 ps at SS on the tag's outputs into the top's output entries (T13 b) | signoff, runs R17, T13 |
-| Flat timing, func | WNS >= 0 | setup -77.7 ps at SS on scan inputs into the partitions, every functional crossing met; hold -9.6 ps at SS and -18.3 ps at FF tag to top, -45.3 ps at FF on mesh input ports counted from the slice's mean clock (run record T13, section 7) | scripts/flat_timing.tcl, run T13 b |
-| Flat timing, shift | WNS >= 0 | setup -312.1 ps at SS (scan_en, 74 top endpoints); hold as in func | scripts/flat_timing.tcl, run T13 b |
-| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 48.9 ps (R17 d); top 99.5 ps at SS on 9 of 1,242 port registers (T13 b) | signoff, runs R17, T13 |
-| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.7 ps (R17 d); top 171.7 ps on 13 pins of the data-in register (T13 b) | signoff, runs R17, T13 |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R17 d); top 1.78% (T13 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, T13 |
-| DRC, LVS | clean | bank and tag pass (R17 c, R17 d); top lvs passes (T13 b), top drc not completed on T13 b (clean in run T7) | signoff, runs R17, T13 b, T7 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag -1.9 ps at SS on one endpoint (R18; R17 d met); top -113.0 ps at SS in func on scan inputs into chain heads, -394.8 ps at SS in shift on scan_en, functional paths met at every corner (T13 b, without drc); under this commit's func mode a probe on T13 b reads +1.19 ps | signoff, runs R17, R18, T13 |
+| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag -15.2 ps at SS, -11.9 ps at TT, -10.3 ps at FF (43, 47 and 45 endpoints, inputs into port registers and scan_in into chain heads, R18; R17 d: -9.0 ps at TT and -12.9 ps at FF); top -17.3 ps at FF, -13.3 ps at TT, -8.6 ps at SS on the tag's outputs into the top's output entries (T13 b) | signoff, runs R17, R18, T13 |
+| Flat timing, func | WNS >= 0 | setup +3.5 ps at SS under this commit's func mode (T13 b netlists; -77.7 ps on scan inputs under the old one); hold -9.6 ps at SS and -18.3 ps at FF tag to top, -45.3 ps at FF on mesh input ports counted from the slice's mean clock (run record R18/T14, section 8) | scripts/flat_timing.tcl, run T13 b |
+| Flat timing, shift | WNS >= 0 | setup -312.1 ps at SS (scan_en into the register bridge, 74 top endpoints; the bound that met it was withdrawn); hold as in func | scripts/flat_timing.tcl, run T13 b |
+| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 26.4 ps at SS (R18); top 99.5 ps at SS on 9 of 1,242 port registers (T13 b) | signoff, runs R17, R18, T13 |
+| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 45.2 ps (R18); top 171.7 ps on 13 pins of the data-in register (T13 b) | signoff, runs R17, R18, T13 |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18); top 1.78% (T13 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18, T13 |
+| DRC, LVS | clean | bank and tag pass (R17 c, R18); top drc passes on T13 b (a run of its own, 440 of 2,200 windows as sign-off draws them) and lvs passes (T13 b) | signoff, runs R17, R18, T13 b |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R17 d), top passes (T13 b) | signoff, runs R17, T13 |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18), top passes (T13 b) | signoff, runs R17, R18, T13 |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
 | Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops) pass | tests/scan, runs R17, T13 b |
 | Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R17 c) | signoff size, run R17 |
-| Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,710 placed, 5,210 um2 of placed cells (24 entries) | signoff size, runs R11, R17 |
+| Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,710 placed, 5,210 um2 of placed cells (R17 d; R18 5,195 um2) | signoff size, runs R11, R17, R18 |
 
 ## Tools
 
@@ -95,11 +106,12 @@ rumur for the protocol models.
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make -C flow route-LEVEL` | the flow of one level through detailed routing; stages rerun when the content of their inputs changes |
-| `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing, scan shift and the latency table on final netlists (run step by step for runs R11 and T7, not yet in one go) |
+| `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing, the scan-input proof, scan shift and the latency table on final netlists (run step by step for runs R11 and T7, not yet in one go) |
 | `make signoff-LEVEL RECORD=--record` | the full sign-off of one level, writing its figures to runs/signoff.csv |
 | `make bump-sources` | supply feed points under the bumps for the top's sign-off |
 | `make pin-plan` | the pin plan of every level from its routed database, into doc/pins |
 | `make flat-budget` | the crossing shares of every partition port group by flat timing, into build/flat |
+| `make scan-func-proof` | the proof behind the func mode's scan-input exception on the flat final netlists, and its failure in shift |
 | `make budget-table BUDGET_RUN=RUN` | the crossing table of the specification's crossing budget section from the flat budget (a generated file) |
 | `make -C flow eco-LEVEL` | the timing ECO stage on the routed database (run by `finish-LEVEL`) |
 | `tests/scan/run.sh LEVEL [NETLIST]` | scan shift simulation of a netlist |
@@ -181,10 +193,18 @@ Closed at this commit:
 - Clock tree buffers go back to their loads after the tree: the bank's
   port-register skew fell from 107.4 to 33.9 ps and its hold at SS passes
   (run R13); at the top the register mean fell from 772 to 698 ps (T9).
-- slc_tag of run R17 d passes every sign-off check but slack (27 checks:
+- slc_tag of run R17 d passed every sign-off check but slack (27 checks:
   routing, drc, lvs, ir 0.48%, electrical, clocks with port-register skew
-  48.9 ps, crossings, gatesim, mutants 29/30 and 19/20); its figures are
-  recorded.
+  48.9 ps, crossings, gatesim, mutants 29/30 and 19/20). Run R18 passes 26
+  checks (electrical fails, slack open) and its figures are recorded.
+- The tag's input hold share follows flat timing (30 ps against the 41.3 ps
+  that the slice gives, specification section 12.4): the hold that reaches
+  the tag's ECO fell from -33.1 ps (R17 d) to -12.0 ps (R18).
+- The top's func mode leaves the setup from the scan inputs out, with a
+  proof on the flat final netlists (`make scan-func-proof`: 43 of 43 scan
+  inputs reach only SI pins whose SE is at 0; it fails in shift as it
+  must). Flat timing of T13 b under it meets setup at SS and FF in func.
+- The top's drc passes on T13 b's GDS (77.5 minutes at four threads).
   Taking one trunk delay buffer out of each free register tree (run R16)
   brought the bank's input hold misses before repair from 233 to 12 and
   the tag's setup misses from 30 endpoints to one.
@@ -204,26 +224,31 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- slc_tag is SIGNOFF OPEN on hold, under its pending row (run R17 d): -9.0 ps at TT (8 endpoints)
-  and -12.9 ps at FF (29) on scan_in into the class-log chain heads and on
-  inputs into port registers; setup and SS hold are met. The chain head and
-  the reference register share only the tree's root, and the derates on
-  their branches take 48.6 ps of the window at SS and 27 ps at FF, so the
-  delay that hold needs at FF does not fit under setup at SS (run record
-  T13, section 8). Flat timing of T13 b shows that the slice gives the tag's
-  inputs at least 41.3 ps after the tag's mean clock arrival, against the
-  10 ps hold share of its SDC: the share, raised from flat timing, is the
-  fix, and it rebuilds the tag and then the top. The top's levels check
-  needs the tag's PASS.
-- slc_top is not signed off (T13 b, without drc in that run): setup
-  -113.0 ps at SS in func on scan inputs into chain heads (the repair put
-  hold cells on them), -394.8 ps at SS in shift on scan_en into the register
-  bridge; hold -17.3 ps at FF on the tag's t_mrsp and t_mreq outputs into
-  the top's output entries; clock slew 171.7 ps at TT on the data-in
-  register and port-register skew 99.5 ps at SS, which the ECO's clock
-  edits mend but which are skipped with the reroute; slew over 0.32 ns on
-  18 pins. The top's drc on T13 b was started in a run of its own
-  and stopped for time, so it has no result (run record T13, section 7).
+- slc_tag is not signed off. Run R18 (input hold share 30 ps) is SIGNOFF
+  FAIL: slew over 0.32 ns on 34 pins at SS (0.423 ns at worst), setup
+  -1.9 ps at SS on one endpoint, hold -15.2 ps at SS, -11.9 ps at TT and
+  -10.3 ps at FF on 43 to 47 endpoints, inputs into port registers and
+  scan_in into chain heads. Its ECO's repair was left out, because the
+  reroute of the 90 cells it added stood at 544 to 564 violations (shorts
+  and end-of-line spacing on M2 to M4) that neither kept-wire rounds nor a
+  reroute of every signal net cleared; the cause was not found (run record
+  R18/T14, section 9). Run R17 d (share 10 ps, with repair) was SIGNOFF
+  OPEN on hold only (-9.0 ps at TT, -12.9 ps at FF) and is not reproduced
+  by this commit. The top's levels check needs the tag's PASS.
+- slc_top is not signed off. Its last sign-off is T13 b's (without drc in
+  that run): setup -113.0 ps at SS in func on scan inputs, -394.8 ps at SS
+  in shift on scan_en into the register bridge, hold -17.3 ps at FF on the
+  tag's outputs into the top's output entries, clock slew 171.7 ps at TT,
+  port-register skew 99.5 ps at SS and slew over 0.32 ns on 18 pins. The
+  func scan-input misses are answered by this commit's func mode and its
+  proof; the hold, slew and clock misses have flow fixes in this commit
+  that the top has not been built with (trial U2 reached global routing on
+  the R17 d views). The scan_en miss in shift stays: the crossing bound
+  counts the mesh port's 400 ps from the reference register's 0.72 ns, and
+  a wider bound exceeds the locked limit of 1 ns on set_max_delay.
+- The top's rebuild on the R18 tag views (run T14 proper) and its full
+  sign-off were not run in this session: global routing alone took 63
+  minutes in U2, most of it in repair_design against the new slew limit.
 - Flat timing counts the mesh ports' budgets from the mean clock arrival of
   the whole slice, so it reads -45.3 ps of hold on 545 mesh input ports
   that the top's sign-off meets; the crossing budgets are confirmed for the
