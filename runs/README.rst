@@ -216,7 +216,9 @@ T14  43947cc  slc_top   grt       +12.8 [45]_  0         +15.0     0         not
 .. [45] Trial U2 of run T14 (against the R17 d tag views): the flow of
    commit 43947cc (its func-mode exception aside, which the flow does not
    read), after global routing and its repair; 4,351 buffers from the 200 ps
-   slew limit and 849 hold cells at global routing.
+   slew limit and 849 hold cells at global routing. Its detailed routing at
+   four threads stood at 14 violations after seven iterations when the
+   record was written (run record, section 10).
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -278,3 +278,18 @@ passes through every chain of R18's final netlist (tests/scan, 6,382 scan
 flops, 703 shift cycles). The next step is the
 cause of the ECO's unroutable cells, so that the repair runs again on R18's
 routed database.
+
+10 Trial U2 in detailed routing
+===============================
+
+Trial U2's global routing took 63 minutes, most of it in repair_design
+against the 200 ps limit (2,672 nets found, 4,351 buffers in 2,417 nets,
+1,269 cells resized; T13 b: 629 nets and 710 buffers). The hold repair then
+inserted 849 cells, and the flow read setup +12.8 ps and hold +15.0 ps with
+no overflow, at 28,666 cells (T13 b: 24,768). Detailed routing at four
+threads went from 26,525 violations after its first iteration to 5,151,
+4,304, 226, 24, 15 and 14 after the seventh, when this record was written:
+one spot at the notch corner (262.0, 260.6 um, M6) and three along the
+spine's north side (x = 236.7, 318.7 and 351.3 um), where T11 had also
+stopped at the notch corner. It had no ECO, finish or sign-off, so the
+post-route effect of the top's changes is not measured.

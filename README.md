@@ -41,7 +41,8 @@ nearer leaves and counts the scan chains' heads and tails as port
 registers. Flat timing of T13 b's netlists under the new func mode meets
 setup everywhere. The top has not been rebuilt on these changes: trial U2
 (against the R17 d tag views) reached global routing with setup +12.8 ps
-and hold +15.0 ps in the flow. The top's drc passed on T13 b's GDS, its
+and hold +15.0 ps in the flow, and its detailed routing stood at 14
+violations after seven iterations at four threads when this was written. The top's drc passed on T13 b's GDS, its
 first drc result since T7.
 
 Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
