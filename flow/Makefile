@@ -120,7 +120,7 @@ ci: synth-slc_bank synth-slc_tag synth-slc_top
 # ----------------------------------------------------------------------------
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1) abstract-$(1) check-$(1) image-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) eco-attempt-$(1) finish-$(1) abstract-$(1) check-$(1) image-$(1) clean-$(1)
 
 synth-$(1):
 	$$(call stamped,$(1),synth,$(if $(filter slc_top,$(1)),$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/1_2_yosys.v,synth),SYNTH)
@@ -145,8 +145,21 @@ route-$(1): cts-$(1)
 
 # The timing ECO runs on the routed database ahead of the filler cells
 # (eco.tcl as the fill step's PRE hook), so that ORFS's own steps carry
-# the repaired database to the final one
+# the repaired database to the final one. Where its router stops at a pin
+# without access point, eco.tcl lists the pin's net and the stage runs again
+# in a new session, up to three more times, as long as each attempt adds
+# a net to that list.
 eco-$(1): route-$(1)
+	@strip=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/5_3_eco_strip_nets.txt; rm -f $$$$strip; \
+	for attempt in 1 2 3 4; do \
+	  before=$$$$(cat $$$$strip 2>/dev/null | wc -l); \
+	  $(MAKE) --no-print-directory eco-attempt-$(1) && exit 0; \
+	  after=$$$$(cat $$$$strip 2>/dev/null | wc -l); \
+	  [ $$$$after -gt $$$$before ] || exit 1; \
+	  echo "$(1): the ECO's router stopped at a pin without access point (attempt $$$$attempt); the stage runs again"; \
+	done; exit 1
+
+eco-attempt-$(1):
 	$$(call stamped,$(1),eco,route PRE_FILLCELL_TCL=$(SCRIPT_DIR)/eco.tcl,ROUTE)
 
 finish-$(1): eco-$(1)

@@ -790,6 +790,26 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $rerouted] nets touched"
 
+# Nets that an earlier attempt of this stage found at a pin without an
+# access point (DRT-1231, below) lose their wires with the touched nets
+set strip_file $::env(RESULTS_DIR)/5_3_eco_strip_nets.txt
+if {[file exists $strip_file]} {
+  set file [open $strip_file]
+  set stripped 0
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco.tcl: net $name of $strip_file is not in the design"
+    }
+    if {![$net isSpecial] && ![dict exists $rerouted $name]} {
+      dict set rerouted $name $net
+      incr stripped
+    }
+  }
+  close $file
+  puts "eco: $stripped nets of an earlier attempt's pins without access points routed again"
+}
+
 if {![dict size $rerouted]} {
   global_route -end_incremental
   eco_report after
@@ -862,29 +882,41 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 set drt_args [concat -output_drc $reports/5_3_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log $drt_args]
 
-# The router can stop on pins of untouched nets next to the changes (DRT-1231,
-# no access point). Those nets lose their wires as well and the route runs again.
+# The router can stop on a pin of an untouched net whose kept wires reach it
+# (DRT-1231, no access point). Such a stop leaves the router's own state
+# behind in the session: in run R18 the tag's second route began at the 544
+# violations where the first had stopped (net7824, the scan enable of the
+# class logs, at u_grant.g_class[3].u_log.g_row[54].row_q[3]/SE, no cell
+# near it moved), and every route after it, a reroute of every signal net
+# from a fresh global route included, ended at 544 to 554. In a session of
+# its own, the same database with that net's wires taken off routed without
+# the stop (diagnostic session on the dumped database). A stop therefore
+# adds the pin's net to $strip_file and ends the stage, which make runs
+# again; the next attempt reroutes those nets with the touched ones.
 proc eco_detailed_route {drt_args} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$drt_args} message]
-    set drt_log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
-    if {$attempt >= 3 || ![llength $pins]} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        puts "eco: wires of [[$iterm getNet] getName] destroyed for pin $pin"
-        destroy_wire [$iterm getNet]
-      }
-    }
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$drt_args} message]
+  set drt_log [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
+  if {![llength $pins]} {
+    error $message
+  }
+  set file [open $::env(RESULTS_DIR)/5_3_eco_strip_nets.txt a]
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      close $file
+      error "eco.tcl: pin $pin without access point has no net"
+    }
+    puts $file [[$iterm getNet] getName]
+    puts "eco: net [[$iterm getNet] getName] of pin $pin is routed again in the next attempt"
+  }
+  close $file
+  error "eco.tcl: the router stopped at a pin without access point; the stage runs again (SLC_ECO_RETRY)"
 }
 eco_detailed_route $drt_args
 

@@ -30,11 +30,8 @@ set ::eco_pass2_hold_pins 1
 
 # Run R18 (input hold share of 30 ps) came out of detailed routing with 5
 # setup misses (-5.5 ps at SS) and 5 hold misses (-12.0 ps at SS) in the
-# ECO's extraction. The ECO's repair added 90 cells, and its reroute then
-# stood at 544 to 564 violations (shorts and end-of-line spacing on M2 to
-# M4, most along the south pin edge), which neither two rounds on the
-# violating nets nor a reroute of every signal net cleared. The tag
-# therefore keeps its routing as the top does and closes by threshold swaps
-# alone; the clock edits above need a reroute and are skipped with it.
-set ::eco_keep_routing 1
-set ::env(SLC_ECO_PASS2) 0
+# ECO's extraction. The ECO's repair added 90 cells, and its first reroute
+# stopped at a pin without access point (DRT-1231); every route after that
+# stop in the same session stood at 544 to 564 violations. With the stage
+# now run again in a new session after such a stop (flow/Makefile, eco.tcl),
+# the tag reroutes as before and keeps its clock edits and second pass.
