@@ -59,18 +59,18 @@ slc_tag,bench_hit_latency_bank3_sub2_cycles,10
 slc_tag,bench_hit_latency_bank3_sub3_cycles,10
 slc_tag,bench_hit_latency_cycles,10
 slc_tag,bench_req_per_cycle,1
-slc_tag,cell_area_um2,5195.32
+slc_tag,cell_area_um2,5204.2
 slc_tag,core_area_um2,14796.3
 slc_tag,die_area_um2,14880
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,-0.015151
+slc_tag,hold_slack_ns,0.007116
 slc_tag,period_ns,1
-slc_tag,power_mw,38.7189
-slc_tag,setup_slack_ns,-0.001919
+slc_tag,power_mw,38.7323
+slc_tag,setup_slack_ns,0.002903
 slc_tag,synth_cells,29343
 slc_tag,timed_endpoints,34148
-slc_tag,wire_length_um,241219
+slc_tag,wire_length_um,241252
 slc_top,bench_dat_in_gbps,32
 slc_top,bench_dat_out_gbps,32
 slc_top,bench_hit_latency_bank0_cycles,10
