@@ -166,12 +166,19 @@ finish-$(1): eco-$(1)
 	$$(call stamped,$(1),finish,finish,ROUTE)
 
 # One corner a run, slow first since it also writes the LEF; written again
-# when the routed database is newer than the fast view
+# when the content of the final database or of abstract.tcl changed. A
+# test of dates rewrote the views at every make, since an unchanged finish
+# stage gives its results new dates, and the top's ORFS stages then saw
+# views newer than its netlist and ran synthesis and the floorplan again.
 abstract-$(1): finish-$(1)
-	@if [ ! $(BUILD_DIR)/$(1)/abstract/$(1)_fast.lib -nt $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/6_final.odb ]; then \
+	@stamp=$(BUILD_DIR)/$(1)/stamps/abstract; \
+	hash=$$$$(cat $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/6_final.odb $(SCRIPT_DIR)/abstract.tcl | sha256sum | cut -c1-16); \
+	if [ -n "$(SLC_ADOPT)" ]; then echo $$$$hash > $$$$stamp; exit 0; fi; \
+	if [ ! -f $(BUILD_DIR)/$(1)/abstract/$(1)_fast.lib ] || [ "$$$$(cat $$$$stamp 2>/dev/null)" != "$$$$hash" ]; then \
 	  $$(call own,$(1),$(SCRIPT_DIR)/abstract.tcl,CORNERS=slow) && \
 	  $$(call own,$(1),$(SCRIPT_DIR)/abstract.tcl,CORNERS=typical) && \
-	  $$(call own,$(1),$(SCRIPT_DIR)/abstract.tcl,CORNERS=fast); \
+	  $$(call own,$(1),$(SCRIPT_DIR)/abstract.tcl,CORNERS=fast) && \
+	  echo $$$$hash > $$$$stamp; \
 	fi
 
 check-$(1):
