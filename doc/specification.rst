@@ -184,6 +184,15 @@ gate are timed at the shift clock, capture cycles included. Each partition
 takes 1 ns of the 10 ns period for scan_en from its pin to its last flop, and
 the top and the tester share the rest.
 
+The tester drives mesh_clk and reg_clk at the one 10 ns shift period, so in
+shift the two clocks are one period apart, not asynchronous. scan_en, a
+mesh_clk test input, also reaches the scan enable of chain 42 on reg_clk, and
+that path is timed at the shift period against reg_clk. The 1 ns bound of the
+register bridge's crossings starts at the mesh_clk registers (the request and
+the read data); counted from the clock, it had charged scan_en with the mesh
+port's 400 ps and the slice's mean clock arrival against 1 ns, which no net
+can meet (-394.8 ps at SS in shift on run T13 b).
+
 Both modes are timed with 30 ps setup and 10 ps hold uncertainty and 5% OCV.
 Setup is timed at SS (0.63 V, 100 C), hold at FF, and TT is also timed. The
 mesh ports carry 400 ps input and output delay against mesh_clk, because the

@@ -83,6 +83,9 @@ R18  44fe9a0  slc_tag   eco fail  -5.5 [42]_   not kept  -12.0     0         564
 R18  9a174f0  slc_tag   eco       -1.9 [43]_   -1.9      -15.2     0         0         not kept  5,195       r18_t14_shares_and_modes
 T14  43947cc  slc_top   cts fail  -218 [44]_   not kept  -68.3     not run   not run   not kept  not kept    r18_t14_shares_and_modes
 T14  43947cc  slc_top   grt       +12.8 [45]_  0         +15.0     0         not run   28,666    not kept    r18_t14_shares_and_modes
+R18  6587ea3  slc_tag   eco b     +2.9 [46]_   0         +7.1      0         0         33,516    5,204       r18b_t14_eco_restart
+T14  d7e4674  slc_top   cts       +10.2 [47]_  0         +12.6     not run   not run   not kept  not kept    r18b_t14_eco_restart
+T14  d7e4674  slc_top   grt       +10.0 [47]_  0         +12.2     0         not run   28,729    4,763       r18b_t14_eco_restart
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -219,6 +222,14 @@ T14  43947cc  slc_top   grt       +12.8 [45]_  0         +15.0     0         not
    slew limit and 849 hold cells at global routing. Its detailed routing at
    four threads stood at 14 violations after seven iterations when the
    record was written (run record, section 10).
+.. [46] Run R18 b, R18's routed database with the ECO stage of commit
+   6587ea3 (a router stop reruns the stage in a new session): the full
+   `signoff run`, SIGNOFF PASS (commit 20fde1b). Setup at SS, hold at FF
+   (+11.0 ps at SS, +9.6 ps at TT). The reroute went from 980 violations to
+   0 in six iterations.
+.. [47] Run T14 proper, against the R17 c bank and the tag views of R18 as
+   they stood before R18 b: the flow after the tree and after global routing
+   with its repair (4,419 buffers from the 200 ps slew limit, 4 hold cells).
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

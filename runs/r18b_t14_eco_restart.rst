@@ -1,0 +1,191 @@
+..
+   ============================================================================
+   r18b_t14_eco_restart.rst
+   Run R18 b (the tag's ECO on R18's routed database, restarted after a
+   router stop) and run T14 (the top against the R18 b views)
+   ============================================================================
+
+###############################################################################
+Runs R18 b and T14: the ECO's stopped route, and the top on the new views
+###############################################################################
+
+Run R18 b is the ECO stage of run R18 run again on R18's routed database
+(5_2_route.odb of commit 44fe9a0's flow) with the stage of commit 6587ea3.
+Run T14 rebuilds the top from synthesis on commit d7e4674 against the bank
+of run R17 c and the tag views of run R18 as they stood then (the ECO that
+kept its routing); its later stages read the R18 b views (section 5).
+Flow figures are in the flow mode (func clocks, scan enable free, SS and FF
+together); sign-off figures are `signoff run` in its own modes, one corner a
+session. Diagnostic sessions were OpenROAD sessions on copies of the
+databases named, with scratch scripts that are not committed.
+
+1 Why the tag's ECO could not reroute
+=====================================
+
+R18's first ECO (run record R18/T14, section 9) added 90 cells, and its
+reroute stood at 544 to 564 violations through every later round. Read
+again, its log shows the first route stopping, not failing to converge:
+
+.. code-block:: text
+
+       Completing 50% with 335 violations.
+   [ERROR DRT-1231] Pin u_grant.g_class\[3\].u_log.g_row\[54\].row_q\[3\]$_DFF_P_/SE does not have access point
+       Completing 60% with 544 violations.
+   eco: wires of net7824 destroyed for pin u_grant.g_class\[3\].u_log.g_row\[54\].row_q\[3\]$_DFF_P_/SE
+   ...
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 544 violations.
+
+The stage's handler took the wires off the stopped pin's net (net7824, the
+scan enable of the class logs) and started the router again in the same
+session. That second route began its first iteration at the 544 violations
+where the stopped one had ended, before it had routed anything, and every
+route after it stayed at 544 to 564 whatever was rerouted, a fresh global
+route of every signal net included. The router keeps its state across
+calls in one session, and a stop leaves it behind.
+
+Three diagnostic runs on a copy of R18's build folder:
+
+- the ECO stage of R18 at 10 threads stopped at the same pin at the same
+  point (335 violations at 50% of the first iteration), so the stop is
+  reproducible;
+- no cell within 5 um of u_grant.g_class[3].u_log.g_row[54].row_q[3] was
+  added, moved or resized by the repair (the database dumped just before the
+  route, compared with 5_2_route.odb), so the stop is not caused by the
+  ECO's placement;
+- on that dumped database, a session of its own with net7824's wires taken
+  off routed without a stop: 980 violations after the first iteration, then
+  60, 26, 1, 1 and 0 after the sixth.
+
+The fix (commit 6587ea3) ends the stage at such a stop instead of routing
+again in the stopped session. eco.tcl writes the stopped pin's net to
+5_3_eco_strip_nets.txt, and flow/Makefile runs the stage again in a new
+session, up to four attempts while the list grows; an attempt reroutes the
+listed nets with the nets that the repair touched. The same stop appeared in
+the ECOs of runs R14 and R16 of the bank, R13 of the tag and T13 b of the
+top, which went on in the same session; those databases are not rebuilt here.
+
+2 Run R18 b: the tag's ECO again, and its sign-off
+==================================================
+
+R18 b ran the ECO stage (flow/slc_tag/eco_clock.tcl back to rerouting, with
+its clock edits and second pass) on R18's routed database at 10 threads.
+Its second attempt was started with net7824 in the list, the net that the
+first attempt of the diagnostic run had written, and the make target that
+runs one attempt (eco-attempt-slc_tag); make's loop would have run the same
+two attempts.
+
+=========================================  ====================================
+Step                                       R18 b
+=========================================  ====================================
+repair                                     90 cells added, 26 resized, 1 removed
+nets rerouted                              263 touched and net7824
+detailed routing                           980, 60, 26, 1, 1, 0 violations
+                                           (456 s)
+ECO extraction, after routing              setup +2.9 ps at SS, hold +11.4 ps at
+                                           SS and +7.1 ps at FF, no violation
+threshold swaps                            none needed
+stage time                                 922 s at 10 threads
+=========================================  ====================================
+
+The first sign-off failed only on the pending rows slc_tag:slack and
+slc_tag:electrical, under which nothing failed any more; with the rows
+removed, `signoff run` gives SIGNOFF PASS slc_tag, 28 checks passed (commit
+20fde1b):
+
+=====================  ===================================  ===================================
+Item                   R18 (FAIL)                           R18 b (PASS)
+=====================  ===================================  ===================================
+setup                  -1.9 ps at SS, 1 endpoint            +2.9 ps at SS (scan_in[1] into a
+                                                            class-log chain head), +38.7 ps at
+                                                            TT, +48.0 ps at FF
+hold                   -15.2 ps at SS, -11.9 ps at TT,      +11.0 ps at SS, +9.6 ps at TT,
+                       -10.3 ps at FF                       +7.1 ps at FF (t_inj_bit_b[6])
+slew                   34 pins over 0.32 ns at SS           none over; worst 0.283 ns at SS
+port-register skew     26.4 ps at SS                        41.5 ps at SS in func
+clock slew at TT       45.2 ps                              43.75 ps
+ir (VDD, VSS)          0.41%, 0.48%                         0.41%, 0.48%
+mutants                29/30, 19/20                         29/30, 19/20
+power                  38.72 mW                             38.73 mW at TT
+cell area              5,195 um2                            5,204 um2
+=====================  ===================================  ===================================
+
+drc, lvs, routing, gatesim, bench, coverage, crossings, equiv and rtl pass
+as in R18. The final database is kept outside the build folder.
+
+3 Scan enable into the reg_clk chain
+====================================
+
+The top's shift mode missed setup by 394.8 ps at SS from scan_en into the
+reg_clk flops of chain 42 (run T13 b). The 1 ns crossing bound from mesh_clk
+to reg_clk was written from the clock, so it also caught the mesh_clk test
+input scan_en, and charged it with the mesh port's 400 ps and the slice's
+mean clock arrival (0.716 ns at SS) against 1 ns. A bound of one shift
+period (10 ns) had failed the locked limit of 1 ns on set_max_delay (section
+3 of run record R18/T14).
+
+The tester drives both clocks at the one 10 ns shift period; the
+architecture's mode table calls reg_clk asynchronous to mesh_clk in func
+only. Commit d7e4674 starts the bound at the mesh_clk registers, the
+bridge's crossings, so that scan_en into reg_clk is timed at one shift
+period against reg_clk. The flow mode keeps a 1 ns bound on that branch
+from the port, as trial U2 had. On T13 b's final database with sign-off's
+SS parasitics and the partition views of R17 c and R18 (diagnostic session):
+
+- shift, SS: scan_en to u_reg_bridge.rdata_out[18]/SE +9,133.5 ps; no
+  setup endpoint under 0;
+- func, SS: the bridge's mesh_clk registers to reg_clk under the bound,
+  worst +562.7 ps (read_data[6] to rdata_out[6]); no setup endpoint under 0.
+
+The early sign-off of the top passes lock, constrained, exceptions and sdc
+with this constraint.
+
+4 The partitions' views rewritten at every make
+===============================================
+
+The abstract rule wrote a partition's views again when its final database
+was newer than the fast view. An unchanged finish stage gives its results
+new dates at every make, so every make of the top rewrote both partitions'
+views, between the top's synthesis target and its floorplan target. During
+run T14 ORFS therefore ran the top's synthesis again twice, once when its
+detailed routing was first started by a direct ORFS call (19:49, stopped
+after synthesis) and once under make (19:56, synthesis and the four
+floorplan steps), after R18 b's views had been written. The place, clock
+tree and global route results stayed those of T14's first synthesis
+(18:35). The netlist 1_2_yosys.v now in the build folder is therefore a
+later synthesis of the same RTL, scripts and constraints, not the one T14
+was placed from; the two later ones differ in size (3,015,298 and 3,012,101
+bytes), so the top's synthesis is not repeatable byte for byte at this
+commit, which was not examined further. Commit 78fc99b keys the views on the content of the final
+database and abstract.tcl instead of dates.
+
+T14's detailed routing was started on the kept global route at 14 threads
+(ORFS's do-5_2_route), since the killed run had not recorded its route
+stamp and make would have routed globally again.
+
+5 Run T14: synthesis to global routing
+======================================
+
+T14 ran the top from synthesis on commit d7e4674 at 8 threads against the
+R17 c bank and the R18 tag views as they stood at 18:35 (before R18 b); the
+tag's clock pin reads min and max clock tree paths of 256.4 and 342.9 ps at
+SS in those views and 244.0 and 344.2 ps in R18 b's.
+
+===========================  ==================  ==================
+Step                         T14                 trial U2
+===========================  ==================  ==================
+after the tree (flow)        setup +10.2 ps,     setup +10.2 ps,
+                             hold +12.6 ps       hold +8.8 ps
+repair_design at global      4,419 buffers in    4,351 buffers in
+routing                      2,427 nets, 1,287   2,417 nets, 1,269
+                             resized (2,460 s)   resized
+global route                 no overflow         no overflow
+setup repair                 +10.0 ps (25        +12.8 ps
+                             buffers, 162
+                             resized)
+hold repair                  4 hold buffers,     849 hold cells,
+                             +12.2 ps            +15.0 ps
+===========================  ==================  ==================
+
+With the R18 tag views the hold repair at global routing needed 4 cells
+against U2's 849 with the R17 d views.

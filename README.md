@@ -13,9 +13,9 @@ doc/interface.rst.
 
 ![slc_top routed, run T13 b: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t13_slc_top_routed.png)
 
-The design is **not signed off** as a whole: **slc_bank is signed off**
-(SIGNOFF PASS, run R17 c), slc_tag (run R18: SIGNOFF FAIL on slew, slack
-open) and slc_top are not. RTL is frozen
+The design is **not signed off** as a whole: both partitions are, **slc_bank**
+(SIGNOFF PASS, run R17 c) and **slc_tag** (SIGNOFF PASS, run R18 b), and
+slc_top is not. RTL is frozen
 (specification section 8.6) with the outline stated there. Four RTL changes
 since have their reasons from reports or review: the data-out merge in two
 pairs (T4 routing report, layout finding L-2), the data-in FIFO's one-hot
@@ -25,25 +25,21 @@ to the FIFO input (T7 sign-off timing, specification section 6). A fifth, a
 transfer register between the data-in FIFO's head and the banks' staging
 registers, is prepared on the branch data-in-retime and is not on this line.
 
-This commit holds runs R18 and T14 (runs/r18_t14_shares_and_modes.rst) on
-top of run T13 (runs/t13_top_transport.rst). Run R18 rebuilt the tag with
-the input hold share that flat timing gives (30 ps instead of 10 ps). That
-cut the hold its ECO has to find from -33.1 to -12.0 ps, but the ECO's
-reroute of its 90 new cells did not converge, so the tag's ECO now keeps its
-routing and closes by threshold swaps, and R18 ends with hold misses on 43
-to 47 endpoints and 34 slew misses, worse than R17 d. The top's constraints
-and flow were changed at the causes that T13 b's sign-off showed: the func
-mode no longer times setup from the scan inputs (a proof, make
-scan-func-proof, shows that no register captures them there), the flow
-repairs slew against a limit that repair_design honours, it reads the tag's
-clock to output earlier for hold, and the tree moves far registers to
-nearer leaves and counts the scan chains' heads and tails as port
-registers. Flat timing of T13 b's netlists under the new func mode meets
-setup everywhere. The top has not been rebuilt on these changes: trial U2
-(against the R17 d tag views) reached global routing with setup +12.8 ps
-and hold +15.0 ps in the flow, and its detailed routing stood at 14
-violations after seven iterations at four threads when this was written. The top's drc passed on T13 b's GDS, its
-first drc result since T7.
+This commit holds run R18 b and run T14 (runs/r18b_t14_eco_restart.rst) on
+top of runs R18 and T14's trials (runs/r18_t14_shares_and_modes.rst). R18's
+ECO had not rerouted because its router stopped at a pin without access
+point and was started again in the same session, where every later route
+stayed at the stopped one's 544 violations; the ECO stage now reruns in a
+new session after such a stop, and on R18's routed database it routed clean
+in six iterations, after which the tag passed sign-off (setup +2.9 ps at SS,
+hold +7.1 ps at FF). The top's shift miss on scan_en into the reg_clk chain
+(-394.8 ps, T13 b) came from a crossing bound written from the clock; it now
+starts at the mesh_clk registers, and a probe on T13 b reads no setup miss in
+shift or func. The partitions' views are now rewritten only when their final
+database changes (a date test had rerun the top's synthesis during T14).
+Run T14 rebuilt the top on these constraints: after global routing setup
++10.0 ps and hold +12.2 ps in the flow with no overflow; its detailed
+routing, ECO and sign-off are in the run record.
 
 Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
@@ -63,7 +59,10 @@ to detailed routing and on 9a174f0 for its ECO and finish, with its sign-off
 on the sign-off files of commit 32cc92c. Trials U1 and U2 of run T14 ran on
 the flow files of commit 43947cc (U1 with a hold margin of 35 ps and the
 scan inputs timed in the flow, which that commit does not have), and the
-top's drc on T13 b on commit 1b5f5ce.
+top's drc on T13 b on commit 1b5f5ce. Run R18 b (R18's routed database)
+ran its ECO on commit 6587ea3 and its sign-off on commit 20fde1b's sign-off
+files; run T14 ran on commit d7e4674 to global routing, its detailed
+routing from the kept global route.
 
 ## Targets against measured results
 
@@ -72,24 +71,24 @@ top's drc on T13 b on commit 1b5f5ce.
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
-| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R18 sign-off); top passes in CI at this commit's bench | signoff mutants, runs R17, R18; CI |
+| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R18 b sign-off); top passes in CI at this commit's bench | signoff mutants, runs R17, R18 b; CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag -1.9 ps at SS on one endpoint (R18; R17 d met); top -113.0 ps at SS in func on scan inputs into chain heads, -394.8 ps at SS in shift on scan_en, functional paths met at every corner (T13 b, without drc); under this commit's func mode a probe on T13 b reads +1.19 ps | signoff, runs R17, R18, T13 |
-| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag -15.2 ps at SS, -11.9 ps at TT, -10.3 ps at FF (43, 47 and 45 endpoints, inputs into port registers and scan_in into chain heads, R18; R17 d: -9.0 ps at TT and -12.9 ps at FF); top -17.3 ps at FF, -13.3 ps at TT, -8.6 ps at SS on the tag's outputs into the top's output entries (T13 b) | signoff, runs R17, R18, T13 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag +2.9 ps at SS (R18 b, signed off); top -113.0 ps at SS in func on scan inputs into chain heads, -394.8 ps at SS in shift on scan_en, functional paths met at every corner (T13 b, without drc); under this commit's modes probes on T13 b read +1.19 ps in func and no setup miss in shift | signoff, runs R17, R18 b, T13 |
+| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -17.3 ps at FF, -13.3 ps at TT, -8.6 ps at SS on the tag's outputs into the top's output entries (T13 b) | signoff, runs R17, R18 b, T13 |
 | Flat timing, func | WNS >= 0 | setup +3.5 ps at SS under this commit's func mode (T13 b netlists; -77.7 ps on scan inputs under the old one); hold -9.6 ps at SS and -18.3 ps at FF tag to top, -45.3 ps at FF on mesh input ports counted from the slice's mean clock (run record R18/T14, section 8) | scripts/flat_timing.tcl, run T13 b |
-| Flat timing, shift | WNS >= 0 | setup -312.1 ps at SS (scan_en into the register bridge, 74 top endpoints; the bound that met it was withdrawn); hold as in func | scripts/flat_timing.tcl, run T13 b |
-| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 26.4 ps at SS (R18); top 99.5 ps at SS on 9 of 1,242 port registers (T13 b) | signoff, runs R17, R18, T13 |
-| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 45.2 ps (R18); top 171.7 ps on 13 pins of the data-in register (T13 b) | signoff, runs R17, R18, T13 |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18); top 1.78% (T13 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18, T13 |
-| DRC, LVS | clean | bank and tag pass (R17 c, R18); top drc passes on T13 b (a run of its own, 440 of 2,200 windows as sign-off draws them) and lvs passes (T13 b) | signoff, runs R17, R18, T13 b |
+| Flat timing, shift | WNS >= 0 | setup -312.1 ps at SS under the previous constraints (scan_en into the register bridge, 74 top endpoints), not run under this commit's; hold as in func | scripts/flat_timing.tcl, run T13 b |
+| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 41.5 ps at SS (R18 b); top 99.5 ps at SS on 9 of 1,242 port registers (T13 b) | signoff, runs R17, R18, T13 |
+| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.75 ps (R18 b); top 171.7 ps on 13 pins of the data-in register (T13 b) | signoff, runs R17, R18, T13 |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18 b); top 1.78% (T13 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18, T13 |
+| DRC, LVS | clean | bank and tag pass (R17 c, R18 b); top drc passes on T13 b (a run of its own, 440 of 2,200 windows as sign-off draws them) and lvs passes (T13 b) | signoff, runs R17, R18, T13 b |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18), top passes (T13 b) | signoff, runs R17, R18, T13 |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18 b), top passes (T13 b) | signoff, runs R17, R18, T13 |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
 | Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops) pass | tests/scan, runs R17, T13 b |
 | Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R17 c) | signoff size, run R17 |
-| Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,710 placed, 5,210 um2 of placed cells (R17 d; R18 5,195 um2) | signoff size, runs R11, R17, R18 |
+| Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,516 placed, 5,204 um2 of placed cells (R18 b) | signoff size, runs R11, R18 b |
 
 ## Tools
 
@@ -133,6 +132,17 @@ Closed at this commit:
   (setup +0.3 ps at SS, hold +1.6 ps at FF, port-register skew 40.0 ps,
   ir 0.81%, drc, lvs, mutants 28/30 and 18/20), figures recorded in
   runs/signoff.csv.
+- slc_tag is signed off: SIGNOFF PASS in run R18 b, 28 checks passing
+  (setup +2.9 ps at SS, hold +7.1 ps at FF, slew 0.283 ns at worst,
+  port-register skew 41.5 ps, clock slew 43.75 ps, ir 0.48%, drc, lvs,
+  mutants 29/30 and 19/20), figures recorded in runs/signoff.csv.
+- The ECO stage's reroute no longer sticks after a router stop at a pin
+  without access point: the stage ends and make runs it again in a new
+  session with the stopped pin's net rerouted (run record R18 b/T14,
+  section 1).
+- scan_en into the reg_clk chain is timed at the shift period; the 1 ns
+  crossing bound starts at the mesh_clk registers (specification section
+  2.2); probes on T13 b read no setup miss in shift or func.
 - The ECO judges the port budgets at each corner's own reference register,
   extracts its rerouted database and closes what misses there by threshold
   swaps and a second repair pass (review finding C-5, run record R17): on
@@ -194,13 +204,10 @@ Closed at this commit:
 - Clock tree buffers go back to their loads after the tree: the bank's
   port-register skew fell from 107.4 to 33.9 ps and its hold at SS passes
   (run R13); at the top the register mean fell from 772 to 698 ps (T9).
-- slc_tag of run R17 d passed every sign-off check but slack (27 checks:
-  routing, drc, lvs, ir 0.48%, electrical, clocks with port-register skew
-  48.9 ps, crossings, gatesim, mutants 29/30 and 19/20). Run R18 passes 26
-  checks (electrical fails, slack open) and its figures are recorded.
 - The tag's input hold share follows flat timing (30 ps against the 41.3 ps
   that the slice gives, specification section 12.4): the hold that reaches
-  the tag's ECO fell from -33.1 ps (R17 d) to -12.0 ps (R18).
+  the tag's ECO fell from -33.1 ps (R17 d) to -12.0 ps (R18), and R18 b's
+  ECO closed it.
 - The top's func mode leaves the setup from the scan inputs out, with a
   proof on the flat final netlists (`make scan-func-proof`: 43 of 43 scan
   inputs reach only SI pins whose SE is at 0; it fails in shift as it
@@ -225,17 +232,6 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- slc_tag is not signed off. Run R18 (input hold share 30 ps) is SIGNOFF
-  FAIL: slew over 0.32 ns on 34 pins at SS (0.423 ns at worst), setup
-  -1.9 ps at SS on one endpoint, hold -15.2 ps at SS, -11.9 ps at TT and
-  -10.3 ps at FF on 43 to 47 endpoints, inputs into port registers and
-  scan_in into chain heads. Its ECO's repair was left out, because the
-  reroute of the 90 cells it added stood at 544 to 564 violations (shorts
-  and end-of-line spacing on M2 to M4) that neither kept-wire rounds nor a
-  reroute of every signal net cleared; the cause was not found (run record
-  R18/T14, section 9). Run R17 d (share 10 ps, with repair) was SIGNOFF
-  OPEN on hold only (-9.0 ps at TT, -12.9 ps at FF) and is not reproduced
-  by this commit. The top's levels check needs the tag's PASS.
 - slc_top is not signed off. Its last sign-off is T13 b's (without drc in
   that run): setup -113.0 ps at SS in func on scan inputs, -394.8 ps at SS
   in shift on scan_en into the register bridge, hold -17.3 ps at FF on the
@@ -244,12 +240,11 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   func scan-input misses are answered by this commit's func mode and its
   proof; the hold, slew and clock misses have flow fixes in this commit
   that the top has not been built with (trial U2 reached global routing on
-  the R17 d views). The scan_en miss in shift stays: the crossing bound
-  counts the mesh port's 400 ps from the reference register's 0.72 ns, and
-  a wider bound exceeds the locked limit of 1 ns on set_max_delay.
-- The top's rebuild on the R18 tag views (run T14 proper) and its full
-  sign-off were not run in this session: global routing alone took 63
-  minutes in U2, most of it in repair_design against the new slew limit.
+  the R17 d views). The scan_en miss in shift is answered by this
+  commit's crossing bound (a probe on T13 b), not yet by a sign-off.
+- Run T14 (the top on this commit's constraints and flow) reached global
+  routing; its detailed routing, ECO, finish and sign-off are in progress
+  or not run (run record R18 b/T14).
 - Flat timing counts the mesh ports' budgets from the mean clock arrival of
   the whole slice, so it reads -45.3 ps of hold on 545 mesh input ports
   that the top's sign-off meets; the crossing budgets are confirmed for the
