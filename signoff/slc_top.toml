@@ -107,6 +107,13 @@ modes  = ["shift"]
 reason = "in shift, test_mode takes both resets past their synchronisers straight to the registers (Apse-SLC specification, section 2.3), and both resets stay inactive for the whole shift, so no reset edge reaches a register while it is clocked"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in", "u_tag.scan_in"]
+modes  = ["func"]
+reason = "in func scan_en is held at 0, so a scan input reaches only the scan inputs of flops whose scan enable is 0 and is captured by no register; the func constraints leave its setup out for that reason, which scripts/scan_func_proof.tcl proves on the final netlists (make scan-func-proof), and shift times it against mesh_clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_bridge.request", "u_reg_bridge.ack_level"]
 reason = "the register request level into mesh_clk and its acknowledge level back into reg_clk, each through a two-stage slc_sync (Apse-SLC specification, register bridge)"
