@@ -86,6 +86,8 @@ T14  43947cc  slc_top   grt       +12.8 [45]_  0         +15.0     0         not
 R18  6587ea3  slc_tag   eco b     +2.9 [46]_   0         +7.1      0         0         33,516    5,204       r18b_t14_eco_restart
 T14  d7e4674  slc_top   cts       +10.2 [47]_  0         +12.6     not run   not run   not kept  not kept    r18b_t14_eco_restart
 T14  d7e4674  slc_top   grt       +10.0 [47]_  0         +12.2     0         not run   28,729    4,763       r18b_t14_eco_restart
+T14  d7e4674  slc_top   route     -84.0 [48]_  not kept  -39.3     0         0         28,729    4,763       r18b_t14_eco_restart
+T14  d7e4674  slc_top   eco       +2.0 [49]_   0         -15.9     0         0         28,729    4,763       r18b_t14_eco_restart
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -230,6 +232,15 @@ T14  d7e4674  slc_top   grt       +10.0 [47]_  0         +12.2     0         not
 .. [47] Run T14 proper, against the R17 c bank and the tag views of R18 as
    they stood before R18 b: the flow after the tree and after global routing
    with its repair (4,419 buffers from the 200 ps slew limit, 4 hold cells).
+.. [48] Run T14's detailed routing on the kept global route at 14 threads:
+   0 violations after seven iterations in 58.5 minutes. Setup at SS and
+   hold at FF in the ECO's extraction of the routed database, before its
+   swaps (61 and 105 endpoints).
+.. [49] Run T14 after its ECO (routing kept, 127 threshold swaps) and
+   finish: the full `signoff run` on commit 93cdcd1's sign-off files,
+   SIGNOFF FAIL (crossings and levels on configuration, fixed in commits
+   5fb4bf6 and the pending rows; slack, clocks and electrical open). Setup
+   at SS, hold at FF (10 endpoints).
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -189,3 +189,95 @@ hold repair                  4 hold buffers,     849 hold cells,
 
 With the R18 tag views the hold repair at global routing needed 4 cells
 against U2's 849 with the R17 d views.
+
+6 Run T14: detailed routing and the ECO
+=======================================
+
+Detailed routing on the kept global route, at 14 threads, went from 26,597
+violations after the first iteration to 5,468, 3,986, 155, 4, 4 and 0 after
+the seventh, in 58.5 minutes; trial U2 (R17 d views, four threads) had stood
+at 14 after seven. The ECO read the R18 b tag views, and its extraction of
+the routed database gave:
+
+=========================  ====================================  ====================================
+Item (flow mode)           before                                after threshold swaps (127 cells)
+=========================  ====================================  ====================================
+setup                      -84.0 ps at SS, 61 endpoints: the     mesh_clk group +2.0 ps
+                           data-in FIFO's slot 4 into bank 1's   (input_beat[293] into slot 0)
+                           staging be_q, behind three BUFx6f
+                           on the spine (122.9 and 152.1 ps)
+hold                       -39.3 ps at FF, -28.3 ps at SS, 105   -39.3 ps at FF, 74 endpoints
+                           endpoints: the tag's outputs into
+                           u_req_out.g_entry[1]
+slew (flow limit 200 ps)   142 pins, worst u_bank3/b_cmd_header  139 pins
+                           [38] 435.7 ps
+=========================  ====================================  ====================================
+
+The ECO's summary line after the swaps read -801.8 ps of setup at SS and
+-440.3 ps at FF while its own endpoint count and its per-group report read
+no setup violation; which path that worst slack belongs to was not read.
+The top keeps its routing in the ECO (flow/slc_top/eco_clock.tcl), so the
+hold and slew misses stay: with the tag's clock tree paths 9 to 12 ps
+shorter in R18 b's views than in the views the tree and the hold repair
+were built against, the tag's outputs arrive earlier at the top's entries,
+and the 435.7 ps pins lie on nets whose routed parasitics exceed the global
+route's estimate that repair_design worked from.
+
+.. image:: images/t14_slc_top_routed.png
+   :alt: slc_top of run T14 routed: the four banks along the south edge, the tag west of the notch, the spine between them
+
+(Picture: flow/scripts/image.tcl on the final database, IMAGE_STAGE=6_final,
+scaled to 700 pixels with ImageMagick.)
+
+7 Run T14: sign-off
+===================
+
+After the ECO and finish, both partitions' GDS files had been written again
+by make's finish steps (their databases unchanged, their GDS headers new),
+so slc_bank and slc_tag were signed off again on those files (SIGNOFF PASS
+each, 28 checks, the same figures) before the top's run. `signoff run` of
+the top on commit 93cdcd1's sign-off files, with every check, gives SIGNOFF
+FAIL slc_top: 24 checks pass, crossings and levels fail, and slack, clocks
+and electrical stay open on their pending rows.
+
+=========================  ==================================  ==================================
+Item                       T13 b                               T14
+=========================  ==================================  ==================================
+setup                      -113.0 ps at SS in func (scan       +2.0 ps at SS in func, +498.1 ps
+                           inputs), -394.8 ps at SS in shift   at SS in shift; met at every corner
+                           (scan_en)
+hold                       -17.3 ps at FF, 38 endpoints        -15.9 ps at FF, 10 endpoints
+                                                               (first_txnid[1] into its chain
+                                                               neighbour's SI; the tag's outputs
+                                                               into u_req_out.g_entry[1], -7.7 ps)
+slew over 0.32 ns          18 pins at SS                       1 pin (wire18243/A, 0.416 ns)
+port-register skew         99.5 ps at SS, 9 registers          89.1 ps at SS, 61 of 1,234
+                                                               (t_rsp_flit[32], early)
+clock slew at TT           171.7 ps, 13 pins                   62.5 ps, 1 pin (be_q[31] of bank 0)
+ir (VDD, VSS)              1.78%                               1.89%, 1.92% (limit 2%)
+drc                        pass (a run of its own)             pass (440 of 2,200 windows, 47 min)
+lvs, routing, equiv, rtl   pass                                pass
+mutants                    not run                             30/30, 19/20
+power                      213.5 mW                            215.3 mW
+cell area                  4,382 um2                           4,763 um2
+=========================  ==================================  ==================================
+
+crossings failed on the 34 scan inputs into the partitions' scan pins, which
+the func mode's setup false path makes asynchronous inputs for that check.
+They carry no data in func (scan_en is held at 0, make scan-func-proof), and
+commit 5fb4bf6 lists them as scheme other in func with that reason; `signoff
+run --only crossings` on T14 then passes (11 of 11). levels failed only on
+its pending row: both partitions' runs say PASS on the GDS that the top
+merged, so the row is removed. Both are configuration items of the
+sign-off; the open items are the design's.
+
+The hold misses at FF and the slew pin need cells, which the top's ECO does
+not place while it keeps its routing. A trial of the top's ECO with repair
+and reroute (flow/slc_top/eco_clock.tcl without the kept routing, in a build
+folder of its own on a copy of T14's routed database) added 796 cells,
+touched 1,759 nets and stood at 1,532 violations after its second
+iteration when its router stopped at a pin without access point; the stage
+then ran again as section 1 describes, and its second attempt was routing
+when this record was written. The port-register skew, now spread over 61
+registers but 10 ps lower at its worst, and the last clock slew pin are the
+tree's.

@@ -74,21 +74,38 @@ slc_tag,wire_length_um,241252
 slc_top,bench_dat_in_gbps,32
 slc_top,bench_dat_out_gbps,32
 slc_top,bench_hit_latency_bank0_cycles,10
+slc_top,bench_hit_latency_bank0_sub0_cycles,10
+slc_top,bench_hit_latency_bank0_sub1_cycles,10
+slc_top,bench_hit_latency_bank0_sub2_cycles,10
+slc_top,bench_hit_latency_bank0_sub3_cycles,10
 slc_top,bench_hit_latency_bank1_cycles,10
+slc_top,bench_hit_latency_bank1_sub0_cycles,10
+slc_top,bench_hit_latency_bank1_sub1_cycles,10
+slc_top,bench_hit_latency_bank1_sub2_cycles,10
+slc_top,bench_hit_latency_bank1_sub3_cycles,10
 slc_top,bench_hit_latency_bank2_cycles,10
+slc_top,bench_hit_latency_bank2_sub0_cycles,10
+slc_top,bench_hit_latency_bank2_sub1_cycles,10
+slc_top,bench_hit_latency_bank2_sub2_cycles,10
+slc_top,bench_hit_latency_bank2_sub3_cycles,10
 slc_top,bench_hit_latency_bank3_cycles,10
+slc_top,bench_hit_latency_bank3_sub0_cycles,10
+slc_top,bench_hit_latency_bank3_sub1_cycles,10
+slc_top,bench_hit_latency_bank3_sub2_cycles,10
+slc_top,bench_hit_latency_bank3_sub3_cycles,10
 slc_top,bench_hit_latency_cycles,10
 slc_top,bench_req_per_cycle,1
-slc_top,cell_area_um2,4381.98
+slc_top,cell_area_um2,4763.43
 slc_top,core_area_um2,216610
 slc_top,die_area_um2,217008
-slc_top,excepted_endpoints,331
-slc_top,exceptions,10
-slc_top,hold_slack_ns,-0.075863
+slc_top,excepted_endpoints,448
+slc_top,exceptions,11
+slc_top,hit_latency_bank_spread_cycles,0
+slc_top,hold_slack_ns,-0.0159
 slc_top,max_delays_ns,1
 slc_top,period_ns,1
-slc_top,power_mw,213.499
-slc_top,setup_slack_ns,-0.119809
-slc_top,synth_cells,15608
-slc_top,timed_endpoints,28918
-slc_top,wire_length_um,603048
+slc_top,power_mw,215.294
+slc_top,setup_slack_ns,0.002009
+slc_top,synth_cells,15932
+slc_top,timed_endpoints,35792
+slc_top,wire_length_um,640479

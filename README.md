@@ -11,7 +11,7 @@ buffers, register port and reset synchronizers. It holds 57 SRAM macros.
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst.
 
-![slc_top routed, run T13 b: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t13_slc_top_routed.png)
+![slc_top routed, run T14: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t14_slc_top_routed.png)
 
 The design is **not signed off** as a whole: both partitions are, **slc_bank**
 (SIGNOFF PASS, run R17 c) and **slc_tag** (SIGNOFF PASS, run R18 b), and
@@ -37,9 +37,13 @@ hold +7.1 ps at FF). The top's shift miss on scan_en into the reg_clk chain
 starts at the mesh_clk registers, and a probe on T13 b reads no setup miss in
 shift or func. The partitions' views are now rewritten only when their final
 database changes (a date test had rerun the top's synthesis during T14).
-Run T14 rebuilt the top on these constraints: after global routing setup
-+10.0 ps and hold +12.2 ps in the flow with no overflow; its detailed
-routing, ECO and sign-off are in the run record.
+Run T14 rebuilt the top on these constraints and the R18 b views. It routed
+clean in seven iterations, and its sign-off (SIGNOFF FAIL) meets setup at
+every corner in both modes (+2.0 ps at SS), passes drc, lvs, ir (1.92%),
+routing, mutants and the latency goals, and leaves hold -15.9 ps at FF on 10
+endpoints, one slew pin (0.416 ns), port-register skew 89.1 ps and one clock
+pin at 62.5 ps, which the top's ECO cannot reach while it keeps its routing.
+Its crossings and levels failures were configuration items, fixed here.
 
 Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
@@ -71,19 +75,19 @@ routing from the kept global route.
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
-| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R18 b sign-off); top passes in CI at this commit's bench | signoff mutants, runs R17, R18 b; CI |
+| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R18 b sign-off); top 30/30 and 19/20 (T14 sign-off) | signoff mutants, runs R17, R18 b, T14 |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag +2.9 ps at SS (R18 b, signed off); top -113.0 ps at SS in func on scan inputs into chain heads, -394.8 ps at SS in shift on scan_en, functional paths met at every corner (T13 b, without drc); under this commit's modes probes on T13 b read +1.19 ps in func and no setup miss in shift | signoff, runs R17, R18 b, T13 |
-| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -17.3 ps at FF, -13.3 ps at TT, -8.6 ps at SS on the tag's outputs into the top's output entries (T13 b) | signoff, runs R17, R18 b, T13 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.0 ps at SS in func and +498.1 ps in shift, met at every corner (T14) | signoff, runs R17, R18 b, T14 |
+| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -15.9 ps at FF on 10 of 14,186 endpoints (a chain neighbour's SI, the tag's outputs into u_req_out, a FIFO slot), +2.2 ps at TT, +5.8 ps at SS (T14) | signoff, runs R17, R18 b, T14 |
 | Flat timing, func | WNS >= 0 | setup +3.5 ps at SS under this commit's func mode (T13 b netlists; -77.7 ps on scan inputs under the old one); hold -9.6 ps at SS and -18.3 ps at FF tag to top, -45.3 ps at FF on mesh input ports counted from the slice's mean clock (run record R18/T14, section 8) | scripts/flat_timing.tcl, run T13 b |
 | Flat timing, shift | WNS >= 0 | setup -312.1 ps at SS under the previous constraints (scan_en into the register bridge, 74 top endpoints), not run under this commit's; hold as in func | scripts/flat_timing.tcl, run T13 b |
-| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 41.5 ps at SS (R18 b); top 99.5 ps at SS on 9 of 1,242 port registers (T13 b) | signoff, runs R17, R18, T13 |
-| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.75 ps (R18 b); top 171.7 ps on 13 pins of the data-in register (T13 b) | signoff, runs R17, R18, T13 |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18 b); top 1.78% (T13 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18, T13 |
-| DRC, LVS | clean | bank and tag pass (R17 c, R18 b); top drc passes on T13 b (a run of its own, 440 of 2,200 windows as sign-off draws them) and lvs passes (T13 b) | signoff, runs R17, R18, T13 b |
+| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 41.5 ps at SS (R18 b); top 89.1 ps at SS on 61 of 1,234 port registers (T14; T13 b 99.5 ps on 9) | signoff, runs R17, R18 b, T14 |
+| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.75 ps (R18 b); top 62.5 ps on one pin of the data-in register (T14; T13 b 171.7 ps on 13) | signoff, runs R17, R18 b, T14 |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18 b); top 1.92% on VSS, 1.89% on VDD (T14, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18 b, T14 |
+| DRC, LVS | clean | bank and tag pass (R17 c, R18 b); top drc (440 of 2,200 windows as sign-off draws them) and lvs pass (T14) | signoff, runs R17, R18 b, T14 |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18 b), top passes (T13 b) | signoff, runs R17, R18, T13 |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18 b), top passes (T14) | signoff, runs R17, R18 b, T14 |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
 | Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops) pass | tests/scan, runs R17, T13 b |
@@ -142,7 +146,12 @@ Closed at this commit:
   section 1).
 - scan_en into the reg_clk chain is timed at the shift period; the 1 ns
   crossing bound starts at the mesh_clk registers (specification section
-  2.2); probes on T13 b read no setup miss in shift or func.
+  2.2). T14's sign-off meets setup at every corner in func and shift, where
+  T13 b missed by 113.0 ps (func, scan inputs) and 394.8 ps (shift,
+  scan_en).
+- The top routes clean on the constraints and flow of this commit (T14,
+  seven iterations at 14 threads), and its drc, lvs, ir (1.92%), routing,
+  equivalence, mutants (30/30, 19/20) and latency goals pass in sign-off.
 - The ECO judges the port budgets at each corner's own reference register,
   extracts its rerouted database and closes what misses there by threshold
   swaps and a second repair pass (review finding C-5, run record R17): on
@@ -232,19 +241,19 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- slc_top is not signed off. Its last sign-off is T13 b's (without drc in
-  that run): setup -113.0 ps at SS in func on scan inputs, -394.8 ps at SS
-  in shift on scan_en into the register bridge, hold -17.3 ps at FF on the
-  tag's outputs into the top's output entries, clock slew 171.7 ps at TT,
-  port-register skew 99.5 ps at SS and slew over 0.32 ns on 18 pins. The
-  func scan-input misses are answered by this commit's func mode and its
-  proof; the hold, slew and clock misses have flow fixes in this commit
-  that the top has not been built with (trial U2 reached global routing on
-  the R17 d views). The scan_en miss in shift is answered by this
-  commit's crossing bound (a probe on T13 b), not yet by a sign-off.
-- Run T14 (the top on this commit's constraints and flow) reached global
-  routing; its detailed routing, ECO, finish and sign-off are in progress
-  or not run (run record R18 b/T14).
+- slc_top is not signed off. Run T14 is SIGNOFF FAIL: hold -15.9 ps at FF
+  on 10 of 14,186 endpoints (u_data_in.first_txnid[1] into its chain
+  neighbour's SI, the tag's outputs into u_req_out.g_entry[1] up to -7.7 ps,
+  a steering register into a FIFO slot), slew 0.416 ns on one pin
+  (wire18243/A), port-register skew 89.1 ps at SS on 61 of 1,234 port
+  registers and clock slew 62.5 ps at TT on one pin. The top's ECO keeps its
+  routing and closes by threshold swaps, which place no hold cell or buffer;
+  a trial of its ECO with repair and reroute was still routing at this
+  commit (run record R18 b/T14, section 7). The run's crossings and levels
+  failures were configuration items and are fixed at this commit, without a
+  new full run of the top.
+- Flat timing, the scan shift and the latency table were not run on T14's
+  netlists; their figures are T13 b's.
 - Flat timing counts the mesh ports' budgets from the mean clock arrival of
   the whole slice, so it reads -45.3 ps of hold on 545 mesh input ports
   that the top's sign-off meets; the crossing budgets are confirmed for the
