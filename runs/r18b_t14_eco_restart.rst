@@ -281,3 +281,35 @@ then ran again as section 1 describes, and its second attempt was routing
 when this record was written. The port-register skew, now spread over 61
 registers but 10 ps lower at its worst, and the last clock slew pin are the
 tree's.
+
+8 Run T14: flat timing and the scan-input proof
+===============================================
+
+`make flat-timing` on the sign-off netlists and parasitics of R17 c, R18 b
+and T14 (worst slack, endpoints under zero):
+
+==========  ======================  =================================================
+Run         setup                   hold
+==========  ======================  =================================================
+func, SS    +1.7 ps, none           -49.7 ps, 299 (top to top)
+func, FF    +219.6 ps, none         -73.0 ps, 794 (top to top 787, u_tag to top 4 at
+                                    -7.5 ps, u_bank2 to top 3 at -3.1 ps)
+shift, SS   +428.8 ps, none         -49.7 ps, 299 (top to top)
+shift, FF   +670.1 ps, none         -73.0 ps, 794 (as in func)
+==========  ======================  =================================================
+
+Setup now meets in both modes at SS and FF; T13 b's shift run had read
+-312.1 ps from scan_en into the register bridge. The top-to-top hold misses
+are mesh input ports into the top's port registers (req_in_flit[52] into
+u_req_in.g_entry[1].entry_flit[52], -73.0 ps at FF), whose input delay flat
+timing counts from the mean clock arrival of the whole slice (285.7 ps at
+FF) where the top's sign-off counts it from the top's own port registers
+(T13 b: -45.3 ps on 545 ports, the same cause, listed open). The tag's
+outputs into the top miss by 7.5 ps at FF here and by 7.7 ps in the top's
+sign-off (section 7); the three bank crossings (-3.1 ps) were not compared
+path by path. `make scan-func-proof` passes on T14's netlists
+in func and fails in shift, as it must.
+
+The scan shift (`make scan-shift`) passes through every chain of the final
+netlists of R17 c, R18 b and T14: 4,019, 6,382 and 28,809 scan flops (the
+top with the partitions'), 849 shift cycles at 10 ns for the top.

@@ -79,8 +79,8 @@ routing from the kept global route.
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
 | mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.0 ps at SS in func and +498.1 ps in shift, met at every corner (T14) | signoff, runs R17, R18 b, T14 |
 | Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -15.9 ps at FF on 10 of 14,186 endpoints (a chain neighbour's SI, the tag's outputs into u_req_out, a FIFO slot), +2.2 ps at TT, +5.8 ps at SS (T14) | signoff, runs R17, R18 b, T14 |
-| Flat timing, func | WNS >= 0 | setup +3.5 ps at SS under this commit's func mode (T13 b netlists; -77.7 ps on scan inputs under the old one); hold -9.6 ps at SS and -18.3 ps at FF tag to top, -45.3 ps at FF on mesh input ports counted from the slice's mean clock (run record R18/T14, section 8) | scripts/flat_timing.tcl, run T13 b |
-| Flat timing, shift | WNS >= 0 | setup -312.1 ps at SS under the previous constraints (scan_en into the register bridge, 74 top endpoints), not run under this commit's; hold as in func | scripts/flat_timing.tcl, run T13 b |
+| Flat timing, func | WNS >= 0 | setup +1.7 ps at SS, +219.6 ps at FF; hold -73.0 ps at FF and -49.7 ps at SS, on mesh input ports counted from the slice's mean clock (787 endpoints at FF), the tag's outputs into the top (-7.5 ps, 4) and bank 2's (-3.1 ps, 3) (run record R18 b/T14, section 8) | scripts/flat_timing.tcl, run T14 |
+| Flat timing, shift | WNS >= 0 | setup +428.8 ps at SS, +670.1 ps at FF; hold as in func | scripts/flat_timing.tcl, run T14 |
 | Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 41.5 ps at SS (R18 b); top 89.1 ps at SS on 61 of 1,234 port registers (T14; T13 b 99.5 ps on 9) | signoff, runs R17, R18 b, T14 |
 | Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.75 ps (R18 b); top 62.5 ps on one pin of the data-in register (T14; T13 b 171.7 ps on 13) | signoff, runs R17, R18 b, T14 |
 | Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18 b); top 1.92% on VSS, 1.89% on VDD (T14, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18 b, T14 |
@@ -90,7 +90,7 @@ routing from the kept global route.
 | Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18 b), top passes (T14) | signoff, runs R17, R18 b, T14 |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
-| Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops) pass | tests/scan, runs R17, T13 b |
+| Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops, 849 shift cycles) pass | tests/scan, runs R17 c, R18 b, T14 |
 | Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R17 c) | signoff size, run R17 |
 | Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,516 placed, 5,204 um2 of placed cells (R18 b) | signoff size, runs R11, R18 b |
 
@@ -105,7 +105,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (passed in about 16 minutes on a clean clone at commit d1c787f at JOBS=8; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (passed in about 16 minutes on a clean clone at commit e7cdcc5 at JOBS=8; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
@@ -252,11 +252,12 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   commit (run record R18 b/T14, section 7). The run's crossings and levels
   failures were configuration items and are fixed at this commit, without a
   new full run of the top.
-- Flat timing, the scan shift and the latency table were not run on T14's
-  netlists; their figures are T13 b's.
+- The latency table on final netlists was not run on T14's (its figures
+  are T13 b's); flat timing and the scan-input proof ran on T14 (run record
+  R18 b/T14, section 8).
 - Flat timing counts the mesh ports' budgets from the mean clock arrival of
-  the whole slice, so it reads -45.3 ps of hold on 545 mesh input ports
-  that the top's sign-off meets; the crossing budgets are confirmed for the
+  the whole slice, so it reads -73.0 ps of hold at FF on 787 mesh input
+  ports (T14; T13 b: -45.3 ps on 545) that the top's sign-off meets; the crossing budgets are confirmed for the
   partitions' groups only.
 - A transfer register between the data-in FIFO's head and the banks'
   staging registers is prepared on the branch data-in-retime (the top's
