@@ -272,13 +272,31 @@ merged, so the row is removed. Both are configuration items of the
 sign-off; the open items are the design's.
 
 The hold misses at FF and the slew pin need cells, which the top's ECO does
-not place while it keeps its routing. A trial of the top's ECO with repair
-and reroute (flow/slc_top/eco_clock.tcl without the kept routing, in a build
-folder of its own on a copy of T14's routed database) added 796 cells,
-touched 1,759 nets and stood at 1,532 violations after its second
-iteration when its router stopped at a pin without access point; the stage
-then ran again as section 1 describes, and its second attempt was routing
-when this record was written. The port-register skew, now spread over 61
+not place while it keeps its routing. Trial U3 ran the top's ECO with repair
+and reroute on a copy of T14's routed database in a build folder of its
+own, on the flow of commit 78fc99b with the kept routing taken out of
+flow/slc_top/eco_clock.tcl (second pass off). Its repair added 796 cells,
+resized 103 and touched 1,759 nets. Its first attempt's router stopped at a
+pin without access point (u_data_in.g_bank[0].data_q[160]/SE, net16957)
+after two iterations; make ran the stage again as section 1 describes, and
+the second attempt routed to 0 violations (2,754 s at 8 threads; stage
+3,193 s). Its own extraction then read, after 93 threshold swaps:
+
+=========================  ==================  ==================
+Item (ECO's view)          T14 (routing kept)  trial U3 (reroute)
+=========================  ==================  ==================
+setup at SS                mesh_clk group      -31.4 ps, 4
+                           +2.0 ps             endpoints (FIFO
+                                               slot 0 into bank
+                                               1's be_q[10])
+hold at SS, FF             -28.3, -39.3 ps     +2.5, +1.8 ps
+slew over the flow's       139 pins            29 pins, worst
+200 ps                                         place7937/A 375.4 ps
+=========================  ==================  ==================
+
+So the repair closes hold and most of the slew, and its reroute costs the
+data-in FIFO's transport to bank 1 its setup. U3 had no finish or sign-off;
+its build folder is kept outside the build tree. The port-register skew, now spread over 61
 registers but 10 ps lower at its worst, and the last clock slew pin are the
 tree's.
 

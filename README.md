@@ -248,8 +248,10 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   (wire18243/A), port-register skew 89.1 ps at SS on 61 of 1,234 port
   registers and clock slew 62.5 ps at TT on one pin. The top's ECO keeps its
   routing and closes by threshold swaps, which place no hold cell or buffer;
-  a trial of its ECO with repair and reroute was still routing at this
-  commit (run record R18 b/T14, section 7). The run's crossings and levels
+  a trial of its ECO with repair and reroute (U3, the kept routing taken
+  out) routed clean after one restart and read hold +1.8 ps at FF but setup
+  -31.4 ps at SS on 4 endpoints of the data-in FIFO into bank 1, in the
+  ECO's own extraction, with no sign-off (run record R18 b/T14, section 7). The run's crossings and levels
   failures were configuration items and are fixed at this commit, without a
   new full run of the top.
 - The latency table on final netlists was not run on T14's (its figures
