@@ -34,8 +34,7 @@ new session after such a stop, and on R18's routed database it routed clean
 in six iterations, after which the tag passed sign-off (setup +2.9 ps at SS,
 hold +7.1 ps at FF). The top's shift miss on scan_en into the reg_clk chain
 (-394.8 ps, T13 b) came from a crossing bound written from the clock; it now
-starts at the mesh_clk registers, and a probe on T13 b reads no setup miss in
-shift or func. The partitions' views are now rewritten only when their final
+starts at the mesh_clk registers. The partitions' views are now rewritten only when their final
 database changes (a date test had rerun the top's synthesis during T14).
 Run T14 rebuilt the top on these constraints and the R18 b views. It routed
 clean in seven iterations, and its sign-off (SIGNOFF FAIL) meets setup at
@@ -66,7 +65,10 @@ scan inputs timed in the flow, which that commit does not have), and the
 top's drc on T13 b on commit 1b5f5ce. Run R18 b (R18's routed database)
 ran its ECO on commit 6587ea3 and its sign-off on commit 20fde1b's sign-off
 files; run T14 ran on commit d7e4674 to global routing, its detailed
-routing from the kept global route.
+routing from the kept global route, its ECO and finish on commit 78fc99b,
+and its sign-off on the sign-off files of commit 93cdcd1 (the crossing
+entry of commit 5fb4bf6 checked on its own). Trial U3 ran on commit 78fc99b
+with the top's kept routing taken out.
 
 ## Targets against measured results
 
