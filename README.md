@@ -65,7 +65,8 @@ scan inputs timed in the flow, which that commit does not have), and the
 top's drc on T13 b on commit 1b5f5ce. Run R18 b (R18's routed database)
 ran its ECO on commit 6587ea3 and its sign-off on commit 20fde1b's sign-off
 files; run T14 ran on commit d7e4674 to global routing, its detailed
-routing from the kept global route, its ECO and finish on commit 78fc99b,
+routing from the kept global route, its ECO and finish on the flow files of
+commit 78fc99b,
 and its sign-off on the sign-off files of commit 93cdcd1 (the crossing
 entry of commit 5fb4bf6 checked on its own). Trial U3 ran on commit 78fc99b
 with the top's kept routing taken out.
