@@ -257,8 +257,9 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   ECO's own extraction, with no sign-off (run record R18 b/T14, section 7). The run's crossings and levels
   failures were configuration items and are fixed at this commit, without a
   new full run of the top.
-- The latency table on final netlists was not run on T14's (its figures
-  are T13 b's); flat timing and the scan-input proof ran on T14 (run record
+- The latency table on final netlists has no T14 figures: its run on
+  T14's netlists was stopped unfinished after 65 minutes (its figures are
+  T13 b's); flat timing and the scan-input proof ran on T14 (run record
   R18 b/T14, section 8).
 - Flat timing counts the mesh ports' budgets from the mean clock arrival of
   the whole slice, so it reads -73.0 ps of hold at FF on 787 mesh input
