@@ -302,6 +302,25 @@ proc env_or {name default} {
 # swaps alone, which need no routing. The settings are read here for that
 # flag and again below, where the clock edits take theirs.
 set ::eco_keep_routing 0
+# Settings that a level's eco_clock.tcl may give, each with the value that
+# leaves the stage as the levels without it run it:
+#   ::eco_clock_slew_steps    sizes by which a clock driver over the clock
+#                             slew limit moves up (1)
+#   ::eco_setup_keep_buffers  setup repair takes no buffer out (0)
+#   ::eco_port_early          ps before the slow-corner mean beyond which
+#                             port registers get delay stages (0: none)
+#   ::eco_port_late           ps after the slow-corner mean beyond which the
+#                             leaf drivers of port registers are sized up
+#                             (0: none)
+set ::eco_clock_slew_steps   1
+set ::eco_setup_keep_buffers 0
+set ::eco_port_early         0
+set ::eco_port_late          0
+# and the sizes of those edits (used only where the level sets the above)
+set ::eco_port_early_cell    BUFx4_ASAP7_75t_L
+set ::eco_port_early_step    30
+set ::eco_port_early_target  20
+set ::eco_port_late_steps    2
 set clock_settings [file join [file dirname $::env(DESIGN_CONFIG)] eco_clock.tcl]
 if {[file exists $clock_settings]} {
   source $clock_settings
@@ -339,7 +358,8 @@ if {[env_or MATCH_CELL_FOOTPRINT 0]} {
 # which the tree's relocation put at the median of its five loads: 68.0 ps at
 # SS and 61.3 ps at TT against 60. A register clock pin over
 # SLC_ECO_CLOCK_SLEW at SS (62 ps, about 56 ps at TT by that ratio) gets the
-# next stronger buffer as its net's driver. Macros keep the limits of their
+# next stronger buffer as its net's driver (or the one ::eco_clock_slew_steps
+# sizes up). Macros keep the limits of their
 # own views and are left out. The sizes change before the global-routing
 # estimate is set up below: changed after it, the next repair stopped with
 # EST-0104 (inconsistent parasitics state).
@@ -422,7 +442,7 @@ proc eco_clock_slew {limit move_limit} {
       puts "eco: clock driver $name ($master) has no stronger size"
       continue
     }
-    set stronger [lindex $steps [expr {$step + 1}]]$flavor
+    set stronger [lindex $steps [expr {min($step + $::eco_clock_slew_steps, [llength $steps] - 1)}]]$flavor
     replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
     puts "eco: clock driver $name $master -> $stronger"
   }
@@ -573,6 +593,197 @@ if {[llength $::eco_clock_bypass]} {
   eco_report bypass
 }
 
+# Port registers against the mean, on the extraction. The tree's stage
+# holds the registers on port paths within the window that sign-off gives
+# them (50 ps either side of each clock's mean arrival at every corner) on
+# the placement's estimate: it puts delay buffers ahead of early port
+# registers (cts_trim_branches.tcl) and moves late ones up the tree
+# (port_registers.tcl). Routing then slowed the long trunks of the top's
+# tree more than those short chains: on the routed T14 database the
+# response registers t_rsp_flit stood 89.1 ps before the slow-corner mean of
+# 678.5 ps (four chains of one BUFx4 each, 55 port registers more than 50 ps
+# early), and the data-out registers on two branches of u_data_out's tree up
+# to 53.8 ps after it (diagnostic sessions on T14's final database with the
+# sign-off extraction).
+#
+# With ::eco_port_early set, the port registers of a clock net that stand
+# on average more than that many ps before their clock's slow-corner mean
+# take their clock through delay stages (::eco_port_early_cell), one for
+# each ::eco_port_early_step ps by which they are earlier than
+# ::eco_port_early_target, at least one; the stages are named like the late
+# clock buffers above, so that the incremental route makes their nets again.
+# With ::eco_port_late set, the leaf driver of a port register more than
+# that many ps after the mean, and the driver above it, move up
+# ::eco_port_late_steps sizes: on T14, two sizes on the two branch drivers
+# above the late registers brought them 8.6 ps earlier at SS, and the leaf
+# drivers' sizes alone up to 9.0 ps (what-if sessions on the same database
+# and extraction, sizes only, wires as routed).
+# The registers on port paths: those of port_registers.tcl, with the scan
+# chains' heads and tails, which sign-off counts as well, since the scan
+# inputs and outputs are ports
+proc eco_port_registers {} {
+  source $::env(SLC_SCRIPT_DIR)/port_registers.tcl
+  set registers [port_register_pins]
+  set block [ord::get_db_block]
+  set ends [concat \
+    [get_fanout -from [get_ports -quiet {scan_in[*]}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports -quiet {scan_out[*]}] -startpoints_only -flat]]
+  foreach pin $ends {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set registers $name 1
+    }
+  }
+  return $registers
+}
+
+# Each port register clock pin with its lateness against its clock's mean at
+# one corner, in ps: a list of {pin lateness}
+proc eco_port_lateness {corner} {
+  sta::worst_slack_cmd max
+  set registers [eco_port_registers]
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set mean [expr {$sum / $count}]
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner] && [dict exists $registers [get_full_name [$pin instance]]]} {
+        lappend found [list $pin [expr {1e12 * ([dict get $corners $corner] - $mean)}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_port_window {stage} {
+  foreach corner $::env(CORNERS) {
+    set early 0.0
+    set late 0.0
+    set outside 0
+    set count 0
+    foreach entry [eco_port_lateness $corner] {
+      set lateness [lindex $entry 1]
+      set early [expr {min($early, $lateness)}]
+      set late [expr {max($late, $lateness)}]
+      incr count
+      if {abs($lateness) > 50} {
+        incr outside
+      }
+    }
+    puts [format "eco %s port registers at %s: %d, from %.1f to %+.1f ps against the mean, %d more than 50 ps off" \
+      $stage $corner $count $early $late $outside]
+  }
+}
+
+proc eco_port_early {limit cell step target} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [lindex [get_lib_cells */$cell] 0]
+  if {$master eq ""} {
+    error "eco.tcl: port delay cell $cell not found"
+  }
+  set groups [dict create]
+  foreach entry [eco_port_lateness slow] {
+    lassign $entry pin lateness
+    if {-$lateness > $limit} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin [expr {-$lateness}]]
+    }
+  }
+  set added 0
+  dict for {net members} $groups {
+    set pins {}
+    set shortfall 0.0
+    set xs 0
+    set ys 0
+    foreach member $members {
+      lassign $member pin early
+      lappend pins $pin
+      set shortfall [expr {$shortfall + $early / [llength $members]}]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr xs $x
+      incr ys $y
+    }
+    set location [list [expr {double($xs) / [llength $pins] / $dbu}] [expr {double($ys) / [llength $pins] / $dbu}]]
+    set stages [expr {max(1, round(($shortfall - $target) / $step))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set id [incr ::eco_late_clock_id]
+      insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+        -buffer_name eco_late_clk_$id -net_name eco_late_clk_net_$id
+      incr added
+    }
+    puts [format "eco: %d port registers of %s, %.1f ps before the mean at slow, behind %d delay stages" \
+      [llength $pins] $net $shortfall $stages]
+  }
+  return $added
+}
+
+proc eco_port_late {limit steps} {
+  set block [ord::get_db_block]
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set drivers [dict create]
+  foreach entry [eco_port_lateness slow] {
+    lassign $entry pin lateness
+    if {$lateness <= $limit} {
+      continue
+    }
+    set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    dict set drivers [[$leaf getInst] getName] [$leaf getInst]
+    set input [[$leaf getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set upper [[[$input getNet] getFirstOutput] getInst]
+    dict set drivers [$upper getName] $upper
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\w+)$} $master match size flavor]} {
+      puts "eco: clock driver $name ($master) above a late port register is not a buffer and keeps its size"
+      continue
+    }
+    set step [lsearch $sizes $size]
+    set stronger [lindex $sizes [expr {min($step + $steps, [llength $sizes] - 1)}]]$flavor
+    if {$step < 0 || $stronger eq $master} {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
+    puts "eco: clock driver $name above late port registers $master -> $stronger"
+    incr sized
+  }
+  return $sized
+}
+
+if {$::eco_port_early > 0 || $::eco_port_late > 0} {
+  eco_port_window before
+  if {$::eco_port_late > 0} {
+    eco_port_late $::eco_port_late $::eco_port_late_steps
+  }
+  if {$::eco_port_early > 0} {
+    incr late_clock_buffers [eco_port_early $::eco_port_early $::eco_port_early_cell \
+      $::eco_port_early_step $::eco_port_early_target]
+  }
+  eco_clock_budgets
+  eco_port_window edited
+  eco_report ports
+}
+
 # The stage's global routing takes the routing layers and adjustments of the
 # level's route stage (FASTROUTE_TCL), which this step of ORFS does not read.
 # Without them the R14 bank's full reroute met its guides with one short
@@ -630,7 +841,8 @@ eco_read_spef $::env(OBJECTS_DIR)/eco_before.spef
 # 213 ps, and setup fell from -86.5 to -233.3 ps.
 set_dont_use [get_lib_cells */HB*]
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$footprint -verbose
-log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint -verbose
+set setup_flags [expr {$::eco_setup_keep_buffers ? {-skip_buffer_removal} : {}}]
+log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint {*}$setup_flags -verbose
 unset_dont_use [get_lib_cells */HB*]
 
 # The input registers take hold from the share of 10 ps after the mean, and
@@ -1214,7 +1426,7 @@ if {[env_or SLC_ECO_PASS2 1] && !$::eco_keep_routing &&
   }
   eco_read_spef $routed_spef
   set_dont_use [get_lib_cells */HB*]
-  log_cmd repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$footprint -verbose
+  log_cmd repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$footprint {*}$setup_flags -verbose
   unset_dont_use [get_lib_cells */HB*]
   eco_repair_hold $margin $margin $buffer_percent $footprint
   set_dont_use [get_lib_cells */HB*]

@@ -3,15 +3,42 @@
 # Settings of the top's timing ECO (read by flow/scripts/eco.tcl)
 # ============================================================================
 
-# The top keeps its clock tree and its routing as built, and its ECO closes
-# what the extraction reads by threshold swaps alone.
+# The top repairs, reroutes what it changed and swaps, as the partitions do.
 #
-# A reroute behaves like a fresh detailed route at the top. In run T12 the
-# first pass's 1,645 touched nets, most of them long nets of the spine, met
-# 20,553 violations in the first iteration, as many as the route itself, and
-# that iteration took 19 minutes at 8 threads. In run T13 b the 966 touched
-# nets stopped the router twice on scan enable pins without an access point
-# (DRT-1231), and after the retries its first iteration stood at 34,981
-# violations at 80%, more than the route's own 20,557; it was stopped.
-set ::eco_keep_routing 1
-set ::env(SLC_ECO_PASS2) 0
+# Until run T14 the top kept its routing and closed by threshold swaps alone,
+# since its reroutes had behaved like fresh detailed routes: in run T12 the
+# first pass's 1,645 touched nets met 20,553 violations in the first
+# iteration, and in run T13 b the router stopped twice at scan enable pins
+# without an access point (DRT-1231). The stage now runs again in a new
+# session after such a stop (flow/Makefile), and a trial on T14's routed
+# database with the repair (trial U3 in the run record of R18 b and T14)
+# added 796 cells, touched 1,759 nets and rerouted them from 17,962 to 0
+# violations in 46 minutes at 8 threads; hold was met at SS and FF on its
+# extraction, against -15.9 ps at FF with the routing kept.
+#
+# The same trial left setup at -88.1 ps at SS before its swaps on the
+# data-in FIFO's transport into bank 1's staging registers: the setup repair
+# took out place7938, one of three BUFx6f in series on the byte-enable
+# select, on the global route's estimate, and the net that place7939 then
+# drove read 375 ps of slew at place7933/A on the extraction. The top's long
+# spine nets route slower than the estimate says (run record of T12), so the
+# setup repair keeps the buffers in place here.
+set ::eco_setup_keep_buffers 1
+
+# Clock slew: u_data_in.g_bank[0].be_q[31] stands 78.8 um from its leaf
+# buffer with no nearer leaf of its tree, and read 62.5 ps at TT in T14's
+# sign-off. With the leaf driver one size up (BUFx10) it reads 58.2 ps at
+# TT, two sizes up (BUFx12) 56.8 ps (what-if sessions on T14's final
+# database with the sign-off extraction).
+set ::eco_clock_slew_steps 2
+
+# Port registers against the mean (eco.tcl, "Port registers against the
+# mean"): on T14's final database 55 port registers stood more than 50 ps
+# before the slow-corner mean (t_rsp_flit, up to 89.1 ps; u_req_in's credit
+# registers, about 60 ps) and 9 after it (u_data_out's dat_out_flit, up to
+# 53.8 ps). The early ones take delay stages beyond 40 ps, the late ones
+# sized drivers beyond 44 ps. The worst paths through four of the early ones
+# (t_rsp_flit[32] and [15], credits[0], t_dout_credit) had at least 57.5 ps
+# of setup and of hold at SS before the edit (same sessions).
+set ::eco_port_early 40
+set ::eco_port_late  44
