@@ -308,7 +308,8 @@ set ::eco_keep_routing 0
 #                             slew limit moves up (1)
 #   ::eco_setup_keep_buffers  setup repair takes no buffer out (0)
 #   ::eco_port_early          ps before the slow-corner mean beyond which
-#                             port registers get delay stages (0: none)
+#                             port registers move to a later clock net (0:
+#                             none)
 #   ::eco_port_late           ps after the slow-corner mean beyond which the
 #                             leaf drivers of port registers are sized up
 #                             (0: none)
@@ -317,9 +318,11 @@ set ::eco_setup_keep_buffers 0
 set ::eco_port_early         0
 set ::eco_port_late          0
 # and the sizes of those edits (used only where the level sets the above)
-set ::eco_port_early_cell    BUFx4_ASAP7_75t_L
-set ::eco_port_early_step    30
-set ::eco_port_early_target  20
+set ::eco_port_early_window  45
+set ::eco_port_early_reach   45
+set ::eco_port_early_loads   12
+# Clock buffers that a level sizes by name (pairs of instance and cell)
+set ::eco_clock_resize       {}
 set ::eco_port_late_steps    2
 set clock_settings [file join [file dirname $::env(DESIGN_CONFIG)] eco_clock.tcl]
 if {[file exists $clock_settings]} {
@@ -606,18 +609,19 @@ if {[llength $::eco_clock_bypass]} {
 # to 53.8 ps after it (diagnostic sessions on T14's final database with the
 # sign-off extraction).
 #
-# With ::eco_port_early set, the port registers of a clock net that stand
-# on average more than that many ps before their clock's slow-corner mean
-# take their clock through delay stages (::eco_port_early_cell), one for
-# each ::eco_port_early_step ps by which they are earlier than
-# ::eco_port_early_target, at least one; the stages are named like the late
-# clock buffers above, so that the incremental route makes their nets again.
+# With ::eco_port_early set, a port register more than that many ps before
+# its clock's slow-corner mean moves to a later clock net nearby
+# (eco_port_early below). Delay cells in place of the chains' BUFx4 do not
+# serve: HB1xp67 to HB4xp67 delay the t_rsp_flit chains by 32 to 74 ps at
+# SS but give 98 to 103 ps of clock slew at TT against 60, and BUFx2 adds
+# at most 10 ps (what-if sessions on T14's final database).
 # With ::eco_port_late set, the leaf driver of a port register more than
 # that many ps after the mean, and the driver above it, move up
 # ::eco_port_late_steps sizes: on T14, two sizes on the two branch drivers
 # above the late registers brought them 8.6 ps earlier at SS, and the leaf
 # drivers' sizes alone up to 9.0 ps (what-if sessions on the same database
 # and extraction, sizes only, wires as routed).
+
 # The registers on port paths: those of port_registers.tcl, with the scan
 # chains' heads and tails, which sign-off counts as well, since the scan
 # inputs and outputs are ports
@@ -689,45 +693,125 @@ proc eco_port_window {stage} {
   }
 }
 
-proc eco_port_early {limit cell step target} {
+# The clock root of a clock net: the first driver above it through buffers
+# that is not a buffer (a clock gate's output, or the clock port)
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : ""}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# An early port register moves to a later clock net of the same tree below
+# the same root (no gate between them differs, so the netlist's function
+# stays), at least 15 ps later, whose registers stand within
+# ::eco_port_early_window of the mean
+# at the slow corner and whose driver is nearest to the register, within
+# ::eco_port_early_reach um, with at most ::eco_port_early_loads registers
+# moved onto one net. New delay stages put on the clock nets before the
+# incremental route (the first version of this edit, with a BUFx4 stage for
+# each 30 ps) made the repair estimate from placement, and in the run that
+# tried it the incremental global route took 1,647 s and the rerouted
+# database came out with 56,400 um more wire than the routed one and setup
+# at -716.5 ps at SS on detoured nets; the moves make no net.
+proc eco_port_early {limit window reach max_loads} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set master [lindex [get_lib_cells */$cell] 0]
-  if {$master eq ""} {
-    error "eco.tcl: port delay cell $cell not found"
-  }
-  set groups [dict create]
-  foreach entry [eco_port_lateness slow] {
-    lassign $entry pin lateness
-    if {-$lateness > $limit} {
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin [expr {-$lateness}]]
+  set registers [eco_port_registers]
+  set by_net [dict create]
+  set early {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} {
+        set sum [expr {$sum + [dict get $corners slow]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set mean [expr {$sum / $count}]
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set lateness [expr {1e12 * ([dict get $corners slow] - $mean)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      dict lappend by_net [[$iterm getNet] getName] $lateness
+      if {-$lateness > $limit && [dict exists $registers [get_full_name [$pin instance]]]} {
+        lappend early [list $iterm $lateness]
+      }
     }
   }
-  set added 0
-  dict for {net members} $groups {
-    set pins {}
-    set shortfall 0.0
-    set xs 0
-    set ys 0
-    foreach member $members {
-      lassign $member pin early
-      lappend pins $pin
-      set shortfall [expr {$shortfall + $early / [llength $members]}]
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      incr xs $x
-      incr ys $y
+  set candidates {}
+  dict for {name values} $by_net {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
     }
-    set location [list [expr {double($xs) / [llength $pins] / $dbu}] [expr {double($ys) / [llength $pins] / $dbu}]]
-    set stages [expr {max(1, round(($shortfall - $target) / $step))}]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set id [incr ::eco_late_clock_id]
-      insert_buffer -buffer_cell $master -load_pins $pins -location $location \
-        -buffer_name eco_late_clk_$id -net_name eco_late_clk_net_$id
-      incr added
+    set lateness [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$lateness < -$window || $lateness > $window} {
+      continue
     }
-    puts [format "eco: %d port registers of %s, %.1f ps before the mean at slow, behind %d delay stages" \
-      [llength $pins] $net $shortfall $stages]
+    lassign [$driver getAvgXY] found x y
+    lappend candidates [list $net $lateness [eco_clock_root $net] $x $y]
   }
-  return $added
+  set added [dict create]
+  set moved 0
+  foreach entry $early {
+    lassign $entry iterm lateness
+    set from [$iterm getNet]
+    set root [eco_clock_root $from]
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    set best_distance -1
+    foreach candidate $candidates {
+      lassign $candidate net net_lateness net_root dx dy
+      if {$net eq $from || $net_root ne $root || $root eq "" || $net_lateness - $lateness < 15 ||
+          ([dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $max_loads)} {
+        continue
+      }
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance <= $reach * $dbu && ($best_distance < 0 || $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+        set best_lateness $net_lateness
+      }
+    }
+    set name [[$iterm getInst] getName]
+    if {$best eq "NULL"} {
+      puts [format "eco: port register %s stays on %s, %.1f ps before the mean at slow: no later clock net within %d um" \
+        $name [$from getName] [expr {-$lateness}] $reach]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict incr added [$best getName]
+    incr moved
+    puts [format "eco: port register %s moved from %s (%.1f ps before the mean at slow) to %s (%+.1f ps, %.1f um)" \
+      $name [$from getName] [expr {-$lateness}] [$best getName] $best_lateness [expr {double($best_distance) / $dbu}]]
+  }
+  return $moved
 }
 
 proc eco_port_late {limit steps} {
@@ -770,14 +854,23 @@ proc eco_port_late {limit steps} {
   return $sized
 }
 
-if {$::eco_port_early > 0 || $::eco_port_late > 0} {
+if {$::eco_port_early > 0 || $::eco_port_late > 0 || [llength $::eco_clock_resize]} {
   eco_port_window before
+  foreach {name cell} $::eco_clock_resize {
+    set inst [$block findInst $name]
+    set master [lindex [get_lib_cells -quiet */$cell] 0]
+    if {$inst eq "NULL" || $master eq ""} {
+      error "eco.tcl: clock buffer $name or cell $cell to size is not in the design"
+    }
+    puts "eco: clock buffer $name [[$inst getMaster] getName] -> $cell"
+    replace_cell [get_cells $name] $master
+  }
   if {$::eco_port_late > 0} {
     eco_port_late $::eco_port_late $::eco_port_late_steps
   }
   if {$::eco_port_early > 0} {
-    incr late_clock_buffers [eco_port_early $::eco_port_early $::eco_port_early_cell \
-      $::eco_port_early_step $::eco_port_early_target]
+    eco_port_early $::eco_port_early $::eco_port_early_window $::eco_port_early_reach \
+      $::eco_port_early_loads
   }
   eco_clock_budgets
   eco_port_window edited

@@ -33,12 +33,28 @@ set ::eco_setup_keep_buffers 1
 set ::eco_clock_slew_steps 2
 
 # Port registers against the mean (eco.tcl, "Port registers against the
-# mean"): on T14's final database 55 port registers stood more than 50 ps
-# before the slow-corner mean (t_rsp_flit, up to 89.1 ps; u_req_in's credit
-# registers, about 60 ps) and 9 after it (u_data_out's dat_out_flit, up to
-# 53.8 ps). The early ones take delay stages beyond 40 ps, the late ones
-# sized drivers beyond 44 ps. The worst paths through four of the early ones
-# (t_rsp_flit[32] and [15], credits[0], t_dout_credit) had at least 57.5 ps
-# of setup and of hold at SS before the edit (same sessions).
-set ::eco_port_early 40
+# mean"): on T14's final database 64 port registers stood more than 50 ps
+# off the slow-corner mean (diagnostic sessions on T14's final database with
+# the sign-off extraction):
+# - the 40 response registers t_rsp_flit, 86 to 89 ps before it. They hang
+#   on the gated tree of u_rsp_in_gate, whose leaves are all as early, so
+#   no later net of their tree is near. The tree's first buffer
+#   clkbuf_0_rsp_in_clk (BUFx8, driving the four buffers of its second
+#   level) becomes the delay cell HB3xp67: the registers then arrive 72.7 ps
+#   later at SS and 48.1 ps later at TT, and their clock pins' slew stays
+#   31.6 ps at SS and 22.1 ps at TT, since the second and third levels drive
+#   them as before (HB4xp67 gave 89.5 and 60.1 ps later, HB2xp67 57.1 and
+#   37.0 ps, BUFx2 18.3 and 9.7 ps);
+# - u_req_in's credit and count registers and t_dout_credit, about 60 ps
+#   before it on port delay chains of three stages, and the two registers of
+#   the mesh reset synchronizer, 47 ps before it on a leaf: they move to
+#   leaves of the free register tree 27 to 39 um away, 36 to 40 ps before
+#   the mean;
+# - u_data_out's dat_out_flit, up to 53.8 ps after it, whose branch and leaf
+#   drivers move up two sizes.
+# The worst paths through four of the early ones (t_rsp_flit[32] and [15],
+# credits[0], t_dout_credit) had at least 57.5 ps of setup and of hold at SS
+# before the edit (same sessions).
+set ::eco_clock_resize {clkbuf_0_rsp_in_clk HB3xp67_ASAP7_75t_L}
+set ::eco_port_early 45
 set ::eco_port_late  44
