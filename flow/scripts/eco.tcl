@@ -777,6 +777,7 @@ proc eco_port_early {limit window reach max_loads} {
     lappend candidates [list $net $lateness [eco_clock_root $net] $x $y]
   }
   set added [dict create]
+  set left [dict create]
   set moved 0
   foreach entry $early {
     lassign $entry iterm lateness
@@ -807,9 +808,34 @@ proc eco_port_early {limit window reach max_loads} {
     $iterm disconnect
     $iterm connect $best
     dict incr added [$best getName]
+    dict set left [$from getName] $from
     incr moved
     puts [format "eco: port register %s moved from %s (%.1f ps before the mean at slow) to %s (%+.1f ps, %.1f um)" \
       $name [$from getName] [expr {-$lateness}] [$best getName] $best_lateness [expr {double($best_distance) / $dbu}]]
+  }
+  # A clock buffer whose loads all moved is taken out, and so is the one
+  # ahead of it that then drives nothing: a net with its driver alone has no
+  # guide, and the router stops at its pin (DRT-0222 on three port delay
+  # chains in the run that first moved their registers)
+  dict for {name net} $left {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      set upper [$input getNet]
+      $driver disconnect
+      $input disconnect
+      puts "eco: clock buffer [$inst getName] left without loads, taken out"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$upper eq "NULL"} {
+        break
+      }
+      set net $upper
+    }
   }
   return $moved
 }
