@@ -25,6 +25,12 @@
 # setup repair keeps the buffers in place here.
 set ::eco_setup_keep_buffers 1
 
+# The top's ECO makes one pass: its reroute of about 1,800 nets takes 45 to
+# 50 minutes at 6 to 8 threads, and a second pass would reroute again. In
+# trial U4 the second pass also stopped at a global route it could not build
+# a tree from (RSZ-0074). What the first pass leaves is closed by its swaps.
+set ::env(SLC_ECO_PASS2) 0
+
 # Clock slew: u_data_in.g_bank[0].be_q[31] stands 78.8 um from its leaf
 # buffer with no nearer leaf of its tree, and read 62.5 ps at TT in T14's
 # sign-off. With the leaf driver one size up (BUFx10) it reads 58.2 ps at
