@@ -95,17 +95,17 @@ slc_top,bench_hit_latency_bank3_sub2_cycles,10
 slc_top,bench_hit_latency_bank3_sub3_cycles,10
 slc_top,bench_hit_latency_cycles,10
 slc_top,bench_req_per_cycle,1
-slc_top,cell_area_um2,4763.43
+slc_top,cell_area_um2,4903.98
 slc_top,core_area_um2,216610
 slc_top,die_area_um2,217008
 slc_top,excepted_endpoints,448
 slc_top,exceptions,11
 slc_top,hit_latency_bank_spread_cycles,0
-slc_top,hold_slack_ns,-0.0159
+slc_top,hold_slack_ns,-0.008354
 slc_top,max_delays_ns,1
 slc_top,period_ns,1
-slc_top,power_mw,215.294
-slc_top,setup_slack_ns,0.002009
+slc_top,power_mw,215.492
+slc_top,setup_slack_ns,0.002293
 slc_top,synth_cells,15932
 slc_top,timed_endpoints,35792
-slc_top,wire_length_um,640479
+slc_top,wire_length_um,644777
