@@ -88,6 +88,9 @@ T14  d7e4674  slc_top   cts       +10.2 [47]_  0         +12.6     not run   not
 T14  d7e4674  slc_top   grt       +10.0 [47]_  0         +12.2     0         not run   28,729    4,763       r18b_t14_eco_restart
 T14  d7e4674  slc_top   route     -84.0 [48]_  not kept  -39.3     0         0         28,729    4,763       r18b_t14_eco_restart
 T14  d7e4674  slc_top   eco       +2.0 [49]_   0         -15.9     0         0         28,729    4,763       r18b_t14_eco_restart
+U4   0447d47  slc_top   eco fail  -716 [50]_   not kept  -214.2    not kept  0         not kept  not kept    t14b_top_eco_repair
+U5   6e3ec53  slc_top   eco fail  not run      not run   not run   not kept  [51]_     not kept  not kept    t14b_top_eco_repair
+T14  5f0cd45  slc_top   eco b     +2.3 [52]_   0         -8.4      0         0         29,531    4,904       t14b_top_eco_repair
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -241,6 +244,21 @@ T14  d7e4674  slc_top   eco       +2.0 [49]_   0         -15.9     0         0  
    SIGNOFF FAIL (crossings and levels on configuration, fixed in commits
    5fb4bf6 and the pending rows; slack, clocks and electrical open). Setup
    at SS, hold at FF (10 endpoints).
+
+.. [50] Trial U4, the ECO stage of commit 0447d47 on T14's routed database
+   (BUFx4 delay stages ahead of early port registers): the extraction of
+   its rerouted database, setup at SS on 284 endpoints and hold at FF on
+   323, with signal and clock nets detoured by its incremental global route
+   (1,647 s, 56,400 um more wire than T14); its second pass stopped
+   (RSZ-0074).
+.. [51] Trial U5, the ECO stage of commit 6e3ec53 on T14's routed database:
+   detailed routing stopped before its first iteration at three port delay
+   chains left without loads (DRT-0222).
+.. [52] Run T14 b, T14's routed database with the ECO stage of commit
+   5f0cd45 (repair, reroute, port-register clock edits, one pass) and
+   finish: the full `signoff run`, SIGNOFF OPEN (slack and clocks on their
+   pending rows, 27 checks passing). Setup at SS, hold at FF (4 endpoints).
+   The reroute went from 17,550 violations to 0 in nine iterations.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -11,7 +11,7 @@ buffers, register port and reset synchronizers. It holds 57 SRAM macros.
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst.
 
-![slc_top routed, run T14: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t14_slc_top_routed.png)
+![slc_top routed, run T14 b: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t14b_slc_top_routed.png)
 
 The design is **not signed off** as a whole: both partitions are, **slc_bank**
 (SIGNOFF PASS, run R17 c) and **slc_tag** (SIGNOFF PASS, run R18 b), and
@@ -25,24 +25,27 @@ to the FIFO input (T7 sign-off timing, specification section 6). A fifth, a
 transfer register between the data-in FIFO's head and the banks' staging
 registers, is prepared on the branch data-in-retime and is not on this line.
 
-This commit holds run R18 b and run T14 (runs/r18b_t14_eco_restart.rst) on
-top of runs R18 and T14's trials (runs/r18_t14_shares_and_modes.rst). R18's
-ECO had not rerouted because its router stopped at a pin without access
-point and was started again in the same session, where every later route
-stayed at the stopped one's 544 violations; the ECO stage now reruns in a
-new session after such a stop, and on R18's routed database it routed clean
-in six iterations, after which the tag passed sign-off (setup +2.9 ps at SS,
-hold +7.1 ps at FF). The top's shift miss on scan_en into the reg_clk chain
-(-394.8 ps, T13 b) came from a crossing bound written from the clock; it now
-starts at the mesh_clk registers. The partitions' views are now rewritten only when their final
-database changes (a date test had rerun the top's synthesis during T14).
-Run T14 rebuilt the top on these constraints and the R18 b views. It routed
-clean in seven iterations, and its sign-off (SIGNOFF FAIL) meets setup at
-every corner in both modes (+2.0 ps at SS), passes drc, lvs, ir (1.92%),
-routing, mutants and the latency goals, and leaves hold -15.9 ps at FF on 10
-endpoints, one slew pin (0.416 ns), port-register skew 89.1 ps and one clock
-pin at 62.5 ps, which the top's ECO cannot reach while it keeps its routing.
-Its crossings and levels failures were configuration items, fixed here.
+This commit holds run T14 b (runs/t14b_top_eco_repair.rst): the top's
+ECO with repair and reroute on T14's routed database, after runs R18 b and
+T14 (runs/r18b_t14_eco_restart.rst). The top's ECO had kept its routing, so
+T14 left hold at -15.9 ps at FF, one slew pin at 0.416 ns, port-register
+skew of 89.1 ps and one clock pin at 62.5 ps. The ECO now repairs and
+reroutes the top as it does the partitions, keeps its buffers in setup
+repair there (trial U3 had lost 88 ps of setup to a removed buffer), and
+brings the port registers into the window of 50 ps around each clock's
+mean: the response tree starts with a delay cell (t_rsp_flit had stood
+89 ps early), early port registers move to later clock nets nearby, and the
+drivers above late ones are sized up. Two trials of it failed and taught
+the stage two rules: new clock nets made before the incremental route
+detoured the reroute (U4), and a clock buffer left without loads stops the
+router (U5). T14 b routed clean in nine iterations; its extraction reads
+setup +2.3 ps at SS, the port registers within -49.2 and +47.3 ps of the
+mean at SS and slew at most 288 ps, and leaves hold -8.4 ps at FF on four
+endpoints and the clock pin of bank 0's staging register be_q[31] at
+70.2 ps at TT, whose rerouted net came out worse than before. Its sign-off
+is SIGNOFF OPEN: 27 checks pass, and slack (that hold) and clocks (that
+pin) stay open on their pending rows; the port-register skew passes at
+49.5 ps.
 
 Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
@@ -69,7 +72,13 @@ routing from the kept global route, its ECO and finish on the flow files of
 commit 78fc99b,
 and its sign-off on the sign-off files of commit 93cdcd1 (the crossing
 entry of commit 5fb4bf6 checked on its own). Trial U3 ran on commit 78fc99b
-with the top's kept routing taken out.
+with the top's kept routing taken out. Trials U4 and U5 ran the ECO of
+commits 0447d47 and 6e3ec53 on T14's routed database; run T14 b ran its ECO
+on the flow files of commit 5f0cd45 (the partitions' ECO and finish stamps
+recorded without a rerun, since the stage's additions are off for them),
+its finish by a direct ORFS call with the stamp recorded after, and its
+sign-off and the partitions' sign-offs on the sign-off files of this
+commit.
 
 ## Targets against measured results
 
@@ -78,22 +87,22 @@ with the top's kept routing taken out.
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
-| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R18 b sign-off); top 30/30 and 19/20 (T14 sign-off) | signoff mutants, runs R17, R18 b, T14 |
+| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R18 b sign-off); top 30/30 and 19/20 (T14 b sign-off) | signoff mutants, runs R17, R18 b, T14 b |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.0 ps at SS in func and +498.1 ps in shift, met at every corner (T14) | signoff, runs R17, R18 b, T14 |
-| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -15.9 ps at FF on 10 of 14,186 endpoints (a chain neighbour's SI, the tag's outputs into u_req_out, a FIFO slot), +2.2 ps at TT, +5.8 ps at SS (T14) | signoff, runs R17, R18 b, T14 |
-| Flat timing, func | WNS >= 0 | setup +1.7 ps at SS, +219.6 ps at FF; hold -73.0 ps at FF and -49.7 ps at SS, on mesh input ports counted from the slice's mean clock (787 endpoints at FF), the tag's outputs into the top (-7.5 ps, 4) and bank 2's (-3.1 ps, 3) (run record R18 b/T14, section 8) | scripts/flat_timing.tcl, run T14 |
-| Flat timing, shift | WNS >= 0 | setup +428.8 ps at SS, +670.1 ps at FF; hold as in func | scripts/flat_timing.tcl, run T14 |
-| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 41.5 ps at SS (R18 b); top 89.1 ps at SS on 61 of 1,234 port registers (T14; T13 b 99.5 ps on 9) | signoff, runs R17, R18 b, T14 |
-| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.75 ps (R18 b); top 62.5 ps on one pin of the data-in register (T14; T13 b 171.7 ps on 13) | signoff, runs R17, R18 b, T14 |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18 b); top 1.92% on VSS, 1.89% on VDD (T14, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18 b, T14 |
-| DRC, LVS | clean | bank and tag pass (R17 c, R18 b); top drc (440 of 2,200 windows as sign-off draws them) and lvs pass (T14) | signoff, runs R17, R18 b, T14 |
+| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.3 ps at SS in func and +505.0 ps in shift, met at every corner (T14 b) | signoff, runs R17, R18 b, T14 b |
+| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into its chain neighbour input_beat[1], three dat_in_flit inputs at -0.6 to -0.1 ps), +12.2 ps at TT, +5.9 ps at SS (T14 b; T14: -15.9 ps on 10) | signoff, runs R17, R18 b, T14 b |
+| Flat timing, func | WNS >= 0 | setup +1.1 ps at SS, +221.3 ps at FF; hold -78.9 ps at FF and -48.3 ps at SS on top-to-top paths (781 endpoints at FF; in T14 these were mesh input ports counted from the slice's mean clock) and -3.2 ps on 10 bank-2 outputs into the top (run record T14 b, section 7) | scripts/flat_timing.tcl, run T14 b |
+| Flat timing, shift | WNS >= 0 | setup +428.6 ps at SS, +669.3 ps at FF; hold as in func | scripts/flat_timing.tcl, run T14 b |
+| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 41.5 ps at SS (R18 b); top 49.5 ps at SS, 36.7 ps at TT, 32.4 ps at FF (T14 b; T14 89.1 ps on 61 registers) | signoff, runs R17, R18 b, T14 b |
+| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.75 ps (R18 b); top 70.2 ps on one pin, the data-in register be_q[31] of bank 0 (T14 b; T14 62.5 ps on the same pin) | signoff, runs R17, R18 b, T14 b |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18 b); top 1.95% on VSS, 1.92% on VDD (T14 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18 b, T14 b |
+| DRC, LVS | clean | bank and tag pass (R17 c, R18 b); top drc (258 rules) and lvs pass (T14 b) | signoff, runs R17, R18 b, T14 b |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18 b), top passes (T14) | signoff, runs R17, R18 b, T14 |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18 b), top passes (T14 b) | signoff, runs R17, R18 b, T14 b |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
-| Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops, 849 shift cycles) pass | tests/scan, runs R17 c, R18 b, T14 |
+| Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops, 849 shift cycles) pass | tests/scan, runs R17 c, R18 b, T14 b |
 | Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R17 c) | signoff size, run R17 |
 | Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,516 placed, 5,204 um2 of placed cells (R18 b) | signoff size, runs R11, R18 b |
 
@@ -169,9 +178,13 @@ Closed at this commit:
   and hold misses before the ECO.
 - The top's static drop passes on the routed database: 1.78% against 2%
   (T7: 13.4% on VDD and 17.3% on VSS), with the grid of run T8.
-- The ECO can keep a level's routing and close by threshold swaps alone;
-  the top does, since its reroute ran as long as a fresh route (T12) and
-  stopped on pin access (T13 b).
+- The top's ECO repairs and reroutes, and holds the port registers to the
+  window around each clock's mean by clock edits that make no net (run
+  T14 b, runs/t14b_top_eco_repair.rst): on its final database the port
+  registers stand from -49.2 to +47.3 ps of the mean at SS (T14: -89.1 to
+  +53.8 ps), hold at SS and TT and setup at every corner are met in its
+  extraction, and no pin's slew is over 288 ps. The option to keep a
+  level's routing stays in the stage and no level uses it.
 - Flat timing, the crossing shares and the scan shift through every chain
   ran on the final netlists of all levels (run record T13, section 7):
   every functional crossing meets setup at SS, and every input of a
@@ -244,26 +257,25 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- slc_top is not signed off. Run T14 is SIGNOFF FAIL: hold -15.9 ps at FF
-  on 10 of 14,186 endpoints (u_data_in.first_txnid[1] into its chain
-  neighbour's SI, the tag's outputs into u_req_out.g_entry[1] up to -7.7 ps,
-  a steering register into a FIFO slot), slew 0.416 ns on one pin
-  (wire18243/A), port-register skew 89.1 ps at SS on 61 of 1,234 port
-  registers and clock slew 62.5 ps at TT on one pin. The top's ECO keeps its
-  routing and closes by threshold swaps, which place no hold cell or buffer;
-  a trial of its ECO with repair and reroute (U3, the kept routing taken
-  out) routed clean after one restart and read hold +1.8 ps at FF but setup
-  -31.4 ps at SS on 4 endpoints of the data-in FIFO into bank 1, in the
-  ECO's own extraction, with no sign-off (run record R18 b/T14, section 7). The run's crossings and levels
-  failures were configuration items and are fixed at this commit, without a
-  new full run of the top.
-- The latency table on final netlists has no T14 figures: its run on
-  T14's netlists was stopped unfinished after 65 minutes (its figures are
-  T13 b's); flat timing and the scan-input proof ran on T14 (run record
-  R18 b/T14, section 8).
+- slc_top is not signed off. Run T14 b is SIGNOFF OPEN (27 checks pass):
+  hold -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into
+  its chain neighbour u_data_in.input_beat[1]/SI, and three dat_in_flit
+  inputs at -0.6 to -0.1 ps), which the ECO's repair had met on its
+  estimate before the reroute moved the input registers' clock nets, and
+  the top's ECO makes one pass; and clock slew 70.2 ps at TT on
+  u_data_in.g_bank[0].be_q[31]/CLK, which stands 78.8 um from its leaf
+  buffer with no nearer leaf, and whose net the ECO's resize rerouted (run
+  record T14 b, sections 5, 6 and 8). The port-register skew passes with
+  0.5 ps to spare at SS.
+- The latency table on final netlists has no T14 or T14 b figures (its
+  run on T14's netlists was stopped unfinished after 65 minutes, and it was
+  not run on T14 b's); its figures are T13 b's. Flat timing, the
+  scan-input proof and the scan shift ran on T14 b (run record T14 b,
+  section 7).
 - Flat timing counts the mesh ports' budgets from the mean clock arrival of
   the whole slice, so it reads -73.0 ps of hold at FF on 787 mesh input
-  ports (T14; T13 b: -45.3 ps on 545) that the top's sign-off meets; the crossing budgets are confirmed for the
+  ports (T14; T13 b: -45.3 ps on 545) that the top's sign-off meets (T14 b:
+  -78.9 ps on 781 top-to-top endpoints, not read path by path); the crossing budgets are confirmed for the
   partitions' groups only.
 - A transfer register between the data-in FIFO's head and the banks'
   staging registers is prepared on the branch data-in-retime (the top's
