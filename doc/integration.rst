@@ -113,10 +113,10 @@ The mesh ports are budgeted at 400 ps of input and output delay, measured from
 the mean mesh_clk arrival at the slice's port registers. Inside a bank the
 mean register arrival is 278 ps at SS, 198 ps at TT and 153 ps at FF, and
 inside the tag partition 364, 259 and 202 ps (sign-off of run R17 c for the bank, run R16 for the tag). The top delays its own registers to match the partitions. On the final
-database of run T13 b, built against the partitions' final views, the mean
-mesh_clk arrival at the slice's registers is 675 ps at SS, 488 ps at TT and
-383 ps at FF, and the mean reg_clk arrival 593, 431 and 335 ps (sign-off of
-run T13 b). The mesh stop's registers on these links must be clocked at that
+database of run T14 b, built against the partitions' final views, the mean
+mesh_clk arrival at the slice's registers is 683 ps at SS, 494 ps at TT and
+387 ps at FF, and the mean reg_clk arrival 591, 429 and 334 ps (sign-off of
+run T14 b; the top is not signed off). The mesh stop's registers on these links must be clocked at that
 same arrival. The Liberty model of slc_top gives the insertion delay. The ports assume a BUFx2_ASAP7_75t_R
 driver and a 5 fF load. The register port is budgeted at 4.5 ns against reg_clk
 with a 10 fF load.
@@ -207,7 +207,7 @@ Level       Power (TT)       Static drop       Run
 ==========  ===============  ================  ======================================
 slc_bank    40.3 mW          0.81%             R17 c, sign-off (macros 34.0 mW)
 slc_tag     38.7 mW          0.48%             R16, sign-off (macros 28.1 mW)
-slc_top     13.8 mW          1.78%             T13 b, sign-off (the partitions'
+slc_top     15.4 mW          1.95%             T14 b, sign-off (the partitions'
                                                200.1 mW besides)
 ==========  ===============  ================  ======================================
 
