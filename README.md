@@ -15,7 +15,8 @@ doc/interface.rst.
 
 The design is **not signed off** as a whole: both partitions are, **slc_bank**
 (SIGNOFF PASS, run R17 c) and **slc_tag** (SIGNOFF PASS, run R18 b), and
-slc_top is not. RTL is frozen
+slc_top is not (SIGNOFF OPEN, run T14 b: hold at FF and one clock pin).
+RTL is frozen
 (specification section 8.6) with the outline stated there. Four RTL changes
 since have their reasons from reports or review: the data-out merge in two
 pairs (T4 routing report, layout finding L-2), the data-in FIFO's one-hot
