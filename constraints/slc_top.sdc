@@ -184,13 +184,6 @@ set reset_ports [concat [required ports mesh_rst_n] [required ports reg_rst_n]]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# In test mode the reset synchronizers pass the reset straight through, so
-# the resets also reach rp_ack without a register on the way, and the bound
-# above would subtract the port's 4.5 ns output budget from one period. The
-# tester holds both resets static while it shifts, so that path carries no
-# timing and is false.
-set_false_path -from $reset_ports -to $reg_outputs
-
 # ----------------------------------------------------------------------------
 # Flow mode
 # ----------------------------------------------------------------------------

@@ -85,9 +85,7 @@ module slc_reg_bridge (
     end
   end
 
-  // Gate the acknowledge with the reset so that it drops as soon as either
-  // reset asserts, ahead of the synchronous clear of ack_out
-  assign rp_ack   = ack_out && reg_srst_n;
+  assign rp_ack   = ack_out;
   assign rp_rdata = rdata_out;
 
   // --------------------------------------------------------------------------
