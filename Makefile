@@ -85,7 +85,7 @@ layout-slc_top: layout-slc_bank layout-slc_tag
 signoff: layout
 	$(MAKE) signoff-slc_bank signoff-slc_tag
 	$(MAKE) signoff-slc_top
-	$(MAKE) flat-timing scan-func-proof scan-shift latency-netlist
+	$(MAKE) -k flat-timing scan-func-proof scan-shift latency-netlist
 
 # RECORD=--record writes the run's figures to runs/signoff.csv, which the
 # record check of later runs compares against
@@ -101,9 +101,11 @@ flat-timing-%:
 	mkdir -p build/flat
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 	FLAT_SIGNOFF=$(abspath $(OUT)) FLAT_PROJECT=$(CURDIR) FLAT_REPORT=$(abspath build/flat/$*.rpt) \
+	rm -f build/flat/$*.rpt
 	FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
-	  || { tail -20 build/flat/$*.log; exit 1; }
+	  || { if [ -s build/flat/$*.rpt ]; then cat build/flat/$*.rpt; else tail -20 build/flat/$*.log; fi; exit 1; }
 	cat build/flat/$*.rpt
+	grep -q '^FLAT TIMING PASS' build/flat/$*.rpt
 
 # Budget shares of every partition port group, setup at SS and hold at FF
 FLAT_SIGNOFF ?= $(abspath $(OUT))
