@@ -355,7 +355,7 @@ The fields are listed below.
 ===================  =======  =================================================
 Field                Bits     Meaning
 ===================  =======  =================================================
-CTRL.enable          [0]      new requests are taken from the port buffer
+CTRL.enable          [0]      new requests enter the tag pipeline
 CTRL.slice           [13:8]   slice number, gives PA[11:6] and src
 CTRL.mem_node        [22:16]  node of the memory controller
 PARAM.entries        [7:0]    TRACKER_ENTRIES
@@ -387,7 +387,8 @@ ERR_INJECT.arm_data  [18]     arm one data injection, reads 0
 A register write takes effect one mesh_clk cycle after the bridge captures it
 in the mesh domain, because the write strobes are registered. A raised limit
 is seen by the grant rule from that cycle on. With CTRL.enable = 0 no new
-request leaves the port buffer, while replays, tag writes and grants continue.
+request enters T1, while replays, tag writes and grants continue. Up to eight
+requests wait, four in the tag's request queue and four in the port buffer.
 
 6.3 Error log
 -------------

@@ -412,8 +412,9 @@ T4     tracker compare, tracker full, class count and limit, log empty, outcome
 =====  ==========================================================================
 
 T1 grants its slot in the order initialization write, tag write, replay (a
-waiting entry or the replay register), new request. CTRL.enable = 0 holds new
-requests in the port buffer while the other sources continue. Tag writes use
+waiting entry or the replay register), new request. With CTRL.enable = 0 no
+new request enters T1 while the other sources continue. Up to eight requests
+then wait, four in the T0 queue and four in the port buffer. Tag writes use
 T1 slots, which is the only loss of request throughput. At admission the op
 reserves one place in the bank command queue and one in the response queue for
 its T4 outcome, and an op that cannot reserve both does not enter T1. No stage
