@@ -149,8 +149,9 @@ and the master must repeat it after the reset.
 =======================
 
 After the mesh reset the slice returns its initial credits as one pulse per
-cycle, and the mesh stop returns its own in the same way. The counts are listed
-below.
+cycle. The mesh stop returns its own in the same way, from the cycle after the
+slice's first rsp_in credit pulse on, because credit pulses that reach the
+slice before its reset has ended are lost. The counts are listed below.
 
 =========  =================  ==================================================
 Link       Initial credits    Returned

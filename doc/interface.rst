@@ -80,7 +80,11 @@ valid high for that one cycle with the flit. The credit is used up by the
 flit. A credit pulse is high for one cycle and returns one credit, and pulses
 may follow in consecutive cycles. Senders reset their credit counters to zero.
 Receivers return their initial credits as one pulse per cycle after their
-reset ends. The credits of each link are listed below.
+reset ends. Credit pulses that reach the slice before its reset has ended are
+lost. The slice's first rsp_in credit pulse comes after that, so the mesh stop
+returns its req_out, rsp_out and dat_out credits from the cycle after that
+pulse on.
+The credits of each link are listed below.
 
 =========  ===========  ===============  ==============================================
 Link       Slice role   Initial credits  Credit returned
