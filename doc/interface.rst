@@ -461,10 +461,13 @@ mesh_rst_n  3 reg_clk cycles, 30 ns          every control flop of the mesh doma
 reg_rst_n   3 reg_clk cycles, 30 ns          the reg side of the register bridge only
 ==========  ===============================  ===============================================
 
-No port accepts a transfer while the logic behind it is in reset. During the
-mesh reset no credit is returned and every valid output and rp_ack is low.
-During reg_rst_n alone rp_ack is low and no transfer starts, while the mesh
-domain and the registers carry on unchanged.
+No port accepts a transfer while the logic behind it is in reset. From the
+third mesh_clk cycle after mesh_rst_n falls until the reset ends, no credit is
+returned and every valid output is low. The mesh stop ignores the slice's
+valid and credit outputs while mesh_rst_n is low. rp_ack is low from the first
+reg_clk rising edge after either reset asserts until a transfer after the
+reset is acknowledged. During reg_rst_n alone no transfer starts, while the
+mesh domain and the registers carry on unchanged.
 
 After the mesh reset the slice returns its rsp_in and dat_in credits at once.
 It initializes the tag macros and the PLRU words in 256 cycles and then returns
