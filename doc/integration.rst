@@ -105,7 +105,8 @@ The slice needs the clocks listed below.
 Clock      Period        Requirement
 =========  ============  ================================================================
 mesh_clk   1.0 ns        enters at the notch corner, shared with the mesh stop
-reg_clk    10 ns         asynchronous to mesh_clk, enters on the south edge
+reg_clk    10 ns         asynchronous to mesh_clk, enters on the south edge, may stop
+                         while no transfer is open and neither reset is asserted
 shift      10 ns         both clocks in scan shift, scan_en = 1 and test_mode = 1
 =========  ============  ================================================================
 

@@ -479,7 +479,9 @@ before the reset is discarded, dirty lines included, and the registers return
 to their reset values.
 
 A register transfer cut by either reset is never acknowledged, and the master
-repeats it after the reset. A cut write may already have taken effect. Its
+repeats it after the reset. The master may lower rp_req at the reset or keep it
+high, and a request that is high when the reset ends is carried out as the
+repetition. A cut write may already have taken effect. Its
 repetition has the same result for every register except the ERR_INJECT arm
 bits, which arm again. After reg_rst_n the bridge accepts a transfer in the
 first reg_clk cycle.
