@@ -187,8 +187,10 @@ sends the slice any request:
 4. Clear ERR_STATUS by writing 0x1F, ERR_COUNT by any write and ERR_FIRST by
    writing bit 31.
 
-The registers can be written while the tag macros are being initialized. A
-later change of CTRL.slice or CTRL.mem_node is allowed only while the slice
+The registers can be written while the tag macros are being initialized.
+CTRL.slice is written only after a mesh reset, before the first request, and a
+later write of CTRL must keep its value, because cached lines do not keep
+PA[11:6] and the slice has no flush. CTRL.mem_node may change while the slice
 carries no transaction. The slice has no register that shows the tracker
 occupancy, so this must be ensured by the system.
 

@@ -551,9 +551,10 @@ Read during a gap request          A read to a sub-array with a gap request wait
 dat_out credits withheld           A line read waits at the head of the command queue with
                                    everything behind it, barriers included.
 Register write during traffic      A request in the pipeline while the write takes effect
-                                   may see either value. CTRL.slice and CTRL.mem_node
-                                   must be changed only while the slice carries no
-                                   transaction.
+                                   may see either value. CTRL.slice is written only after
+                                   a mesh reset, before the first request, and a later
+                                   write of CTRL keeps its value. CTRL.mem_node may change
+                                   while the slice carries no transaction.
 CLASS_LIMIT below the count        No entry or reservation is taken back. The class gets no
                                    new entry and no grant until it holds fewer entries than
                                    the new limit. Existing reservations are still served.
