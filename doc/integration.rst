@@ -227,8 +227,9 @@ The tile and memory owners should note these limitations:
 * A mesh reset loses every dirty line, since the slice has no flush.
 * An uncorrectable tag error invalidates its way. If the line was dirty its
   data is lost, and the requester receives Error.
-* Corrected data is not written back and the array is never scrubbed, so a
-  single-bit error is corrected again on every read.
+* A read does not write corrected data back and the array is never scrubbed,
+  so a single-bit error is corrected again on every read until its row is
+  written.
 * A WritePartial miss first fetches the whole line from memory, which adds a
   memory round trip before DBIDResp.
 * Every CreditGrant reserves a tracker entry until the granted resend arrives.

@@ -380,7 +380,8 @@ ERR_FIRST.word       [13:12]  64-bit word, 0 for a tag error
 ERR_FIRST.source     [14]     0 tag, 1 data
 ERR_FIRST.uncorr     [15]     the error was uncorrectable
 ERR_FIRST.syndrome   [23:16]  syndrome, 7 bits at [22:16] for a tag error
-ERR_FIRST.valid      [31]     the fields hold an error, write 1 to clear
+ERR_FIRST.valid      [31]     the fields hold an error, write 1 to clear, after
+                              which the other fields keep their values
 ERR_INJECT.bit_a     [6:0]    first bit to flip
 ERR_INJECT.bit_b     [14:8]   second bit to flip
 ERR_INJECT.double    [16]     flip bit B too
@@ -400,7 +401,9 @@ requests wait, four in the tag's request queue and four in the port buffer.
 A tag error is logged when it is acted on at T4, that is, when it is corrected
 or its way is invalidated. A tag error found by a refused request is not
 logged. A data word is logged every time a bank read or merge finds it
-correctable or uncorrectable. ERR_STATUS bits stay set until written with 1.
+correctable or uncorrectable. A merge decodes every word of its rows, so it
+also logs an error in a word that it overwrites whole. ERR_STATUS bits stay set
+until written with 1.
 ERR_COUNT counts every logged error, several in one cycle included, and stops
 at 0xFFFF in each half. It counts an error one mesh_clk cycle after ERR_STATUS
 records it. Register transfers lie many mesh_clk cycles apart, so a read of

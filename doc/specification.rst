@@ -380,11 +380,13 @@ writing a stale tag over a newer one (DR-7).
 
 Every bank read corrects single-bit errors and flags double-bit errors. Both
 are logged, and a flagged word sets the poison bit in the header of its beat.
-Corrected data is not written back, and the array is never scrubbed. A merge
+A read does not write corrected data back, and the array is never scrubbed. A
+merge logs the errors of every word of its rows and writes the rows back
+corrected. A merge
 over an uncorrectable word that does not overwrite all eight of its bytes
 writes the word back with the check bits of the merged data XOR a fixed
 pattern that is a double-bit syndrome, so the word still decodes as
-uncorrectable, and logs it (DR-9).
+uncorrectable (DR-9).
 
 3.10 Initialization
 -------------------
