@@ -320,7 +320,8 @@ soon as Comp arrives.
 -------------
 
 After sending a request, a tile sends no other request of the same class to
-the same slice until the first is answered by read data, DBIDResp or Error. A
+the same slice until the first is answered by the first beat of its read data,
+DBIDResp or Error. A
 RetryAck does not answer it, and the granted resend is allowed. The class logs
 are sized by this rule.
 

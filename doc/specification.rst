@@ -449,6 +449,12 @@ replay register, the response queue toward rsp_out and the request queue
 toward req_out. Each queue feeds a 4-entry port buffer in the top through a
 credit link.
 
+The tag partition's buses that serve several banks or classes are packed as
+follows: t_gap_req bit 4 x bank + sub-array, t_done_valid bit bank,
+t_done_entry bits [6 x bank + 5 : 6 x bank] and t_cfg_class_limit bits
+[8c + 7 : 8c] for class c. t_inj_tag_arm arms one tag error injection on its
+rising edge, with the t_inj_* fields of that cycle.
+
 =================
 5 Data bank
 =================
@@ -505,7 +511,13 @@ The bank also raises the gap request once the oldest slot has been held off by
 reads of its sub-array for 15 cycles. The request leaves through the bank's
 output register, so it appears at b_gap_req in the 17th cycle counted from the
 first held-off cycle, 16 cycles after it. This keeps a steady read stream to one
-sub-array from holding a fill in a buffer that is not full.
+sub-array from holding a fill in a buffer that is not full. With a read of its
+sub-array in every cycle, the first held-off cycle of the oldest slot is the
+fourth after its beat 0 is at b_din.
+
+b_inj_arm, high for one cycle with beat 0 of the marked line at b_din, arms one
+data error injection (Apse-SLC interface, section 6.4) with the b_inj_* fields
+of that cycle.
 
 =================
 6 Top data paths
