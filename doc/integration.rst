@@ -105,7 +105,8 @@ The slice needs the clocks listed below.
 Clock      Period        Requirement
 =========  ============  ================================================================
 mesh_clk   1.0 ns        enters at the notch corner, shared with the mesh stop
-reg_clk    10 ns         asynchronous to mesh_clk, enters on the south edge
+reg_clk    10 ns         asynchronous to mesh_clk, enters on the south edge, may stop
+                         while no transfer is open and neither reset is asserted
 shift      10 ns         both clocks in scan shift, scan_en = 1 and test_mode = 1
 =========  ============  ================================================================
 
@@ -149,8 +150,9 @@ and the master must repeat it after the reset.
 =======================
 
 After the mesh reset the slice returns its initial credits as one pulse per
-cycle, and the mesh stop returns its own in the same way. The counts are listed
-below.
+cycle. The mesh stop returns its own in the same way, from the cycle after the
+slice's first rsp_in credit pulse on, because credit pulses that reach the
+slice before its reset has ended are lost. The counts are listed below.
 
 =========  =================  ==================================================
 Link       Initial credits    Returned
@@ -185,8 +187,10 @@ sends the slice any request:
 4. Clear ERR_STATUS by writing 0x1F, ERR_COUNT by any write and ERR_FIRST by
    writing bit 31.
 
-The registers can be written while the tag macros are being initialized. A
-later change of CTRL.slice or CTRL.mem_node is allowed only while the slice
+The registers can be written while the tag macros are being initialized.
+CTRL.slice is written only after a mesh reset, before the first request, and a
+later write of CTRL must keep its value, because cached lines do not keep
+PA[11:6] and the slice has no flush. CTRL.mem_node may change while the slice
 carries no transaction. The slice has no register that shows the tracker
 occupancy, so this must be ensured by the system.
 
@@ -223,8 +227,9 @@ The tile and memory owners should note these limitations:
 * A mesh reset loses every dirty line, since the slice has no flush.
 * An uncorrectable tag error invalidates its way. If the line was dirty its
   data is lost, and the requester receives Error.
-* Corrected data is not written back and the array is never scrubbed, so a
-  single-bit error is corrected again on every read.
+* A read does not write corrected data back and the array is never scrubbed,
+  so a single-bit error is corrected again on every read until its row is
+  written.
 * A WritePartial miss first fetches the whole line from memory, which adds a
   memory round trip before DBIDResp.
 * Every CreditGrant reserves a tracker entry until the granted resend arrives.

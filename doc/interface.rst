@@ -80,7 +80,11 @@ valid high for that one cycle with the flit. The credit is used up by the
 flit. A credit pulse is high for one cycle and returns one credit, and pulses
 may follow in consecutive cycles. Senders reset their credit counters to zero.
 Receivers return their initial credits as one pulse per cycle after their
-reset ends. The credits of each link are listed below.
+reset ends. Credit pulses that reach the slice before its reset has ended are
+lost. The slice's first rsp_in credit pulse comes after that, so the mesh stop
+returns its req_out, rsp_out and dat_out credits from the cycle after that
+pulse on.
+The credits of each link are listed below.
 
 =========  ===========  ===============  ==============================================
 Link       Slice role   Initial credits  Credit returned
@@ -316,7 +320,8 @@ soon as Comp arrives.
 -------------
 
 After sending a request, a tile sends no other request of the same class to
-the same slice until the first is answered by read data, DBIDResp or Error. A
+the same slice until the first is answered by the first beat of its read data,
+DBIDResp or Error. A
 RetryAck does not answer it, and the granted resend is allowed. The class logs
 are sized by this rule.
 
@@ -355,7 +360,7 @@ The fields are listed below.
 ===================  =======  =================================================
 Field                Bits     Meaning
 ===================  =======  =================================================
-CTRL.enable          [0]      new requests are taken from the port buffer
+CTRL.enable          [0]      new requests enter the tag pipeline
 CTRL.slice           [13:8]   slice number, gives PA[11:6] and src
 CTRL.mem_node        [22:16]  node of the memory controller
 PARAM.entries        [7:0]    TRACKER_ENTRIES
@@ -376,7 +381,8 @@ ERR_FIRST.word       [13:12]  64-bit word, 0 for a tag error
 ERR_FIRST.source     [14]     0 tag, 1 data
 ERR_FIRST.uncorr     [15]     the error was uncorrectable
 ERR_FIRST.syndrome   [23:16]  syndrome, 7 bits at [22:16] for a tag error
-ERR_FIRST.valid      [31]     the fields hold an error, write 1 to clear
+ERR_FIRST.valid      [31]     the fields hold an error, write 1 to clear, after
+                              which the other fields keep their values
 ERR_INJECT.bit_a     [6:0]    first bit to flip
 ERR_INJECT.bit_b     [14:8]   second bit to flip
 ERR_INJECT.double    [16]     flip bit B too
@@ -387,7 +393,8 @@ ERR_INJECT.arm_data  [18]     arm one data injection, reads 0
 A register write takes effect one mesh_clk cycle after the bridge captures it
 in the mesh domain, because the write strobes are registered. A raised limit
 is seen by the grant rule from that cycle on. With CTRL.enable = 0 no new
-request leaves the port buffer, while replays, tag writes and grants continue.
+request enters T1, while replays, tag writes and grants continue. Up to eight
+requests wait, four in the tag's request queue and four in the port buffer.
 
 6.3 Error log
 -------------
@@ -395,7 +402,9 @@ request leaves the port buffer, while replays, tag writes and grants continue.
 A tag error is logged when it is acted on at T4, that is, when it is corrected
 or its way is invalidated. A tag error found by a refused request is not
 logged. A data word is logged every time a bank read or merge finds it
-correctable or uncorrectable. ERR_STATUS bits stay set until written with 1.
+correctable or uncorrectable. A merge decodes every word of its rows, so it
+also logs an error in a word that it overwrites whole. ERR_STATUS bits stay set
+until written with 1.
 ERR_COUNT counts every logged error, several in one cycle included, and stops
 at 0xFFFF in each half. It counts an error one mesh_clk cycle after ERR_STATUS
 records it. Register transfers lie many mesh_clk cycles apart, so a read of
@@ -456,10 +465,13 @@ mesh_rst_n  3 reg_clk cycles, 30 ns          every control flop of the mesh doma
 reg_rst_n   3 reg_clk cycles, 30 ns          the reg side of the register bridge only
 ==========  ===============================  ===============================================
 
-No port accepts a transfer while the logic behind it is in reset. During the
-mesh reset no credit is returned and every valid output and rp_ack is low.
-During reg_rst_n alone rp_ack is low and no transfer starts, while the mesh
-domain and the registers carry on unchanged.
+No port accepts a transfer while the logic behind it is in reset. From the
+third mesh_clk cycle after mesh_rst_n falls until the reset ends, no credit is
+returned and every valid output is low. The mesh stop ignores the slice's
+valid and credit outputs while mesh_rst_n is low. rp_ack is low from the first
+reg_clk rising edge after either reset asserts until a transfer after the
+reset is acknowledged. During reg_rst_n alone no transfer starts, while the
+mesh domain and the registers carry on unchanged.
 
 After the mesh reset the slice returns its rsp_in and dat_in credits at once.
 It initializes the tag macros and the PLRU words in 256 cycles and then returns
@@ -471,7 +483,9 @@ before the reset is discarded, dirty lines included, and the registers return
 to their reset values.
 
 A register transfer cut by either reset is never acknowledged, and the master
-repeats it after the reset. A cut write may already have taken effect. Its
+repeats it after the reset. The master may lower rp_req at the reset or keep it
+high, and a request that is high when the reset ends is carried out as the
+repetition. A cut write may already have taken effect. Its
 repetition has the same result for every register except the ERR_INJECT arm
 bits, which arm again. After reg_rst_n the bridge accepts a transfer in the
 first reg_clk cycle.
@@ -541,9 +555,10 @@ Read during a gap request          A read to a sub-array with a gap request wait
 dat_out credits withheld           A line read waits at the head of the command queue with
                                    everything behind it, barriers included.
 Register write during traffic      A request in the pipeline while the write takes effect
-                                   may see either value. CTRL.slice and CTRL.mem_node
-                                   must be changed only while the slice carries no
-                                   transaction.
+                                   may see either value. CTRL.slice is written only after
+                                   a mesh reset, before the first request, and a later
+                                   write of CTRL keeps its value. CTRL.mem_node may change
+                                   while the slice carries no transaction.
 CLASS_LIMIT below the count        No entry or reservation is taken back. The class gets no
                                    new entry and no grant until it holds fewer entries than
                                    the new limit. Existing reservations are still served.

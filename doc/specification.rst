@@ -380,11 +380,13 @@ writing a stale tag over a newer one (DR-7).
 
 Every bank read corrects single-bit errors and flags double-bit errors. Both
 are logged, and a flagged word sets the poison bit in the header of its beat.
-Corrected data is not written back, and the array is never scrubbed. A merge
+A read does not write corrected data back, and the array is never scrubbed. A
+merge logs the errors of every word of its rows and writes the rows back
+corrected. A merge
 over an uncorrectable word that does not overwrite all eight of its bytes
 writes the word back with the check bits of the merged data XOR a fixed
 pattern that is a double-bit syndrome, so the word still decodes as
-uncorrectable, and logs it (DR-9).
+uncorrectable (DR-9).
 
 3.10 Initialization
 -------------------
@@ -412,8 +414,9 @@ T4     tracker compare, tracker full, class count and limit, log empty, outcome
 =====  ==========================================================================
 
 T1 grants its slot in the order initialization write, tag write, replay (a
-waiting entry or the replay register), new request. CTRL.enable = 0 holds new
-requests in the port buffer while the other sources continue. Tag writes use
+waiting entry or the replay register), new request. With CTRL.enable = 0 no
+new request enters T1 while the other sources continue. Up to eight requests
+then wait, four in the T0 queue and four in the port buffer. Tag writes use
 T1 slots, which is the only loss of request throughput. At admission the op
 reserves one place in the bank command queue and one in the response queue for
 its T4 outcome, and an op that cannot reserve both does not enter T1. No stage
@@ -445,6 +448,12 @@ The tag partition also holds the tracker, the four class logs, the one-entry
 replay register, the response queue toward rsp_out and the request queue
 toward req_out. Each queue feeds a 4-entry port buffer in the top through a
 credit link.
+
+The tag partition's buses that serve several banks or classes are packed as
+follows: t_gap_req bit 4 x bank + sub-array, t_done_valid bit bank,
+t_done_entry bits [6 x bank + 5 : 6 x bank] and t_cfg_class_limit bits
+[8c + 7 : 8c] for class c. t_inj_tag_arm arms one tag error injection on its
+rising edge, with the t_inj_* fields of that cycle.
 
 =================
 5 Data bank
@@ -502,7 +511,13 @@ The bank also raises the gap request once the oldest slot has been held off by
 reads of its sub-array for 15 cycles. The request leaves through the bank's
 output register, so it appears at b_gap_req in the 17th cycle counted from the
 first held-off cycle, 16 cycles after it. This keeps a steady read stream to one
-sub-array from holding a fill in a buffer that is not full.
+sub-array from holding a fill in a buffer that is not full. With a read of its
+sub-array in every cycle, the first held-off cycle of the oldest slot is the
+fourth after its beat 0 is at b_din.
+
+b_inj_arm, high for one cycle with beat 0 of the marked line at b_din, arms one
+data error injection (Apse-SLC interface, section 6.4) with the b_inj_* fields
+of that cycle.
 
 =================
 6 Top data paths
