@@ -53,6 +53,7 @@ module slc_tag_grant
   logic [CLASSES-1:0]                 eligible;
   logic                               choose_found;
   logic [1:0]                         choose_class;
+  logic [1:0]                         candidate;
 
   // ==========================================================================
   // Logs
@@ -79,14 +80,17 @@ module slc_tag_grant
   // Grant rule
   // ==========================================================================
 
-  // Round robin from the class after the last grant
+  // Round robin from the class after the last grant. The candidate is held
+  // in an unsigned 2-bit variable, because a size cast of a signed sum gives
+  // a signed index and classes 2 and 3 then read eligible out of range.
   always_comb begin
     choose_found = 1'b0;
     choose_class = '0;
     for (int offset = CLASSES; offset >= 1; offset--) begin
-      if (eligible[2'(int'(last_grant_q) + offset)]) begin
+      candidate = last_grant_q + 2'(offset);
+      if (eligible[candidate]) begin
         choose_found = 1'b1;
-        choose_class = 2'(int'(last_grant_q) + offset);
+        choose_class = candidate;
       end
     end
   end
