@@ -33,12 +33,14 @@ module slc_tag_mreq_out
 
   logic [DEPTH-1:0][ADDR_BITS-1:0]  addr_q;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_q;
+  logic [DEPTH-1:0]                 valid_q;
   logic                             head_q;
   logic                             tail_q;
-  logic [1:0]                       count_q;
   logic [4:0]                       credits_q;
   logic                             last_write_q;
   logic                             write_ready;
+  logic                             read_blocked;
+  logic                             read_ready;
   logic                             pick_write;
   logic                             send;
   logic                             pop;
@@ -54,31 +56,38 @@ module slc_tag_mreq_out
   // Alternate between MemWrite and MemRead
   // ==========================================================================
 
-  assign write_ready = (count_q != 2'd0);
-  assign pick_write  = write_ready & (~msg_valid | ~last_write_q);
+  // A MemRead waits while the MemWrite of its own entry is queued
+  assign read_blocked = (valid_q[0] & (entry_q[0] == msg_entry)) | (valid_q[1] & (entry_q[1] == msg_entry));
+  assign read_ready   = msg_valid & ~read_blocked;
+
+  assign write_ready = |valid_q;
+  assign pick_write  = write_ready & (~read_ready | ~last_write_q);
 
   // Spend a credit in its arrival cycle, as on the response port
-  assign send        = ((credits_q != '0) | credit) & (write_ready | msg_valid);
+  assign send        = ((credits_q != '0) | credit) & (write_ready | read_ready);
 
   assign pop         = send & pick_write;
   assign msg_take    = send & ~pick_write;
-  assign mw_space    = (count_q != 2'(DEPTH));
+  assign mw_space    = ~&valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      valid_q      <= '0;
       head_q       <= 1'b0;
       tail_q       <= 1'b0;
-      count_q      <= '0;
       credits_q    <= '0;
       last_write_q <= 1'b0;
     end else begin
-      if (mw_push)
-        tail_q <= ~tail_q;
-      if (pop)
-        head_q <= ~head_q;
+      if (mw_push) begin
+        valid_q[tail_q] <= 1'b1;
+        tail_q          <= ~tail_q;
+      end
+      if (pop) begin
+        valid_q[head_q] <= 1'b0;
+        head_q          <= ~head_q;
+      end
       if (send)
         last_write_q <= pick_write;
-      count_q   <= count_q + 2'(mw_push) - 2'(pop);
       credits_q <= credits_q + 5'(credit) - 5'(send);
     end
   end
