@@ -250,8 +250,8 @@ the PLRU bits of the set. Its two beats leave on dat_out in consecutive cycles.
 
 Every allocation pushes exactly one item into the in-order bank command queue.
 The item is a victim read when the chosen way holds a valid dirty line and a
-barrier otherwise. The entry takes no further step until its item leaves the
-head of the queue. Every bank read queued before the allocation, including a
+barrier otherwise. The entry takes no further step until its item issues.
+Every bank read queued before the allocation, including a
 read hit to the way being replaced, therefore reaches the array before any
 data for the entry (review case R-2).
 
@@ -438,7 +438,8 @@ command output register in the same cycle.
 The bank command queue is one in-order queue for all four banks. A line read
 issues only when its two dat_out cycles are free and two dat_out credits are
 held, so at most one line read issues every other cycle. A barrier issues
-without credits. A read to a bank sub-array whose gap request is high waits,
+without credits, and a barrier directly behind a line read issues in the same
+cycle as that read. A read to a bank sub-array whose gap request is high waits,
 and the queue waits behind it.
 
 The tag partition also holds the tracker, the four class logs, the one-entry

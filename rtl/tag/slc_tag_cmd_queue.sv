@@ -62,9 +62,11 @@ module slc_tag_cmd_queue
 
   cmd_item_t                 push_item;
   cmd_item_t                 head;
+  cmd_item_t                 second;
   logic [DEPTH-1:0]          row_write;
   cmd_item_t [DEPTH-1:0]     rows;
   logic [PTR_BITS-1:0]       head_q;
+  logic [PTR_BITS-1:0]       second_q;
   logic [PTR_BITS-1:0]       tail_q;
   logic [PTR_BITS:0]         count_q;
   logic [PTR_BITS:0]         occupancy_q;
@@ -72,6 +74,8 @@ module slc_tag_cmd_queue
   logic                      busy_q;
   logic                      head_valid;
   logic                      head_ok;
+  logic                      head_read;
+  logic                      pair;
   logic                      bypass;
   logic                      enqueue;
   logic                      fire;
@@ -113,6 +117,7 @@ module slc_tag_cmd_queue
   end
 
   assign head       = rows[head_q];
+  assign second     = rows[second_q];
   assign head_valid = (count_q != '0);
 
   // ==========================================================================
@@ -132,8 +137,13 @@ module slc_tag_cmd_queue
   assign place_back = t4_done & ~enqueue;
   assign fire    = (head_ok & ~head.barrier) | bypass;
 
-  assign issue_valid = head_ok & (head.barrier | head.victim);
-  assign issue_entry = head.txnid[ENTRY_BITS-1:0];
+  // A barrier directly behind an issuing line read issues in the same cycle
+  // and takes no issue cycle of its own. Every read ahead of it has then left.
+  assign head_read = head_ok & ~head.barrier & ~head.victim;
+  assign pair      = head_read & (count_q > (PTR_BITS+1)'(1)) & second.barrier;
+
+  assign issue_valid = (head_ok & (head.barrier | head.victim)) | pair;
+  assign issue_entry = (head.barrier | head.victim) ? head.txnid[ENTRY_BITS-1:0] : second.txnid[ENTRY_BITS-1:0];
 
   // Victim writeback request
   logic [7:0] victim_index;
@@ -150,6 +160,7 @@ module slc_tag_cmd_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q      <= '0;
+      second_q    <= PTR_BITS'(1);
       tail_q      <= '0;
       count_q     <= '0;
       occupancy_q <= '0;
@@ -158,10 +169,13 @@ module slc_tag_cmd_queue
     end else begin
       if (enqueue)
         tail_q <= tail_q + 1'b1;
-      if (head_ok)
-        head_q <= head_q + 1'b1;
-      count_q     <= count_q + (PTR_BITS+1)'(enqueue) - (PTR_BITS+1)'(head_ok);
-      occupancy_q <= occupancy_q + (PTR_BITS+1)'(admit) - (PTR_BITS+1)'(place_back) - (PTR_BITS+1)'(head_ok);
+      if (head_ok) begin
+        head_q   <= head_q + 1'b1 + PTR_BITS'(pair);
+        second_q <= second_q + 1'b1 + PTR_BITS'(pair);
+      end
+      count_q     <= count_q + (PTR_BITS+1)'(enqueue) - (PTR_BITS+1)'(head_ok) - (PTR_BITS+1)'(pair);
+      occupancy_q <= occupancy_q + (PTR_BITS+1)'(admit) - (PTR_BITS+1)'(place_back) - (PTR_BITS+1)'(head_ok)
+                     - (PTR_BITS+1)'(pair);
       credits_q   <= credits_q + 5'(dout_credit) - (fire ? 5'd2 : 5'd0);
       busy_q      <= fire;
     end
