@@ -120,7 +120,7 @@ rumur for the protocol models.
 |---|---|
 | `bash .ci/run` | CI (passed in about 20 minutes on a clean clone at commit 0ca1f8c at JOBS=8; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
-| `make xcheck` | Icarus four-state run: no control output unknown after reset |
+| `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make -C flow route-LEVEL` | the flow of one level through detailed routing; stages rerun when the content of their inputs changes |
 | `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing, the scan-input proof, scan shift and the latency table on final netlists (run step by step for runs R11 and T7, not yet in one go) |
@@ -258,6 +258,10 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
+- The four-state check fails on this RTL: refused requests of classes 2
+  and 3 are never granted, because the class round robin in slc_tag_grant
+  indexes its eligible classes with a signed 2-bit cast, which reads out of
+  range in Icarus. With that index unsigned the check passes.
 - slc_top is not signed off. Run T14 b is SIGNOFF OPEN (27 checks pass):
   hold -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into
   its chain neighbour u_data_in.input_beat[1]/SI, and three dat_in_flit
