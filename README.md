@@ -258,10 +258,6 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- The four-state check fails on this RTL: refused requests of classes 2
-  and 3 are never granted, because the class round robin in slc_tag_grant
-  indexes its eligible classes with a signed 2-bit cast, which reads out of
-  range in Icarus. With that index unsigned the check passes.
 - slc_top is not signed off. Run T14 b is SIGNOFF OPEN (27 checks pass):
   hold -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into
   its chain neighbour u_data_in.input_beat[1]/SI, and three dat_in_flit
