@@ -512,13 +512,15 @@ New request, class log not empty   A request that needs an entry is refused whil
                                    log is not empty, also when an entry is free, so logged
                                    requesters are granted first in log order. A read hit is
                                    served.
-Two granted requests, one set      The first to reach T4 while no active entry holds the set
-                                   is handled, and the other becomes a waiting entry. The
-                                   order in which waiting entries of one set are replayed
-                                   is free. Each keeps its entry and is handled in turn.
-Granted request, set busy          It waits in its reserved entry and is replayed once no
-                                   active entry holds the set. Meanwhile requests to the set
-                                   that are not granted are refused.
+Two granted requests, one set      The first to reach T4 while no entry holds the set is
+                                   handled, and the other becomes a waiting entry. Waiting
+                                   entries of one set are replayed in the order in which
+                                   they reached T4. Each keeps its entry and is handled in
+                                   turn.
+Granted request, set busy          It waits in its reserved entry, also behind entries that
+                                   are only waiting, and is replayed once every entry that
+                                   held the set before it is released. Meanwhile requests to
+                                   the set that are not granted are refused.
 RetryAck and CreditGrant           The CreditGrant that answers a refusal never leaves
                                    before that refusal's RetryAck.
 Grants of one class                CreditGrants of one class follow the order in which its

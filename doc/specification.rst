@@ -354,11 +354,15 @@ class that holds no entry is granted as soon as an entry is free (DR-1).
 A request with the granted bit set and a reservation for its src and class is
 never refused. It is handled as follows:
 
-* A read hit on a set that no active entry holds is served, and its
+* A read hit on a set that no allocated entry holds is served, and its
   reservation is returned.
-* If an active entry holds its set, the reserved entry becomes allocated in
-  the waiting state. It is replayed into T1 once no active entry holds the set,
-  and at its T4 it is handled again as a granted request, which may wait again.
+* If an allocated entry, active or waiting, holds its set, the reserved entry
+  becomes allocated in the waiting state behind the newest entry of that set.
+  It is replayed into T1 once that entry is released, so the entries of one
+  set are handled in the order in which they reached T4. At its T4 the
+  replay is handled again as a granted request. The entries waiting behind
+  it do not block it, but a tag correction or invalidation can make it wait
+  again.
 * Otherwise it takes its reserved entry as an ordinary allocation.
 
 3.9 Errors

@@ -323,6 +323,7 @@ module slc_tag
   logic [N-1:0]          active;
   logic [N-1:0]          reserved;
   logic [N-1:0]          wb_pending;
+  logic [N-1:0]          tail;
   logic [N-1:0]          free_onehot;
   logic [ENTRY_BITS-1:0] free_index;
   logic                  free_any;
@@ -338,6 +339,7 @@ module slc_tag
   logic [N-1:0]          wait_vec;
   logic [N-1:0]          release_vec;
   logic [N-1:0]          hold_vec;
+  logic [N-1:0]          link_vec;
   logic [2:0]            write_way;
   logic                  write_hit;
   logic                  write_dirty_hit;
@@ -386,6 +388,7 @@ module slc_tag
     .active               (active),
     .reserved             (reserved),
     .wb_pending           (wb_pending),
+    .tail                 (tail),
     .free_onehot          (free_onehot),
     .free_index           (free_index),
     .free_any             (free_any),
@@ -402,6 +405,7 @@ module slc_tag
     .wait_vec             (wait_vec),
     .release_vec          (release_vec),
     .hold_vec             (hold_vec),
+    .link_vec             (link_vec),
     .write_way            (write_way),
     .write_hit            (write_hit),
     .write_dirty_hit      (write_dirty_hit),
@@ -469,6 +473,7 @@ module slc_tag
     .active          (active),
     .reserved        (reserved),
     .wb_pending      (wb_pending),
+    .tail            (tail),
     .free_onehot     (free_onehot),
     .free_index      (free_index),
     .free_any        (free_any),
@@ -477,6 +482,7 @@ module slc_tag
     .wait_vec        (wait_vec),
     .release_vec     (release_vec),
     .hold_vec        (hold_vec),
+    .link_vec        (link_vec),
     .t4_set          (t4_set),
     .t4_tag          (t4_tag),
     .t4_src          (t4_src),

@@ -36,6 +36,7 @@ module slc_tag_decide
   input  logic [TRACKER_ENTRIES-1:0] active,
   input  logic [TRACKER_ENTRIES-1:0] reserved,
   input  logic [TRACKER_ENTRIES-1:0] wb_pending,
+  input  logic [TRACKER_ENTRIES-1:0] tail,
   input  logic [TRACKER_ENTRIES-1:0] free_onehot,
   input  logic [ENTRY_BITS-1:0]      free_index,
   input  logic                       free_any,
@@ -58,6 +59,7 @@ module slc_tag_decide
   output logic [TRACKER_ENTRIES-1:0] wait_vec,
   output logic [TRACKER_ENTRIES-1:0] release_vec,
   output logic [TRACKER_ENTRIES-1:0] hold_vec,
+  output logic [TRACKER_ENTRIES-1:0] link_vec,
   output logic [2:0]                 write_way,
   output logic                       write_hit,
   output logic                       write_dirty_hit,
@@ -134,26 +136,50 @@ module slc_tag_decide
 
   logic                       prev_any_q;
   logic                       prev_active_q;
+  logic                       prev_tail_q;
   logic [ENTRY_BITS-1:0]      prev_index_q;
+  logic [TRACKER_ENTRIES-1:0] prev_onehot;
   logic [TRACKER_ENTRIES-1:0] active_match;
+  logic [TRACKER_ENTRIES-1:0] tail_match;
+  logic [TRACKER_ENTRIES-1:0] tail_vec;
+  logic [TRACKER_ENTRIES-1:0] blocker_match;
   logic                       prev_hit_any;
   logic                       prev_hit_active;
+  logic                       prev_hit_tail;
+  logic                       blocker_prev;
   logic                       busy_any;
   logic                       busy_active;
+  logic                       busy_granted;
   logic [ENTRY_BITS-1:0]      match_index;
 
   // An entry written by last cycle's T4 is not in the registered compare
   assign prev_hit_any    = t4_same_prev & prev_any_q;
   assign prev_hit_active = t4_same_prev & prev_active_q;
+  assign prev_hit_tail   = t4_same_prev & prev_tail_q;
   assign active_match    = set_match & active;
   assign busy_any        = (|(set_match & allocated)) | prev_hit_any;
   assign busy_active     = (|active_match) | prev_hit_active;
 
-  // At most one active entry holds a set
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      prev_onehot[entry] = (prev_index_q == ENTRY_BITS'(entry));
+    end
+  end
+
+  // Entries of one set form a queue in the order they joined it. A granted
+  // request waits behind the newest one, and a replay, which already is at
+  // the head, waits only for an active entry.
+  assign tail_match    = set_match & allocated & tail;
+  assign tail_vec      = tail_match | ({TRACKER_ENTRIES{prev_hit_tail}} & prev_onehot);
+  assign busy_granted  = t4_is_replay ? busy_active : busy_any;
+  assign blocker_match = t4_is_replay ? active_match : tail_match;
+  assign blocker_prev  = t4_is_replay ? prev_hit_active : prev_hit_tail;
+
+  // At most one active entry and one newest entry per set
   always_comb begin
     match_index = '0;
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      match_index = match_index | ({ENTRY_BITS{active_match[entry]}} & ENTRY_BITS'(entry));
+      match_index = match_index | ({ENTRY_BITS{blocker_match[entry]}} & ENTRY_BITS'(entry));
     end
   end
 
@@ -206,7 +232,7 @@ module slc_tag_decide
   assign o_refuse     = ordinary & ~o_invalidate & ~o_correct & ~o_alloc & ~o_serve;
 
   // Granted requests and replays wait rather than being refused
-  assign g_go         = granted & ~busy_active;
+  assign g_go         = granted & ~busy_granted;
   assign g_invalidate = g_go & err_u & ~fix_busy;
   assign g_correct    = g_go & err_c & ~fix_busy;
   assign g_alloc      = g_go & clean & needs_entry;
@@ -239,12 +265,13 @@ module slc_tag_decide
                          | ({TRACKER_ENTRIES{bad & resv_ok}} & resv_live)
                          | ({TRACKER_ENTRIES{tagw_release}} & entry_onehot);
   assign hold_vec        = {TRACKER_ENTRIES{tagw_hold}} & entry_onehot;
+  assign link_vec        = {TRACKER_ENTRIES{g_wait & ~t4_is_replay}} & tail_vec;
   assign write_way       = t4_hit ? t4_hit_way : t4_victim_way;
   assign write_hit       = t4_hit;
   assign write_dirty_hit = t4_hit & t4_hit_dirty;
   assign write_wb        = ~t4_hit & t4_victim_wb;
-  assign write_blocker   = prev_hit_active ? prev_index_q : match_index;
-  assign write_ready     = ~busy_active;
+  assign write_blocker   = blocker_prev ? prev_index_q : match_index;
+  assign write_ready     = ~busy_granted;
   assign rel_valid       = g_serve | g_invalidate | (bad & resv_ok) | tagw_release;
   assign rel_index       = tag_write ? t4_entry : own_index;
 
@@ -252,9 +279,11 @@ module slc_tag_decide
     if (!rst_n) begin
       prev_any_q    <= 1'b0;
       prev_active_q <= 1'b0;
+      prev_tail_q   <= 1'b0;
     end else begin
       prev_any_q    <= alloc | g_wait;
       prev_active_q <= alloc;
+      prev_tail_q   <= (alloc | g_wait) & ~t4_is_replay;
     end
   end
 

@@ -27,6 +27,7 @@ module slc_tag_entry
   input  logic                       write_wb,
   input  logic [ENTRY_BITS-1:0]      write_blocker,
   input  logic                       write_ready,
+  input  logic                       linked,
 
   // Grant reservation
   input  logic                       reserve,
@@ -54,6 +55,7 @@ module slc_tag_entry
   output logic                       msg_dcomp,
   output logic                       comp_release,
   output logic                       wb_pending,
+  output logic                       is_tail,
 
   // Fields
   output logic [7:0]                 set,
@@ -84,6 +86,7 @@ module slc_tag_entry
   logic [3:0]            state_next;
   logic                  ready_q;
   logic                  wb_q;
+  logic                  tail_q;
   logic [ENTRY_BITS-1:0] blocker_q;
   logic                  dirty_hit_q;
   logic                  woken;
@@ -207,7 +210,7 @@ module slc_tag_entry
   end
 
   // ==========================================================================
-  // Wake-up and writeback flags
+  // Wake-up, queue and writeback flags
   // ==========================================================================
 
   always_comb begin
@@ -226,6 +229,15 @@ module slc_tag_entry
       ready_q <= 1'b0;
     else if ((state_q == WAIT) & woken)
       ready_q <= 1'b1;
+  end
+
+  // Newest entry of its set until a granted request waits behind it. A replay
+  // keeps its place, so only an entry that joins from FREE or RESV takes it.
+  always_ff @(posedge clk) begin
+    if ((alloc | wait_start) & (state_q != REPLAY))
+      tail_q <= 1'b1;
+    else if (linked)
+      tail_q <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -252,5 +264,6 @@ module slc_tag_entry
   assign msg_dcomp      = (state_q == DCOMP);
   assign comp_release   = (state_q == HOLD) & comp;
   assign wb_pending     = wb_q;
+  assign is_tail        = tail_q;
 
 endmodule
