@@ -373,8 +373,10 @@ compare. A tag error is acted on at T4 only when the request would be served
 or allocated and its set is not in flight. A correctable error in any way then
 causes a correction tag write of the corrected word, and the request is
 replayed from a one-entry replay register. If that register is busy, or an
-earlier correction or invalidation is still waiting for its T1 slot, the
-request is refused and nothing is written. A granted request is never refused.
+earlier correction or invalidation is still waiting for its T1 slot or was
+written to the same set in the two cycles before the request's T4, after its
+own tag read, the request is refused and nothing is written. A granted
+request is never refused.
 It waits in its reserved entry instead, and after a correction it is replayed
 from there. An uncorrectable error causes an invalidation tag write of
 that way (valid 0 with good check bits), is logged, and answers the requester

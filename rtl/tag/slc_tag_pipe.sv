@@ -362,6 +362,7 @@ module slc_tag_pipe
   pipe_op_t t2_op_q;
   logic     t3_valid_q;
   logic [6:0] t3_plru_q;
+  logic     t3_fixed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,9 +375,10 @@ module slc_tag_pipe
   end
 
   always_ff @(posedge clk) begin
-    t2_op_q   <= t1_op;
-    t3_op_q   <= t2_op_q;
-    t3_plru_q <= plru_read_data[{t2_op_q.set[1:0], 4'd0} +: 7];
+    t2_op_q    <= t1_op;
+    t3_op_q    <= t2_op_q;
+    t3_plru_q  <= plru_read_data[{t2_op_q.set[1:0], 4'd0} +: 7];
+    t3_fixed_q <= fix_go & (fix_set_q == t2_op_q.set);
   end
 
   // ==========================================================================
@@ -471,6 +473,7 @@ module slc_tag_pipe
   logic [6:0] t4_err_syndrome_q;
   logic       t4_same_prev_q;
   logic       t4_may_alloc_q;
+  logic       t4_fixed_q;
   logic       use_b;
 
   always_ff @(posedge clk) begin
@@ -500,6 +503,7 @@ module slc_tag_pipe
     t4_err_word_q     <= err_u ? 34'd0 : way_corrected[err_way];
     t4_same_prev_q    <= (t3_op_q.set == t4_op_q.set);
     t4_may_alloc_q    <= t3_valid_q & t3_op_q.is_req & needs_entry;
+    t4_fixed_q        <= t3_fixed_q | (fix_go & (fix_set_q == t3_op_q.set));
   end
 
   // Pick the alternative whose base matches what the previous op wrote
@@ -566,7 +570,9 @@ module slc_tag_pipe
       replay_op_q <= t4_op_q;
   end
 
-  assign fix_busy    = fix_valid_q;
+  // A fix written to the set after the op's own tag read, in its T2 or T3,
+  // leaves the op with the old word, so it counts as a pending fix
+  assign fix_busy    = fix_valid_q | t4_fixed_q;
   assign replay_busy = replay_valid_q;
 
   // ==========================================================================
