@@ -25,12 +25,25 @@ module slc_tb_credit_sink
   int          owed            = 0;
   int          restart         = 0;
   longint      flits           = 0;
+  int          delay_min       = 0;
+  int          delay_max       = 0;
+  longint      now             = 0;
+  longint      due [$];
   bench_random rng             = new(64'h51);
 
   function automatic void configure(int credits, int stall, logic [63:0] seed);
     initial_credits = credits;
     stall_percent   = stall;
     rng             = new(seed);
+    delay_min       = 0;
+    delay_max       = 0;
+  endfunction
+
+  // Each used credit comes back this many cycles after its flit, or later
+  // while withheld
+  function automatic void return_delay(int low, int high);
+    delay_min = low;
+    delay_max = high;
   endfunction
 
   initial
@@ -41,8 +54,11 @@ module slc_tb_credit_sink
       held    = 0;
       owed    = 0;
       restart = START_DELAY;
+      due.delete();
       credit <= 1'b0;
     end else begin
+      now++;
+
       // Initial credits wait until the slice counters have left reset
       if (restart > 0) begin
         restart--;
@@ -55,8 +71,20 @@ module slc_tb_credit_sink
         if (held == 0)
           bench_fail($sformatf("%s flit sent without a credit", NAME));
         held--;
-        owed++;
         flits++;
+        if (delay_max > 0)
+          due.push_back(now + rng.range(delay_min, delay_max));
+        else
+          owed++;
+      end
+
+      for (int i = 0; i < due.size(); ) begin
+        if (due[i] <= now) begin
+          owed++;
+          due.delete(i);
+        end else begin
+          i++;
+        end
       end
 
       if (owed > 0 && !withhold && !(stall_percent > 0 && rng.chance(stall_percent))) begin
