@@ -17,10 +17,12 @@ module slc_tb_checker
   input  logic                 req_in_valid,
   input  logic                 req_in_credit,
   input  logic                 req_out_valid,
+  input  logic [REQ_W-1:0]     req_out_flit,
   input  logic                 rsp_in_credit,
   input  logic                 rsp_out_valid,
   input  logic [RSP_W-1:0]     rsp_out_flit,
   input  logic                 dat_in_valid,
+  input  logic [DAT_IN_W-1:0]  dat_in_flit,
   input  logic                 dat_in_credit,
   input  logic                 dat_out_valid,
   input  logic [DAT_OUT_W-1:0] dat_out_flit
@@ -45,6 +47,19 @@ module slc_tb_checker
   longint        window_rsp_out    = 0;
   longint        retry_acks        = 0;
   longint        window_idle [$];
+
+  // Writebacks and fills of each entry on req_out, dat_out and dat_in
+  int            victim_lines [64];
+  int            victim_requests [64];
+  longint        victim_beat_cycle [64];
+  longint        fill_requested [64];
+
+  initial
+    for (int entry = 0; entry < 64; entry++) begin
+      victim_lines[entry]    = 0;
+      victim_requests[entry] = 0;
+      fill_requested[entry]  = -1;
+    end
 
   function automatic bit in_window();
     return cycle >= window_start && cycle < window_end;
@@ -81,6 +96,11 @@ module slc_tb_checker
     // Outputs in the cycles after a reset assertion are not judged
     if (!mesh_rst_n || link_reset) begin
       beat0_pending = 0;
+      for (int entry = 0; entry < 64; entry++) begin
+        victim_lines[entry]    = 0;
+        victim_requests[entry] = 0;
+        fill_requested[entry]  = -1;
+      end
     end else begin
       // The two beats of a line leave back to back
       if (beat0_pending) begin
@@ -106,6 +126,45 @@ module slc_tb_checker
           bench_fail($sformatf("dat_out header %h has reserved bits or an unknown opcode", beat.header));
         if (beat.header.src != slc_ref_model::slice_node())
           bench_fail($sformatf("dat_out src %0d, the slice is node %0d", beat.header.src, slc_ref_model::slice_node()));
+      end
+
+      // MemWrite of an entry leaves before its MemRead. Victim beats without
+      // their MemWrite, or a MemWrite while the entry waits for its fill,
+      // break that order.
+      if (dat_out_valid) begin
+        dat_out_flit_t beat;
+        beat = dat_out_flit_t'(dat_out_flit);
+        if (beat.header.opcode == DAT_WRITE_DATA && beat.header.beat && beat.header.txnid < 64) begin
+          victim_lines[beat.header.txnid]++;
+          victim_beat_cycle[beat.header.txnid] = cycle;
+        end
+      end
+
+      if (req_out_valid) begin
+        req_flit_t req;
+        int        entry;
+        req   = req_flit_t'(req_out_flit);
+        entry = int'(req.txnid);
+        if (entry < 64) begin
+          if (req.opcode == OP_MEM_READ) begin
+            if (victim_lines[entry] > victim_requests[entry])
+              bench_fail($sformatf("req_out order: MemRead of entry %0d before the MemWrite of its dirty victim, whose beats left on dat_out in cycles %0d and %0d",
+                                   entry, victim_beat_cycle[entry] - 1, victim_beat_cycle[entry]));
+            fill_requested[entry] = cycle;
+          end else if (req.opcode == OP_MEM_WRITE) begin
+            if (fill_requested[entry] >= 0)
+              bench_fail($sformatf("req_out order: MemWrite of entry %0d after the MemRead that the entry sent in cycle %0d",
+                                   entry, fill_requested[entry]));
+            victim_requests[entry]++;
+          end
+        end
+      end
+
+      if (dat_in_valid) begin
+        dat_in_flit_t beat;
+        beat = dat_in_flit_t'(dat_in_flit);
+        if (beat.header.beat && beat.header.txnid < 64)
+          fill_requested[beat.header.txnid] = -1;
       end
 
       if (rsp_out_valid) begin
