@@ -41,6 +41,7 @@ module slc_tb_reg_master
   longint        edges          = 0;
   longint        start_edge     = 0;
   longint        timeout_edges  = 400;
+  realtime       last_rise      = -1.0;
 
   function automatic void start(bit write_access, logic [15:0] address, logic [31:0] data);
     if (busy)
@@ -60,6 +61,17 @@ module slc_tb_reg_master
     rp_addr  = '0;
     rp_wdata = '0;
   end
+
+  // rp_ack is a reg_clk output, so it changes only in the time step of a
+  // rising edge, resets included. Changes before the first edge are
+  // power-up values.
+  always @(posedge reg_clk)
+    last_rise = $realtime;
+
+  always @(rp_ack)
+    if (last_rise >= 0.0 && $realtime != last_rise)
+      bench_fail($sformatf("rp_ack changed to %0d at %.3f ns, %.3f ns after the reg_clk edge at %.3f ns, not at a reg_clk edge (mesh_rst_n %0d reg_rst_n %0d)",
+                           rp_ack, $realtime, $realtime - last_rise, last_rise, mesh_rst_n, reg_rst_n));
 
   always @(posedge reg_clk) begin
     bit in_reset;
