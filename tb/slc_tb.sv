@@ -213,10 +213,12 @@ module slc_tb;
     .req_in_valid  (req_in_valid),
     .req_in_credit (req_in_credit),
     .req_out_valid (req_out_valid),
+    .req_out_flit  (req_out_flit),
     .rsp_in_credit (rsp_in_credit),
     .rsp_out_valid (rsp_out_valid),
     .rsp_out_flit  (rsp_out_flit),
     .dat_in_valid  (dat_in_valid),
+    .dat_in_flit   (dat_in_flit),
     .dat_in_credit (dat_in_credit),
     .dat_out_valid (dat_out_valid),
     .dat_out_flit  (dat_out_flit)
@@ -2243,6 +2245,384 @@ module slc_tb;
   endtask
 
   // ==========================================================================
+  // replay_wait
+  // ==========================================================================
+
+  // Eight requesters keep one set busy with ten lines, so at most seven
+  // entries are ahead of a waiting resend. Each holds the set for well under
+  // 150 cycles with memory answering within 30, hence the bound.
+  // Read data, DBIDResp or Error
+  function automatic longint answer_cycle(tile_op op);
+    if (op.error_seen)
+      return op.t_done;
+    return op.is_read() ? op.t_data : op.t_dbid;
+  endfunction
+
+  function automatic bit answered(tile_op op);
+    return op.error_seen || answer_cycle(op) >= op.t_send;
+  endfunction
+
+  task automatic test_replay_wait();
+    localparam int TRAFFIC    = 4000;
+    localparam int WAIT_BOUND = 1200;
+    line_t  lines [$];
+    tile_op resends [$];
+    bit     counted [int];
+    tile_op live [$];
+    int     set;
+    int     longest;
+    longint stop;
+
+    u_memory.configure(2, 30, 2, 30, 71);
+    power_on();
+    configure();
+    u_tiles.set_tiles('{9, 27});
+    set = 8'h3C;
+    for (int i = 0; i < 10; i++)
+      lines.push_back(fresh_line(set));
+
+    stop = cycle + TRAFFIC;
+    while (cycle < stop) begin
+      @(posedge mesh_clk);
+      for (int i = 0; i < live.size(); ) begin
+        tile_op op;
+        op = live[i];
+        if (op.granted && !counted.exists(op.id)) begin
+          counted[op.id] = 1;
+          resends.push_back(op);
+        end
+        if (op.granted && op.state == OP_SENT && cycle - op.t_send > WAIT_BOUND) begin
+          int later;
+          later = 0;
+          foreach (resends[k])
+            if (resends[k].t_send > op.t_send && answered(resends[k]))
+              later++;
+          bench_fail($sformatf("granted resend not handled in turn: %s resent in cycle %0d unanswered after %0d cycles (bound %0d), while %0d granted resends to set %02h sent after it were answered",
+                               op.describe(), op.t_send, cycle - op.t_send, WAIT_BOUND, later, set));
+        end
+        if (op.finished())
+          live.delete(i);
+        else
+          i++;
+      end
+      while (u_tiles.free_slots() > 0) begin
+        line_t line;
+        line = lines[rng.below(lines.size())];
+        case (rng.below(3))
+          0:       live.push_back(read_line(-1, 0, line));
+          1:       live.push_back(write_full(-1, 0, line, fresh_data()));
+          default: live.push_back(write_partial(-1, 0, line, fresh_data(), random_be()));
+        endcase
+      end
+    end
+    wait_idle();
+    longest = 0;
+    foreach (resends[i])
+      if (answer_cycle(resends[i]) - resends[i].t_send > longest)
+        longest = int'(answer_cycle(resends[i]) - resends[i].t_send);
+    $display("replay_wait: %0d granted resends to set %02h, the longest answered %0d cycles after its resend",
+             resends.size(), set, longest);
+    expect_true(resends.size() > 100, $sformatf("only %0d granted resends to one busy set", resends.size()));
+  endtask
+
+  // ==========================================================================
+  // writeback_order
+  // ==========================================================================
+
+  // Eight misses evict dirty victims at once while req_out holds one credit,
+  // so MemWrites and MemReads of different entries queue for the link. The
+  // order of each entry is judged by the checker.
+  task automatic test_writeback_order();
+    int     sets [8];
+    longint writebacks;
+    int     dirty_victims;
+
+    u_req_out_sink.configure(1, 0, 64'h3A1);
+    u_memory.configure(20, 60, 20, 60, 73);
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    for (int i = 0; i < 8; i++)
+      sets[i] = 8'h19 + 8'(29 * i);
+
+    // Every way dirty
+    for (int way = 0; way < WAYS; way++) begin
+      for (int i = 0; i < 8; i++) begin
+        line_t line;
+        line = fresh_line(sets[i]);
+        void'(slc_ref_model::cache_access(line, 1));
+        void'(write_full(nodes[i], 0, line, fresh_data()));
+      end
+      wait_idle();
+    end
+
+    writebacks    = u_memory.write_count;
+    dirty_victims = 0;
+    u_req_out_sink.return_delay(1, 30);
+    for (int round = 0; round < 6; round++) begin
+      u_req_out_sink.withhold = 1;
+      for (int i = 0; i < 8; i++) begin
+        line_t                         line;
+        slc_ref_model::access_result_t expected;
+        int                            kind;
+        line = fresh_line(sets[i]);
+        kind = (i + round) % 3;
+        case (kind)
+          0:       void'(read_line(nodes[i], 1, line));
+          1:       void'(write_full(nodes[i], 1, line, fresh_data()));
+          default: void'(write_partial(nodes[i], 1, line, fresh_data(), random_be()));
+        endcase
+        expected = slc_ref_model::cache_access(line, kind != 0);
+        if (expected.victim_dirty)
+          dirty_victims++;
+      end
+      run(rng.range(30, 130));
+      u_req_out_sink.withhold = 0;
+      wait_idle();
+      run(40);
+    end
+    expect_true(dirty_victims == 48 && u_memory.write_count - writebacks == 48,
+                $sformatf("%0d dirty victims expected and %0d written back, not 48",
+                          dirty_victims, u_memory.write_count - writebacks));
+    u_req_out_sink.configure(8, 0, 64'h51);
+  endtask
+
+  // ==========================================================================
+  // tag_error_once
+  // ==========================================================================
+
+  // One error, one action: ERR_COUNT counts it once and at most one requester
+  // receives Error
+  task automatic expect_one_action(tile_op ops [$], bit uncorrectable, string step);
+    logic [31:0] count;
+    int          errors;
+    string       answered;
+    string       kind;
+    kind     = uncorrectable ? "uncorrectable" : "correctable";
+    errors   = 0;
+    answered = "";
+    foreach (ops[i]) begin
+      errors += ops[i].error_seen;
+      if (ops[i].error_seen)
+        answered = {answered, $sformatf(" op %0d", ops[i].id)};
+    end
+    reg_read(REG_ERR_COUNT, count);
+    if (count !== (uncorrectable ? 32'h0001_0000 : 32'h0000_0001) || errors != int'(uncorrectable))
+      bench_fail($sformatf("one %s tag error acted on more than once, %s: ERR_COUNT %08h, %0d Error responses%s",
+                           kind, step, count, errors, answered));
+  endtask
+
+  function automatic logic [31:0] tag_injection(bit uncorrectable, int bit_a);
+    int bit_b;
+    bit_b = (bit_a + 11) % 34;
+    return (32'h1 << 17) | (32'(uncorrectable) << 16) | (32'(bit_b) << 8) | 32'(bit_a);
+  endfunction
+
+  task automatic test_tag_error_once();
+    int     set;
+    tile_op pair [$];
+
+    u_memory.configure(20, 40, 20, 40, 75);
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    clear_errors();
+    set = 8'h08;
+
+    // A reads the line whose tag the fill wrote with the flip, B another line
+    // of the set one to five cycles later
+    for (int uncorrectable = 0; uncorrectable < 2; uncorrectable++)
+      for (int gap = 1; gap <= 5; gap++)
+        for (int cached = 0; cached < 2; cached++) begin
+          line_t  broken;
+          line_t  other;
+          tile_op op;
+          tile_op first;
+          tile_op second;
+          set    = (set + 23) % SETS;
+          other  = fresh_line(set);
+          broken = fresh_line(set);
+          if (cached) begin
+            op = read_line(nodes[0], 0, other);
+            wait_done(op);
+          end
+          reg_write(REG_ERR_INJECT, tag_injection(uncorrectable, 2 * gap + cached));
+          op = read_line(nodes[0], 0, broken);
+          wait_done(op);
+          wait_idle();
+          reg_write(REG_ERR_COUNT, '0);
+
+          first  = read_line(nodes[1], 1, broken);
+          second = read_line(nodes[2], 2, other);
+          second.spacing     = gap;
+          first.allow_error  = 1;
+          second.allow_error = 1;
+          wait_idle();
+          expect_true(second.t_first_send == first.t_first_send + gap,
+                      $sformatf("reads sent %0d cycles apart, not %0d", second.t_first_send - first.t_first_send, gap));
+          if (uncorrectable)
+            slc_ref_model::line_dropped(broken);
+          pair.delete();
+          pair.push_back(first);
+          pair.push_back(second);
+          expect_one_action(pair, uncorrectable,
+                            $sformatf("reads %0d cycles apart, the second to %s", gap,
+                                      cached ? "a cached line" : "a new line"));
+          expect_true(uncorrectable || !u_memory.read_cycle.exists(broken) || u_memory.read_cycle[broken] < first.t_send,
+                      "a corrected tag did not hit");
+        end
+
+    // Granted requests wait on the set while the fill of its holder writes
+    // the flipped tag, and are replayed one behind the other
+    u_memory.configure(300, 300, 20, 40, 76);
+    for (int uncorrectable = 0; uncorrectable < 2; uncorrectable++)
+      for (int round = 0; round < 2; round++) begin
+        tile_op holder;
+        tile_op waiting [$];
+        line_t  line;
+        set    = (set + 23) % SETS;
+        line   = fresh_line(set);
+        reg_write(REG_ERR_COUNT, '0);
+        holder = read_line(nodes[0], 0, line);
+        run(20);
+        for (int i = 0; i < 3; i++) begin
+          tile_op op;
+          op = read_line(nodes[1 + i], 1 + i, (round == 1 && i == 0) ? line : fresh_line(set));
+          op.allow_error = 1;
+          waiting.push_back(op);
+        end
+        foreach (waiting[i])
+          wait_granted(waiting[i]);
+        reg_write(REG_ERR_INJECT, tag_injection(uncorrectable, 5 + round));
+        wait_idle();
+        if (uncorrectable)
+          slc_ref_model::line_dropped(line);
+        expect_one_action(waiting, uncorrectable,
+                          $sformatf("three granted reads waiting on set %02h, round %0d", set, round));
+      end
+    clear_errors();
+  endtask
+
+  // ==========================================================================
+  // miss_stream
+  // ==========================================================================
+
+  // A read miss takes a request slot and a tag write slot, so a stream of
+  // them is accepted at 0.5 a cycle, and its fills and fill forwards carry
+  // one line every two cycles on dat_in and dat_out
+  task automatic test_miss_stream();
+    localparam int  STREAM_WINDOW = 4000;
+    localparam real RATE_BAR      = 0.49;
+    localparam real GBPS_BAR      = 31.0;
+    tile_op window_ops [$];
+    int     set;
+    int     stream_tiles [$];
+    longint start;
+    longint stop;
+    longint accepted;
+    longint dat_in_beats;
+    longint dat_out_beats;
+    real    rate;
+    real    dat_in_gbps;
+    real    dat_out_gbps;
+
+    u_req_out_sink.configure(16, 0, 64'h3B1);
+    u_rsp_out_sink.configure(16, 0, 64'h3B2);
+    u_dat_out_sink.configure(16, 0, 64'h3B3);
+    u_memory.configure(2, 2, 2, 2, 77);
+    power_on();
+    configure();
+    for (int tile = 0; tile < 16; tile++)
+      stream_tiles.push_back(2 + 4 * tile);
+    u_tiles.set_tiles(stream_tiles);
+
+    // Every way of every set clean
+    set = 0;
+    for (int i = 0; i < SETS * WAYS; i++) begin
+      while (u_tiles.waiting.size() >= 4)
+        @(posedge mesh_clk);
+      void'(read_line(-1, 0, fresh_line(set)));
+      set = (set + 37) % SETS;
+    end
+    wait_idle();
+
+    start         = cycle + 500;
+    stop          = start + STREAM_WINDOW;
+    dat_in_beats  = 0;
+    dat_out_beats = 0;
+    while (cycle < stop) begin
+      @(posedge mesh_clk);
+      if (cycle >= start) begin
+        dat_in_beats  += dat_in_valid;
+        dat_out_beats += dat_out_valid;
+      end
+      while (u_tiles.waiting.size() < 4) begin
+        window_ops.push_back(read_line(-1, 0, fresh_line(set)));
+        set = (set + 37) % SETS;
+      end
+    end
+    wait_idle();
+
+    accepted = 0;
+    foreach (window_ops[i])
+      if (window_ops[i].t_send >= start && window_ops[i].t_send < stop)
+        accepted++;
+    rate         = accepted / real'(STREAM_WINDOW);
+    dat_in_gbps  = dat_in_beats * 32.0 / (STREAM_WINDOW * mesh_period);
+    dat_out_gbps = dat_out_beats * 32.0 / (STREAM_WINDOW * mesh_period);
+    $display("miss_stream: %0d read misses accepted in %0d cycles (%.3f a cycle), dat_in %.1f GB/s, dat_out %.1f GB/s, %0d RetryAck in the run",
+             accepted, STREAM_WINDOW, rate, dat_in_gbps, dat_out_gbps, u_checker.retry_acks);
+    expect_true(rate >= RATE_BAR && dat_in_gbps >= GBPS_BAR && dat_out_gbps >= GBPS_BAR,
+                $sformatf("read miss stream below its rate: %.3f requests accepted a cycle (at least %.2f), dat_in %.1f GB/s and dat_out %.1f GB/s (at least %.0f)",
+                          rate, RATE_BAR, dat_in_gbps, dat_out_gbps, GBPS_BAR));
+    u_req_out_sink.configure(8, 0, 64'h51);
+    u_rsp_out_sink.configure(8, 0, 64'h51);
+    u_dat_out_sink.configure(8, 0, 64'h51);
+  endtask
+
+  // ==========================================================================
+  // ack_edge
+  // ==========================================================================
+
+  // One reset alone asserted at points across a reg_clk period while a read
+  // holds rp_ack high. The register master judges every rp_ack change
+  // against the reg_clk edges.
+  task automatic test_ack_edge();
+    real phases [6] = '{0.06, 0.23, 0.41, 0.58, 0.77, 0.94};
+
+    power_on();
+    configure();
+    for (int which = 0; which < 2; which++)
+      foreach (phases[i]) begin
+        logic [31:0] programmed;
+        programmed = slc_ref_model::ctrl;
+        u_reg.start(1'b0, REG_CTRL, '0);
+        do
+          @(posedge reg_clk);
+        while (!rp_ack);
+        #(phases[i] * REG_PERIOD);
+        expect_true(rp_ack, "rp_ack fell between reg_clk edges before any reset");
+        if (which == 0) begin
+          mesh_rst_n = 1'b0;
+          #(mesh_reset_ns);
+          mesh_rst_n = 1'b1;
+        end else begin
+          reg_rst_n = 1'b0;
+          #(reg_reset_ns);
+          reg_rst_n = 1'b1;
+        end
+        reg_wait();
+        expect_true(u_reg.rdata === programmed,
+                    $sformatf("CTRL read acknowledged before a reset returned %08h, expected %08h", u_reg.rdata, programmed));
+        if (which == 0) begin
+          wait_init();
+          expect_reset_registers();
+          configure();
+        end
+      end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2275,20 +2655,25 @@ module slc_tb;
       $display("test %s seed %0d mesh_clk %.3f ns reg_clk %.3f ns", test_name, seed, mesh_period, REG_PERIOD);
 
       case (test_name)
-        "workload":   test_workload();
-        "reset_mesh": test_reset_mesh();
-        "reset_reg":  test_reset_reg();
-        "reset_both": test_reset_both();
-        "retry":      test_retry();
-        "victim":     test_victim();
-        "partial":    test_partial();
-        "plru":       test_plru();
-        "fills":      test_fills();
-        "tag_ecc":    test_tag_ecc();
-        "data_ecc":   test_data_ecc();
-        "poison":     test_poison();
-        "random":     test_random();
-        default:      bench_fail($sformatf("unknown test %s", test_name));
+        "workload":        test_workload();
+        "reset_mesh":      test_reset_mesh();
+        "reset_reg":       test_reset_reg();
+        "reset_both":      test_reset_both();
+        "retry":           test_retry();
+        "victim":          test_victim();
+        "partial":         test_partial();
+        "plru":            test_plru();
+        "fills":           test_fills();
+        "tag_ecc":         test_tag_ecc();
+        "data_ecc":        test_data_ecc();
+        "poison":          test_poison();
+        "random":          test_random();
+        "replay_wait":     test_replay_wait();
+        "writeback_order": test_writeback_order();
+        "tag_error_once":  test_tag_error_once();
+        "miss_stream":     test_miss_stream();
+        "ack_edge":        test_ack_edge();
+        default:           bench_fail($sformatf("unknown test %s", test_name));
       endcase
 
       wait_idle();
