@@ -2421,6 +2421,7 @@ module slc_tb;
   task automatic test_tag_error_once();
     int     set;
     tile_op pair [$];
+    string  target;
 
     u_memory.configure(20, 40, 20, 40, 75);
     power_on();
@@ -2465,9 +2466,8 @@ module slc_tb;
           pair.delete();
           pair.push_back(first);
           pair.push_back(second);
-          expect_one_action(pair, uncorrectable,
-                            $sformatf("reads %0d cycles apart, the second to %s", gap,
-                                      cached ? "a cached line" : "a new line"));
+          target = cached ? "a cached line" : "a new line";
+          expect_one_action(pair, uncorrectable, $sformatf("reads %0d cycles apart, the second to %s", gap, target));
           expect_true(uncorrectable || !u_memory.read_cycle.exists(broken) || u_memory.read_cycle[broken] < first.t_send,
                       "a corrected tag did not hit");
         end
