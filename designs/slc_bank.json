@@ -71,14 +71,14 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_mesh",
-      "+test=reset_reg",
+      "+test=reset_reg,ack_edge",
       "+test=reset_both",
-      "+test=retry",
-      "+test=victim,poison",
+      "+test=retry,replay_wait",
+      "+test=victim,poison,writeback_order",
       "+test=partial",
       "+test=plru",
-      "+test=fills",
-      "+test=tag_ecc,data_ecc",
+      "+test=fills,miss_stream",
+      "+test=tag_ecc,data_ecc,tag_error_once",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
