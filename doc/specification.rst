@@ -1399,11 +1399,26 @@ test=data_ecc            an uncorrectable word in every word position of both be
                          ERR_STATUS checked
 test=random +seed=1      random traffic from several tiles, every opcode and class
 test=random +seed=2      the same with another seed and random mesh stalls
+test=replay_wait         eight requesters on ten lines of one set, each refusal resent on its grant;
+                         every granted resend answered within 1,200 cycles of its resend
+test=writeback_order     eight misses that evict dirty victims at once, with one req_out credit and
+                         late credit returns
+test=tag_error_once      a correctable and an uncorrectable tag error met by two reads of one set 2
+                         and 3 cycles apart; one count in ERR_COUNT and at most one Error
+test=miss_stream         read misses to rotating sets of a full cache at the credit rate; at least
+                         0.49 requests a cycle and 31 GB/s on dat_in and dat_out over 4,000 cycles
+test=ack_edge            mesh_rst_n or reg_rst_n alone asserted at points across a reg_clk period
+                         while a read holds rp_ack high
 =======================  ==========================================================================
 
 A run may chain tests, separated by commas, and each test then starts from its
-own power-on reset and random seed. test=poison runs after test=victim and
-test=data_ecc after test=tag_ecc, because the bench is limited to twelve runs.
+own power-on reset and random seed. Because the bench is limited to twelve
+runs, test=ack_edge runs after test=reset_reg, test=replay_wait after
+test=retry, test=poison and test=writeback_order after test=victim,
+test=miss_stream after test=fills, and test=data_ecc and test=tag_error_once
+after test=tag_ecc. Two rules are checked in every run: on req_out the
+MemWrite of an entry leaves before its MemRead, and rp_ack changes only at a
+rising edge of reg_clk.
 test=data_ecc places each error with a poisoned WritePartial that enables one
 byte of the word, since error injection reaches only code word 0 of beat 0.
 Correctable errors are therefore checked in word 0 of beat 0 only.
