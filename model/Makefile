@@ -63,15 +63,17 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 # ----------------------------------------------------------------------------
 
 MUTANTS := protocol_no_grant_any_class protocol_no_hold_for_comp \
-           protocol_waiting_blocks_granted protocol_grant_from_freed_class \
+           protocol_grant_from_freed_class protocol_no_set_order \
+           protocol_replay_behind_waiters \
            pipeline_no_barrier pipeline_no_plru_window pipeline_no_drop_correction
 
 mutants: $(MUTANTS:%=$(BUILD)/%.fail)
 
 EXPECT_protocol_no_grant_any_class       := invariant "no request left waiting" failed
 EXPECT_protocol_no_hold_for_comp         := read returned stale data
-EXPECT_protocol_waiting_blocks_granted   := invariant "no request left waiting" failed
 EXPECT_protocol_grant_from_freed_class   := class bypassed by the grant round robin
+EXPECT_protocol_no_set_order             := waiting entry served out of order
+EXPECT_protocol_replay_behind_waiters    := invariant "no request left waiting" failed
 EXPECT_pipeline_no_barrier               := returned data other than the newest
 EXPECT_pipeline_no_plru_window           := PLRU victim from a stale PLRU value
 EXPECT_pipeline_no_drop_correction       := read returned data other than the newest
@@ -84,13 +86,17 @@ $(BUILD)/protocol_no_hold_for_comp.m: protocol.m | $(BUILD)
 	cp $< $@
 	$(call set_constant,$@,FIX_HOLD_FOR_MEM_COMP,false)
 
-$(BUILD)/protocol_waiting_blocks_granted.m: protocol.m | $(BUILD)
-	cp $< $@
-	$(call set_constant,$@,WAITING_BLOCKS_GRANTED,true)
-
 $(BUILD)/protocol_grant_from_freed_class.m: protocol.m | $(BUILD)
 	cp $< $@
 	$(call set_constant,$@,FIX_GRANT_AFTER_LAST_GRANTED,false)
+
+$(BUILD)/protocol_no_set_order.m: protocol.m | $(BUILD)
+	cp $< $@
+	$(call set_constant,$@,FIX_SET_ORDER,false)
+
+$(BUILD)/protocol_replay_behind_waiters.m: protocol.m | $(BUILD)
+	cp $< $@
+	$(call set_constant,$@,FIX_REPLAY_PASSES_WAITERS,false)
 
 $(BUILD)/pipeline_no_barrier.m: $(BUILD)/pipeline_evict.m
 	cp $< $@

@@ -21,11 +21,8 @@ const
   FIX_GRANT_ANY_CLASS          : true;
   FIX_HOLD_FOR_MEM_COMP        : true;
   FIX_GRANT_AFTER_LAST_GRANTED : true;
-
-  -- When true, a granted or replayed request also treats a waiting entry of
-  -- its set as in flight. Two waiting entries of one set then wait on each
-  -- other forever, so the safe reading is false.
-  WAITING_BLOCKS_GRANTED : false;
+  FIX_SET_ORDER                : true;
+  FIX_REPLAY_PASSES_WAITERS    : true;
 
   -- An eligible class may be passed over by at most CLASSES-1 grants.
   BYPASS_LIMIT : CLASSES;
@@ -85,6 +82,9 @@ type
     dirtyHit      : boolean;
     victim        : Line;
     victimPending : boolean;
+    tail          : boolean;
+    blocker       : Entry;
+    ready         : boolean;
   end;
 
   ClassLog : record
@@ -148,6 +148,7 @@ var
   -- Reference values
   newest         : array [Line] of LineData;
   bypassCount    : array [Class] of 0..BYPASS_LIMIT;
+  waitedEarlier  : array [Entry] of array [Entry] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Queues
@@ -220,27 +221,45 @@ begin
        | (phase = VictimWait & FIX_HOLD_FOR_MEM_COMP);
 end;
 
--- Every line maps to the one set, so any active entry holds it
-function SetInFlight(countWaiting: boolean; except: Entry): boolean;
+-- Every line maps to the one set, so any active or waiting entry holds it
+function HoldsSet(entry: Entry): boolean;
 begin
-  for e : Entry do
-    if e != except then
-      if IsActive(tracker[e].phase) | (countWaiting & tracker[e].phase = Waiting) then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  return IsActive(tracker[entry].phase) | tracker[entry].phase = Waiting;
 end;
 
 function SetInFlightAny(): boolean;
 begin
+  return exists e : Entry do HoldsSet(e) endexists;
+end;
+
+function ActiveOther(except: Entry): boolean;
+begin
+  return exists e : Entry do e != except & IsActive(tracker[e].phase) endexists;
+end;
+
+function HeldByOther(except: Entry): boolean;
+begin
+  return exists e : Entry do e != except & HoldsSet(e) endexists;
+end;
+
+function ActiveEntry(except: Entry): Entry;
+begin
   for e : Entry do
-    if IsActive(tracker[e].phase) | tracker[e].phase = Waiting then
-      return true;
+    if e != except & IsActive(tracker[e].phase) then
+      return e;
     end;
   end;
-  return false;
+  error "no active entry holds the set";
+end;
+
+function NewestEntry(except: Entry): Entry;
+begin
+  for e : Entry do
+    if e != except & HoldsSet(e) & tracker[e].tail then
+      return e;
+    end;
+  end;
+  error "no newest entry in a busy set";
 end;
 
 function Holds(class: Class): 0..ENTRIES;
@@ -369,10 +388,22 @@ begin
   SendResponse(requester, CreditGrant, class);
 end;
 
+-- Each entry of a set waits on the one ahead of it, so one release wakes
+-- at most one waiter.
+procedure WakeBehind(entry: Entry);
+begin
+  for e : Entry do
+    if e != entry & tracker[e].phase = Waiting & tracker[e].blocker = entry then
+      tracker[e].ready := true;
+    end;
+  end;
+end;
+
 procedure Release(entry: Entry);
 var class: Class;
 begin
   class := tracker[entry].class;
+  WakeBehind(entry);
   undefine tracker[entry];
   tracker[entry].phase := Free;
   if !FIX_GRANT_AFTER_LAST_GRANTED then
@@ -393,10 +424,15 @@ end;
 
 procedure Allocate(entry: Entry; requester: Requester; class: Class; op: Opcode; line: Line);
 var hit: boolean;
+    tail: boolean;
     message: Message;
 begin
   hit := IsHit(line);
+
+  -- A replay keeps its place in the set, any other allocation joins at the end
+  tail := tracker[entry].phase != Waiting | tracker[entry].tail;
   undefine tracker[entry];
+  tracker[entry].tail := tail;
   tracker[entry].source := requester;
   tracker[entry].class := class;
   tracker[entry].op := op;
@@ -430,22 +466,89 @@ begin
   end;
 end;
 
+-- Waiting entries of the set, in the order they reached the home
+procedure StartWaiting(entry: Entry);
+begin
+  undefine waitedEarlier[entry];
+  for e : Entry do
+    waitedEarlier[entry][e] := tracker[e].phase = Waiting & e != entry;
+  end;
+end;
+
+procedure StopWaiting(entry: Entry);
+begin
+  undefine waitedEarlier[entry];
+  for e : Entry do
+    if tracker[e].phase = Waiting & e != entry then
+      waitedEarlier[e][entry] := false;
+    end;
+  end;
+end;
+
 -- Granted request or replay of a waiting entry, never refused
 procedure HandleGranted(entry: Entry);
 var requester: Requester;
     class: Class;
     op: Opcode;
     line: Line;
+    replay: boolean;
+    busy: boolean;
+    blocker: Entry;
 begin
   requester := tracker[entry].source;
   class := tracker[entry].class;
   op := tracker[entry].op;
   line := tracker[entry].line;
+  replay := tracker[entry].phase = Waiting;
 
-  if SetInFlight(WAITING_BLOCKS_GRANTED, entry) then
-    cover "granted request waits for its set" tracker[entry].phase = Reserved;
+  -- A replay heads the queue of its set, so only an active entry blocks it.
+  -- Entries waiting behind it would block it forever.
+  if replay then
+    busy := ActiveOther(entry) | (!FIX_REPLAY_PASSES_WAITERS & HeldByOther(entry));
+  elsif FIX_SET_ORDER then
+    busy := HeldByOther(entry);
+  else
+    busy := ActiveOther(entry);
+  end;
+
+  if busy then
+    if ActiveOther(entry) & (replay | !FIX_SET_ORDER) then
+      blocker := ActiveEntry(entry);
+    else
+      blocker := NewestEntry(entry);
+    end;
+    cover "granted request waits for its set" !replay;
+    cover "granted request waits behind a waiting entry"
+      !replay & tracker[blocker].phase = Waiting;
+
+    if !replay then
+      for e : Entry do
+        if e != entry & HoldsSet(e) then
+          tracker[e].tail := false;
+        end;
+      end;
+      tracker[entry].tail := true;
+      StartWaiting(entry);
+    end;
     tracker[entry].phase := Waiting;
-  elsif op = ReadLine & IsHit(line) then
+    tracker[entry].blocker := blocker;
+    tracker[entry].ready := false;
+    return;
+  end;
+
+  -- served in order
+  for e : Entry do
+    if e != entry & tracker[e].phase = Waiting then
+      assert replay & !waitedEarlier[entry][e] "waiting entry served out of order";
+    end;
+  end;
+  if replay then
+    StopWaiting(entry);
+    undefine tracker[entry].blocker;
+    undefine tracker[entry].ready;
+  end;
+
+  if op = ReadLine & IsHit(line) then
     cover "granted read hit returns its reservation" true;
     Serve(requester, class, line);
     Release(entry);
@@ -667,8 +770,7 @@ end;
 
 ruleset entry : Entry do
   rule "home replays waiting entry"
-    tracker[entry].phase = Waiting
-    & !SetInFlight(WAITING_BLOCKS_GRANTED, entry)
+    tracker[entry].phase = Waiting & tracker[entry].ready
   ==>
   begin
     cover "waiting entry replayed" true;
@@ -775,6 +877,9 @@ ruleset entry : Entry do
       if tracked.victimPending then
         cover "entry holds set for writeback Comp" true;
         tracked.phase := VictimWait;
+        if !FIX_HOLD_FOR_MEM_COMP then
+          WakeBehind(entry);
+        end;
       else
         Release(entry);
       end;
@@ -907,6 +1012,7 @@ startstate "reset"
       undefine classLog[c].source;
       bypassCount[c] := 0;
     end;
+    undefine waitedEarlier;
     classLimit[0] := LIMIT_0;
     classLimit[1] := LIMIT_1;
     grantStart := 0;
@@ -949,7 +1055,7 @@ begin
     if tracker[e].phase = TagWrite then
       return true;
     end;
-    if tracker[e].phase = Waiting & !SetInFlight(WAITING_BLOCKS_GRANTED, e) then
+    if tracker[e].phase = Waiting & tracker[e].ready then
       return true;
     end;
     if FIX_GRANT_ANY_CLASS & tracker[e].phase = Free
