@@ -587,8 +587,9 @@ begin
   undefine commandQueue[commandCount];
 end;
 
-procedure IssueCommand(var readIssued: boolean);
+procedure IssueCommand(queued: 0..CMD_DEPTH; var readIssued: boolean);
 var head: Command;
+    second: Command;
     data: Bit;
 begin
   readIssued := false;
@@ -635,6 +636,18 @@ begin
       assert data = tile.expected "read returned data other than the newest";
       undefine tile;
       tile.state := Idle;
+    end;
+
+    -- A barrier pairs only with a read ahead of it that was queued at the
+    -- start of the cycle, because the queue reads its second row from a
+    -- register.
+    if queued >= 2 & commandQueue[0].kind = Barrier then
+      cover "barrier issues with the line read ahead of it" true;
+      second := commandQueue[0];
+      PopCommand();
+      if FIX_BARRIER then
+        Proceed(second.entry);
+      end;
     end;
   end;
 end;
@@ -815,9 +828,12 @@ rule "clock"
 var update: PlruUpdate;
     next: Operation;
     readIssued: boolean;
+    queued: 0..CMD_DEPTH;
     class: Class;
     found: boolean;
 begin
+  queued := commandCount;
+
   -- T1 works on the registers as they were at the start of the cycle
   StageT1(next);
 
@@ -855,7 +871,7 @@ begin
   end;
 
   -- bank command queue and bank
-  IssueCommand(readIssued);
+  IssueCommand(queued, readIssued);
   if dataOutBusy & !readIssued then
     dataOutBusy := false;
   end;
