@@ -638,9 +638,8 @@ begin
       tile.state := Idle;
     end;
 
-    -- A barrier pairs only with a read ahead of it that was queued at the
-    -- start of the cycle, because the queue reads its second row from a
-    -- register.
+    -- The barrier must have been queued at the start of the cycle, because
+    -- the queue reads its second row through a registered pointer.
     if queued >= 2 & commandQueue[0].kind = Barrier then
       cover "barrier issues with the line read ahead of it" true;
       second := commandQueue[0];
