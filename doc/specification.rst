@@ -1465,37 +1465,41 @@ pipeline    T1 to T4 with tag writes, corrections, replays    WritePartial, unco
 
 Both models check that no set has two transactions in flight, that a read
 returns the newest value at its acceptance, that grants follow log order and
-that no request is left waiting. The protocol model also checks the tile rule
-and stops on any message that its receiver does not expect. The pipeline model
+that no request is left waiting. The protocol model also checks the tile rule,
+that the waiting entries of a set are served in the order they reached T4
+(section 3.8), and stops on any message that its receiver does not expect. Its
+tracker keeps the order of the RTL, while the pipeline model's tracker still
+replays the waiting entries of a set lowest first. The pipeline model
 also checks victim data, the PLRU victim against a reference tree PLRU, that
 the command queue never overflows past admission and that data arrive only for
 entries waiting for them. It runs in two configurations, evict (three lines in
 one set) and fills (two sets and one tag upset), to stay within the run time.
 
-``make model`` runs the three configurations on four threads in about four
+``make model`` runs the three configurations on four threads in about seven
 minutes, and each run must find no error within 300 s. Every cover of both
 models is reached. The results are listed below.
 
 ================  ============  ========  ========
 Run               States        Time (s)  Result
 ================  ============  ========  ========
-protocol          11,981,919    133       no error
-pipeline evict    12,591,687    37        no error
-pipeline fills    27,571,043    87        no error
+protocol          11,980,895    164       no error
+pipeline evict    12,634,143    54        no error
+pipeline fills    27,544,179    116       no error
 ================  ============  ========  ========
 
 ``make -C model mutants`` builds one copy of a model per switch and requires
-its run to fail on the expected property. Each of the seven switches removes
-one fix, and all seven runs fail as listed below.
+its run to fail on the expected property. Each of the eight switches removes
+one fix, and all eight runs fail as listed below.
 
 ===============================================  ============  =============================================
 Switch                                           Case          Failing property
 ===============================================  ============  =============================================
 protocol FIX_GRANT_ANY_CLASS = false             DR-1          no request left waiting
 protocol FIX_HOLD_FOR_MEM_COMP = false           R-1           read returned stale data
-protocol WAITING_BLOCKS_GRANTED = true           section 3.8   no request left waiting
+protocol FIX_SET_ORDER = false                   section 3.8   waiting entry served out of order
+protocol FIX_REPLAY_PASSES_WAITERS = false       section 3.8   no request left waiting
 protocol FIX_GRANT_AFTER_LAST_GRANTED = false    M-2           class bypassed by the grant round robin
-pipeline FIX_BARRIER = false                     R-2, DR-3     victim read returned data other than the newest
+pipeline FIX_BARRIER = false                     R-2, DR-3     read returned data other than the newest
 pipeline FIX_PLRU_WRITE_WINDOW = false           M-1           PLRU victim from a stale PLRU value
 pipeline FIX_DROP_CORRECTION = false             DR-7          read returned data other than the newest
 ===============================================  ============  =============================================

@@ -121,7 +121,7 @@ rumur for the protocol models.
 | `bash .ci/run` | CI (passed in about 20 minutes on a clean clone at commit 0ca1f8c at JOBS=8; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
-| `make model` | the two Murphi models (outside CI, about four minutes) |
+| `make model` | the two Murphi models (outside CI, about seven minutes; rumur from the Debian package) |
 | `make -C flow route-LEVEL` | the flow of one level through detailed routing; stages rerun when the content of their inputs changes |
 | `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing, the scan-input proof, scan shift and the latency table on final netlists (run step by step for runs R11 and T7, not yet in one go) |
 | `make signoff-LEVEL RECORD=--record` | the full sign-off of one level, writing its figures to runs/signoff.csv |
