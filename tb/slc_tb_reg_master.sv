@@ -42,6 +42,7 @@ module slc_tb_reg_master
   longint        start_edge     = 0;
   longint        timeout_edges  = 400;
   realtime       last_rise      = -1.0;
+  bit            reset_fell     = 0;
 
   function automatic void start(bit write_access, logic [15:0] address, logic [31:0] data);
     if (busy)
@@ -73,6 +74,12 @@ module slc_tb_reg_master
       bench_fail($sformatf("rp_ack changed to %0d at %.3f ns, %.3f ns after the reg_clk edge at %.3f ns, not at a reg_clk edge (mesh_rst_n %0d reg_rst_n %0d)",
                            rp_ack, $realtime, $realtime - last_rise, last_rise, mesh_rst_n, reg_rst_n));
 
+  // A reset held low from time zero has no falling edge, so a run from an
+  // unknown state clears the reset synchronizers only at the first edge and
+  // rp_ack one edge later
+  always @(negedge mesh_rst_n or negedge reg_rst_n)
+    reset_fell = 1;
+
   always @(posedge reg_clk) begin
     bit in_reset;
     edges++;
@@ -80,8 +87,10 @@ module slc_tb_reg_master
     reset_edges = in_reset ? reset_edges + 1 : 0;
 
     // The first edge of a reset still sees the state from before it
-    if (rp_ack && reset_edges >= 2)
+    if (rp_ack && reset_edges >= (reset_fell ? 2 : 3))
       bench_fail($sformatf("rp_ack high in reg_clk edge %0d of a reset", reset_edges));
+    if (!in_reset)
+      reset_fell = 0;
 
     case (state)
       MASTER_IDLE: begin
