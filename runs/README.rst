@@ -91,6 +91,9 @@ T14  d7e4674  slc_top   eco       +2.0 [49]_   0         -15.9     0         0  
 U4   0447d47  slc_top   eco fail  -716 [50]_   not kept  -214.2    not kept  0         not kept  not kept    t14b_top_eco_repair
 U5   6e3ec53  slc_top   eco fail  not run      not run   not run   not kept  [51]_     not kept  not kept    t14b_top_eco_repair
 T14  5f0cd45  slc_top   eco b     +2.3 [52]_   0         -8.4      0         0         29,531    4,904       t14b_top_eco_repair
+R19  c8350a7  slc_bank  route     -22.0 [53]_  not kept  -21.0     0         0         not kept  not kept    r19_repairs_rebuild
+R19  c8350a7  slc_bank  eco       +0.3 [54]_   0         +1.6      0         0         20,638    3,235       r19_repairs_rebuild
+R19  ecab418  slc_tag   cts       +1.5 [55]_   not kept  -9.1      not run   not run   not kept  not kept    r19_repairs_rebuild
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -259,6 +262,18 @@ T14  5f0cd45  slc_top   eco b     +2.3 [52]_   0         -8.4      0         0  
    finish: the full `signoff run`, SIGNOFF OPEN (slack and clocks on their
    pending rows, 27 checks passing). Setup at SS, hold at FF (4 endpoints).
    The reroute went from 17,550 violations to 0 in nine iterations.
+.. [53] Run R19, the bank rebuilt from synthesis on its unchanged RTL at six
+   threads: the ECO's extraction of the routed database before repair,
+   setup at SS, hold at SS (-18.6 ps at FF). Detailed routing 0 violations
+   after four iterations in 4,301 s.
+.. [54] Run R19 after the ECO and finish, the figures of R17 c: the full
+   `signoff run` on commit 7ed4758's sign-off files, SIGNOFF PASS with 28
+   checks passing. Setup at SS, hold at FF.
+.. [55] Run R19, the tag on the repaired RTL at eight threads, after the
+   clock tree and its repair in the flow mode with placement parasitics:
+   setup at SS, 4 endpoints short of the 10 ps margin; hold at its stalled
+   worst (cfg_mem_node_q[5]/D). The run was still in global routing at the
+   commit of its record.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

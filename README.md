@@ -13,42 +13,46 @@ doc/interface.rst.
 
 ![slc_top routed, run T14 b: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t14b_slc_top_routed.png)
 
-The design is **not signed off** as a whole: both partitions are, **slc_bank**
-(SIGNOFF PASS, run R17 c) and **slc_tag** (SIGNOFF PASS, run R18 b), and
-slc_top is not (SIGNOFF OPEN, run T14 b: hold at FF and one clock pin).
-RTL is frozen
-(specification section 8.6) with the outline stated there. Four RTL changes
-since have their reasons from reports or review: the data-out merge in two
-pairs (T4 routing report, layout finding L-2), the data-in FIFO's one-hot
-read select (T6 sign-off timing), poison on dat_in kept with the line
-(review finding C-1, interface section 3.3.1), and the steering lookup moved
-to the FIFO input (T7 sign-off timing, specification section 6). A fifth, a
-transfer register between the data-in FIFO's head and the banks' staging
-registers, is prepared on the branch data-in-retime and is not on this line.
+The design is **not signed off**. At this commit the RTL carries six design
+repairs (run record R19), five in the tag partition and one in the register
+bridge, each with a testbench test that fails on the RTL before it. The bank,
+whose RTL is unchanged, was rebuilt from the committed files and is signed
+off again: **slc_bank** SIGNOFF PASS in run R19, with the figures of R17 c.
+The tag and the top have not been laid out on the repaired RTL yet. Their
+last layouts, R18 b (slc_tag, SIGNOFF PASS) and T14 b (slc_top, SIGNOFF OPEN:
+hold at FF and one clock pin), are of the RTL before the repairs, and their
+figures below are marked so. The tag's flow on the repaired RTL was started
+in run R19 and had not finished at this commit.
 
-This commit holds run T14 b (runs/t14b_top_eco_repair.rst): the top's
-ECO with repair and reroute on T14's routed database, after runs R18 b and
-T14 (runs/r18b_t14_eco_restart.rst). The top's ECO had kept its routing, so
-T14 left hold at -15.9 ps at FF, one slew pin at 0.416 ns, port-register
-skew of 89.1 ps and one clock pin at 62.5 ps. The ECO now repairs and
-reroutes the top as it does the partitions, keeps its buffers in setup
-repair there (trial U3 had lost 88 ps of setup to a removed buffer), and
-brings the port registers into the window of 50 ps around each clock's
-mean: the response tree starts with a delay cell (t_rsp_flit had stood
-89 ps early), early port registers move to later clock nets nearby, and the
-drivers above late ones are sized up. Two trials of it failed and taught
-the stage two rules: new clock nets made before the incremental route
-detoured the reroute (U4), and a clock buffer left without loads stops the
-router (U5). T14 b routed clean in nine iterations; its extraction reads
-setup +2.3 ps at SS, the port registers within -49.2 and +47.3 ps of the
-mean at SS and slew at most 288 ps, and leaves hold -8.4 ps at FF on four
-endpoints and the clock pin of bank 0's staging register be_q[31] at
-70.2 ps at TT, whose rerouted net came out worse than before. Its sign-off
-is SIGNOFF OPEN: 27 checks pass, and slack (that hold) and clocks (that
-pin) stay open on their pending rows; the port-register skew passes at
-49.5 ps.
+RTL is frozen (specification section 8.6) with the outline stated there.
+The RTL changes since have their reasons from reports, review or tests: the
+data-out merge in two pairs (T4 routing report, layout finding L-2), the
+data-in FIFO's one-hot read select (T6 sign-off timing), poison on dat_in
+kept with the line (review finding C-1, interface section 3.3.1), the
+steering lookup moved to the FIFO input (T7 sign-off timing, specification
+section 6), and the six repairs of run R19:
 
-Figures name their run (runs/README.rst). Runs R11 ran on commit 47f808f and
+- the waiting entries of a set are replayed in the order they reached T4,
+  and a granted resend waits behind them (interface section 9);
+- the MemRead of an entry never leaves before the MemWrite of its own dirty
+  victim (interface section 5.2);
+- one tag error is acted on once, also when a second request read the set
+  before the fix was written (specification section 3.9);
+- a barrier directly behind an issuing line read leaves with it, so read
+  misses keep their rate of 0.5 a cycle (specification section 4);
+- the class grant round robin indexes its classes unsigned, so a four-state
+  simulator grants classes 2 and 3 (specification section 3.7);
+- rp_ack comes straight from its reg_clk flop and no longer falls between
+  reg_clk edges at a mesh reset; the reset false path to the register outputs
+  is removed (interface section 8).
+
+A transfer register between the data-in FIFO's head and the banks' staging
+registers is prepared on the branch data-in-retime and is not on this line.
+
+Figures name their run (runs/README.rst). Run R19 ran the bank's flow on the
+flow files of commit c8350a7 (its RTL unchanged since) and its sign-off on
+the sign-off files of commit 7ed4758; the tag's flow of R19 started on commit
+ecab418's RTL, the repaired one. Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
 (the bank's ECO on 0635a1c), run R13 on the flow files of commit fa1ebf9
 with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
@@ -78,33 +82,37 @@ commits 0447d47 and 6e3ec53 on T14's routed database; run T14 b ran its ECO
 on the flow files of commit 5f0cd45 (the partitions' ECO and finish stamps
 recorded without a rerun, since the stage's additions are off for them),
 its finish by a direct ORFS call with the stamp recorded after, and its
-sign-off and the partitions' sign-offs on the sign-off files of this
-commit.
+sign-off and the partitions' sign-offs on the sign-off files of commit
+0ca1f8c.
 
 ## Targets against measured results
+
+The figures of slc_tag (runs R11 and R18 b) and slc_top (runs T7, T13 b,
+T14 b) are of the RTL before the repairs of run R19. The bank's figures are
+those of its R19 sign-off, which equal R17 c's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
-| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R17 c sign-off), tag 29/30 and 19/20 (R18 b sign-off); top 30/30 and 19/20 (T14 b sign-off) | signoff mutants, runs R17, R18 b, T14 b |
+| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R19 sign-off), tag 29/30 and 19/20 (R18 b sign-off); top 30/30 and 19/20 (T14 b sign-off) | signoff mutants, runs R19, R18 b, T14 b |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R17 c, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.3 ps at SS in func and +505.0 ps in shift, met at every corner (T14 b) | signoff, runs R17, R18 b, T14 b |
-| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R17 c); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into its chain neighbour input_beat[1], three dat_in_flit inputs at -0.6 to -0.1 ps), +12.2 ps at TT, +5.9 ps at SS (T14 b; T14: -15.9 ps on 10) | signoff, runs R17, R18 b, T14 b |
-| Flat timing, func | WNS >= 0 | setup +1.1 ps at SS, +221.3 ps at FF; hold -78.9 ps at FF and -48.3 ps at SS on top-to-top paths (781 endpoints at FF; in T14 these were mesh input ports counted from the slice's mean clock) and -3.2 ps on 10 bank-2 outputs into the top (run record T14 b, section 7) | scripts/flat_timing.tcl, run T14 b |
+| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R19, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.3 ps at SS in func and +505.0 ps in shift, met at every corner (T14 b) | signoff, runs R19, R18 b, T14 b |
+| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R19); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into its chain neighbour input_beat[1], three dat_in_flit inputs at -0.6 to -0.1 ps), +12.2 ps at TT, +5.9 ps at SS (T14 b; T14: -15.9 ps on 10) | signoff, runs R19, R18 b, T14 b |
+| Flat timing, func | WNS >= 0 | setup +1.1 ps at SS, +221.3 ps at FF; hold -78.9 ps at FF and -48.3 ps at SS on top-to-top paths (781 endpoints at FF; in T14 these were mesh input ports counted from the slice's mean clock) and -3.2 ps on 10 bank-2 outputs into the top (run record T14 b, section 7); open on the pending row flat_timing, since the script now fails on any negative slack | scripts/flat_timing.tcl, run T14 b |
 | Flat timing, shift | WNS >= 0 | setup +428.6 ps at SS, +669.3 ps at FF; hold as in func | scripts/flat_timing.tcl, run T14 b |
-| Port-register skew | at most 50 ps | bank 40.0 ps (R17 c), tag 41.5 ps at SS (R18 b); top 49.5 ps at SS, 36.7 ps at TT, 32.4 ps at FF (T14 b; T14 89.1 ps on 61 registers) | signoff, runs R17, R18 b, T14 b |
-| Clock slew at TT | at most 60 ps | bank 22.3 ps (R17 c), tag 43.75 ps (R18 b); top 70.2 ps on one pin, the data-in register be_q[31] of bank 0 (T14 b; T14 62.5 ps on the same pin) | signoff, runs R17, R18 b, T14 b |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R17 c), tag 0.48% (R18 b); top 1.95% on VSS, 1.92% on VDD (T14 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R17, R18 b, T14 b |
-| DRC, LVS | clean | bank and tag pass (R17 c, R18 b); top drc (258 rules) and lvs pass (T14 b) | signoff, runs R17, R18 b, T14 b |
+| Port-register skew | at most 50 ps | bank 40.0 ps (R19), tag 41.5 ps at SS (R18 b); top 49.5 ps at SS, 36.7 ps at TT, 32.4 ps at FF (T14 b; T14 89.1 ps on 61 registers) | signoff, runs R19, R18 b, T14 b |
+| Clock slew at TT | at most 60 ps | bank 22.3 ps (R19), tag 43.75 ps (R18 b); top 70.2 ps on one pin, the data-in register be_q[31] of bank 0 (T14 b; T14 62.5 ps on the same pin) | signoff, runs R19, R18 b, T14 b |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R19), tag 0.48% (R18 b); top 1.95% on VSS, 1.92% on VDD (T14 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R19, R18 b, T14 b |
+| DRC, LVS | clean | bank and tag pass (R19, R18 b); top drc (258 rules) and lvs pass (T14 b) | signoff, runs R19, R18 b, T14 b |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R17 c, R18 b), top passes (T14 b) | signoff, runs R17, R18 b, T14 b |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R19, R18 b), top passes (T14 b) | signoff, runs R19, R18 b, T14 b |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
-| Scan chains | every chain shifts | bank, tag and top final netlists (the top with the partitions', 28,809 scan flops, 849 shift cycles) pass | tests/scan, runs R17 c, R18 b, T14 b |
-| Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R17 c) | signoff size, run R17 |
+| Scan chains | every chain shifts | bank (R17 c), tag and top final netlists (the top with the partitions', 28,809 scan flops, 849 shift cycles) pass | tests/scan, runs R17 c, R18 b, T14 b |
+| Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R19) | signoff size, run R19 |
 | Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,516 placed, 5,204 um2 of placed cells (R18 b) | signoff size, runs R11, R18 b |
 
 ## Tools
@@ -118,7 +126,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (passed in about 20 minutes on a clean clone at commit 0ca1f8c at JOBS=8; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (passed in 32.7 minutes on a clean clone of commit 7ed4758 at JOBS=8, beside a sign-off and a flow run; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
 | `make model` | the two Murphi models (outside CI, about seven minutes; rumur from the Debian package) |
@@ -127,6 +135,7 @@ rumur for the protocol models.
 | `make signoff-LEVEL RECORD=--record` | the full sign-off of one level, writing its figures to runs/signoff.csv |
 | `make bump-sources` | supply feed points under the bumps for the top's sign-off |
 | `make pin-plan` | the pin plan of every level from its routed database, into doc/pins |
+| `make flat-timing` | flat timing of the final netlists of all levels in func and shift at SS and FF, one FLAT TIMING PASS or FAIL each; fails on any negative setup or hold slack |
 | `make flat-budget` | the crossing shares of every partition port group by flat timing, into build/flat |
 | `make scan-func-proof` | the proof behind the func mode's scan-input exception on the flat final netlists, and its failure in shift |
 | `make budget-table BUDGET_RUN=RUN` | the crossing table of the specification's crossing budget section from the flat budget (a generated file) |
@@ -145,14 +154,33 @@ input stops the target with the name of the file.
 
 Closed at this commit:
 
-- slc_bank is signed off: SIGNOFF PASS in run R17 c, 28 checks passing
-  (setup +0.3 ps at SS, hold +1.6 ps at FF, port-register skew 40.0 ps,
-  ir 0.81%, drc, lvs, mutants 28/30 and 18/20), figures recorded in
-  runs/signoff.csv.
-- slc_tag is signed off: SIGNOFF PASS in run R18 b, 28 checks passing
-  (setup +2.9 ps at SS, hold +7.1 ps at FF, slew 0.283 ns at worst,
-  port-register skew 41.5 ps, clock slew 43.75 ps, ir 0.48%, drc, lvs,
-  mutants 29/30 and 19/20), figures recorded in runs/signoff.csv.
+- Six design repairs, each with a test in the slice testbench that fails
+  on the RTL before it (run record R19, sections 1 and 2): replay_wait,
+  writeback_order, tag_error_once and ack_edge in the Verilator bench, and
+  the class grant index in the four-state check. The bench, coverage and
+  mutants pass at every level on the repaired RTL, and the workload's
+  figures and the read-hit latency are unchanged.
+- The four-state check returns credits on all three output links and runs
+  mixed traffic of every class before and after each reset. It fails on the
+  RTL before the grant repair and on two doctored copies of the RTL.
+- Flat timing gives a verdict per mode and corner and fails on any negative
+  slack; its misses stand in the pending row flat_timing.
+- Twelve statements of the interface, specification and integration notes
+  corrected or added: CTRL.enable, credits after the mesh reset, outputs at
+  the start of a mesh reset and rp_ack at a reset, CTRL.slice, ERR_FIRST
+  after a clear, the gap request's first held-off cycle, the register
+  master at a reset, the tile rule's answer, merges over corrected and
+  poisoned words, a stopped reg_clk, and the packed partition pins.
+- Both Murphi models describe the repaired replay order and command queue
+  (`make model`: every run without error, all eight fix switches fail).
+- slc_bank is signed off again on its rebuild: SIGNOFF PASS in run R19, 28
+  checks passing, with the figures of R17 c (setup +0.3 ps at SS, hold
+  +1.6 ps at FF, port-register skew 40.0 ps, ir 0.81%, drc, lvs, mutants
+  28/30 and 18/20), recorded in runs/signoff.csv.
+- slc_tag was signed off on the RTL before the repairs: SIGNOFF PASS in run
+  R18 b, 28 checks passing (setup +2.9 ps at SS, hold +7.1 ps at FF, slew
+  0.283 ns at worst, port-register skew 41.5 ps, clock slew 43.75 ps, ir
+  0.48%, drc, lvs, mutants 29/30 and 19/20).
 - The ECO stage's reroute no longer sticks after a router stop at a pin
   without access point: the stage ends and make runs it again in a new
   session with the stopped pin's net rerouted (run record R18 b/T14,
@@ -258,7 +286,31 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- slc_top is not signed off. Run T14 b is SIGNOFF OPEN (27 checks pass):
+- The repairs are not laid out. The tag's flow on the repaired RTL (run
+  R19) was in global routing's repair at this commit (-34.0 ps in the
+  flow mode, from -179.3 ps); the top follows it on the new tag views, then
+  sign-off of both, flat timing, the scan shift and the latency table.
+  The tag's synthesized netlist grew from 29,352 to 29,870 cells with the
+  repairs. Its repair after the clock tree took setup at SS to +1.5 ps,
+  short of the flow's 10 ps margin, and its hold repair stalled at -9.1 ps
+  on cfg_mem_node_q[5]/D (run record R19, section 4); neither cause was
+  read.
+- The read-miss rate of the command queue repair has no test that fails
+  before it: two stimulus sets at the pins read 0.500 requests a cycle
+  before and after, and only a scratch unit bench of the queue showed the
+  lost cycle. miss_stream holds the rate at 0.49 and 31 GB/s.
+- One control mutant in the new MemWrite queue valid bits (slot 0 stuck
+  valid) survived a tag mutant run before the new tests were added; it was
+  not drawn again since.
+- The pipeline model's tracker still replays the waiting entries of a set
+  lowest first; only the protocol model checks the new order.
+- With the replay order, one set contended by eight requesters serves about
+  7% fewer requests (scratch run); the workload does not meet this case.
+- Flat timing has not run on a layout of this RTL, so its verdict has not
+  yet been seen to fail on a design; its last figures (T14 b) are on the
+  pending row flat_timing.
+- slc_top is not signed off (on the RTL before the repairs). Run T14 b is
+  SIGNOFF OPEN (27 checks pass):
   hold -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into
   its chain neighbour u_data_in.input_beat[1]/SI, and three dat_in_flit
   inputs at -0.6 to -0.1 ps), which the ECO's repair had met on its
@@ -273,11 +325,14 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   not run on T14 b's); its figures are T13 b's. Flat timing, the
   scan-input proof and the scan shift ran on T14 b (run record T14 b,
   section 7).
-- Flat timing counts the mesh ports' budgets from the mean clock arrival of
-  the whole slice, so it reads -73.0 ps of hold at FF on 787 mesh input
-  ports (T14; T13 b: -45.3 ps on 545) that the top's sign-off meets (T14 b:
-  -78.9 ps on 781 top-to-top endpoints, not read path by path); the crossing budgets are confirmed for the
-  partitions' groups only.
+- Flat timing fails at FF and SS on hold (T14 b): -78.9 ps at FF on 781
+  top-to-top endpoints, which in T14 were mesh input ports counted from the
+  mean clock arrival of the whole slice where the top's sign-off counts
+  from the top's register mean (not read path by path in T14 b), and
+  -3.2 ps on 10 paths from u_bank2's outputs into top registers, a
+  partition crossing that the top's sign-off, reading the bank through its
+  abstract, does not see. The bank's output budget is therefore not
+  confirmed by flat timing in all four placements.
 - A transfer register between the data-in FIFO's head and the banks'
   staging registers is prepared on the branch data-in-retime (the top's
   bench, the four-state check and the mutants pass there) and has not been
