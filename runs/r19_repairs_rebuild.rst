@@ -184,6 +184,20 @@ iterations, when this record was written. Detailed routing, the ECO, the
 views and the tag's sign-off have not run on the repaired RTL; neither has
 the top, flat timing, the scan shift nor the latency table.
 
-The hold repair after the tree stalled on one input register of the
-configuration registers; why it could not repair that input was not read in
-this run.
+A diagnostic session on the tree's database (4_cts.odb, placement
+parasitics, the flow mode; a scratch script) read the stalled input:
+
+- t_cfg_mem_node[5] into cfg_mem_node_q[5] misses hold by 40.9 ps at FF
+  and 48.1 ps at SS. Its input budget counts from the port reference
+  register u_tracker.g_entry[16].u_entry.blocker_q[2], which sits behind an
+  entry's clock gate at 218.0 ps at FF, while cfg_mem_node_q[5] hangs on a
+  leaf of the register tree at 288.8 ps. About 70 ps of clock skew is more
+  than hold cells on a port input can carry.
+- The same register ends scan chain 1, and its path to scan_out[1] misses
+  the output budget by 23.3 ps at SS, counted from the same reference.
+
+In this tree the reference register of the port budgets sits behind a
+clock gate, and port registers on the register tree stand far from it. Where
+the reference stood in R18's tree was not kept. The
+port-register clock edits of the flow, not hold cells, are where this is to
+be mended; nothing was changed in this run.

@@ -293,8 +293,9 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   The tag's synthesized netlist grew from 29,352 to 29,870 cells with the
   repairs. Its repair after the clock tree took setup at SS to +1.5 ps,
   short of the flow's 10 ps margin, and its hold repair stalled at -9.1 ps
-  on cfg_mem_node_q[5]/D (run record R19, section 4); neither cause was
-  read.
+  on cfg_mem_node_q[5]/D: that port register hangs on the register tree
+  about 70 ps after the port budgets' reference register, which sits behind
+  an entry's clock gate (run record R19, section 4).
 - The read-miss rate of the command queue repair has no test that fails
   before it: two stimulus sets at the pins read 0.500 requests a cycle
   before and after, and only a scratch unit bench of the queue showed the
