@@ -178,9 +178,11 @@ repair after the clock tree, hold          -15.8 ps at the start on 566
 
 Global routing ended with no overflow after its extra iterations (305,926
 um of wire, 33,759 cells), and
-its repair started at -179.3 ps on 1,053 endpoints (the class log's rows
-first) and stood at -34.0 ps (u_pipe.t4_err_word_q[6]) after 426
-iterations, when this record was written. Detailed routing, the ECO, the
+its repair (2,198 s) took setup at SS from -179.3 ps on 1,053 endpoints
+(the class log's rows first) to +3.0 ps, 2 endpoints short of the margin,
+and left hold at -12.5 ps on cfg_mem_node_q[4]/D after 58 hold buffers.
+Detailed routing started after it and had not ended when this record was
+written. The ECO, the
 views and the tag's sign-off have not run on the repaired RTL; neither has
 the top, flat timing, the scan shift nor the latency table.
 

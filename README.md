@@ -287,8 +287,9 @@ Closed at this commit:
 Open, with the reason (signoff/pending holds each miss with its figure):
 
 - The repairs are not laid out. The tag's flow on the repaired RTL (run
-  R19) was in global routing's repair at this commit (-34.0 ps in the
-  flow mode, from -179.3 ps); the top follows it on the new tag views, then
+  R19) was in detailed routing at this commit, after global routing with
+  no overflow, setup +3.0 ps at SS and hold -12.5 ps in the flow mode; the
+  top follows it on the new tag views, then
   sign-off of both, flat timing, the scan shift and the latency table.
   The tag's synthesized netlist grew from 29,352 to 29,870 cells with the
   repairs. Its repair after the clock tree took setup at SS to +1.5 ps,
