@@ -94,7 +94,7 @@ T14  5f0cd45  slc_top   eco b     +2.3 [52]_   0         -8.4      0         0  
 R19  c8350a7  slc_bank  route     -22.0 [53]_  not kept  -21.0     0         0         not kept  not kept    r19_repairs_rebuild
 R19  c8350a7  slc_bank  eco       +0.3 [54]_   0         +1.6      0         0         20,638    3,235       r19_repairs_rebuild
 R19  ecab418  slc_tag   cts       +1.5 [55]_   not kept  -9.1      not run   not run   not kept  not kept    r19_repairs_rebuild
-R19  ecab418  slc_tag   grt       +3.0 [56]_   not kept  -12.5     0         not run   33,759    not kept    r19_repairs_rebuild
+R19  ecab418  slc_tag   grt       +3.0 [56]_   not kept  -12.5     0         not run   not kept  not kept    r19_repairs_rebuild
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,

@@ -177,7 +177,7 @@ repair after the clock tree, hold          -15.8 ps at the start on 566
 =========================================  ====================================
 
 Global routing ended with no overflow after its extra iterations (305,926
-um of wire, 33,759 cells), and
+um of wire), and
 its repair (2,198 s) took setup at SS from -179.3 ps on 1,053 endpoints
 (the class log's rows first) to +3.0 ps, 2 endpoints short of the margin,
 and left hold at -12.5 ps on cfg_mem_node_q[4]/D after 58 hold buffers.
