@@ -15,7 +15,8 @@ doc/interface.rst.
 
 The design is **not signed off**. At this commit the RTL carries six design
 repairs (run record R19), five in the tag partition and one in the register
-bridge, each with a testbench test that fails on the RTL before it. The bank,
+bridge, each with a test; every test but the command queue's fails on the
+RTL before its repair. The bank,
 whose RTL is unchanged, was rebuilt from the committed files and is signed
 off again: **slc_bank** SIGNOFF PASS in run R19, with the figures of R17 c.
 The tag and the top have not been laid out on the repaired RTL yet. Their
@@ -96,7 +97,7 @@ those of its R19 sign-off, which equal R17 c's.
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
-| Mutants caught | 26 of 30, 14 of 20 control | bank 28/30 and 18/20 (R19 sign-off), tag 29/30 and 19/20 (R18 b sign-off); top 30/30 and 19/20 (T14 b sign-off) | signoff mutants, runs R19, R18 b, T14 b |
+| Mutants caught | 26 of 30, 14 of 20 control | on the repaired RTL: bank 28/30 and 18/20 (R19 sign-off), tag 28/30 and 19/20, top 29/30 and 19/20 (CI on commit 7ed4758); before the repairs tag 29/30 and 19/20 (R18 b), top 30/30 and 19/20 (T14 b) | signoff mutants, runs R19, R18 b, T14 b, CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
 | mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R19, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.3 ps at SS in func and +505.0 ps in shift, met at every corner (T14 b) | signoff, runs R19, R18 b, T14 b |
 | Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R19); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into its chain neighbour input_beat[1], three dat_in_flit inputs at -0.6 to -0.1 ps), +12.2 ps at TT, +5.9 ps at SS (T14 b; T14: -15.9 ps on 10) | signoff, runs R19, R18 b, T14 b |
@@ -154,10 +155,11 @@ input stops the target with the name of the file.
 
 Closed at this commit:
 
-- Six design repairs, each with a test in the slice testbench that fails
-  on the RTL before it (run record R19, sections 1 and 2): replay_wait,
-  writeback_order, tag_error_once and ack_edge in the Verilator bench, and
-  the class grant index in the four-state check. The bench, coverage and
+- Six design repairs, five with a test that fails on the RTL before it
+  (run record R19, sections 1 and 2): replay_wait, writeback_order,
+  tag_error_once and ack_edge in the Verilator bench, and the class grant
+  index in the four-state check. The command queue's test, miss_stream,
+  holds the rate but passes before its repair too (open, below). The bench, coverage and
   mutants pass at every level on the repaired RTL, and the workload's
   figures and the read-hit latency are unchanged.
 - The four-state check returns credits on all three output links and runs
@@ -301,9 +303,14 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   before it: two stimulus sets at the pins read 0.500 requests a cycle
   before and after, and only a scratch unit bench of the queue showed the
   lost cycle. miss_stream holds the rate at 0.49 and 31 GB/s.
-- One control mutant in the new MemWrite queue valid bits (slot 0 stuck
-  valid) survived a tag mutant run before the new tests were added; it was
-  not drawn again since.
+- Surviving mutants on the repaired RTL (CI's mutant runs of commit
+  7ed4758), with the bars met: tag 28/30 and 19/20, top 29/30 and 19/20.
+  Tag mutant 23 (the new MemWrite queue's slot 0 stuck valid in its room
+  term, which only slows dirty evictions) and top mutant 10
+  (prev_hit_active stuck low, which now decides only for replays; the
+  top's mutant run before the repairs caught 30 of 30) have no test that catches them yet; the
+  other survivors are older (the PLRU macro's write mask, the command
+  register load, an entry's op_read constant).
 - The pipeline model's tracker still replays the waiting entries of a set
   lowest first; only the protocol model checks the new order.
 - With the replay order, one set contended by eight requesters serves about
