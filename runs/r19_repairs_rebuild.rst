@@ -104,6 +104,14 @@ an unreset credit counter. Flat timing ends with a verdict per mode and
 corner and fails on any negative slack; it has not run on this record's
 layouts, so its failure on a bad input is not yet seen.
 
+On the repaired RTL with the new tests, CI's mutant runs (commit 7ed4758)
+caught 28 of 30 and 18 of 20 at the bank, 28 of 30 and 19 of 20 at the tag,
+and 29 of 30 and 19 of 20 at the top, with coverage at 100% of lines and
+branches at every level. Two survivors touch the repairs and have no test
+yet: the tag's mutant 23 holds slot 0 of the new MemWrite queue valid in its
+room term, which only slows dirty evictions, and the top's mutant 10 holds
+prev_hit_active low, which now decides only for replays.
+
 Both protocol models follow the new replay order and command queue; the
 pipeline model's tracker still replays the waiting entries of a set lowest
 first (specification, section 13.2).
