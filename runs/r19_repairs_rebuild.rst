@@ -110,7 +110,13 @@ and 29 of 30 and 19 of 20 at the top, with coverage at 100% of lines and
 branches at every level. Two survivors touch the repairs and have no test
 yet: the tag's mutant 23 holds slot 0 of the new MemWrite queue valid in its
 room term, which only slows dirty evictions, and the top's mutant 10 holds
-prev_hit_active low, which now decides only for replays.
+prev_hit_active low, which now decides only for replays. A reading of the
+RTL, not checked by a run, finds prev_hit_active redundant for replays in
+every reachable state: a replay of set S stays allocated from its first wait
+until its T4, so any request to S in T4 one cycle ahead of it sees it in its
+registered set compare and cannot allocate. Mutant 10 may therefore not be
+reachable from the pins. A draft test of dirty-eviction rate for mutant 23
+was not measured and did not land.
 
 Both protocol models follow the new replay order and command queue; the
 pipeline model's tracker still replays the waiting entries of a set lowest

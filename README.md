@@ -308,7 +308,13 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   Tag mutant 23 (the new MemWrite queue's slot 0 stuck valid in its room
   term, which only slows dirty evictions) and top mutant 10
   (prev_hit_active stuck low, which now decides only for replays; the
-  top's mutant run before the repairs caught 30 of 30) have no test that catches them yet; the
+  top's mutant run before the repairs caught 30 of 30) have no test that
+  catches them yet. A reading of the RTL, not checked by a run, finds
+  prev_hit_active redundant for replays in every reachable state (a replay
+  of set S at T4 is already in the registered set compare of any request
+  to S one cycle ahead of it), so mutant 10 may not be reachable from the
+  pins; mutant 23 would need a stream of read misses over dirty victims,
+  which keeps the MemWrite queue occupied longer than write misses do. The
   other survivors are older (the PLRU macro's write mask, the command
   register load, an entry's op_read constant).
 - The pipeline model's tracker still replays the waiting entries of a set
