@@ -449,7 +449,10 @@ issues only when its two dat_out cycles are free and two dat_out credits are
 held, so at most one line read issues every other cycle. A barrier issues
 without credits, and a barrier directly behind a line read issues in the same
 cycle as that read. A read to a bank sub-array whose gap request is high waits,
-and the queue waits behind it.
+and the queue waits behind it. A victim read also waits for a free place in
+the two-place MemWrite queue toward req_out, so at most two MemWrites whose
+victim reads have issued wait in the tag for req_out credits. The queue sends
+its MemWrites in order and alternates with MemReads when both wait.
 
 The tag partition also holds the tracker, the four class logs, the one-entry
 replay register, the response queue toward rsp_out and the request queue
