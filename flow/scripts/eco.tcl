@@ -693,16 +693,151 @@ proc eco_port_window {stage} {
   }
 }
 
+# The clock root of a clock net: the first driver above it through buffers
+# that is not a buffer (a clock gate's output, or the clock port)
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : ""}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # An early port register moves to a later clock net of the same tree below
-# the same root (retap_port_registers in port_registers.tcl). New delay
-# stages put on the clock nets before the incremental route (the first
-# version of this edit, with a BUFx4 stage for each 30 ps) made the repair
-# estimate from placement, and in the run that tried it the incremental
-# global route took 1,647 s and the rerouted database came out with 56,400
-# um more wire than the routed one and setup at -716.5 ps at SS on detoured
-# nets; the moves make no net.
+# the same root (no gate between them differs, so the netlist's function
+# stays), at least 15 ps later, whose registers stand within
+# ::eco_port_early_window of the mean
+# at the slow corner and whose driver is nearest to the register, within
+# ::eco_port_early_reach um, with at most ::eco_port_early_loads registers
+# moved onto one net. New delay stages put on the clock nets before the
+# incremental route (the first version of this edit, with a BUFx4 stage for
+# each 30 ps) made the repair estimate from placement, and in the run that
+# tried it the incremental global route took 1,647 s and the rerouted
+# database came out with 56,400 um more wire than the routed one and setup
+# at -716.5 ps at SS on detoured nets; the moves make no net.
 proc eco_port_early {limit window reach max_loads} {
-  return [retap_port_registers [eco_port_registers] early $limit $window $reach $max_loads eco]
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set registers [eco_port_registers]
+  set by_net [dict create]
+  set early {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} {
+        set sum [expr {$sum + [dict get $corners slow]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set mean [expr {$sum / $count}]
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set lateness [expr {1e12 * ([dict get $corners slow] - $mean)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      dict lappend by_net [[$iterm getNet] getName] $lateness
+      if {-$lateness > $limit && [dict exists $registers [get_full_name [$pin instance]]]} {
+        lappend early [list $iterm $lateness]
+      }
+    }
+  }
+  set candidates {}
+  dict for {name values} $by_net {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set lateness [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$lateness < -$window || $lateness > $window} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lappend candidates [list $net $lateness [eco_clock_root $net] $x $y]
+  }
+  set added [dict create]
+  set left [dict create]
+  set moved 0
+  foreach entry $early {
+    lassign $entry iterm lateness
+    set from [$iterm getNet]
+    set root [eco_clock_root $from]
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    set best_distance -1
+    foreach candidate $candidates {
+      lassign $candidate net net_lateness net_root dx dy
+      if {$net eq $from || $net_root ne $root || $root eq "" || $net_lateness - $lateness < 15 ||
+          ([dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $max_loads)} {
+        continue
+      }
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance <= $reach * $dbu && ($best_distance < 0 || $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+        set best_lateness $net_lateness
+      }
+    }
+    set name [[$iterm getInst] getName]
+    if {$best eq "NULL"} {
+      puts [format "eco: port register %s stays on %s, %.1f ps before the mean at slow: no later clock net within %d um" \
+        $name [$from getName] [expr {-$lateness}] $reach]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict incr added [$best getName]
+    dict set left [$from getName] $from
+    incr moved
+    puts [format "eco: port register %s moved from %s (%.1f ps before the mean at slow) to %s (%+.1f ps, %.1f um)" \
+      $name [$from getName] [expr {-$lateness}] [$best getName] $best_lateness [expr {double($best_distance) / $dbu}]]
+  }
+  # A clock buffer whose loads all moved is taken out, and so is the one
+  # ahead of it that then drives nothing: a net with its driver alone has no
+  # guide, and the router stops at its pin (DRT-0222 on three port delay
+  # chains in the run that first moved their registers)
+  dict for {name net} $left {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      set upper [$input getNet]
+      $driver disconnect
+      $input disconnect
+      puts "eco: clock buffer [$inst getName] left without loads, taken out"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$upper eq "NULL"} {
+        break
+      }
+      set net $upper
+    }
+  }
+  return $moved
 }
 
 proc eco_port_late {limit steps} {
