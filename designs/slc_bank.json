@@ -74,7 +74,7 @@
       "+test=reset_reg,ack_edge",
       "+test=reset_both",
       "+test=retry,replay_wait",
-      "+test=victim,poison,writeback_order",
+      "+test=victim,poison,writeback_order,victim_queue",
       "+test=partial",
       "+test=plru",
       "+test=fills,miss_stream",

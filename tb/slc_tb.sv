@@ -2388,6 +2388,112 @@ module slc_tb;
   endtask
 
   // ==========================================================================
+  // victim_queue
+  // ==========================================================================
+
+  // Eight read misses evict dirty victims while req_out credits come back one
+  // at a time. Whenever a victim read still waits, the two-place MemWrite
+  // queue must be full. Its MemWrites are the victims read out on dat_out
+  // less those already on req_out or in the 4-flit port buffer, and that
+  // buffer then holds the next four flits that req_out shows.
+  task automatic test_victim_queue();
+    localparam int VICTIMS         = 8;
+    localparam int MEMWRITE_PLACES = 2;
+    localparam int PORT_BUFFER     = 4;
+    localparam int QUIET           = 60;
+    localparam int STEPS           = 24;
+    int     sets [VICTIMS];
+    bit     is_write [$];
+    int     read_out [$];
+    int     flits [$];
+    int     victims;
+    longint writebacks;
+    longint stop;
+
+    u_req_out_sink.configure(8, 0, 64'h3C1);
+    u_req_out_sink.withhold = 1;
+    u_memory.configure(30, 60, 20, 40, 79);
+    power_on();
+    configure();
+    u_tiles.set_tiles(nodes);
+    for (int i = 0; i < VICTIMS; i++)
+      sets[i] = 8'h23 + 8'(31 * i);
+
+    // Every way dirty
+    for (int way = 0; way < WAYS; way++) begin
+      for (int i = 0; i < VICTIMS; i++) begin
+        line_t line;
+        line = fresh_line(sets[i]);
+        void'(slc_ref_model::cache_access(line, 1));
+        void'(write_full(-1, 0, line, fresh_data()));
+      end
+      wait_idle();
+    end
+    writebacks = u_memory.write_count;
+
+    // Read misses queued with no req_out credit
+    for (int i = 0; i < VICTIMS; i++) begin
+      line_t                         line;
+      slc_ref_model::access_result_t expected;
+      line     = fresh_line(sets[i]);
+      expected = slc_ref_model::cache_access(line, 0);
+      expect_true(expected.victim_dirty, $sformatf("victim_queue: set %02h has no dirty victim", sets[i]));
+      void'(read_line(-1, 0, line));
+    end
+
+    // One credit per step, counted once the slice is quiet
+    victims = 0;
+    for (int step = 0; step <= STEPS && victims < VICTIMS; step++) begin
+      if (step > 0)
+        u_req_out_sink.release_credits(1);
+      repeat (step == 0 ? 4 * QUIET : QUIET) begin
+        req_flit_t     request;
+        dat_out_flit_t beat;
+        @(posedge mesh_clk);
+        request = req_flit_t'(req_out_flit);
+        beat    = dat_out_flit_t'(dat_out_flit);
+        if (req_out_valid)
+          is_write.push_back(request.opcode == OP_MEM_WRITE);
+        if (dat_out_valid && beat.header.opcode == DAT_WRITE_DATA && beat.header.beat)
+          victims++;
+      end
+      read_out.push_back(victims);
+      flits.push_back(is_write.size());
+    end
+    expect_true(victims == VICTIMS, $sformatf("victim_queue: %0d of %0d dirty victims read out after %0d req_out credits",
+                                              victims, VICTIMS, STEPS));
+
+    // Remaining flits with credits returned freely
+    u_req_out_sink.withhold = 0;
+    stop = cycle + 2000;
+    while (is_write.size() < 2 * VICTIMS && cycle < stop) begin
+      req_flit_t request;
+      @(posedge mesh_clk);
+      request = req_flit_t'(req_out_flit);
+      if (req_out_valid)
+        is_write.push_back(request.opcode == OP_MEM_WRITE);
+    end
+    wait_idle();
+    expect_true(is_write.size() == 2 * VICTIMS && u_memory.write_count - writebacks == VICTIMS,
+                $sformatf("victim_queue: %0d req_out flits and %0d writebacks for %0d dirty read misses",
+                          is_write.size(), u_memory.write_count - writebacks, VICTIMS));
+
+    // MemWrites left in the tag at each quiet point with a victim read waiting
+    foreach (read_out[step]) begin
+      int left;
+      left = 0;
+      for (int i = 0; i < flits[step] + PORT_BUFFER && i < is_write.size(); i++)
+        left += is_write[i];
+      if (read_out[step] < VICTIMS && read_out[step] - left != MEMWRITE_PLACES)
+        bench_fail($sformatf("victim_queue: after %0d req_out credits %0d dirty victims were read out and %0d MemWrites had left the tag in the %0d flits on req_out and the next %0d in the port buffer, so a victim read waited with %0d MemWrites in the %0d-place queue",
+                             step, read_out[step], left, flits[step], PORT_BUFFER, read_out[step] - left, MEMWRITE_PLACES));
+    end
+    $display("victim_queue: %0d dirty victims read out over %0d req_out credits returned one at a time",
+             VICTIMS, read_out.size() - 1);
+    u_req_out_sink.configure(8, 0, 64'h51);
+  endtask
+
+  // ==========================================================================
   // tag_error_once
   // ==========================================================================
 
@@ -2670,6 +2776,7 @@ module slc_tb;
         "random":          test_random();
         "replay_wait":     test_replay_wait();
         "writeback_order": test_writeback_order();
+        "victim_queue":    test_victim_queue();
         "tag_error_once":  test_tag_error_once();
         "miss_stream":     test_miss_stream();
         "ack_edge":        test_ack_edge();

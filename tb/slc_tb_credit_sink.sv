@@ -23,6 +23,7 @@ module slc_tb_credit_sink
   bit          withhold        = 0;
   int          held            = 0;
   int          owed            = 0;
+  int          allowance       = 0;
   int          restart         = 0;
   longint      flits           = 0;
   int          delay_min       = 0;
@@ -37,6 +38,12 @@ module slc_tb_credit_sink
     rng             = new(seed);
     delay_min       = 0;
     delay_max       = 0;
+    allowance       = 0;
+  endfunction
+
+  // Credits let through one per cycle while withheld
+  function automatic void release_credits(int count);
+    allowance += count;
   endfunction
 
   // Each used credit comes back this many cycles after its flit, or later
@@ -87,10 +94,12 @@ module slc_tb_credit_sink
         end
       end
 
-      if (owed > 0 && !withhold && !(stall_percent > 0 && rng.chance(stall_percent))) begin
+      if (owed > 0 && (!withhold || allowance > 0) && !(stall_percent > 0 && rng.chance(stall_percent))) begin
         credit <= 1'b1;
         owed--;
         held++;
+        if (withhold)
+          allowance--;
       end else begin
         credit <= 1'b0;
       end
