@@ -1412,16 +1412,18 @@ test=miss_stream         read misses to rotating sets of a full cache at the cre
                          0.49 requests a cycle and 31 GB/s on dat_in and dat_out over 4,000 cycles
 test=ack_edge            mesh_rst_n or reg_rst_n alone asserted at points across a reg_clk period
                          while a read holds rp_ack high
+test=victim_queue        eight dirty victims with req_out credits returned one at a time, two
+                         MemWrites in the tag whenever a victim read waits
 =======================  ==========================================================================
 
 A run may chain tests, separated by commas, and each test then starts from its
 own power-on reset and random seed. Because the bench is limited to twelve
 runs, test=ack_edge runs after test=reset_reg, test=replay_wait after
-test=retry, test=poison and test=writeback_order after test=victim,
-test=miss_stream after test=fills, and test=data_ecc and test=tag_error_once
-after test=tag_ecc. Two rules are checked in every run: on req_out the
-MemWrite of an entry leaves before its MemRead, and rp_ack changes only at a
-rising edge of reg_clk.
+test=retry, test=poison, test=writeback_order and test=victim_queue after
+test=victim, test=miss_stream after test=fills, and test=data_ecc and
+test=tag_error_once after test=tag_ecc. Two rules are checked in every run:
+on req_out the MemWrite of an entry leaves before its MemRead, and rp_ack
+changes only at a rising edge of reg_clk.
 test=data_ecc places each error with a poisoned WritePartial that enables one
 byte of the word, since error injection reaches only code word 0 of beat 0.
 Correctable errors are therefore checked in word 0 of beat 0 only.
