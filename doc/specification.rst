@@ -1462,39 +1462,49 @@ protocol    ReadLine, WriteFull and WritePartial from two     CLASS_LIMIT writes
             MemRead, MemWrite, data and Comp on separate
             channels
 pipeline    T1 to T4 with tag writes, corrections, replays    WritePartial, uncorrectable tag errors, data
-            and PLRU forwarding, the tracker, one class log   errors, the response queue, a second class, a
-            and its grants, the command queue with barriers   second request in T0 or line in the data-in
-            and dat_out credits, one write buffer slot with   FIFO, livelock that keeps the state changing
-            its gap request, two ways and two entries
+            and PLRU forwarding, the tracker, one class log   errors, the response and MemWrite queues, a
+            and its grants, the command queue with barriers   second class, a second request in T0 or line in
+            and dat_out credits, one write buffer slot with   the data-in FIFO, livelock that keeps the state
+            its gap request, two ways and two entries         changing
 ==========  ================================================  ================================================
 
 Both models check that no set has two transactions in flight, that a read
-returns the newest value at its acceptance, that grants follow log order and
-that no request is left waiting. The protocol model also checks the tile rule,
-that the waiting entries of a set are served in the order they reached T4
-(section 3.8), and stops on any message that its receiver does not expect. Its
-tracker keeps the order of the RTL, while the pipeline model's tracker still
-replays the waiting entries of a set lowest first. The pipeline model
+returns the newest value at its acceptance, that grants follow log order, that
+the waiting entries of a set are served in the order they reached T4 (section
+3.8) and that no request is left waiting. The trackers of both models keep
+that order as the tag RTL does. The protocol model also checks the tile rule
+and stops on any message that its receiver does not expect. The pipeline model
 also checks victim data, the PLRU victim against a reference tree PLRU, that
-the command queue never overflows past admission and that data arrive only for
-entries waiting for them. It runs in two configurations, evict (three lines in
-one set) and fills (two sets and one tag upset), to stay within the run time.
+the command queue never overflows past admission, that data arrive only for
+entries waiting for them and that a blocked waiting entry waits on an entry of
+its set. Its wake of a waiting entry passes a register, so a granted
+request can reach T4 while the woken entry is still on its way to T1. It runs
+in two configurations, evict (three lines in one set) and fills (two sets and
+one tag upset). To stay within the run time on one thread, the fills
+configuration is run once for each of its three watched lines, which together
+cover its whole state space.
 
-``make model`` runs the three configurations on four threads in about seven
-minutes, and each run must find no error within 300 s. Every cover of both
-models is reached. The results are listed below.
+``make -C model model`` runs the protocol model, the evict configuration and
+the three fills runs, and each run must find no error within 300 s. With
+THREADS=1 the pipeline runs pass, but the protocol run stops at the limit
+after more than 6,680,000 states. A separate protocol run with TIMEOUT=900
+found no error. Every cover of both models is reached. The results on one
+thread are listed below.
 
-================  ============  ========  ========
-Run               States        Time (s)  Result
-================  ============  ========  ========
-protocol          11,980,895    164       no error
-pipeline evict    12,634,143    54        no error
-pipeline fills    27,544,179    116       no error
-================  ============  ========  ========
+======================  ============  ========  ====================
+Run                     States        Time (s)  Result
+======================  ============  ========  ====================
+protocol                not finished  300       stopped at the limit
+protocol, TIMEOUT=900   11,980,895    555       no error
+pipeline evict          13,513,467    190       no error
+pipeline fills 0        9,983,290     135       no error
+pipeline fills 1        9,983,290     154       no error
+pipeline fills 2        9,363,369     153       no error
+======================  ============  ========  ====================
 
 ``make -C model mutants`` builds one copy of a model per switch and requires
-its run to fail on the expected property. Each of the eight switches removes
-one fix, and all eight runs fail as listed below.
+its run to fail on the expected property. Each of the ten switches removes
+one fix, and all ten runs fail as listed below.
 
 ===============================================  ============  =============================================
 Switch                                           Case          Failing property
@@ -1507,6 +1517,8 @@ protocol FIX_GRANT_AFTER_LAST_GRANTED = false    M-2           class bypassed by
 pipeline FIX_BARRIER = false                     R-2, DR-3     read returned data other than the newest
 pipeline FIX_PLRU_WRITE_WINDOW = false           M-1           PLRU victim from a stale PLRU value
 pipeline FIX_DROP_CORRECTION = false             DR-7          read returned data other than the newest
+pipeline FIX_SET_ORDER = false                   section 3.8   waiting entry served out of order
+pipeline FIX_REPLAY_PASSES_WAITERS = false       section 3.8   no request left waiting
 ===============================================  ============  =============================================
 
 The protocol model applies the round robin of section 3.7, and its bypass

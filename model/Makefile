@@ -24,7 +24,9 @@ set_constant = sed -E -i 's/^(  $(2) +: )[^;]*;/\1$(3);/' $(1) && grep -Eq '^  $
 # Runs that must pass
 # ----------------------------------------------------------------------------
 
-model: $(BUILD)/protocol.pass $(BUILD)/pipeline_evict.pass $(BUILD)/pipeline_fills.pass
+FILLS_RUNS := pipeline_fills_line0 pipeline_fills_line1 pipeline_fills_line2
+
+model: $(BUILD)/protocol.pass $(BUILD)/pipeline_evict.pass $(FILLS_RUNS:%=$(BUILD)/%.pass)
 
 $(BUILD):
 	mkdir -p $@
@@ -43,6 +45,13 @@ $(BUILD)/pipeline_fills.m: pipeline.m | $(BUILD)
 	$(call set_constant,$@,SET0_LINES,2)
 	$(call set_constant,$@,SET1_LINES,1)
 	$(call set_constant,$@,UPSETS,1)
+
+# The whole fills run takes more than TIMEOUT on one thread. The watched line
+# never changes, so the runs of the three lines together cover it exactly.
+$(BUILD)/pipeline_fills_line%.m: $(BUILD)/pipeline_fills.m
+	cp $< $@
+	$(call set_constant,$@,FIRST_WATCHED_LINE,$*)
+	$(call set_constant,$@,LAST_WATCHED_LINE,$*)
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection $(DEADLOCK) --output $@ $<
@@ -65,7 +74,8 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 MUTANTS := protocol_no_grant_any_class protocol_no_hold_for_comp \
            protocol_grant_from_freed_class protocol_no_set_order \
            protocol_replay_behind_waiters \
-           pipeline_no_barrier pipeline_no_plru_window pipeline_no_drop_correction
+           pipeline_no_barrier pipeline_no_plru_window pipeline_no_drop_correction \
+           pipeline_no_set_order pipeline_replay_behind_waiters
 
 mutants: $(MUTANTS:%=$(BUILD)/%.fail)
 
@@ -77,6 +87,8 @@ EXPECT_protocol_replay_behind_waiters    := invariant "no request left waiting" 
 EXPECT_pipeline_no_barrier               := returned data other than the newest
 EXPECT_pipeline_no_plru_window           := PLRU victim from a stale PLRU value
 EXPECT_pipeline_no_drop_correction       := read returned data other than the newest
+EXPECT_pipeline_no_set_order             := waiting entry served out of order
+EXPECT_pipeline_replay_behind_waiters    := invariant "no request left waiting" failed
 
 $(BUILD)/protocol_no_grant_any_class.m: protocol.m | $(BUILD)
 	cp $< $@
@@ -109,6 +121,14 @@ $(BUILD)/pipeline_no_plru_window.m: $(BUILD)/pipeline_evict.m
 $(BUILD)/pipeline_no_drop_correction.m: $(BUILD)/pipeline_fills.m
 	cp $< $@
 	$(call set_constant,$@,FIX_DROP_CORRECTION,false)
+
+$(BUILD)/pipeline_no_set_order.m: $(BUILD)/pipeline_evict.m
+	cp $< $@
+	$(call set_constant,$@,FIX_SET_ORDER,false)
+
+$(BUILD)/pipeline_replay_behind_waiters.m: $(BUILD)/pipeline_evict.m
+	cp $< $@
+	$(call set_constant,$@,FIX_REPLAY_PASSES_WAITERS,false)
 
 $(BUILD)/%.fail: $(BUILD)/%.bin
 	timeout $(TIMEOUT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \

@@ -22,10 +22,16 @@ const
   LIMIT      : 2;
   UPSETS     : 0;
 
+  -- Start states of this run, one per watched line
+  FIRST_WATCHED_LINE : 0;
+  LAST_WATCHED_LINE  : LINES - 1;
+
   -- Fix switches. Each one set to false must make the run fail.
-  FIX_BARRIER           : true;
-  FIX_DROP_CORRECTION   : true;
-  FIX_PLRU_WRITE_WINDOW : true;
+  FIX_BARRIER               : true;
+  FIX_DROP_CORRECTION       : true;
+  FIX_PLRU_WRITE_WINDOW     : true;
+  FIX_SET_ORDER             : true;
+  FIX_REPLAY_PASSES_WAITERS : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -86,6 +92,9 @@ type
     IssueWait, FillWait, DataWait, TagWriteRequest, TagWriteBusy, VictimWait
   };
 
+  -- Waiting entry: blocker held, blocker released, wake registered, ready
+  WakeStep : enum { Blocked, Released, Woken, Ready };
+
   TrackerEntry : record
     phase         : Phase;
     tile          : Tile;
@@ -96,6 +105,9 @@ type
     dirtyHit      : boolean;
     victimLine    : Line;
     victimPending : boolean;
+    tail          : boolean;
+    blocker       : Entry;
+    wake          : WakeStep;
   end;
 
   ClassLog : record
@@ -183,6 +195,7 @@ var
   watched        : Line;
   newest         : array [Line] of Bit;
   plruReference  : array [SetIndex] of WayIndex;
+  waitedEarlier  : array [Entry] of array [Entry] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Queries
@@ -217,6 +230,41 @@ begin
   return exists e : Entry do
     e != except & IsActive(tracker[e].phase) & SetOf(tracker[e].line) = set
   endexists;
+end;
+
+function OtherHoldsSet(set: SetIndex; except: Entry): boolean;
+begin
+  return exists e : Entry do e != except & HoldsSet(e, set) endexists;
+end;
+
+function IsQueued(entry: Entry; set: SetIndex): boolean;
+begin
+  return (tracker[entry].phase = Waiting | tracker[entry].phase = Replaying)
+       & SetOf(tracker[entry].line) = set;
+end;
+
+function ActiveEntry(set: SetIndex; except: Entry): Entry;
+begin
+  for e : Entry do
+    if e != except & IsActive(tracker[e].phase) then
+      if SetOf(tracker[e].line) = set then
+        return e;
+      end;
+    end;
+  end;
+  error "no active entry holds the set";
+end;
+
+function NewestEntry(set: SetIndex; except: Entry): Entry;
+begin
+  for e : Entry do
+    if e != except & HoldsSet(e, set) then
+      if tracker[e].tail then
+        return e;
+      end;
+    end;
+  end;
+  error "no newest entry in a busy set";
 end;
 
 function Holds(class: Class): 0..ENTRIES;
@@ -333,6 +381,13 @@ end;
 
 procedure Release(entry: Entry);
 begin
+  for e : Entry do
+    if e != entry & tracker[e].phase = Waiting then
+      if tracker[e].wake = Blocked & tracker[e].blocker = entry then
+        tracker[e].wake := Released;
+      end;
+    end;
+  end;
   lastFreedClass := tracker[entry].class;
   undefine tracker[entry];
   tracker[entry].phase := Free;
@@ -407,6 +462,7 @@ var set: SetIndex;
     way: WayIndex;
     hit: boolean;
     found: boolean;
+    tail: boolean;
 begin
   set := SetOf(operation.line);
   hit := IsHit(operation);
@@ -428,7 +484,10 @@ begin
     end;
   end;
 
+  -- A replay keeps its place in the set, any other allocation joins at the end
+  tail := operation.source != WaitingEntry | tracker[entry].tail;
   undefine tracker[entry];
+  tracker[entry].tail := tail;
   tracker[entry].tile := operation.tile;
   tracker[entry].class := operation.class;
   tracker[entry].op := operation.op;
@@ -463,6 +522,76 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Per-set queue of waiting entries
+-- ----------------------------------------------------------------------------
+
+procedure Enqueue(entry: Entry; operation: Operation; replay: boolean; busy: boolean);
+var set: SetIndex;
+    blocker: Entry;
+begin
+  set := SetOf(operation.line);
+
+  if busy then
+    if ActiveHoldsSet(set, entry) & (replay | !FIX_SET_ORDER) then
+      blocker := ActiveEntry(set, entry);
+    else
+      blocker := NewestEntry(set, entry);
+    end;
+    cover "granted request waits for its set" !replay;
+    cover "granted request waits behind a waiting entry"
+      !replay & !IsActive(tracker[blocker].phase);
+  elsif HasUpset(operation) then
+    IssueCorrection(operation);
+  end;
+
+  -- join at the end, order reference
+  if !replay then
+    for e : Entry do
+      if e != entry & HoldsSet(e, set) then
+        tracker[e].tail := false;
+      end;
+    end;
+    tracker[entry].tail := true;
+    undefine waitedEarlier[entry];
+    for e : Entry do
+      waitedEarlier[entry][e] := e != entry & IsQueued(e, set);
+    end;
+  end;
+
+  tracker[entry].op := operation.op;
+  tracker[entry].line := operation.line;
+  tracker[entry].phase := Waiting;
+  if busy then
+    tracker[entry].blocker := blocker;
+    tracker[entry].wake := Blocked;
+  else
+    undefine tracker[entry].blocker;
+    tracker[entry].wake := Ready;
+  end;
+end;
+
+-- Only a replay may pass an entry of its set, and never one that waited first
+procedure LeaveQueue(entry: Entry; set: SetIndex; replay: boolean);
+begin
+  for e : Entry do
+    if e != entry & IsQueued(e, set) then
+      assert replay & !waitedEarlier[entry][e] "waiting entry served out of order";
+    end;
+  end;
+  cover "replay passes an entry waiting behind it"
+    replay & exists e : Entry do e != entry & IsQueued(e, set) endexists;
+
+  if replay then
+    undefine waitedEarlier[entry];
+    for e : Entry do
+      if e != entry & IsQueued(e, set) then
+        waitedEarlier[e][entry] := false;
+      end;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- T4 outcome
 -- ----------------------------------------------------------------------------
 
@@ -473,6 +602,8 @@ var set: SetIndex;
     entry: Entry;
     found: boolean;
     refused: boolean;
+    replay: boolean;
+    busy: boolean;
 begin
   undefine update;
   update.valid := false;
@@ -506,7 +637,8 @@ begin
 
     -- granted request or waiting entry replay
     if operation.source = WaitingEntry | operation.granted then
-      if operation.source = WaitingEntry then
+      replay := operation.source = WaitingEntry;
+      if replay then
         entry := operation.entry;
       else
         found := false;
@@ -522,21 +654,29 @@ begin
         end;
       end;
 
+      -- A replay heads the queue of its set, so only an active entry holds
+      -- it back. The entries waiting behind it would hold it forever.
+      if replay then
+        busy := ActiveHoldsSet(set, entry)
+              | (!FIX_REPLAY_PASSES_WAITERS & OtherHoldsSet(set, entry));
+      elsif FIX_SET_ORDER then
+        busy := OtherHoldsSet(set, entry);
+      else
+        busy := ActiveHoldsSet(set, entry);
+      end;
+
       -- A granted request with a tag error is never refused. It corrects
       -- the word when its set is free and then waits for its own replay.
-      if ActiveHoldsSet(set, entry) | HasUpset(operation) then
-        cover "granted request waits for its set" !HasUpset(operation);
-        if HasUpset(operation) & !ActiveHoldsSet(set, entry) then
-          IssueCorrection(operation);
-        end;
-        tracker[entry].op := operation.op;
-        tracker[entry].line := operation.line;
-        tracker[entry].phase := Waiting;
-      elsif operation.op = ReadLine & hit then
-        Serve(operation, way, update);
-        Release(entry);
+      if busy | HasUpset(operation) then
+        Enqueue(entry, operation, replay, busy);
       else
-        Allocate(entry, operation, update);
+        LeaveQueue(entry, set, replay);
+        if operation.op = ReadLine & hit then
+          Serve(operation, way, update);
+          Release(entry);
+        else
+          Allocate(entry, operation, update);
+        end;
       end;
 
     -- new request or error replay
@@ -780,10 +920,10 @@ begin
     chosen := true;
   end;
 
-  -- waiting entry whose set is free again
+  -- waiting entry woken by the entry ahead of it
   for e : Entry do
     if !chosen & tracker[e].phase = Waiting then
-      if !ActiveHoldsSet(SetOf(tracker[e].line), e) then
+      if tracker[e].wake = Ready then
         cover "waiting entry replayed" true;
         next.kind := Request;
         next.source := WaitingEntry;
@@ -795,6 +935,8 @@ begin
         next.entry := e;
         ReadTags(next);
         tracker[e].phase := Replaying;
+        undefine tracker[e].blocker;
+        undefine tracker[e].wake;
         chosen := true;
       end;
     end;
@@ -888,6 +1030,18 @@ begin
   plruWritten[1] := plruWritten[0];
   plruWritten[0] := plruWrite;
   plruWrite := update;
+
+  -- The wake of a release passes a register, as in the tag RTL, so T1 takes
+  -- the woken entry two cycles after the release at the earliest.
+  for e : Entry do
+    if tracker[e].phase = Waiting then
+      if tracker[e].wake = Woken then
+        tracker[e].wake := Ready;
+      elsif tracker[e].wake = Released then
+        tracker[e].wake := Woken;
+      end;
+    end;
+  end;
 
   environmentUsed := false;
 end;
@@ -1009,7 +1163,7 @@ end;
 -- Start state
 -- ----------------------------------------------------------------------------
 
-ruleset line : Line do
+ruleset line : FIRST_WATCHED_LINE..LAST_WATCHED_LINE do
 startstate "after initialization"
 begin
   watched := line;
@@ -1049,6 +1203,7 @@ begin
     undefine writeback[e];
     writeback[e].pending := false;
   end;
+  undefine waitedEarlier;
   for c : Class do
     classLog[c].count := 0;
     undefine classLog[c].source;
@@ -1089,6 +1244,12 @@ invariant "one transaction per set"
     endforall
   endforall;
 
+invariant "waiting entry blocked by an entry of its set"
+  forall e : Entry do
+    (tracker[e].phase = Waiting & tracker[e].wake = Blocked)
+      -> HoldsSet(tracker[e].blocker, SetOf(tracker[e].line))
+  endforall;
+
 -- Every outstanding request must have some step left that moves it on.
 function SomethingPending(): boolean;
 begin
@@ -1108,7 +1269,7 @@ begin
     if IsActive(tracker[e].phase) then
       return true;
     end;
-    if tracker[e].phase = Waiting & !ActiveHoldsSet(SetOf(tracker[e].line), e) then
+    if tracker[e].phase = Waiting & tracker[e].wake != Blocked then
       return true;
     end;
   end;

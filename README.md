@@ -130,7 +130,7 @@ rumur for the protocol models.
 | `bash .ci/run` | CI (passed in 32.7 minutes on a clean clone of commit 7ed4758 at JOBS=8, beside a sign-off and a flow run; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
-| `make model` | the two Murphi models (outside CI, about seven minutes; rumur from the Debian package) |
+| `make model` | the two Murphi models in five runs of at most 300 s each (outside CI, rumur from the Debian package) |
 | `make -C flow route-LEVEL` | the flow of one level through detailed routing; stages rerun when the content of their inputs changes |
 | `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing, the scan-input proof, scan shift and the latency table on final netlists (run step by step for runs R11 and T7, not yet in one go) |
 | `make signoff-LEVEL RECORD=--record` | the full sign-off of one level, writing its figures to runs/signoff.csv |
@@ -317,8 +317,9 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   which keeps the MemWrite queue occupied longer than write misses do. The
   other survivors are older (the PLRU macro's write mask, the command
   register load, an entry's op_read constant).
-- The pipeline model's tracker still replays the waiting entries of a set
-  lowest first; only the protocol model checks the new order.
+- On one thread (THREADS=1) the protocol model's regular run needs 555 s,
+  so `make model` fails on its 300 s limit. The pipeline runs pass and now
+  check the per-set replay order too (model/README.rst, section 4).
 - With the replay order, one set contended by eight requesters serves about
   7% fewer requests (scratch run); the workload does not meet this case.
 - Flat timing has not run on a layout of this RTL, so its verdict has not
