@@ -1485,21 +1485,19 @@ configuration is run once for each of its three watched lines, which together
 cover its whole state space.
 
 ``make -C model model`` runs the protocol model, the evict configuration and
-the three fills runs, and each run must find no error within 300 s. With
-THREADS=1 the pipeline runs pass, but the protocol run stops at the limit
-after more than 6,680,000 states. A separate protocol run with TIMEOUT=900
-found no error. Every cover of both models is reached. The results on one
-thread are listed below.
+the three fills runs on four threads, and each run must find no error within
+300 s. Every cover of both models is reached. The results on commit
+ab4105e's models are listed below; Apse-SLC protocol models, section 4, also
+gives the times on one thread, where the protocol run exceeds the limit.
 
 ======================  ============  ========  ====================
 Run                     States        Time (s)  Result
 ======================  ============  ========  ====================
-protocol                not finished  300       stopped at the limit
-protocol, TIMEOUT=900   11,980,895    555       no error
-pipeline evict          13,513,467    190       no error
-pipeline fills 0        9,983,290     135       no error
-pipeline fills 1        9,983,290     154       no error
-pipeline fills 2        9,363,369     153       no error
+protocol                11,980,895    140       no error
+pipeline evict          13,513,467    57        no error
+pipeline fills 0        9,983,290     37        no error
+pipeline fills 1        9,983,290     36        no error
+pipeline fills 2        9,363,369     33        no error
 ======================  ============  ========  ====================
 
 ``make -C model mutants`` builds one copy of a model per switch and requires

@@ -318,8 +318,9 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   other survivors are older (the PLRU macro's write mask, the command
   register load, an entry's op_read constant).
 - On one thread (THREADS=1) the protocol model's regular run needs 555 s,
-  so `make model` fails on its 300 s limit. The pipeline runs pass and now
-  check the per-set replay order too (model/README.rst, section 4).
+  so `make model THREADS=1` fails on its 300 s limit; on the default four
+  threads every run passes (140 s for the protocol run). The pipeline model
+  now checks the per-set replay order too (model/README.rst, section 4).
 - With the replay order, one set contended by eight requesters serves about
   7% fewer requests (scratch run); the workload does not meet this case.
 - Flat timing has not run on a layout of this RTL, so its verdict has not
