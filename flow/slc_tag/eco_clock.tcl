@@ -3,25 +3,23 @@
 # Clock edits of the tag's timing ECO (read by flow/scripts/eco.tcl)
 # ============================================================================
 
-# The tree builder balanced the free register tree against the class-log
-# rows' gated branches with two delay buffers on its trunk (delaybuf_12 and
-# delaybuf_13, 52.5 and 26.3 ps at SS in run R15), which puts the
-# configuration inputs' registers 49 ps after the register nearest the mean
-# arrival that the port budgets count from. With delaybuf_13 taken out, the
-# routed R15 database read 9 hold misses from inputs instead of 188
-# (-38.7 ps at SS before repair), 53 new ones between registers, which have
-# the setup to take delay cells, and 8 setup misses instead of 44
-# (diagnostic session on 5_2_route.odb with the ECO's extraction). Taking
-# delaybuf_12 out instead gave 656 hold misses between registers.
-set ::eco_clock_bypass    {delaybuf_13_mesh_clk}
-set ::eco_clock_late_cell BUFx4_ASAP7_75t_L
-
-# With the bypass alone (run R16), the ECO's repair left t_rsp_valid into
-# rsp_valid_q at -3.6 ps of setup at SS in sign-off; after the bypass that
-# input path had +1.4 ps of setup at SS, under the repair's own margin of
-# 10 ps (diagnostic session on 5_2_route.odb with the ECO's extraction), so it
-# takes the late clock as well
-set ::eco_clock_late_slack 10
+# The tree of the repaired RTL (run R21) has no delaybuf_13_mesh_clk: its
+# free register tree hangs behind delaybuf_6_mesh_clk and
+# delaybuf_7_mesh_clk (55.6 and 27.0 ps at SS), and its 352 port registers
+# stand within 5.6 ps after the slow-corner mean, so the ECO bypasses no
+# clock buffer and adds no late clock buffer. Runs R15 to R18 b bypassed
+# delaybuf_13_mesh_clk of the earlier tree, whose configuration input
+# registers stood 49 ps after the port budgets' reference register. The
+# inputs that still miss hold on R21's tree (t_cfg_mem_node into
+# cfg_mem_node_q, -14.2 ps at SS with 57 to 71 ps of setup) miss by the
+# derates on the unshared clock branches of the reference register, which
+# sits behind an entry's clock gate, and of the port register on the free
+# tree. The tree stage's hold repair and a repair_timing -hold on the tree
+# database inserted nothing on them; one HB1xp67 at the D pin took
+# cfg_mem_node_q[5] from -14.2 to +0.5 ps at SS with 42.7 ps of setup left
+# (diagnostic session on R21's 4_cts.odb), which is what the ECO's delay
+# cells at endpoint pins do (eco_hold_pins in eco.tcl).
+set ::eco_clock_bypass {}
 
 # The second pass's hold repair of run R17 c left 55 of 65 hold misses, most
 # of them scan_in into the class-log chain heads, which have the setup for a
@@ -34,4 +32,4 @@ set ::eco_pass2_hold_pins 1
 # stopped at a pin without access point (DRT-1231); every route after that
 # stop in the same session stood at 544 to 564 violations. With the stage
 # now run again in a new session after such a stop (flow/Makefile, eco.tcl),
-# the tag reroutes as before and keeps its clock edits and second pass.
+# the tag reroutes as before and keeps its second pass.
