@@ -97,7 +97,7 @@ those of its R19 sign-off, which equal R17 c's.
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
-| Mutants caught | 26 of 30, 14 of 20 control | on the repaired RTL: bank 28/30 and 18/20 (R19 sign-off), tag 28/30 and 19/20, top 29/30 and 19/20 (CI on commit 7ed4758); before the repairs tag 29/30 and 19/20 (R18 b), top 30/30 and 19/20 (T14 b) | signoff mutants, runs R19, R18 b, T14 b, CI |
+| Mutants caught | 26 of 30, 14 of 20 control | on the repaired RTL: bank 28/30 and 18/20, tag 29/30 and 19/20, top 29/30 and 19/20 (CI on a clean clone of commit 75450d1); before the repairs tag 29/30 and 19/20 (R18 b), top 30/30 and 19/20 (T14 b) | signoff mutants, runs R18 b, T14 b, CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
 | mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R19, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.3 ps at SS in func and +505.0 ps in shift, met at every corner (T14 b) | signoff, runs R19, R18 b, T14 b |
 | Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R19); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into its chain neighbour input_beat[1], three dat_in_flit inputs at -0.6 to -0.1 ps), +12.2 ps at TT, +5.9 ps at SS (T14 b; T14: -15.9 ps on 10) | signoff, runs R19, R18 b, T14 b |
@@ -130,7 +130,7 @@ rumur for the protocol models.
 | `bash .ci/run` | CI (passed in 32.7 minutes on a clean clone of commit 7ed4758 at JOBS=8, beside a sign-off and a flow run; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
-| `make model` | the two Murphi models in five runs of at most 300 s each (outside CI, rumur from the Debian package) |
+| `make model` | the two Murphi models in five runs of at most 300 s each at four threads, about six minutes with compilation (outside CI, rumur from the Debian package) |
 | `make -C flow route-LEVEL` | the flow of one level through detailed routing; stages rerun when the content of their inputs changes |
 | `make layout`, `make signoff` | every level to GDS and views, then the full sign-off, flat timing, the scan-input proof, scan shift and the latency table on final netlists (run step by step for runs R11 and T7, not yet in one go) |
 | `make signoff-LEVEL RECORD=--record` | the full sign-off of one level, writing its figures to runs/signoff.csv |
@@ -173,8 +173,10 @@ Closed at this commit:
   after a clear, the gap request's first held-off cycle, the register
   master at a reset, the tile rule's answer, merges over corrected and
   poisoned words, a stopped reg_clk, and the packed partition pins.
-- Both Murphi models describe the repaired replay order and command queue
-  (`make model`: every run without error, all eight fix switches fail).
+- Both Murphi models describe the repaired replay order and command queue,
+  and both check the per-set replay order (`make model` on commit 75450d1:
+  every run without error; `make -C model mutants`: all ten fix switches
+  fail).
 - slc_bank is signed off again on its rebuild: SIGNOFF PASS in run R19, 28
   checks passing, with the figures of R17 c (setup +0.3 ps at SS, hold
   +1.6 ps at FF, port-register skew 40.0 ps, ir 0.81%, drc, lvs, mutants
@@ -303,20 +305,24 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   before it: two stimulus sets at the pins read 0.500 requests a cycle
   before and after, and only a scratch unit bench of the queue showed the
   lost cycle. miss_stream holds the rate at 0.49 and 31 GB/s.
-- Surviving mutants on the repaired RTL (CI's mutant runs of commit
-  7ed4758), with the bars met: tag 28/30 and 19/20, top 29/30 and 19/20.
-  Tag mutant 23 (the new MemWrite queue's slot 0 stuck valid in its room
-  term, which only slows dirty evictions) and top mutant 10
-  (prev_hit_active stuck low, which now decides only for replays; the
-  top's mutant run before the repairs caught 30 of 30) have no test that
-  catches them yet. A reading of the RTL, not checked by a run, finds
+- Surviving mutants on the repaired RTL (CI's mutant runs on a clean clone
+  of commit 75450d1), with the bars met: bank 28/30 and 18/20, tag 29/30
+  and 19/20, top 29/30 and 19/20. Tag mutant 23 (the MemWrite queue's slot
+  0 stuck valid in its room term) is caught by test victim_queue since that
+  commit. Top mutant 10 (prev_hit_active stuck low, which now decides only
+  for replays; the top's mutant run before the repairs caught 30 of 30) has
+  no test that catches it. A reading of the RTL, not checked by a run, finds
   prev_hit_active redundant for replays in every reachable state (a replay
   of set S at T4 is already in the registered set compare of any request
   to S one cycle ahead of it), so mutant 10 may not be reachable from the
-  pins; mutant 23 would need a stream of read misses over dirty victims,
-  which keeps the MemWrite queue occupied longer than write misses do. The
-  other survivors are older (the PLRU macro's write mask, the command
-  register load, an entry's op_read constant).
+  pins. The other survivors are older (the PLRU macro's write mask, the
+  command queue's fire condition, an entry's op_read constant, and the
+  bank's four).
+- Test victim_queue has known weaknesses: it assumes that the dat_out port
+  buffer is full at each quiet point it checks, its 60-cycle quiet window
+  was chosen rather than derived, it runs one scenario with one seed, a
+  failing run prints several failure lines, and another kind of victim
+  stall could give the same message.
 - On one thread (THREADS=1) the protocol model's regular run needs 555 s,
   so `make model THREADS=1` fails on its 300 s limit; on the default four
   threads every run passes (140 s for the protocol run). The pipeline model
