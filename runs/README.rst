@@ -95,6 +95,10 @@ R19  c8350a7  slc_bank  route     -22.0 [53]_  not kept  -21.0     0         0  
 R19  c8350a7  slc_bank  eco       +0.3 [54]_   0         +1.6      0         0         20,638    3,235       r19_repairs_rebuild
 R19  ecab418  slc_tag   cts       +1.5 [55]_   not kept  -9.1      not run   not run   not kept  not kept    r19_repairs_rebuild
 R19  ecab418  slc_tag   grt       +3.0 [56]_   not kept  -12.5     0         not run   not kept  not kept    r19_repairs_rebuild
+R21  ff7fa97  slc_bank  route     -22.0 [57]_  not kept  -21.0     0         0         not kept  not kept    r21_partitions_rebuild
+R21  ff7fa97  slc_bank  eco       +0.3 [58]_   0         +1.6      0         0         20,638    3,235       r21_partitions_rebuild
+R21  ff7fa97  slc_tag   cts       +1.5 [59]_   0         -9.1      not run   not run   not kept  not kept    r21_partitions_rebuild
+R21  ff7fa97  slc_tag   grt       +3.0 [59]_   0         -12.5     0         not run   not kept  not kept    r21_partitions_rebuild
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -278,6 +282,18 @@ R19  ecab418  slc_tag   grt       +3.0 [56]_   not kept  -12.5     0         not
    mode with global-routing parasitics: setup at SS, 2 endpoints short of
    the 10 ps margin; hold at its worst (cfg_mem_node_q[4]/D). Detailed
    routing had not ended at the commit of its record.
+.. [57] Run R21, the bank rebuilt from synthesis on an empty build folder at
+   six threads, the inputs of R19: the ECO's extraction of the routed
+   database before repair, setup at SS, hold at SS (-18.6 ps at FF).
+   Detailed routing 0 violations in 4,592 s.
+.. [58] Run R21 after the ECO and finish: the full `signoff run` on the
+   sign-off files of commit 8069dca, SIGNOFF PASS with 28 checks passing,
+   every figure equal to R19's. Setup at SS, hold at FF.
+.. [59] Run R21, the tag from synthesis on an empty build folder at eight
+   threads, the inputs of R19, which it repeats: after the clock tree and
+   its repair (placement parasitics) and after global routing and its
+   repair (global-routing parasitics), in the flow mode. Setup at SS, hold
+   at its worst on cfg_mem_node_q[5]/D and cfg_mem_node_q[4]/D.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

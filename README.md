@@ -16,14 +16,13 @@ doc/interface.rst.
 The design is **not signed off**. At this commit the RTL carries six design
 repairs (run record R19), five in the tag partition and one in the register
 bridge, each with a test; every test but the command queue's fails on the
-RTL before its repair. The bank,
-whose RTL is unchanged, was rebuilt from the committed files and is signed
-off again: **slc_bank** SIGNOFF PASS in run R19, with the figures of R17 c.
-The tag and the top have not been laid out on the repaired RTL yet. Their
-last layouts, R18 b (slc_tag, SIGNOFF PASS) and T14 b (slc_top, SIGNOFF OPEN:
-hold at FF and one clock pin), are of the RTL before the repairs, and their
-figures below are marked so. The tag's flow on the repaired RTL was started
-in run R19 and had not finished at this commit.
+RTL before its repair. Both partitions were laid out again from the
+committed files in run R21. The bank, whose RTL is unchanged, is signed off:
+**slc_bank** SIGNOFF PASS in run R21, with the figures of R19 and R17 c.
+TAG_STATUS The top has not been laid out on the repaired RTL. The last
+layouts of the tag and the top with a sign-off, R18 b (slc_tag, SIGNOFF
+PASS) and T14 b (slc_top, SIGNOFF OPEN: hold at FF and one clock pin), are
+of the RTL before the repairs, and their figures below are marked so.
 
 RTL is frozen (specification section 8.6) with the outline stated there.
 The RTL changes since have their reasons from reports, review or tests: the
@@ -53,7 +52,10 @@ registers is prepared on the branch data-in-retime and is not on this line.
 Figures name their run (runs/README.rst). Run R19 ran the bank's flow on the
 flow files of commit c8350a7 (its RTL unchanged since) and its sign-off on
 the sign-off files of commit 7ed4758; the tag's flow of R19 started on commit
-ecab418's RTL, the repaired one. Runs R11 ran on commit 47f808f and
+ecab418's RTL, the repaired one. Run R21 ran both partitions' flows on the
+flow files of commit ff7fa97, which equal R19's, the tag's ECO with the
+clock settings of commit 8069dca, and the bank's sign-off on the sign-off
+files of commit 8069dca. Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
 (the bank's ECO on 0635a1c), run R13 on the flow files of commit fa1ebf9
 with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
@@ -90,7 +92,7 @@ sign-off and the partitions' sign-offs on the sign-off files of commit
 
 The figures of slc_tag (runs R11 and R18 b) and slc_top (runs T7, T13 b,
 T14 b) are of the RTL before the repairs of run R19. The bank's figures are
-those of its R19 sign-off, which equal R17 c's.
+those of its R21 sign-off, which equal R19's and R17 c's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -99,21 +101,21 @@ those of its R19 sign-off, which equal R17 c's.
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
 | Mutants caught | 26 of 30, 14 of 20 control | on the repaired RTL: bank 28/30 and 18/20, tag 29/30 and 19/20, top 29/30 and 19/20 (CI on a clean clone of commit 75450d1); before the repairs tag 29/30 and 19/20 (R18 b), top 30/30 and 19/20 (T14 b) | signoff mutants, runs R18 b, T14 b, CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
-| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R19, signed off); tag +2.9 ps at SS (R18 b, signed off); top +2.3 ps at SS in func and +505.0 ps in shift, met at every corner (T14 b) | signoff, runs R19, R18 b, T14 b |
-| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R19); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into its chain neighbour input_beat[1], three dat_in_flit inputs at -0.6 to -0.1 ps), +12.2 ps at TT, +5.9 ps at SS (T14 b; T14: -15.9 ps on 10) | signoff, runs R19, R18 b, T14 b |
+| mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R21, signed off; equal to R19); tag +2.9 ps at SS (R18 b, signed off); top +2.3 ps at SS in func and +505.0 ps in shift, met at every corner (T14 b) | signoff, runs R21, R18 b, T14 b |
+| Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R21); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into its chain neighbour input_beat[1], three dat_in_flit inputs at -0.6 to -0.1 ps), +12.2 ps at TT, +5.9 ps at SS (T14 b; T14: -15.9 ps on 10) | signoff, runs R21, R18 b, T14 b |
 | Flat timing, func | WNS >= 0 | setup +1.1 ps at SS, +221.3 ps at FF; hold -78.9 ps at FF and -48.3 ps at SS on top-to-top paths (781 endpoints at FF; in T14 these were mesh input ports counted from the slice's mean clock) and -3.2 ps on 10 bank-2 outputs into the top (run record T14 b, section 7); open on the pending row flat_timing, since the script now fails on any negative slack | scripts/flat_timing.tcl, run T14 b |
 | Flat timing, shift | WNS >= 0 | setup +428.6 ps at SS, +669.3 ps at FF; hold as in func | scripts/flat_timing.tcl, run T14 b |
-| Port-register skew | at most 50 ps | bank 40.0 ps (R19), tag 41.5 ps at SS (R18 b); top 49.5 ps at SS, 36.7 ps at TT, 32.4 ps at FF (T14 b; T14 89.1 ps on 61 registers) | signoff, runs R19, R18 b, T14 b |
-| Clock slew at TT | at most 60 ps | bank 22.3 ps (R19), tag 43.75 ps (R18 b); top 70.2 ps on one pin, the data-in register be_q[31] of bank 0 (T14 b; T14 62.5 ps on the same pin) | signoff, runs R19, R18 b, T14 b |
-| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R19), tag 0.48% (R18 b); top 1.95% on VSS, 1.92% on VDD (T14 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R19, R18 b, T14 b |
-| DRC, LVS | clean | bank and tag pass (R19, R18 b); top drc (258 rules) and lvs pass (T14 b) | signoff, runs R19, R18 b, T14 b |
+| Port-register skew | at most 50 ps | bank 40.0 ps (R21), tag 41.5 ps at SS (R18 b); top 49.5 ps at SS, 36.7 ps at TT, 32.4 ps at FF (T14 b; T14 89.1 ps on 61 registers) | signoff, runs R21, R18 b, T14 b |
+| Clock slew at TT | at most 60 ps | bank 22.3 ps (R21), tag 43.75 ps (R18 b); top 70.2 ps on one pin, the data-in register be_q[31] of bank 0 (T14 b; T14 62.5 ps on the same pin) | signoff, runs R21, R18 b, T14 b |
+| Static IR drop | partition 1.0%, top 2.0% | bank 0.81% (R21), tag 0.48% (R18 b); top 1.95% on VSS, 1.92% on VDD (T14 b, routed, the grid of T8; T7 had 13.4% VDD and 17.3% VSS) | signoff, runs R21, R18 b, T14 b |
+| DRC, LVS | clean | bank and tag pass (R21, R18 b); top drc (258 rules) and lvs pass (T14 b) | signoff, runs R21, R18 b, T14 b |
 | Equivalence, layout to synthesis | proved | bank, tag and top passed | signoff |
 | RTL to layout | proved | bank, tag and top passed (629, 132 and 7 compare points on random cycles) | signoff, runs R11, T7 |
-| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R19, R18 b), top passes (T14 b) | signoff, runs R19, R18 b, T14 b |
+| Routing | no overflow, no violation | router and sign-off routing check: bank and tag pass (R21, R18 b), top passes (T14 b) | signoff, runs R21, R18 b, T14 b |
 | Partition start utilization | 53% | bank 17.6% (128 x 236 um, sized for routing), tag 42.2% | own check, run R11 |
 | SLVT share | at most 28% a level | bank 3.8%, tag 1.7%, top 0.4% | own check, runs R11, T7 |
-| Scan chains | every chain shifts | bank (R17 c), tag and top final netlists (the top with the partitions', 28,809 scan flops, 849 shift cycles) pass | tests/scan, runs R17 c, R18 b, T14 b |
-| Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R19) | signoff size, run R19 |
+| Scan chains | every chain shifts | bank (R21: 6 chains, 4,019 scan flops, 734 shift cycles), tag (R18 b) and top final netlists (T14 b, the top with the partitions', 28,809 scan flops, 849 shift cycles) pass | tests/scan, runs R21, R18 b, T14 b |
+| Cells, slc_bank | about 19,000 | 17,583 synthesized cells, 16,562 logic cells, 20,638 placed, 3,235 um2 of placed cells (R21) | signoff size, run R21 |
 | Cells, slc_tag | about 22,000 | 27,074 logic cells (R11), 33,516 placed, 5,204 um2 of placed cells (R18 b) | signoff size, runs R11, R18 b |
 
 ## Tools
@@ -127,7 +129,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (passed in 32.7 minutes on a clean clone of commit 7ed4758 at JOBS=8, beside a sign-off and a flow run; the commits after it change only documents): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (passed in 28.8 minutes on a clean clone of commit 55f1521 at JOBS=6, beside the tag's flow run; the commits after it change only documents and run records): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
 | `make model` | the two Murphi models in five runs of at most 300 s each at four threads, about six minutes with compilation (outside CI, rumur from the Debian package) |
@@ -177,8 +179,9 @@ Closed at this commit:
   and both check the per-set replay order (`make model` on commit 75450d1:
   every run without error; `make -C model mutants`: all ten fix switches
   fail).
-- slc_bank is signed off again on its rebuild: SIGNOFF PASS in run R19, 28
-  checks passing, with the figures of R17 c (setup +0.3 ps at SS, hold
+- slc_bank is signed off again on its rebuilds: SIGNOFF PASS in runs R19
+  and R21 (from an empty build folder), 28 checks passing, with the figures
+  of R17 c (setup +0.3 ps at SS, hold
   +1.6 ps at FF, port-register skew 40.0 ps, ir 0.81%, drc, lvs, mutants
   28/30 and 18/20), recorded in runs/signoff.csv.
 - slc_tag was signed off on the RTL before the repairs: SIGNOFF PASS in run
@@ -290,17 +293,20 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- The repairs are not laid out. The tag's flow on the repaired RTL (run
-  R19) was in detailed routing at this commit, after global routing with
-  no overflow, setup +3.0 ps at SS and hold -12.5 ps in the flow mode; the
-  top follows it on the new tag views, then
-  sign-off of both, flat timing, the scan shift and the latency table.
-  The tag's synthesized netlist grew from 29,352 to 29,870 cells with the
-  repairs. Its repair after the clock tree took setup at SS to +1.5 ps,
-  short of the flow's 10 ps margin, and its hold repair stalled at -9.1 ps
-  on cfg_mem_node_q[5]/D: that port register hangs on the register tree
-  about 70 ps after the port budgets' reference register, which sits behind
-  an entry's clock gate (run record R19, section 4).
+- The top is not laid out on the repaired RTL, and so flat timing, the
+  scan-input proof, the scan shift and the latency table have not run on
+  it. From an empty build folder the bank and the tag take about 2.5 and 4
+  hours to their views, and the top's synthesis reads both; the three levels
+  with their sign-offs did not fit in one working period (run record R21,
+  section 4). TAG_OPEN
+- The tag's configuration inputs t_cfg_mem_node miss hold by up to 14.2 ps
+  at SS after the clock tree: the port budgets' reference register sits
+  behind an entry's clock gate and the port registers on the free register
+  tree, and the two share only the clock port, so the 5% derates act on
+  about 400 ps of separate tree on each side. The flow's hold repair inserts
+  nothing on these paths, for a reason not found; the ECO's delay cells at
+  the endpoint pins mend them (run record R21, section 3.2, which withdraws
+  the reading of run record R19, section 4).
 - The read-miss rate of the command queue repair has no test that fails
   before it: two stimulus sets at the pins read 0.500 requests a cycle
   before and after, and only a scratch unit bench of the queue showed the
