@@ -99,6 +99,7 @@ R21  ff7fa97  slc_bank  route     -22.0 [57]_  not kept  -21.0     0         0  
 R21  ff7fa97  slc_bank  eco       +0.3 [58]_   0         +1.6      0         0         20,638    3,235       r21_partitions_rebuild
 R21  ff7fa97  slc_tag   cts       +1.5 [59]_   0         -9.1      not run   not run   not kept  not kept    r21_partitions_rebuild
 R21  ff7fa97  slc_tag   grt       +3.0 [59]_   0         -12.5     0         not run   not kept  not kept    r21_partitions_rebuild
+R21  ff7fa97  slc_tag   stopped   not run      not run   not run   0         19 [60]_  not kept  not kept    r21_partitions_rebuild
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -294,6 +295,9 @@ R21  ff7fa97  slc_tag   grt       +3.0 [59]_   0         -12.5     0         not
    its repair (placement parasitics) and after global routing and its
    repair (global-routing parasitics), in the flow mode. Setup at SS, hold
    at its worst on cfg_mem_node_q[5]/D and cfg_mem_node_q[4]/D.
+.. [60] Run R21, the tag's detailed routing at eight threads: 19 violations
+   after its sixth iteration, about 3 hours in, when the run was stopped
+   with the working period; no ECO, finish or sign-off.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -5,14 +5,15 @@
    ============================================================================
 
 ###############################################################################
-Run R21: the bank and the tag laid out on the repaired RTL, the tag's ECO
+Run R21: the bank and the tag laid out on the repaired RTL, the tag routing
 ###############################################################################
 
 Run R21 lays out both partitions again from synthesis, on an empty build
 folder, with the RTL of run R19 (the six repairs) and the flow files of
 commit ff7fa97, which equal those of R19 for both partitions. The bank ran at
-six threads and the tag at eight, side by side. The tag's ECO ran on the
-clock settings of commit 8069dca (section 3.2). An earlier attempt at the same
+six threads and the tag at eight, side by side. Commit 8069dca changed the
+tag's ECO settings before its ECO (section 3.2), which did not run in the
+time of this record. An earlier attempt at the same
 runs, R20, was lost with its build folder before anything of it was
 recorded; R21 repeats it. Flow figures are in the flow mode (func clocks,
 scan enable free, SS and FF together); sign-off figures are those of
@@ -170,8 +171,13 @@ endpoints under the margin and inserted nothing in 100 iterations, and one
 HB1xp67 put at cfg_mem_node_q[5]/D by insert_buffer took the endpoint to
 +0.5 ps of hold with 42.7 ps of setup left. The ECO inserts such cells at the
 endpoint pins where the setup allows (eco_hold_pins), so the miss is left to
-it. Why the resizer's hold repair inserts no buffer after the port buffer was
-not found.
+it. A debug trace of the resizer's hold repair on the same database
+(`set_debug_level RSZ repair_hold 3`, one pass) shows it reaching the port
+buffer's output input157/Y as the driver to buffer (hold -5.3 ps rising and
+-14.2 ps falling, setup 70.9 and 74.7 ps) and then inserting nothing, with no
+insertion tried; the same holds for the other configuration inputs. The
+buffer cell that the repair chose and its delay were not read, so which of
+its conditions refuses the insertion is not established.
 
 The tag's ECO settings (flow/slc_tag/eco_clock.tcl) bypassed
 delaybuf_13_mesh_clk, a buffer of the tree before the repairs; the tree of
@@ -185,10 +191,27 @@ Global routing ended with no overflow after its extra iterations (305,926
 um), and its repair (the stage took 52 minutes) took setup at SS from 1,053
 endpoints under the margin to +3.0 ps, 2 endpoints short of the 10 ps margin,
 and left hold at -12.5 ps on cfg_mem_node_q[4]/D after 58 hold buffers, as
-in R19. Detailed routing at eight threads stood at 16,051 violations after
-its first iteration (42 minutes).
+in R19. Detailed routing at eight threads then stood at 16,051 violations
+after its first iteration (36 minutes), 2,977 after the second (52 minutes)
+and 2,400 after the third (38 minutes), then 164, 30 and 19 after the
+fourth to sixth (24, 9 and 14 minutes); the seventh iteration was running,
+after 3 hours of routing, when this record was written. R18's tag, on the
+RTL before the repairs, had routed clean in 73 minutes. Part of the time the machine
+also ran CI and the bank's sign-off beside it.
 
-TAG_ROUTE
+The global route needed nine extra iterations to remove its overflow. Its
+congestion report at the fifth of them lists 443 gcells over capacity, all
+but 9 of them horizontal ones at x 50 to 80 um and y 80 to 110 um, with a
+capacity of 0: over and beside the north ways of the middle way columns
+(u_ways_low g_way[3] and u_ways_high g_way[1], placed at x 53.1 and 62.0 um
+from y 77.6 um), whose macros block M1 to M4. The final global route has no
+overflow. The detailed router's violations
+were not read by place, since its report is written at its end.
+
+The ECO, the finish, the views and the tag's sign-off had not run when this
+record was written, so the tag on the repaired RTL is not signed off and
+the ECO's mend of the configuration inputs is not yet seen on a routed
+database.
 
 4 Not done
 ==========
@@ -205,5 +228,6 @@ TAG_ROUTE
 - Flat timing, the scan-input proof, the scan shift through every chain and
   the latency table on final netlists need the top and did not run. Flat
   timing's verdict has therefore still not been seen to fail on a design.
-- The resizer's reason for inserting no hold buffer after the port buffer
-  of t_cfg_mem_node was not found (section 3.2).
+- The condition under which the resizer's hold repair refuses a buffer
+  after the port buffers of t_cfg_mem_node is not established (section
+  3.2).

@@ -19,7 +19,9 @@ bridge, each with a test; every test but the command queue's fails on the
 RTL before its repair. Both partitions were laid out again from the
 committed files in run R21. The bank, whose RTL is unchanged, is signed off:
 **slc_bank** SIGNOFF PASS in run R21, with the figures of R19 and R17 c.
-TAG_STATUS The top has not been laid out on the repaired RTL. The last
+The tag's flow on the repaired RTL (run R21) repeated R19 to global routing
+and was in detailed routing at this commit, with no ECO, views or sign-off
+yet. The top has not been laid out on the repaired RTL. The last
 layouts of the tag and the top with a sign-off, R18 b (slc_tag, SIGNOFF
 PASS) and T14 b (slc_top, SIGNOFF OPEN: hold at FF and one clock pin), are
 of the RTL before the repairs, and their figures below are marked so.
@@ -53,9 +55,8 @@ Figures name their run (runs/README.rst). Run R19 ran the bank's flow on the
 flow files of commit c8350a7 (its RTL unchanged since) and its sign-off on
 the sign-off files of commit 7ed4758; the tag's flow of R19 started on commit
 ecab418's RTL, the repaired one. Run R21 ran both partitions' flows on the
-flow files of commit ff7fa97, which equal R19's, the tag's ECO with the
-clock settings of commit 8069dca, and the bank's sign-off on the sign-off
-files of commit 8069dca. Runs R11 ran on commit 47f808f and
+flow files of commit ff7fa97, which equal R19's (the tag to its detailed
+routing), and the bank's sign-off on the sign-off files of commit 8069dca. Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
 (the bank's ECO on 0635a1c), run R13 on the flow files of commit fa1ebf9
 with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
@@ -298,14 +299,20 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   it. From an empty build folder the bank and the tag take about 2.5 and 4
   hours to their views, and the top's synthesis reads both; the three levels
   with their sign-offs did not fit in one working period (run record R21,
-  section 4). TAG_OPEN
+  section 4). The tag's detailed routing in R21 is much slower than
+  R18's (clean in 73 minutes): 16,051, 2,977, 2,400, 164, 30 and 19
+  violations after its first six iterations, in about 3 hours at eight
+  threads; its ECO, views and sign-off did not run. The global route's
+  overflow before its extra iterations lay over the north ways of the
+  middle way columns (run record R21, section 3.3).
 - The tag's configuration inputs t_cfg_mem_node miss hold by up to 14.2 ps
   at SS after the clock tree: the port budgets' reference register sits
   behind an entry's clock gate and the port registers on the free register
   tree, and the two share only the clock port, so the 5% derates act on
-  about 400 ps of separate tree on each side. The flow's hold repair inserts
-  nothing on these paths, for a reason not found; the ECO's delay cells at
-  the endpoint pins mend them (run record R21, section 3.2, which withdraws
+  about 400 ps of separate tree on each side. The flow's hold repair reaches
+  their port buffers and inserts nothing there, under a condition not
+  established; a delay cell at the endpoint pin, as the ECO puts in, mended
+  cfg_mem_node_q[5] in a diagnostic session (run record R21, section 3.2, which withdraws
   the reading of run record R19, section 4).
 - The read-miss rate of the command queue repair has no test that fails
   before it: two stimulus sets at the pins read 0.500 requests a cycle
