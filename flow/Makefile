@@ -65,8 +65,11 @@ STAGE_INPUTS_finish    = $(SCRIPT_DIR)/timing_restore.tcl $(SCRIPT_DIR)/final_re
 # unchanged stamp the stage's results get new dates, one second apart in
 # their order and after every other result, so that ORFS, which compares
 # dates, keeps them. The clock period that ORFS derives from the SDC comes
-# first among the synthesis results. With
-# SLC_ADOPT set, the stamps of existing results are recorded and nothing runs.
+# first among the synthesis results. An unchanged finish stage does not call
+# ORFS at all, because its GDS merge depends on a phony target (check-klayout)
+# and its final report reruns as well, so every call wrote the GDS again with
+# a new date in its header. With SLC_ADOPT set, the stamps of existing results
+# are recorded and nothing runs.
 define stamped
 	@stamps=$(BUILD_DIR)/$(1)/stamps; mkdir -p $$stamps; \
 	hash=$$( { cat $(CURDIR)/$(1)/config.mk $(RTL_$(1)) $(PROJECT_DIR)/constraints/$(1).sdc; \
@@ -79,8 +82,10 @@ define stamped
 	    [ $$stage = $(2) ] && break; \
 	  done; } | sha256sum | cut -c1-16 ); \
 	if [ -n "$(SLC_ADOPT)" ]; then echo $$hash > $$stamps/$(2); exit 0; fi; \
+	run=1; \
 	if [ "$$(cat $$stamps/$(2) 2>/dev/null)" = "$$hash" ]; then \
 	  results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; \
+	  [ $(2) = finish ] && [ -f $$results/6_final.gds ] && run=0; \
 	  case $(2) in synth) prefix=1;; floorplan) prefix=2;; place) prefix=3;; cts) prefix=4;; route|eco) prefix=5;; finish) prefix=6;; esac; \
 	  stamp_time=$$(( $$(stat -c %Y $$results/* 2>/dev/null | sort -n | tail -1) + 1 )); \
 	  now=$$(date +%s); [ $$now -gt $$stamp_time ] && stamp_time=$$now; \
@@ -100,7 +105,7 @@ define stamped
 	      fi; }; \
 	  done; \
 	fi; \
-	$(call orfs,$(1),$(3),$(4)) && echo $$hash > $$stamps/$(2)
+	if [ $$run = 1 ]; then $(call orfs,$(1),$(3),$(4)) && echo $$hash > $$stamps/$(2); fi
 endef
 
 # One own script in the ORFS environment of a level
