@@ -1408,8 +1408,9 @@ test=writeback_order     eight misses that evict dirty victims at once, with one
                          late credit returns
 test=tag_error_once      a correctable and an uncorrectable tag error met by two reads of one set 2
                          and 3 cycles apart; one count in ERR_COUNT and at most one Error
-test=miss_stream         read misses to rotating sets of a full cache at the credit rate; at least
-                         0.49 requests a cycle and 31 GB/s on dat_in and dat_out over 4,000 cycles
+test=miss_stream         read misses to rotating sets of a full cache at the credit rate, req_in
+                         idle only without a credit; at least 0.49 requests a cycle and 31 GB/s on
+                         dat_in and dat_out over 4,000 cycles
 test=ack_edge            mesh_rst_n or reg_rst_n alone asserted at points across a reg_clk period
                          while a read holds rp_ack high
 test=victim_queue        eight dirty victims with req_out credits returned one at a time, two

@@ -2618,6 +2618,7 @@ module slc_tb;
   // one line every two cycles on dat_in and dat_out
   task automatic test_miss_stream();
     localparam int  STREAM_WINDOW = 4000;
+    // 2 and 3 percent under the rule's 0.5 a cycle and 32 GB/s
     localparam real RATE_BAR      = 0.49;
     localparam real GBPS_BAR      = 31.0;
     tile_op window_ops [$];
@@ -2652,10 +2653,16 @@ module slc_tb;
     end
     wait_idle();
 
-    start         = cycle + 500;
-    stop          = start + STREAM_WINDOW;
-    dat_in_beats  = 0;
-    dat_out_beats = 0;
+    start                    = cycle + 500;
+    stop                     = start + STREAM_WINDOW;
+    u_checker.window_start   = start;
+    u_checker.window_end     = stop;
+    u_checker.window_req_in  = 0;
+    u_tiles.window_start     = start;
+    u_tiles.window_end       = stop;
+    u_tiles.window_no_credit = 0;
+    dat_in_beats             = 0;
+    dat_out_beats            = 0;
     while (cycle < stop) begin
       @(posedge mesh_clk);
       if (cycle >= start) begin
@@ -2678,6 +2685,15 @@ module slc_tb;
     dat_out_gbps = dat_out_beats * 32.0 / (STREAM_WINDOW * mesh_period);
     $display("miss_stream: %0d read misses accepted in %0d cycles (%.3f a cycle), dat_in %.1f GB/s, dat_out %.1f GB/s, %0d RetryAck in the run",
              accepted, STREAM_WINDOW, rate, dat_in_gbps, dat_out_gbps, u_checker.retry_acks);
+    $display("miss_stream: req_in carried %0d requests and waited for a credit in %0d cycles of the window",
+             u_checker.window_req_in, u_tiles.window_no_credit);
+
+    // Four waiting requests are ample, because credits come back at the T1
+    // rate. req_in must still idle only for lack of a credit, or the window
+    // measures the tiles and not the slice.
+    expect_true(u_checker.window_req_in + u_tiles.window_no_credit == STREAM_WINDOW,
+                $sformatf("read miss stream not offered at the credit rate: req_in idle with a credit in %0d of %0d cycles",
+                          STREAM_WINDOW - u_checker.window_req_in - u_tiles.window_no_credit, STREAM_WINDOW));
     expect_true(rate >= RATE_BAR && dat_in_gbps >= GBPS_BAR && dat_out_gbps >= GBPS_BAR,
                 $sformatf("read miss stream below its rate: %.3f requests accepted a cycle (at least %.2f), dat_in %.1f GB/s and dat_out %.1f GB/s (at least %.0f)",
                           rate, RATE_BAR, dat_in_gbps, dat_out_gbps, GBPS_BAR));
