@@ -100,6 +100,8 @@ R21  ff7fa97  slc_bank  eco       +0.3 [58]_   0         +1.6      0         0  
 R21  ff7fa97  slc_tag   cts       +1.5 [59]_   0         -9.1      not run   not run   not kept  not kept    r21_partitions_rebuild
 R21  ff7fa97  slc_tag   grt       +3.0 [59]_   0         -12.5     0         not run   not kept  not kept    r21_partitions_rebuild
 R21  ff7fa97  slc_tag   stopped   not run      not run   not run   0         19 [60]_  not kept  not kept    r21_partitions_rebuild
+R22  ff7fa97  slc_tag   route     not run      not run   not run   0         0 [61]_   not kept  not kept    r22_tag_route
+R22  54ec8e3  slc_tag   eco       -0.1 [62]_   0         +8.2      0         0         not kept  not kept    r22_tag_route
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -298,6 +300,12 @@ R21  ff7fa97  slc_tag   stopped   not run      not run   not run   0         19 
 .. [60] Run R21, the tag's detailed routing at eight threads: 19 violations
    after its sixth iteration, about 3 hours in, when the run was stopped
    with the working period; no ECO, finish or sign-off.
+.. [61] Run R22, detailed routing of R21's kept global route at twelve
+   threads: 0 violations after ten iterations, 3 h 47 min.
+.. [62] Run R22 after the ECO and finish: `signoff run` gives SIGNOFF
+   FAIL, with 39 nets left without wire by the ECO's reroute (routing,
+   lvs and parasitics fail) and output setup -0.1 ps at SS on
+   t_err_uncorrectable. Hold at FF.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

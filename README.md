@@ -19,9 +19,11 @@ bridge, each with a test; every test but the command queue's fails on the
 RTL before its repair. Both partitions were laid out again from the
 committed files in run R21. The bank, whose RTL is unchanged, is signed off:
 **slc_bank** SIGNOFF PASS in run R21, with the figures of R19 and R17 c.
-The tag's flow on the repaired RTL (run R21) repeated R19 to global routing
-and was in detailed routing at this commit, with no ECO, views or sign-off
-yet. The top has not been laid out on the repaired RTL. The last
+The tag on the repaired RTL was routed clean, repaired by its ECO and run
+through sign-off in run R22: **slc_tag** SIGNOFF FAIL, because the ECO's
+reroute left 39 nets without wire (routing, lvs and parasitics fail) and one
+output misses setup by 0.1 ps at SS; its views exist but are not signed off.
+The top has not been laid out on the repaired RTL. The last
 layouts of the tag and the top with a sign-off, R18 b (slc_tag, SIGNOFF
 PASS) and T14 b (slc_top, SIGNOFF OPEN: hold at FF and one clock pin), are
 of the RTL before the repairs, and their figures below are marked so.
@@ -56,7 +58,7 @@ flow files of commit c8350a7 (its RTL unchanged since) and its sign-off on
 the sign-off files of commit 7ed4758; the tag's flow of R19 started on commit
 ecab418's RTL, the repaired one. Run R21 ran both partitions' flows on the
 flow files of commit ff7fa97, which equal R19's (the tag to its detailed
-routing), and the bank's sign-off on the sign-off files of commit 8069dca. Runs R11 ran on commit 47f808f and
+routing), and the bank's sign-off on the sign-off files of commit 8069dca. Run R22 routed the tag from R21's kept global route (flow files of ff7fa97) and ran its ECO, finish, views and sign-off on commit 54ec8e3. Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
 (the bank's ECO on 0635a1c), run R13 on the flow files of commit fa1ebf9
 with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
@@ -130,7 +132,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (passed in 28.8 minutes on a clean clone of commit 55f1521 at JOBS=6, beside the tag's flow run; the commits after it change only documents and run records): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (passed in 37.0 minutes on a clean clone of commit 54ec8e3 at JOBS=3, beside the tag's routing; the commits after it change only documents, run records and signoff/pending): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
 | `make model` | the two Murphi models in five runs of at most 300 s each at four threads, about six minutes with compilation (outside CI, rumur from the Debian package) |
@@ -189,6 +191,9 @@ Closed at this commit:
   R18 b, 28 checks passing (setup +2.9 ps at SS, hold +7.1 ps at FF, slew
   0.283 ns at worst, port-register skew 41.5 ps, clock slew 43.75 ps, ir
   0.48%, drc, lvs, mutants 29/30 and 19/20).
+- An unchanged finish stage no longer merges the GDS again, so a make of
+  the top leaves the partitions' signed-off GDS byte for byte as they were
+  (run record R22, section 4).
 - The ECO stage's reroute no longer sticks after a router stop at a pin
   without access point: the stage ends and make runs it again in a new
   session with the stopped pin's net rerouted (run record R18 b/T14,
@@ -294,15 +299,19 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
+- slc_tag on the repaired RTL is SIGNOFF FAIL (run R22): its ECO left 39
+  nets without wire, which had their wires on the routed database, and
+  t_err_uncorrectable misses output setup by 0.1 ps at SS; drc, ir, clocks,
+  equivalence, bench and mutants pass, and the scan shift passes (ten
+  chains, 6,412 flops). The tag's detailed routing took 3 h 47 min (run
+  record R22, sections 1 to 3; signoff/pending).
 - The top is not laid out on the repaired RTL, and so flat timing, the
   scan-input proof, the scan shift and the latency table have not run on
   it. From an empty build folder the bank and the tag take about 2.5 and 4
   hours to their views, and the top's synthesis reads both; the three levels
   with their sign-offs did not fit in one working period (run record R21,
-  section 4). The tag's detailed routing in R21 is much slower than
-  R18's (clean in 73 minutes): 16,051, 2,977, 2,400, 164, 30 and 19
-  violations after its first six iterations, in about 3 hours at eight
-  threads; its ECO, views and sign-off did not run. The global route's
+  section 4). The tag's detailed routing is much slower than
+  R18's (clean in 73 minutes): 3 h 47 min at twelve threads in R22. The global route's
   overflow before its extra iterations lay over the north ways of the
   middle way columns (run record R21, section 3.3).
 - The tag's configuration inputs t_cfg_mem_node miss hold by up to 14.2 ps
@@ -315,9 +324,20 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   cfg_mem_node_q[5] in a diagnostic session (run record R21, section 3.2, which withdraws
   the reading of run record R19, section 4).
 - The read-miss rate of the command queue repair has no test that fails
-  before it: two stimulus sets at the pins read 0.500 requests a cycle
-  before and after, and only a scratch unit bench of the queue showed the
-  lost cycle. miss_stream holds the rate at 0.49 and 31 GB/s.
+  before it: miss_stream holds the rate at 0.49 and 31 GB/s and now checks
+  that req_in idles only for lack of a credit, and it reads 0.500 requests a
+  cycle before and after the repair. With its stimulus the command queue
+  holds one item at a time, so the repaired pairing never acts; scratch runs
+  with other tile counts, memory latencies, strides and credit holds read
+  the same rate on both queues but for one credit-hold case (about 5% more
+  line reads after the repair), and only a scratch unit bench of the queue
+  showed the lost cycle (run record R22, section 5).
+- A read-miss stream at the credit rate from 64 requesters falls to 0.33
+  requests a cycle and stays there once memory answers in 4 cycles or more,
+  or after one 50-cycle hold of the dat_out credits (scratch runs, both
+  command queues): the stream holds about 23.5 of the 24 tracker entries,
+  so after the first refusal every request is refused once and granted
+  later. No test covers this case (run record R22, section 5).
 - Surviving mutants on the repaired RTL (CI's mutant runs on a clean clone
   of commit 75450d1), with the bars met: bank 28/30 and 18/20, tag 29/30
   and 19/20, top 29/30 and 19/20. Tag mutant 23 (the MemWrite queue's slot
