@@ -447,9 +447,12 @@ command output register in the same cycle.
 The bank command queue is one in-order queue for all four banks. A line read
 issues only when its two dat_out cycles are free and two dat_out credits are
 held, so at most one line read issues every other cycle. A barrier issues
-without credits, and a barrier directly behind a line read issues in the same
-cycle as that read. A read to a bank sub-array whose gap request is high waits,
-and the queue waits behind it. A victim read also waits for a free place in
+without credits. A barrier and a line read that stand next to each other at
+the head issue in the same cycle, in either order, so a barrier at the head
+never delays the line read directly behind it. A victim read never pairs
+with a barrier, since both report their entry to the tracker. A read to a
+bank sub-array whose gap request is high waits, and the queue waits behind
+it. A victim read also waits for a free place in
 the two-place MemWrite queue toward req_out, so at most two MemWrites whose
 victim reads have issued wait in the tag for req_out credits. The queue sends
 its MemWrites in order and alternates with MemReads when both wait.

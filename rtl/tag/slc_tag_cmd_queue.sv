@@ -75,12 +75,15 @@ module slc_tag_cmd_queue
   logic                      head_valid;
   logic                      head_ok;
   logic                      head_read;
+  logic                      read_after;
+  logic                      barrier_after;
   logic                      pair;
   logic                      bypass;
   logic                      enqueue;
   logic                      fire;
   logic                      credits_ok;
   logic                      head_gap;
+  logic                      second_gap;
   logic                      push_gap;
   logic                      place_back;
 
@@ -127,6 +130,7 @@ module slc_tag_cmd_queue
   // A line read needs both data-out cycles and two credits
   assign credits_ok = (credits_q >= 5'd2) & ~busy_q;
   assign head_gap   = gap[{head.set[1:0], head.set[3:2]}];
+  assign second_gap = gap[{second.set[1:0], second.set[3:2]}];
   assign push_gap   = gap[{push_set[1:0], push_set[3:2]}];
 
   assign head_ok = head_valid & (head.barrier | (credits_ok & ~head_gap & (~head.victim | mw_space)));
@@ -135,12 +139,18 @@ module slc_tag_cmd_queue
   assign bypass  = ~head_valid & push & ~push_victim & ~push_barrier & credits_ok & ~push_gap;
   assign enqueue = push & ~bypass;
   assign place_back = t4_done & ~enqueue;
-  assign fire    = (head_ok & ~head.barrier) | bypass;
 
-  // A barrier directly behind an issuing line read issues in the same cycle
-  // and takes no issue cycle of its own. Every read ahead of it has then left.
-  assign head_read = head_ok & ~head.barrier & ~head.victim;
-  assign pair      = head_read & (count_q > (PTR_BITS+1)'(1)) & second.barrier;
+  // A barrier and a line read next to each other at the head issue in the
+  // same cycle, whichever stands first, so a barrier never takes an issue
+  // cycle that a line read could use. Every read ahead of the barrier has
+  // then left. A victim read reports its entry as a barrier does, so it
+  // never pairs.
+  assign head_read     = head_ok & ~head.barrier & ~head.victim;
+  assign barrier_after = head_read & (count_q > (PTR_BITS+1)'(1)) & second.barrier;
+  assign read_after    = head_valid & head.barrier & (count_q > (PTR_BITS+1)'(1)) & ~second.barrier & ~second.victim
+                         & credits_ok & ~second_gap;
+  assign pair          = barrier_after | read_after;
+  assign fire          = (head_ok & ~head.barrier) | read_after | bypass;
 
   assign issue_valid = (head_ok & (head.barrier | head.victim)) | pair;
   assign issue_entry = (head.barrier | head.victim) ? head.txnid[ENTRY_BITS-1:0] : second.txnid[ENTRY_BITS-1:0];
@@ -188,18 +198,20 @@ module slc_tag_cmd_queue
   // ==========================================================================
 
   logic [HDR_W-1:0]     header;
+  cmd_item_t            issue_item;
   logic                 issue_victim;
   logic [7:0]           issue_set;
   logic [2:0]           issue_way;
   logic [NODE_BITS-1:0] issue_dst;
   logic [TXN_BITS-1:0]  issue_txnid;
 
-  // Queue head, or the T4 push on a bypass
-  assign issue_victim = head_valid & head.victim;
-  assign issue_set    = head_valid ? head.set : push_set;
-  assign issue_way    = head_valid ? head.way : push_way;
-  assign issue_dst    = head_valid ? head.dst : push_dst;
-  assign issue_txnid  = head_valid ? head.txnid : push_txnid;
+  // Queue head, the read behind a barrier, or the T4 push on a bypass
+  assign issue_item   = head.barrier ? second : head;
+  assign issue_victim = head_valid & issue_item.victim;
+  assign issue_set    = head_valid ? issue_item.set : push_set;
+  assign issue_way    = head_valid ? issue_item.way : push_way;
+  assign issue_dst    = head_valid ? issue_item.dst : push_dst;
+  assign issue_txnid  = head_valid ? issue_item.txnid : push_txnid;
 
   always_comb begin
     header = '0;
