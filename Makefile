@@ -99,9 +99,9 @@ flat-timing: $(FLAT_RUNS:%=flat-timing-%)
 
 flat-timing-%:
 	mkdir -p build/flat
+	rm -f build/flat/$*.rpt
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 	FLAT_SIGNOFF=$(abspath $(OUT)) FLAT_PROJECT=$(CURDIR) FLAT_REPORT=$(abspath build/flat/$*.rpt) \
-	rm -f build/flat/$*.rpt
 	FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
 	  || { if [ -s build/flat/$*.rpt ]; then cat build/flat/$*.rpt; else tail -20 build/flat/$*.log; fi; exit 1; }
 	cat build/flat/$*.rpt
