@@ -1094,6 +1094,20 @@ proc destroy_wire {net} {
   }
 }
 
+# Signal nets of two or more pins without a wire
+proc unwired_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 # Nets on a new, resized or moved cell, and nets whose pins changed
 set rerouted [dict create]
 foreach inst [$block getInsts] {
@@ -1528,7 +1542,12 @@ proc eco_legalize_touched {instances_before nets_before} {
       dict set touched $name $net
     }
   }
-  return $touched
+  # The repair can take wires off nets whose cells and pins end as they
+  # were: in run R22 the tag's second pass left 39 such nets without wire,
+  # and neither list above held them
+  set unwired [unwired_nets]
+  puts "eco: [dict size $unwired] nets without wire after the second pass's repair"
+  return [dict merge $touched $unwired]
 }
 
 if {[env_or SLC_ECO_PASS2 1] && !$::eco_keep_routing &&
@@ -1592,6 +1611,10 @@ if {[env_or SLC_ECO_PASS2 1] && !$::eco_keep_routing &&
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+
+if {![design_is_routed -verbose]} {
+  error "eco.tcl: unrouted nets at the end of the stage"
+}
 
 # The report after the swaps reads the extraction of the rerouted database,
 # which the swaps leave valid
