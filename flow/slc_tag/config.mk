@@ -31,13 +31,6 @@ export DIE_AREA          = 0 0 124 120
 # followpin rails would otherwise lose their vias to the straps
 export CORE_AREA         = 0 0.27 124 119.73
 export SLC_MACRO_CHANNEL = 24
-
-# The cells take 42% of the free core after global placement and 45% after
-# the global route's repair. At the common target density of 0.62 the placer
-# left the north 24 um of both logic columns empty, 6 um bins elsewhere
-# reached 70 to 91% by the global route, and detailed routing took 3 h 47 min
-# (runs R21 and R22). 0.50 spreads the cells over about 85% of the free core.
-export PLACE_DENSITY     = 0.50
 export FASTROUTE_TCL      = $(SCRIPT_DIR)/fastroute_tag.tcl
 export PDN_TCL           = $(SCRIPT_DIR)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
