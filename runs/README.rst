@@ -102,6 +102,11 @@ R21  ff7fa97  slc_tag   grt       +3.0 [59]_   0         -12.5     0         not
 R21  ff7fa97  slc_tag   stopped   not run      not run   not run   0         19 [60]_  not kept  not kept    r21_partitions_rebuild
 R22  ff7fa97  slc_tag   route     not run      not run   not run   0         0 [61]_   not kept  not kept    r22_tag_route
 R22  54ec8e3  slc_tag   eco       -0.1 [62]_   0         +8.2      0         0         not kept  not kept    r22_tag_route
+R23  ec7006f  slc_tag   cts       +3.6 [63]_   0         -18.5     not run   not run   not kept  not kept    r23_queue_pairing_tag
+R23  ec7006f  slc_tag   grt       -39.1 [64]_  -1,665.9  -21.5     0         not run   not kept  not kept    r23_queue_pairing_tag
+R23  ec7006f  slc_tag   stopped   not run      not run   not run   0         15,055    not kept  not kept    r23_queue_pairing_tag
+R23  3b3287c  slc_tag   cts       +1.7 [65]_   0         -59.1     not run   not run   not kept  not kept    r23_queue_pairing_tag
+R23  3b3287c  slc_tag   grt       -2.3 [66]_   not kept  -51.0     0         not run   34,815    5,334       r23_queue_pairing_tag
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -306,6 +311,20 @@ R22  54ec8e3  slc_tag   eco       -0.1 [62]_   0         +8.2      0         0  
    FAIL, with 39 nets left without wire by the ECO's reroute (routing,
    lvs and parasitics fail) and output setup -0.1 ps at SS on
    t_err_uncorrectable. Hold at FF.
+.. [63] Run R23, the tag on the RTL of commit fcc30dd at a placement density
+   of 0.50, eight threads, after the clock tree and its repair.
+.. [64] Run R23 at 0.50 after the global route's repair; setup and TNS
+   from a session on its 5_1_grt.odb at SS with global-route parasitics,
+   hold from the repair's own log. Every one of the worst 40 setup paths
+   runs from an input port into its port register; the detailed route's first iteration ended
+   at 15,055 violations and the run was stopped in the second.
+.. [65] Run R23 at the common density of 0.62 (flow files of commit
+   3b3287c), six threads, in a build folder of its own. Hold is scan_in[2]
+   into a class-log chain head behind its row's clock gate.
+.. [66] Run R23 at 0.62 after the global route's repair, from the repair's
+   own log: 7 endpoints under the 10 ps setup margin; hold on the scan
+   input into the same class-log chain head. Its database is the tag's
+   start for detailed routing.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -13,20 +13,22 @@ doc/interface.rst.
 
 ![slc_top routed, run T14 b: the four banks along the south edge, the tag west of the notch, the spine between them](runs/images/t14b_slc_top_routed.png)
 
-The design is **not signed off**. At this commit the RTL carries six design
-repairs (run record R19), five in the tag partition and one in the register
-bridge, each with a test; every test but the command queue's fails on the
-RTL before its repair. Both partitions were laid out again from the
-committed files in run R21. The bank, whose RTL is unchanged, is signed off:
+The design is **not signed off**. At this commit the RTL carries seven
+design repairs, each with a test: the six of run R19 and the command queue's
+pairing of a barrier at its head with the plain line read behind it (run
+record R23). The bank, whose RTL is unchanged, is signed off:
 **slc_bank** SIGNOFF PASS in run R21, with the figures of R19 and R17 c.
-The tag on the repaired RTL was routed clean, repaired by its ECO and run
-through sign-off in run R22: **slc_tag** SIGNOFF FAIL, because the ECO's
-reroute left 39 nets without wire (routing, lvs and parasitics fail) and one
-output misses setup by 0.1 ps at SS; its views exist but are not signed off.
-The top has not been laid out on the repaired RTL. The last
-layouts of the tag and the top with a sign-off, R18 b (slc_tag, SIGNOFF
-PASS) and T14 b (slc_top, SIGNOFF OPEN: hold at FF and one clock pin), are
-of the RTL before the repairs, and their figures below are marked so.
+The tag has no routed layout of this RTL. Run R23 took it through the global
+route at the common placement density in a build folder of its own, after a
+trial at a lower density that did not speed its detailed routing and missed
+its input budgets by 39.1 ps. Its last routed layout, R22, is of the RTL
+before the second pairing and was **slc_tag** SIGNOFF FAIL, because its ECO
+left 39 nets without wire; the ECO stage now reroutes such nets and ends on
+any unrouted net. The top has not been laid out on the repaired RTL. The
+last layouts of the tag and the top with a sign-off, R18 b (slc_tag,
+SIGNOFF PASS) and T14 b (slc_top, SIGNOFF OPEN: hold at FF and one clock
+pin), are of the RTL before the repairs, and their figures below are marked
+so.
 
 RTL is frozen (specification section 8.6) with the outline stated there.
 The RTL changes since have their reasons from reports, review or tests: the
@@ -34,7 +36,7 @@ data-out merge in two pairs (T4 routing report, layout finding L-2), the
 data-in FIFO's one-hot read select (T6 sign-off timing), poison on dat_in
 kept with the line (review finding C-1, interface section 3.3.1), the
 steering lookup moved to the FIFO input (T7 sign-off timing, specification
-section 6), and the six repairs of run R19:
+section 6), and the seven repairs of runs R19 and R23:
 
 - the waiting entries of a set are replayed in the order they reached T4,
   and a granted resend waits behind them (interface section 9);
@@ -42,8 +44,9 @@ section 6), and the six repairs of run R19:
   victim (interface section 5.2);
 - one tag error is acted on once, also when a second request read the set
   before the fix was written (specification section 3.9);
-- a barrier directly behind an issuing line read leaves with it, so read
-  misses keep their rate of 0.5 a cycle (specification section 4);
+- a barrier and a plain line read next to each other at the head of the
+  command queue issue in the same cycle, in either order, so read misses
+  keep their rate of 0.5 a cycle (specification section 4);
 - the class grant round robin indexes its classes unsigned, so a four-state
   simulator grants classes 2 and 3 (specification section 3.7);
 - rp_ack comes straight from its reg_clk flop and no longer falls between
@@ -58,7 +61,7 @@ flow files of commit c8350a7 (its RTL unchanged since) and its sign-off on
 the sign-off files of commit 7ed4758; the tag's flow of R19 started on commit
 ecab418's RTL, the repaired one. Run R21 ran both partitions' flows on the
 flow files of commit ff7fa97, which equal R19's (the tag to its detailed
-routing), and the bank's sign-off on the sign-off files of commit 8069dca. Run R22 routed the tag from R21's kept global route (flow files of ff7fa97) and ran its ECO, finish, views and sign-off on commit 54ec8e3. Runs R11 ran on commit 47f808f and
+routing), and the bank's sign-off on the sign-off files of commit 8069dca. Run R22 routed the tag from R21's kept global route (flow files of ff7fa97) and ran its ECO, finish, views and sign-off on commit 54ec8e3. Run R23 ran the tag on the RTL of commit fcc30dd: at a density of 0.50 on the flow files of commit ec7006f to its first detailed-routing iteration, and at 0.62 (the flow files of commit 3b3287c) through global routing in a build folder of its own; its ECO rerun on a copy of R22's build folder used the stage of commit 521eaf5. Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
 (the bank's ECO on 0635a1c), run R13 on the flow files of commit fa1ebf9
 with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
@@ -132,7 +135,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (passed in 37.0 minutes on a clean clone of commit 54ec8e3 at JOBS=3, beside the tag's routing; the commits after it change only documents, run records and signoff/pending): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (passed in 29.0 minutes on a clean clone of commit 3b3287c at JOBS=6, beside the tag's global route; the commits after it change only documents, run records and signoff/pending): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
 | `make model` | the two Murphi models in five runs of at most 300 s each at four threads, about six minutes with compilation (outside CI, rumur from the Debian package) |
@@ -141,7 +144,7 @@ rumur for the protocol models.
 | `make signoff-LEVEL RECORD=--record` | the full sign-off of one level, writing its figures to runs/signoff.csv |
 | `make bump-sources` | supply feed points under the bumps for the top's sign-off |
 | `make pin-plan` | the pin plan of every level from its routed database, into doc/pins |
-| `make flat-timing` | flat timing of the final netlists of all levels in func and shift at SS and FF, one FLAT TIMING PASS or FAIL each; fails on any negative setup or hold slack |
+| `make flat-timing` | flat timing of the final netlists of all levels in func and shift at SS and FF, one FLAT TIMING PASS or FAIL each; fails on any negative setup or hold slack or on nothing timed (not yet run to its verdict on a layout of this RTL) |
 | `make flat-budget` | the crossing shares of every partition port group by flat timing, into build/flat |
 | `make scan-func-proof` | the proof behind the func mode's scan-input exception on the flat final netlists, and its failure in shift |
 | `make budget-table BUDGET_RUN=RUN` | the crossing table of the specification's crossing budget section from the flat budget (a generated file) |
@@ -171,7 +174,12 @@ Closed at this commit:
   mixed traffic of every class before and after each reset. It fails on the
   RTL before the grant repair and on two doctored copies of the RTL.
 - Flat timing gives a verdict per mode and corner and fails on any negative
-  slack; its misses stand in the pending row flat_timing.
+  slack; its misses stand in the pending row flat_timing. `make
+  flat-timing` passes its settings to sta, which it did not before (run
+  record R23, section 5).
+- The ECO stage reroutes signal nets left without wire by its second pass
+  and ends on any unrouted net; rerun on a copy of R22's build folder it
+  found and rerouted R22's 39 such nets (run record R23, section 4).
 - Twelve statements of the interface, specification and integration notes
   corrected or added: CTRL.enable, credits after the mesh reset, outputs at
   the start of a mesh reset and rp_ack at a reset, CTRL.slice, ERR_FIRST
@@ -299,21 +307,22 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- slc_tag on the repaired RTL is SIGNOFF FAIL (run R22): its ECO left 39
-  nets without wire, which had their wires on the routed database, and
-  t_err_uncorrectable misses output setup by 0.1 ps at SS; drc, ir, clocks,
-  equivalence, bench and mutants pass, and the scan shift passes (ten
-  chains, 6,412 flops). The tag's detailed routing took 3 h 47 min (run
-  record R22, sections 1 to 3; signoff/pending).
+- slc_tag has no routed layout of this RTL. Run R23's global route at the
+  common density (a build folder of its own) is the start for its detailed
+  routing, ECO and sign-off. R22, on the RTL before the second pairing, was
+  SIGNOFF FAIL on 39 nets without wire and a 0.1 ps output setup miss
+  (signoff/pending; run records R22 and R23).
 - The top is not laid out on the repaired RTL, and so flat timing, the
   scan-input proof, the scan shift and the latency table have not run on
   it. From an empty build folder the bank and the tag take about 2.5 and 4
   hours to their views, and the top's synthesis reads both; the three levels
   with their sign-offs did not fit in one working period (run record R21,
-  section 4). The tag's detailed routing is much slower than
-  R18's (clean in 73 minutes): 3 h 47 min at twelve threads in R22. The global route's
-  overflow before its extra iterations lay over the north ways of the
-  middle way columns (run record R21, section 3.3).
+  section 4).
+- The tag's detailed routing is much slower on the repaired RTL than R18's
+  (clean in 73 minutes): 3 h 47 min at twelve threads in R22, and 15,055
+  violations after the first iteration at a density of 0.50 against 16,051
+  at 0.62 (run record R23, section 2), so the empty north band of the 0.62
+  placement is not the cause. The cause is not established.
 - The tag's configuration inputs t_cfg_mem_node miss hold by up to 14.2 ps
   at SS after the clock tree: the port budgets' reference register sits
   behind an entry's clock gate and the port registers on the free register
