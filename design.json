@@ -89,7 +89,7 @@
       "+test=victim,poison,writeback_order,victim_queue",
       "+test=partial",
       "+test=plru",
-      "+test=fills,miss_stream",
+      "+test=fills,miss_stream,miss_slots",
       "+test=tag_ecc,data_ecc,tag_error_once",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -1414,6 +1414,10 @@ test=tag_error_once      a correctable and an uncorrectable tag error met by two
 test=miss_stream         read misses to rotating sets of a full cache at the credit rate, req_in
                          idle only without a credit; at least 0.49 requests a cycle and 31 GB/s on
                          dat_in and dat_out over 4,000 cycles
+test=miss_slots          read misses as in test=miss_stream, each from a random one of 24 to 40
+                         tiles in a random class, in twelve windows of 4,000 cycles; T1 slots in
+                         use (two for an accepted miss, one for a refusal) in at least 99.5% of
+                         every window, req_in idle only without a credit
 test=ack_edge            mesh_rst_n or reg_rst_n alone asserted at points across a reg_clk period
                          while a read holds rp_ack high
 test=victim_queue        eight dirty victims with req_out credits returned one at a time, two
@@ -1424,10 +1428,10 @@ A run may chain tests, separated by commas, and each test then starts from its
 own power-on reset and random seed. Because the bench is limited to twelve
 runs, test=ack_edge runs after test=reset_reg, test=replay_wait after
 test=retry, test=poison, test=writeback_order and test=victim_queue after
-test=victim, test=miss_stream after test=fills, and test=data_ecc and
-test=tag_error_once after test=tag_ecc. Two rules are checked in every run:
-on req_out the MemWrite of an entry leaves before its MemRead, and rp_ack
-changes only at a rising edge of reg_clk.
+test=victim, test=miss_stream and test=miss_slots after test=fills, and
+test=data_ecc and test=tag_error_once after test=tag_ecc. Two rules are
+checked in every run: on req_out the MemWrite of an entry leaves before its
+MemRead, and rp_ack changes only at a rising edge of reg_clk.
 test=data_ecc places each error with a poisoned WritePartial that enables one
 byte of the word, since error injection reaches only code word 0 of beat 0.
 Correctable errors are therefore checked in word 0 of beat 0 only.

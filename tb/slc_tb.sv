@@ -2703,6 +2703,179 @@ module slc_tb;
   endtask
 
   // ==========================================================================
+  // miss_slots
+  // ==========================================================================
+
+  // Requests that the tiles can send at once: those queued for req_in and
+  // those waiting for a free tile and class
+  function automatic int ready_requests();
+    bit [CLASSES-1:0] claimed [64];
+    int               count;
+    foreach (claimed[node])
+      claimed[node] = '0;
+    count = u_tiles.send_queue.size();
+    foreach (u_tiles.waiting[i]) begin
+      tile_op op;
+      op = u_tiles.waiting[i];
+      if (u_tiles.slots[op.tile][op.cls] == null && !claimed[op.tile][op.cls]) begin
+        claimed[op.tile][op.cls] = 1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A read miss uses two T1 slots, its request and its tag write, and a
+  // refused request uses one, so a read miss stream keeps T1 busy in every
+  // cycle, refused or not. Each miss goes to a random tile and class and
+  // waits while that tile has a read of the class open, so the misses reach
+  // the slice out of set order, in another order in every variant.
+  task automatic test_miss_slots();
+    localparam int  VARIANTS     = 12;
+    localparam int  SLOT_WINDOW  = 4000;
+    localparam int  WINDOW_DELAY = 500;
+    localparam int  BACKLOG      = 4;
+    localparam int  WAITING_MOST = 64;
+    localparam int  TILES_LOW    = 24;
+    localparam int  TILES_HIGH   = 40;
+    // Allows for the requests that the queues hold at the window's edges
+    localparam real SLOT_BAR     = 0.995;
+    int    fill_tiles [$];
+    int    set;
+    int    worst;
+    real   worst_use;
+    string worst_figures;
+
+    u_req_out_sink.configure(16, 0, 64'h5C1);
+    u_rsp_out_sink.configure(16, 0, 64'h5C2);
+    u_dat_out_sink.configure(16, 0, 64'h5C3);
+    u_memory.configure(2, 2, 2, 2, 64'h5C4);
+    power_on();
+    configure();
+
+    // Every way of every set clean
+    for (int tile = 0; tile < 16; tile++)
+      fill_tiles.push_back(2 + 4 * tile);
+    u_tiles.set_tiles(fill_tiles);
+    set = 0;
+    for (int i = 0; i < SETS * WAYS; i++) begin
+      while (u_tiles.waiting.size() >= 4)
+        @(posedge mesh_clk);
+      void'(read_line(-1, 0, fresh_line(set)));
+      set = (set + 37) % SETS;
+    end
+    wait_idle();
+
+    // Fresh lines miss again in every variant, so the cache is filled once
+    worst     = -1;
+    worst_use = 0.0;
+    for (int variant = 0; variant < VARIANTS; variant++) begin
+      int          variant_tiles [$];
+      int          unused_nodes [$];
+      int          weights [CLASSES];
+      tile_op      window_ops [$];
+      bench_random choices;
+      longint      start;
+      longint      stop;
+      longint      refusals_before;
+      int          accepted;
+      int          refused;
+      real         slot_use;
+      real         dat_in_gbps;
+      real         dat_out_gbps;
+      string       figures;
+
+      // Random tiles and class weights. They have their own generator, so a
+      // variant draws the same tiles and weights on any design.
+      choices = new({32'(seed), 32'(variant)} ^ 64'h5107);
+      for (int node = 0; node < 64; node++)
+        unused_nodes.push_back(node);
+      repeat (choices.range(TILES_LOW, TILES_HIGH)) begin
+        int pick;
+        pick = choices.below(unused_nodes.size());
+        variant_tiles.push_back(unused_nodes[pick]);
+        unused_nodes.delete(pick);
+      end
+      foreach (weights[c])
+        weights[c] = choices.range(1, 4);
+      u_tiles.set_tiles(variant_tiles);
+
+      start                    = cycle + WINDOW_DELAY;
+      stop                     = start + SLOT_WINDOW;
+      u_checker.window_start   = start;
+      u_checker.window_end     = stop;
+      u_checker.window_req_in  = 0;
+      u_checker.window_dat_in  = 0;
+      u_checker.window_dat_out = 0;
+      u_tiles.window_start     = start;
+      u_tiles.window_end       = stop;
+      u_tiles.window_no_credit = 0;
+      refusals_before          = u_tiles.refusal_count;
+      while (cycle < stop) begin
+        @(posedge mesh_clk);
+        while (ready_requests() < BACKLOG && u_tiles.waiting.size() < WAITING_MOST) begin
+          int draw;
+          int cls;
+          draw = choices.below(weights.sum());
+          cls  = 0;
+          while (draw >= weights[cls]) begin
+            draw -= weights[cls];
+            cls++;
+          end
+          window_ops.push_back(read_line(variant_tiles[choices.below(variant_tiles.size())], cls, fresh_line(set)));
+          set = (set + 37) % SETS;
+        end
+      end
+      wait_idle();
+
+      // A refused request was sent once more, with the granted bit, and
+      // never refused again
+      accepted = 0;
+      refused  = 0;
+      foreach (window_ops[i]) begin
+        tile_op op;
+        op = window_ops[i];
+        if (op.t_first_send >= start && op.t_first_send < stop) begin
+          if (op.refusals > 0)
+            refused++;
+          else
+            accepted++;
+        end
+        if (op.refusals > 0 && op.t_send >= start && op.t_send < stop)
+          accepted++;
+      end
+      slot_use     = (2 * accepted + refused) / real'(SLOT_WINDOW);
+      dat_in_gbps  = u_checker.window_dat_in * 32.0 / (SLOT_WINDOW * mesh_period);
+      dat_out_gbps = u_checker.window_dat_out * 32.0 / (SLOT_WINDOW * mesh_period);
+      figures      = $sformatf("%0d tiles, class weights %0d %0d %0d %0d: %0d read misses accepted (%.4f a cycle), %0d refused, T1 slots in use in %.2f%% of %0d cycles, dat_in %.1f GB/s, dat_out %.1f GB/s",
+                               variant_tiles.size(), weights[0], weights[1], weights[2], weights[3], accepted,
+                               accepted / real'(SLOT_WINDOW), refused, 100.0 * slot_use, SLOT_WINDOW, dat_in_gbps,
+                               dat_out_gbps);
+      $display("miss_slots variant %0d: %s; %0d RetryAck in the variant, req_in waited for a credit in %0d cycles",
+               variant, figures, u_tiles.refusal_count - refusals_before, u_tiles.window_no_credit);
+
+      expect_true(accepted + refused == u_checker.window_req_in,
+                  $sformatf("variant %0d: req_in carried %0d requests in the window, the tiles count %0d accepted and %0d refused",
+                            variant, u_checker.window_req_in, accepted, refused));
+      expect_true(u_checker.window_req_in + u_tiles.window_no_credit == SLOT_WINDOW,
+                  $sformatf("variant %0d: read misses not offered at the credit rate, req_in idle with a credit in %0d of %0d cycles",
+                            variant, SLOT_WINDOW - u_checker.window_req_in - u_tiles.window_no_credit, SLOT_WINDOW));
+      if (worst < 0 || slot_use < worst_use) begin
+        worst         = variant;
+        worst_use     = slot_use;
+        worst_figures = figures;
+      end
+    end
+
+    expect_true(worst_use >= SLOT_BAR,
+                $sformatf("T1 slots idle in a read miss stream: variant %0d used them in %.2f%% of the window, at least %.1f%% in every variant (%s)",
+                          worst, 100.0 * worst_use, 100.0 * SLOT_BAR, worst_figures));
+    u_req_out_sink.configure(8, 0, 64'h51);
+    u_rsp_out_sink.configure(8, 0, 64'h51);
+    u_dat_out_sink.configure(8, 0, 64'h51);
+  endtask
+
+  // ==========================================================================
   // ack_edge
   // ==========================================================================
 
@@ -2795,6 +2968,7 @@ module slc_tb;
         "victim_queue":    test_victim_queue();
         "tag_error_once":  test_tag_error_once();
         "miss_stream":     test_miss_stream();
+        "miss_slots":      test_miss_slots();
         "ack_edge":        test_ack_edge();
         default:           bench_fail($sformatf("unknown test %s", test_name));
       endcase
