@@ -105,7 +105,7 @@ those of its R21 sign-off, which equal R19's and R17 c's.
 | dat_out and dat_in throughput | at least 32.0 GB/s | 32.00 and 32.00 GB/s | bench test=workload |
 | Requests accepted a cycle | at least 1.0 | 1.000 | bench test=workload |
 | Read hit latency, every bank and sub-array | at most 11 cycles, equal | 10 cycles in all 16 bank and sub-array pairs on RTL (bench and tests/netlist) and on the final netlists of runs R17 c, R17 d and T13 b (tests/netlist, four reads a bank) | bench, tests/netlist, runs R17, T13 b |
-| Mutants caught | 26 of 30, 14 of 20 control | on the repaired RTL: bank 28/30 and 18/20, tag 29/30 and 19/20, top 29/30 and 19/20 (CI on a clean clone of commit 75450d1); before the repairs tag 29/30 and 19/20 (R18 b), top 30/30 and 19/20 (T14 b) | signoff mutants, runs R18 b, T14 b, CI |
+| Mutants caught | 26 of 30, 14 of 20 control | on the repaired RTL: bank 28/30 and 18/20, tag 29/30 and 18/20, top 29/30 and 19/20 (CI on a clean clone of commit 7b0a4cc); before the repairs tag 29/30 and 19/20 (R18 b), top 30/30 and 19/20 (T14 b) | signoff mutants, runs R18 b, T14 b, CI |
 | Coverage, lines and branches | 90% | 100/100% at bank and tag after exclusions, top passes | signoff coverage, runs R11, T7 |
 | mesh_clk setup, sign-off | WNS >= 0 | bank +0.3 ps at SS (R21, signed off; equal to R19); tag +2.9 ps at SS (R18 b, signed off); top +2.3 ps at SS in func and +505.0 ps in shift, met at every corner (T14 b) | signoff, runs R21, R18 b, T14 b |
 | Hold, sign-off | WNS >= 0 | bank +1.6 ps at FF, +8.4 ps at TT, +18.8 ps at SS (R21); tag +7.1 ps at FF, +9.6 ps at TT, +11.0 ps at SS (R18 b); top -8.4 ps at FF on 4 of 14,186 endpoints (u_rsp_out.write_ptr[0] into its chain neighbour input_beat[1], three dat_in_flit inputs at -0.6 to -0.1 ps), +12.2 ps at TT, +5.9 ps at SS (T14 b; T14: -15.9 ps on 10) | signoff, runs R21, R18 b, T14 b |
@@ -135,7 +135,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (passed in 29.0 minutes on a clean clone of commit 3b3287c at JOBS=6, beside the tag's global route; the commits after it change only documents, run records and signoff/pending): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (passed in 30.6 minutes on a clean clone of commit 7b0a4cc at JOBS=8; the commits after it change only documents, run records and signoff/pending): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
 | `make model` | the two Murphi models in five runs of at most 300 s each at four threads, about six minutes with compilation (outside CI, rumur from the Debian package) |
@@ -163,13 +163,16 @@ input stops the target with the name of the file.
 
 Closed at this commit:
 
-- Six design repairs, five with a test that fails on the RTL before it
-  (run record R19, sections 1 and 2): replay_wait, writeback_order,
-  tag_error_once and ack_edge in the Verilator bench, and the class grant
-  index in the four-state check. The command queue's test, miss_stream,
-  holds the rate but passes before its repair too (open, below). The bench, coverage and
-  mutants pass at every level on the repaired RTL, and the workload's
-  figures and the read-hit latency are unchanged.
+- Seven design repairs, each with a test. Six fail on the RTL before their
+  repair (run records R19 and R23): replay_wait, writeback_order,
+  tag_error_once, ack_edge and miss_slots in the Verilator bench, and the
+  class grant index in the four-state check. miss_slots fails on the
+  command queue before its second pairing (10 of its 12 windows under
+  99.5% of T1 slots in use, 98.67% at worst) and passes after it (99.83% at
+  worst); it was not run on the RTL before the first pairing, whose own
+  test, miss_stream, holds the rate but passes before that repair too. The
+  bench passes at every level on this RTL, and the workload's figures and
+  the read-hit latency are unchanged.
 - The four-state check returns credits on all three output links and runs
   mixed traffic of every class before and after each reset. It fails on the
   RTL before the grant repair and on two doctored copies of the RTL.
@@ -332,15 +335,11 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   established; a delay cell at the endpoint pin, as the ECO puts in, mended
   cfg_mem_node_q[5] in a diagnostic session (run record R21, section 3.2, which withdraws
   the reading of run record R19, section 4).
-- The read-miss rate of the command queue repair has no test that fails
-  before it: miss_stream holds the rate at 0.49 and 31 GB/s and now checks
-  that req_in idles only for lack of a credit, and it reads 0.500 requests a
-  cycle before and after the repair. With its stimulus the command queue
-  holds one item at a time, so the repaired pairing never acts; scratch runs
-  with other tile counts, memory latencies, strides and credit holds read
-  the same rate on both queues but for one credit-hold case (about 5% more
-  line reads after the repair), and only a scratch unit bench of the queue
-  showed the lost cycle (run record R22, section 5).
+- Test miss_slots has known weaknesses (run record R23, section 1): its
+  99.5% bar allows for the window edges and is not derived, refusals count
+  as used slots, its tile model frees a class at the second beat of read
+  data rather than the first, its reordering depends on the stimulus
+  settings, and it runs one seed.
 - A read-miss stream at the credit rate from 64 requesters falls to 0.33
   requests a cycle and stays there once memory answers in 4 cycles or more,
   or after one 50-cycle hold of the dat_out credits (scratch runs, both
@@ -348,18 +347,19 @@ Open, with the reason (signoff/pending holds each miss with its figure):
   so after the first refusal every request is refused once and granted
   later. No test covers this case (run record R22, section 5).
 - Surviving mutants on the repaired RTL (CI's mutant runs on a clean clone
-  of commit 75450d1), with the bars met: bank 28/30 and 18/20, tag 29/30
-  and 19/20, top 29/30 and 19/20. Tag mutant 23 (the MemWrite queue's slot
-  0 stuck valid in its room term) is caught by test victim_queue since that
-  commit. Top mutant 10 (prev_hit_active stuck low, which now decides only
-  for replays; the top's mutant run before the repairs caught 30 of 30) has
-  no test that catches it. A reading of the RTL, not checked by a run, finds
-  prev_hit_active redundant for replays in every reachable state (a replay
-  of set S at T4 is already in the registered set compare of any request
-  to S one cycle ahead of it), so mutant 10 may not be reachable from the
-  pins. The other survivors are older (the PLRU macro's write mask, the
-  command queue's fire condition, an entry's op_read constant, and the
-  bank's four).
+  of commit 7b0a4cc), with the bars met: bank 28/30 and 18/20, tag 29/30
+  and 18/20, top 29/30 and 19/20. The tag's control mutant 96 (the gap
+  request of the read behind a barrier ignored when the two pair, '~second_gap'
+  stuck at 1) is new with the second pairing and has no test that catches it;
+  tag control mutant 103 is the command queue's fire condition as the
+  command register's enable. Top mutant 10 (prev_hit_active stuck low, which
+  now decides only for replays; the top's mutant run before the repairs
+  caught 30 of 30) has no test that catches it. A reading of the RTL, not
+  checked by a run, finds prev_hit_active redundant for replays in every
+  reachable state (a replay of set S at T4 is already in the registered set
+  compare of any request to S one cycle ahead of it), so mutant 10 may not
+  be reachable from the pins. The other survivors are older (the PLRU
+  macro's write mask, an entry's op_read constant, and the bank's four).
 - Test victim_queue has known weaknesses: it assumes that the dat_out port
   buffer is full at each quiet point it checks, its 60-cycle quiet window
   was chosen rather than derived, it runs one scenario with one seed, a
