@@ -107,6 +107,13 @@ R23  ec7006f  slc_tag   grt       -39.1 [64]_  -1,665.9  -21.5     0         not
 R23  ec7006f  slc_tag   stopped   not run      not run   not run   0         15,055    not kept  not kept    r23_queue_pairing_tag
 R23  3b3287c  slc_tag   cts       +1.7 [65]_   0         -59.1     not run   not run   not kept  not kept    r23_queue_pairing_tag
 R23  3b3287c  slc_tag   grt       -2.3 [66]_   not kept  -51.0     0         not run   34,815    5,334       r23_queue_pairing_tag
+R24  4e607bd  slc_bank  eco       +0.3 [67]_   not kept  +1.6      0         0         not kept  not kept    r24_empty_build_rebuild
+R24  4e607bd  slc_tag   cts       +1.7 [68]_   not kept  -59.1     not run   not run   not kept  not kept    r24_empty_build_rebuild
+R24  4e607bd  slc_tag   grt       -2.3 [68]_   -11.9     -51.0     0         not run   not kept  not kept    r24_empty_build_rebuild
+R24  4e607bd  slc_tag   stopped   see [69]_    not run   not run   0         2,994     not kept  not kept    r24_empty_build_rebuild
+R24  [70]_    slc_tag   grt       -122.7       not kept  -47.4     not kept  not run   not kept  not kept    r24_empty_build_rebuild
+R24  [71]_    slc_tag   grt       -21.1        -97.3     -67.5     0         16,391    not kept  not kept    r24_empty_build_rebuild
+R24  4e607bd  slc_top   cts       +10.3 [72]_  0         -34.0     not run   not run   not kept  not kept    r24_empty_build_rebuild
 ===  =======  ========  ========  ===========  ========  ========  ========  ========  ========  ==========  ============================
 
 .. [1] mesh_clk paths only. The whole design read -3,627 ps and -116,060 ps,
@@ -325,6 +332,24 @@ R23  3b3287c  slc_tag   grt       -2.3 [66]_   not kept  -51.0     0         not
    own log: 7 endpoints under the 10 ps setup margin; hold on the scan
    input into the same class-log chain head. Its database is the tag's
    start for detailed routing.
+.. [67] Run R24, from an empty build folder: the bank's flow at six threads
+   on commit 4e607bd, the ECO's extraction after the stage (setup at SS,
+   hold at FF); not signed off.
+.. [68] Run R24, the tag from an empty build folder at eight threads,
+   figure for figure run R23 at 0.62; the global route's figures are from
+   its repair's log (7 endpoints under the 10 ps margin, TNS -11.9 ps).
+.. [69] Run R24: 15,864 violations after iteration 0 and 2,994 after
+   iteration 1; stopped in iteration 2.
+.. [70] Run R24's trial with one site of padding in global and detailed
+   placement for the tag (a scratch worktree of commit 4e607bd, four
+   threads): figures from the running global route's repair, which was
+   stopped after 1,450 iterations; hold is the tree's.
+.. [71] Run R24's trial with one site of padding in detailed placement only,
+   on a copy of R24's global route: legalized, routed again globally
+   without repair, timed with global-route parasitics at SS and FF; DRC is
+   the first detailed-route iteration.
+.. [72] Run R24, the top on the bank's R24 views and the tag's early views
+   of its global route, three threads, after the tree and its repair.
 
 Cells are the placed standard cells without macros, taps and fill, and area
 is their placed cell area (utilization times the free core area of the

@@ -18,14 +18,18 @@ design repairs, each with a test: the six of run R19 and the command queue's
 pairing of a barrier at its head with the plain line read behind it (run
 record R23). The bank, whose RTL is unchanged, is signed off:
 **slc_bank** SIGNOFF PASS in run R21, with the figures of R19 and R17 c.
-The tag has no routed layout of this RTL. Run R23 took it through the global
-route at the common placement density in a build folder of its own, after a
-trial at a lower density that did not speed its detailed routing and missed
-its input budgets by 39.1 ps. Its last routed layout, R22, is of the RTL
-before the second pairing and was **slc_tag** SIGNOFF FAIL, because its ECO
-left 39 nets without wire; the ECO stage now reroutes such nets and ends on
-any unrouted net. The top has not been laid out on the repaired RTL. The
-last layouts of the tag and the top with a sign-off, R18 b (slc_tag,
+The tag has no routed layout of this RTL. Run R24 rebuilt the bank and the
+tag from an empty build folder on commit 4e607bd. The bank repeated R21's
+figures to its views, and the tag repeated R23's to its global route. The
+tag's detailed routing (15,864 violations after its first iteration, 2,994
+after its second) was stopped in its third iteration when the working
+period ran out. Two padding trials did not find the cause of its slow
+routing (run record R24). Its last routed layout, R22, is of the RTL
+before the second pairing and was **slc_tag** SIGNOFF FAIL, because its
+ECO left 39 nets without wire; the ECO stage now reroutes such nets and
+ends on any unrouted net. The top has not been routed on the repaired RTL: R24 ran it
+from the floorplan towards its global route, against the bank's views and
+early tag views written from the tag's global route. The last layouts of the tag and the top with a sign-off, R18 b (slc_tag,
 SIGNOFF PASS) and T14 b (slc_top, SIGNOFF OPEN: hold at FF and one clock
 pin), are of the RTL before the repairs, and their figures below are marked
 so.
@@ -61,7 +65,7 @@ flow files of commit c8350a7 (its RTL unchanged since) and its sign-off on
 the sign-off files of commit 7ed4758; the tag's flow of R19 started on commit
 ecab418's RTL, the repaired one. Run R21 ran both partitions' flows on the
 flow files of commit ff7fa97, which equal R19's (the tag to its detailed
-routing), and the bank's sign-off on the sign-off files of commit 8069dca. Run R22 routed the tag from R21's kept global route (flow files of ff7fa97) and ran its ECO, finish, views and sign-off on commit 54ec8e3. Run R23 ran the tag on the RTL of commit fcc30dd: at a density of 0.50 on the flow files of commit ec7006f to its first detailed-routing iteration, and at 0.62 (the flow files of commit 3b3287c) through global routing in a build folder of its own; its ECO rerun on a copy of R22's build folder used the stage of commit 521eaf5. Runs R11 ran on commit 47f808f and
+routing), and the bank's sign-off on the sign-off files of commit 8069dca. Run R22 routed the tag from R21's kept global route (flow files of ff7fa97) and ran its ECO, finish, views and sign-off on commit 54ec8e3. Run R24 ran every level on the flow files and RTL of commit 4e607bd, from an empty build folder. Run R23 ran the tag on the RTL of commit fcc30dd: at a density of 0.50 on the flow files of commit ec7006f to its first detailed-routing iteration, and at 0.62 (the flow files of commit 3b3287c) through global routing in a build folder of its own; its ECO rerun on a copy of R22's build folder used the stage of commit 521eaf5. Runs R11 ran on commit 47f808f and
 run T7 on commits 08ce54b and 2c3c6ba, runs R12 and T8 on commit 6c01d8d
 (the bank's ECO on 0635a1c), run R13 on the flow files of commit fa1ebf9
 with its sign-offs on the sign-off files of ce3cd30. Run R15 ran on the flow
@@ -310,22 +314,31 @@ Closed at this commit:
 
 Open, with the reason (signoff/pending holds each miss with its figure):
 
-- slc_tag has no routed layout of this RTL. Run R23's global route at the
-  common density (a build folder of its own) is the start for its detailed
-  routing, ECO and sign-off. R22, on the RTL before the second pairing, was
-  SIGNOFF FAIL on 39 nets without wire and a 0.1 ps output setup miss
-  (signoff/pending; run records R22 and R23).
-- The top is not laid out on the repaired RTL, and so flat timing, the
+- slc_tag has no routed layout of this RTL. Run R24 took it through its
+  global route (no overflow, setup -2.3 ps, hold -51.0 ps on a scan input
+  into a class-log chain head, for the ECO's delay cells) and two
+  iterations of detailed routing; its databases stand in a build folder
+  that is not kept with the repository. R22, on the RTL before the second
+  pairing, was SIGNOFF FAIL on 39 nets without wire and a 0.1 ps output
+  setup miss (signoff/pending; run records R22 to R24).
+- The top is not routed on the repaired RTL, and so flat timing, the
   scan-input proof, the scan shift and the latency table have not run on
-  it. From an empty build folder the bank and the tag take about 2.5 and 4
-  hours to their views, and the top's synthesis reads both; the three levels
-  with their sign-offs did not fit in one working period (run record R21,
-  section 4).
+  it. From an empty build folder the bank took 2.7 hours to its views, the
+  tag 1.8 hours to its global route and about 4 more to route in detail
+  (R22, R24). The top's floorplan reads both partitions' views, so the
+  three levels with their sign-offs do not fit in one working period (run
+  records R21, section 4, and R24, section 6). R24 started the top on early
+  tag views from the tag's global route: after its tree, setup +10.3 ps,
+  hold -34.0 ps on u_req_in.count[2]/D.
 - The tag's detailed routing is much slower on the repaired RTL than R18's
-  (clean in 73 minutes): 3 h 47 min at twelve threads in R22, and 15,055
-  violations after the first iteration at a density of 0.50 against 16,051
-  at 0.62 (run record R23, section 2), so the empty north band of the 0.62
-  placement is not the cause. The cause is not established.
+  (clean in 73 minutes after 2,664 violations in its first iteration): 3 h
+  47 min at twelve threads in R22, and 15,864 violations after the first
+  iteration in R24 (9,340 on M2, half of them end-of-line keep-out). A
+  density of 0.50 (R23), padding in both placements (R24: the global route's
+  repair stuck at -122.7 ps on input ports, not routed) and padding in detailed
+  placement alone (R24) did not find the cause. The hold buffers (583, at
+  most 44 in a 10 um square) and the empty north band are not it either.
+  The cause is not established.
 - The tag's configuration inputs t_cfg_mem_node miss hold by up to 14.2 ps
   at SS after the clock tree: the port budgets' reference register sits
   behind an entry's clock gate and the port registers on the free register
