@@ -139,7 +139,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI (passed in 30.6 minutes on a clean clone of commit 7b0a4cc at JOBS=8; the commits after it change only documents, run records and signoff/pending): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
+| `bash .ci/run` | CI (passed in 27.4 minutes on a clean clone of commit 2f1e881 at JOBS=8, beside other runs; the commit after it changes only this line): lock, bench, coverage and mutants at every level, the four-state check, synthesis of every level, slc_bank through placement with the own checks, `signoff run --early` at every level, and a scan shift through every chain of the placed bank |
 | `make bench` / `make mutants` | `signoff run --only lock,design,bench[,mutants,coverage]` at every level |
 | `make xcheck` | Icarus four-state run with credits on every output link and traffic of every class before and after each reset: no control output unknown after power-on, every request answered (about 20 s) |
 | `make model` | the two Murphi models in five runs of at most 300 s each at four threads, about six minutes with compilation (outside CI, rumur from the Debian package) |
