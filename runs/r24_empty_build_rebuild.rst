@@ -246,8 +246,9 @@ clock tree and repair (478 s)              setup +10.3 ps; hold -34.0 ps on
                                            ps); 1,318 port registers, mean
                                            795.6 ps, the latest 72.2 ps after
                                            it, 78 moved one stage up
-global route                               not finished when the
-                                           working period ended
+global route and repair (2 h 13 min)       no overflow, 700,932 um; setup
+                                           +7.0 ps (u_tag/t_req_valid), hold
+                                           +11.0 ps
 =========================================  ====================================
 
 Views of a partition's global route differ from its final views in clock
